@@ -1,0 +1,574 @@
+.. ======================================================================
+.. spec.rst
+.. Tubeworm-KF engine specification
+.. ======================================================================
+
+==============================
+Tubeworm-KF engine specification
+==============================
+
+1 Design
+========
+
+Tubeworm-KF finds straight tracks in one sector of a straw-tube tracker.
+Hits arrive from the straw concentrator as 32-bit words. Each hit's drift
+time is turned into an isochrone radius, and the hit is stored in one of two
+event buffers. A Hough seeder votes the two tangent offsets of every hit into
+a histogram of 32 angles by 16 offsets, a peak finder turns up to 16 peaks
+into track seeds, and a single Kalman lane fits every seed layer by layer
+through 24 layers. Each fitted track leaves as a 64-bit record.
+
+The engine is one flat hard macro, ``tubeworm_kf``, in the ASAP7 kit. It
+runs at 960 MHz in the slow corner (SS, 0.63 V, 100 C). A 265-bit readout bus
+from the concentrator to the DAQ serializer crosses the block in two flop
+stages and has no other relation to the engine.
+
+The ports, the register map and the outcome of every request that meets
+another on one resource are given in the interface document
+(*Tubeworm-KF interface*). This document gives the function, bit for bit,
+the timing rules that the results depend on, and the implementation plan.
+The reference model (``model/tubeworm_model.py``) implements sections 4 to
+12 exactly, and the RTL must match it bit for bit.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clock inputs. The AXI clock is divided by two from the
+core clock outside the block, so both are edge-aligned at the ports and all
+paths between them are timed by STA. No path in the block is asynchronous.
+
+The clocks are listed in the following table.
+
+=========  ==================  ==================  =====================================
+Clock      Functional period   Shift period        Drives
+=========  ==================  ==================  =====================================
+clk        1041.6 ps (960 MHz) 10 ns               every unit except the AXI slave
+axi_clk    2083.2 ps (480 MHz) 10 ns               AXI slave, its request and response
+=========  ==================  ==================  =====================================
+
+2.2 Resets
+----------
+
+Each domain has a synchronous, active-low reset: ``rst_n`` for ``clk`` and
+``axi_rst_n`` for ``axi_clk``. Each reset port is registered once in its own
+domain (``rst_q``, ``axi_rst_q``), and the registered value resets every
+flop of the domain at the next edge. Data path flops without a reset are
+qualified by a valid flag that has one.
+
+The minimum reset lengths are derived from what each reset must clear.
+
+=============  ==========================  ==============================================================
+Reset          Minimum length              Derivation
+=============  ==========================  ==============================================================
+``rst_n``      24 ``clk`` cycles           1 cycle for the reset register, 18 for the lane pipeline to
+                                           drain its valid flags, and 5 for one AXI round trip to be
+                                           answered with SLVERR (2.5 ``axi_clk`` cycles, rounded up)
+``axi_rst_n``  8 ``axi_clk`` cycles        1 cycle for the reset register, 2 ``axi_clk`` cycles (4
+                                           ``clk`` cycles) for the core half of the handshake to see it,
+                                           and 5 cycles of margin for the slowest response path
+=============  ==========================  ==============================================================
+
+A reset of the core domain alone (``rst_n``) does the following:
+
+- Intake, buffers, seeder, peak finder, candidate file flags, lane, track
+  output and configuration return to their reset values. ``hit_ready`` and
+  ``trk_valid`` are low from the first edge after ``rst_q`` falls until
+  ``rst_q`` rises. The control register's ``run`` bit is 0 afterwards, so the
+  engine stays stopped until software sets it.
+- The layer table, the radius table and the SRAM contents are not reset.
+- The AXI handshake is not reset by ``rst_n``. While ``rst_q`` is low the
+  core half answers every pending access with SLVERR and commits nothing, so
+  an access answered with SLVERR never takes effect. An access that
+  committed in the cycle before ``rst_q`` fell is still answered OKAY.
+- The status counters are cleared.
+
+A reset of the AXI domain alone (``axi_rst_n``) clears the AXI slave, both
+halves of the request and acknowledge toggle pair, and the response
+registers. The core half sees the registered ``axi_rst_q`` directly, since
+the clocks are related. While ``axi_rst_q`` is low the core half commits
+nothing. The engine's own state, tables and traffic are not affected. A
+request that the core committed before ``axi_rst_q`` fell keeps its effect;
+its response is lost together with the master's own reset.
+
+Both resets together do both of the above. The readout bus pipeline has no
+reset and is flushed by two ``clk`` edges.
+
+2.3 Modes
+---------
+
+There are two modes. In ``func`` both clocks run at their functional
+periods and ``scan_en`` is 0. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` is 1. Full scan uses muxed scan flops with synchronous resets in
+eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). The ``axi_clk`` flops
+form a chain of their own, so no chain mixes clocks. Every clock gate takes
+``scan_en`` on its test enable. The RTL ties ``scan_out`` low; the chains
+are stitched after placement.
+
+3 Engine state
+==============
+
+The engine starts stopped. The ``run`` bit of the control register (reset
+value 0) lets intake accept hits. When ``run`` is cleared, intake finishes
+the event in progress (it keeps accepting hits until a word with the end
+flag) and then holds ``hit_ready`` low. The ``idle`` status bit is 1 when
+``run`` is 0 and no event is held anywhere: both hit buffers are free, the
+seeder, peak finder and lane are idle, the seed queue and the candidate
+file are empty and the track FIFO is empty.
+
+Writes to the layer table, the radius table and the fit parameters are
+accepted only while ``run`` is 0 and ``idle`` is 1, checked in the cycle in
+which the write commits. Other such writes are answered with SLVERR and have
+no effect. A table write can therefore never meet an intake read on the
+radius table's single port.
+
+4 Number formats and arithmetic
+===============================
+
+4.1 Scales
+----------
+
+Every value is a 16-bit two's complement number unless the table says
+otherwise.
+
+========================  ============  =================================================
+Quantity                  Format        Unit of one LSB
+========================  ============  =================================================
+position x, wire, radius  s16           1/256 of the straw pitch
+layer z, dz               u16, s17      1/256 of the straw pitch
+slope t                   s16           1/256 (dx/dz), so 256 is 45 degrees
+covariance Cxx            s16           1 position LSB squared
+covariance Cxt            s16           position LSB squared per 256 z LSB
+covariance Ctt            s16           (1/256 slope) squared
+S, R, QXX, QTT, C0XX,     u16           as the covariance they add to
+C0TT
+gain K0, K1               s16           Q15 (32768 is 1.0)
+reciprocal rinv           u16           Q15 mantissa, with exponent n
+chi-square                u12           1/16
+gate                      u12           1/16 (compared with one increment)
+========================  ============  =================================================
+
+4.2 Products and sums
+---------------------
+
+A product with a fixed shift is rounded half up:
+
+.. code-block:: text
+
+   P(a, b, s)  = floor((a * b + 2^(s-1)) / 2^s)        s >= 1
+   Pv(a, b, n) = floor((a * b + 2^(n-1)) / 2^n)        n >= 1
+   Pv(a, b, 0) = a * b
+
+The floor is toward minus infinity (an arithmetic shift). Every multi-term
+sum is formed at full width from its terms, each already rounded, and is
+saturated once at its end:
+
+.. code-block:: text
+
+   sat16(v) = min(32767, max(-32768, v))
+   sat12u(v) = min(4095, max(0, v))
+
+No intermediate result of one sum is saturated. A value written to a 16-bit
+field always passes through ``sat16``.
+
+4.3 Reciprocal
+--------------
+
+The reciprocal of S (1 to 32767) is a fixed piecewise-linear table of 64
+segments over one octave. With n the position of the leading one of S
+(0 to 14):
+
+.. code-block:: text
+
+   f     = S * 2^(14-n) - 16384            (14-bit fraction)
+   seg   = f >> 8                          (0 to 63)
+   d     = f & 255
+   rinv  = BASE[seg] - P(SLOPE[seg], d, 8)
+
+   BASE[k]  = floor((32768 * 64 + (64 + k) / 2) / (64 + k))     integer division
+   END[k]   = floor((32768 * 64 + (65 + k) / 2) / (65 + k))
+   SLOPE[k] = BASE[k] - END[k]
+
+so that 1/S is approximately rinv / 2^(15+n). BASE[0] is 32768, which fits
+the unsigned 16-bit field. The table is generated by ``rtl/gen_recip.py``
+into ``rtl/recip_table.sv`` and is not loadable.
+
+5 Hits and intake
+=================
+
+5.1 Hit word
+------------
+
+A hit word is accepted on a ``clk`` edge where ``hit_valid`` and
+``hit_ready`` are both 1. Every accepted word is one hit.
+
+============  ========  =====================================================
+Bits          Field     Meaning
+============  ========  =====================================================
+31            eoe       last hit of its event
+28:24         layer     0 to 23 are stored; 24 to 31 are counted and dropped
+21:16         straw     straw number in the layer, 0 to 63
+7:0           drift     drift-time bin, 0 to 255
+30:29, 23:22, reserved  ignored
+15:8
+============  ========  =====================================================
+
+5.2 Intake
+----------
+
+Events are numbered from 0 after reset, modulo 256. Event k fills hit
+buffer k mod 2. Intake accepts a word only when its target buffer is free or
+already filling, the engine runs (``run`` = 1) or an event is in progress,
+and the core is out of reset.
+
+For each accepted word:
+
+1. A layer of 24 to 31 increments the ``BAD_LAYER`` counter and is not
+   looked up, stored or voted.
+2. Otherwise, if the layer already holds eight hits in this buffer, the word
+   increments ``LAYER_FULL`` and is not stored.
+3. Otherwise the radius is read from the radius table at address ``drift``,
+   field ``group``, where ``group`` is the layer table's group field for the
+   layer (section 5.3). The hit is written to slot ``count`` of its layer
+   (address ``layer * 8 + count``), the layer's count increments and
+   ``HITS`` increments.
+4. If ``eoe`` is 1 the event is closed, whatever steps 1 to 3 did:
+   ``EVENTS`` increments and the buffer is handed to the seeder.
+
+5.3 Radius table
+----------------
+
+The radius table is a 256 x 64 SRAM. Word ``drift`` holds four 16-bit
+radii, one for each layer group: group g in bits ``16*g+15 : 16*g``. Radii
+are unsigned.
+
+6 Hit buffers and straw directory
+=================================
+
+Each hit buffer is a 256 x 32 SRAM. Slot ``s`` of layer ``l`` lies at
+address ``8*l + s``. Only slots 0 to count-1 of each layer are valid; the
+counts (24 per buffer, 4 bits each) are flops cleared when the buffer is
+handed to intake.
+
+=====  ======  ===============================
+Bits   Field   Meaning
+=====  ======  ===============================
+15:0   radius  isochrone radius, unsigned
+21:16  straw   straw number
+31:22  zero    written as 0
+=====  ======  ===============================
+
+The wire position of straw ``s`` in layer ``l`` is
+
+.. code-block:: text
+
+   wire(l, s) = 256 * s + 128 + stagger[l]        (full width, 18 bits signed)
+
+The straw directory is a copy of the straw numbers of the event being
+fitted, 24 layers by 8 slots of 6 bits in flops, with the counts. The copy
+of event k's straws starts only after the lane has made its last directory
+lookup and hit read for event k-1, and event k's seeds are loaded only after
+the copy is complete. Each candidate therefore sees only its own event's
+directory and buffer. The copy reads the hit buffer in the cycles that the
+seeder leaves free.
+
+A buffer is released to intake when its event's fit has ended (section 11.4),
+or, for an event with no seed, when its peak scan has ended.
+
+7 Hough voting
+==============
+
+7.1 Angles
+----------
+
+There are 32 angle bins. Angle ``a`` has the fixed slope and secant
+
+.. code-block:: text
+
+   tan[a] = 16 * (a - 16) + 8                                  (s16, slope units)
+   sec[a] = round(16384 * sqrt(1 + (tan[a] / 256)^2))           (u16, Q14)
+
+The secant is rounded to nearest and the table is generated with the
+reciprocal table (``rtl/gen_recip.py``).
+
+7.2 Votes
+---------
+
+The seeder walks the valid slots of layer 0 to 23 in order, slot 0 first.
+For hit (l, s, radius r) and each angle a, the two tangent offsets are
+
+.. code-block:: text
+
+   base       = wire(l, s) - P(tan[a], z[l], 8)
+   b_plus     = base + P(r, sec[a], 14)
+   b_minus    = base - P(r, sec[a], 14)
+
+each a full-width sum, not saturated. An offset b votes for bin ``b >> 10``
+when 0 <= b <= 16383, and for no bin otherwise. A vote adds 1 to the bin's
+4-bit count, which saturates at 15. When both offsets fall into one bin the
+bin gains 2 in one step, still saturating at 15.
+
+Counts of angle a form one 64-bit word (bin j in bits ``4*j+3 : 4*j``) of
+Hough bank ``a mod 2``, at address ``a >> 1``. Each bank takes one angle a
+cycle, so a hit takes 16 cycles. A touched flag for each of the 32 words is
+cleared at the start of every vote and by reset. A word whose flag is clear
+is read as zero, both by the vote and by the peak scan. The banks are never
+cleared.
+
+8 Peak finding and seeds
+========================
+
+After the last vote of an event the peak finder scans the 512 bins in
+angle-major order (a = 0 to 31, bin j = 0 to 15 within each a). Bin (a, j)
+with count c is a peak when all of the following hold:
+
+- c >= ``THRESH`` (4 bits, section 15 of the interface document)
+- c > the count of each earlier neighbour: (a-1, j-1), (a-1, j), (a-1, j+1), (a, j-1)
+- c >= the count of each later neighbour: (a, j+1), (a+1, j-1), (a+1, j), (a+1, j+1)
+
+A neighbour outside 0 <= a <= 31, 0 <= j <= 15 is ignored. The tie-break
+by scan order gives a plateau of equal counts exactly one peak, at its
+first bin in scan order, unless a later neighbour is higher.
+
+The first 16 peaks in scan order become seeds 0 to 15. Each further peak
+increments ``PEAKS_DROPPED``. Seed i of peak (a, j) is
+
+.. code-block:: text
+
+   x = 1024 * j + 512     t = tan[a]
+   Cxx = C0XX   Cxt = 0   Ctt = C0TT   chi = 0   layer = 0   miss = 0
+
+The peak scan reads both banks in parallel and queues the seeds in a
+16-entry seed queue, which frees the banks for the next vote before the
+seeds are loaded.
+
+9 Candidate file
+================
+
+The candidate file holds E entries (E = 18, accepted from 18 to 24) in flops.
+
+=========  =====  =======================================
+Field      Bits   Meaning
+=========  =====  =======================================
+x          16     position at the last processed layer
+t          16     slope
+cxx        16     covariance
+cxt        16     covariance
+ctt        16     covariance
+chi        12     chi-square, saturating
+layer      5      next layer to process, 0 to 24
+miss       3      layers without an accepted hit
+=========  =====  =======================================
+
+Each entry also has a state: FREE, ACTIVE, DONE or DEAD, held on the
+ungated clock. FREE entries may be taken by a fork. DONE and DEAD entries
+are not reused until the event ends.
+
+The file has two read ports and two write ports. Read port 0 and write port
+0 belong to the lane. Read port 1 serves the track output and AXI debug
+reads, with the track output first. Write port 1 takes seeds at the start of
+a fit and forks during it. Both write ports never address one entry in one
+cycle (a fork targets a FREE entry, the lane writes an ACTIVE one). A read
+of an entry in the cycle of a write to it returns the written value
+(write-to-read bypass). The storage of each entry sits behind its own clock
+gate, enabled by either write port's select for that entry or by the
+registered reset.
+
+10 Kalman step
+==============
+
+One step takes an ACTIVE entry at layer l (0 to 23) to layer l+1. The layer
+table gives z[l], stagger[l], R[l], gate[l]. The distance is
+dz = z[l] - z[l-1], with z[-1] = 0, at 17 bits.
+
+10.1 Prediction
+---------------
+
+.. code-block:: text
+
+   xp   = sat16(x + P(t, dz, 8))
+   cxtp = sat16(cxt + P(ctt, dz, 8))
+   cttp = sat16(ctt + QTT)
+   cxxp = sat16(cxx + P(cxt, dz, 8) + P(cxtp, dz, 8) + QXX)
+   S    = max(1, sat16(cxxp + R[l]))
+
+10.2 Hit choice
+---------------
+
+If the event's count for layer l is 0 the step is a miss (10.5). Otherwise
+for each valid slot i, with directory straw s_i,
+
+.. code-block:: text
+
+   dist_i = | xp - wire(l, s_i) |
+
+and the slot with the least distance is chosen, the lowest i on a tie. Its
+radius ``r`` is read from the hit buffer and ``w = wire(l, s_i)``. The
+residuals of the two left-right hypotheses are
+
+.. code-block:: text
+
+   res_plus  = sat16(w + r - xp)
+   res_minus = sat16(w - r - xp)
+
+10.3 Gain and chi-square
+------------------------
+
+With rinv and n from section 4.3 for S:
+
+.. code-block:: text
+
+   K0 = sat16(Pv(cxxp, rinv, n))
+   K1 = sat16(Pv(cxtp, rinv, n))
+   for h in plus, minus:
+     u_h    = sat16(Pv(res_h, rinv, n))
+     dchi_h = P(res_h, u_h, 11)              (full width, never negative)
+     pass_h = dchi_h <= gate[l]
+
+10.4 Update
+-----------
+
+The covariance update is shared by both hypotheses:
+
+.. code-block:: text
+
+   cxxu = sat16(cxxp - P(K0, cxxp, 15))
+   cxtu = sat16(cxtp - P(K0, cxtp, 15))
+   cttu = sat16(cttp - P(K1, cxtp, 15))
+
+and for each hypothesis
+
+.. code-block:: text
+
+   x_h   = sat16(xp + P(K0, res_h, 15))
+   t_h   = sat16(t + P(K1, res_h, 15))
+   chi_h = sat12u(chi + dchi_h)
+
+10.5 Decision
+-------------
+
+The step's result depends on the two gate results.
+
+==================  ==========================================================================
+Gates               Result
+==================  ==========================================================================
+neither passes,     miss: the entry takes (xp, t, cxxp, cxtp, cttp), chi unchanged, miss + 1
+or no valid slot    (saturating at 7). If the new miss count exceeds ``MAX_MISS`` the entry
+                    becomes DEAD and ``KILLED`` increments.
+one passes          the entry takes that hypothesis: (x_h, t_h, cxxu, cxtu, cttu, chi_h)
+both pass           the better hypothesis, the one with the smaller dchi (plus on a tie), is
+                    written to the entry; the other is a fork (10.6)
+==================  ==========================================================================
+
+In every case the entry's layer becomes l+1. An entry that is not DEAD and
+reaches layer 24 becomes DONE.
+
+10.6 Forks
+----------
+
+A fork takes the lowest-numbered FREE entry at the cycle of its write, with
+the other hypothesis' state, the same layer l+1 and miss count, and state
+ACTIVE (DONE if l+1 is 24). If no entry is FREE the fork is dropped and
+``FORKS_DROPPED`` increments.
+
+11 Fit schedule
+===============
+
+11.1 Barrel
+-----------
+
+The lane is a barrel of E slots. A fit starts at cycle F0 with the event's
+seeds loaded into entries 0 to n-1 (in seed order) and every other entry
+FREE. At cycle c >= F0 the lane considers entry ``(c - F0) mod E``, and
+issues a step for it if it is ACTIVE and eligible. An entry is therefore
+stepped at most once every E cycles, and exactly every 18 cycles at E = 18
+while it is ACTIVE.
+
+11.2 Latency and eligibility
+----------------------------
+
+A step issued at cycle T writes its result (and its fork) in cycle T + 17.
+The entry, and the fork's entry, are eligible to issue from cycle T + 18.
+A seed entry is eligible from F0. The write-back of one step and the read of
+the entry's next step may meet in one cycle, which the write-to-read bypass
+resolves.
+
+The stage plan of one step is given in the following table. The RTL may
+move work between stages but not lengthen the loop.
+
+======  ===========================================================================
+Cycle   Work
+======  ===========================================================================
+0-1     slot select, candidate file read (registered address, E:1 mux, registered data)
+2-4     prediction (10.1)
+5-6     wire positions, nearest-slot search, S
+7-9     hit buffer read, reciprocal of S, residuals
+10-13   gains, both chi-square increments, both updates, covariance update
+14-15   gate, decision, fork pick
+16-17   write-back on port 0, fork on port 1
+======  ===========================================================================
+
+11.3 Fork timing
+----------------
+
+A fork written at T + 17 into entry f first issues at the first cycle
+c >= T + 18 with ``(c - F0) mod E = f``. Forks are picked in write order,
+which is issue order, since the lane writes at most one step a cycle.
+
+11.4 End of fit
+---------------
+
+The fit ends at the first cycle after F0 at which no entry is ACTIVE and no
+step is in flight. The track output then reads the entries in order 0 to
+E-1 and emits one record for each DONE entry. When it has read them all the
+file is cleared to FREE, the event's hit buffer is released, and the next
+fit may start.
+
+12 Track records
+================
+
+A record is transferred on a ``clk`` edge where ``trk_valid`` and
+``trk_ready`` are both 1. ``trk_valid`` and ``trk_data`` hold until then.
+
+======  ======  ====================================================
+Bits    Field   Meaning
+======  ======  ====================================================
+63:56   event   event number, modulo 256
+55:51   entry   candidate file entry
+50:48   miss    layers without an accepted hit (saturating at 7)
+47:36   chi     chi-square, 1/16 units
+35:32   zero    0
+31:16   t       slope after the last layer
+15:0    x       position at the last layer (layer 23)
+======  ======  ====================================================
+
+The track FIFO holds eight records. While it is full the track output stops
+reading the file, and the next fit waits. Back-pressure changes only when
+records leave, never which records leave or their contents.
+
+13 Event flow and throughput
+============================
+
+An event passes through intake, vote, peak scan and fit in order, and events
+never overtake one another. Voting of event k+1 runs while the lane fits
+event k. Intake of event k+2 waits until event k's buffer is released.
+
+Voting takes 16 cycles a stored hit, so an event of 48 hits takes 768 cycles
+to vote. The peak scan takes about 20 cycles. A fit of 16 seeds over 24
+layers takes 24 x 18 = 432 cycles and the record read-out 18 more, both
+hidden behind voting. The steady-state interval of events of 48 hits, 16
+seeds and 24 layers is therefore about 800 cycles, and must be at most 840.
+The testbench measures it as the mean distance in cycles between the last
+records of consecutive events over a sustained run, and prints it as
+``FIGURE event_cycles N``.
+
+14 Readout bus
+==============
+
+``rdo_out_data``, ``rdo_out_tag`` and ``rdo_out_valid`` equal
+``rdo_in_data``, ``rdo_in_tag`` and ``rdo_in_valid`` exactly two ``clk``
+cycles earlier, with no logic and no stall. The two flop stages have no
+reset, lie in strips along the north and south edges, and bit k keeps one x
+position on both edges.
