@@ -1,0 +1,630 @@
+#!/usr/bin/env python3
+# ======================================================================
+# gen_cases.py
+# Writes the engine test cases from the model
+# ======================================================================
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tubeworm_model as model
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+MAX_WRITES = 1024
+MAX_WORDS  = 8192
+MAX_TRACKS = 2048
+
+STANDARD_GATES = [4095] * 8 + [640] * 4 + [256] * 12
+
+
+# ----------------------------------------------------------------------
+# Geometry, tables and fit parameters
+# ----------------------------------------------------------------------
+
+class Geometry:
+    """One sector: layer table, radius table and fit parameters."""
+
+    def __init__(self, z, stagger, r, gate, group, radius_gain,
+                 qxx=16, qtt=16, c0xx=4096, c0tt=300):
+        self.z = z
+        self.stagger = stagger
+        self.r = r
+        self.gate = gate
+        self.group = group
+        self.radius_gain = radius_gain
+        self.qxx = qxx
+        self.qtt = qtt
+        self.c0xx = c0xx
+        self.c0tt = c0tt
+
+    def radius(self, drift, group):
+        return min(130, (drift * self.radius_gain[group] + 128) >> 8)
+
+    def radius_word(self, drift):
+        word = 0
+        for group in range(4):
+            word |= self.radius(drift, group) << (16 * group)
+        return word
+
+    def drift_for(self, radius, group):
+        return min(range(256), key=lambda d: (abs(self.radius(d, group) - radius), d))
+
+    def layer_words(self, layer):
+        word_a = ((self.stagger[layer] & 0xFFFF) << 16) | self.z[layer]
+        word_b = (self.group[layer] << 28) | (self.gate[layer] << 16) | self.r[layer]
+        return word_a, word_b
+
+    def writes(self, thresh, max_miss):
+        writes = [(0x010, self.qxx), (0x014, self.qtt), (0x018, self.c0xx),
+                  (0x01C, self.c0tt), (0x020, thresh), (0x024, max_miss)]
+        for layer in range(model.LAYERS):
+            word_a, word_b = self.layer_words(layer)
+            writes.append((0x100 + 8 * layer, word_a))
+            writes.append((0x104 + 8 * layer, word_b))
+        for drift in range(256):
+            word = self.radius_word(drift)
+            writes.append((0x800 + 8 * drift, word & 0xFFFFFFFF))
+            writes.append((0x804 + 8 * drift, word >> 32))
+        return writes
+
+
+def standard_geometry():
+    layers = range(model.LAYERS)
+    return Geometry(z=[2000 + 222 * l for l in layers],
+                    stagger=[128 * (l % 2) for l in layers],
+                    r=[600] * model.LAYERS,
+                    gate=list(STANDARD_GATES),
+                    group=[l // 6 for l in layers],
+                    radius_gain=[128, 131, 134, 137])
+
+
+def register_test_geometry():
+    layers = range(model.LAYERS)
+    return Geometry(z=[1980 + 223 * l for l in layers],
+                    stagger=[-96 if l % 2 else 32 for l in layers],
+                    r=[560 + 16 * (l % 5) for l in layers],
+                    gate=list(STANDARD_GATES),
+                    group=[3 - l // 6 for l in layers],
+                    radius_gain=[126, 130, 133, 129])
+
+
+# ----------------------------------------------------------------------
+# Hits and tracks
+# ----------------------------------------------------------------------
+
+def hit_word(layer, straw, drift, eoe=0):
+    return (eoe << 31) | (layer << 24) | (straw << 16) | drift
+
+
+def word_layer(word):
+    return (word >> 24) & 31
+
+
+class Track:
+    """Straight line x = x0 + slope * z / 256, hits at the nearest straws."""
+
+    def __init__(self, geometry, x0, slope):
+        self.x0 = x0
+        self.slope = slope
+        self.hits = []
+        for layer in range(model.LAYERS):
+            x = self.x_at(geometry.z[layer])
+            stagger = geometry.stagger[layer]
+            straw = round((x - 128 - stagger) / 256)
+            if not 0 <= straw < 64:
+                continue
+            distance = abs(x - model.wire(straw, stagger)) * 256 / math.sqrt(65536 + slope * slope)
+            drift = geometry.drift_for(round(distance), geometry.group[layer])
+            self.hits.append(hit_word(layer, straw, drift))
+
+    def x_at(self, z):
+        return self.x0 + self.slope * z / 256
+
+
+def random_track(rng, geometry, slope_limit=80, complete=True):
+    while True:
+        track = Track(geometry, rng.uniform(600, 15800), rng.uniform(-slope_limit, slope_limit))
+        if not complete or len(track.hits) == model.LAYERS:
+            return track
+
+
+def noise_word(rng, layer=None):
+    if layer is None:
+        layer = rng.randrange(model.LAYERS)
+    return hit_word(layer, rng.randrange(64), rng.randrange(256))
+
+
+def close_event(words):
+    words = list(words)
+    words[-1] |= 1 << 31
+    return words
+
+
+def layer_loads(words):
+    loads = [0] * 32
+    for word in words:
+        loads[word_layer(word)] += 1
+    return loads
+
+
+def single_event(writes, words):
+    """Run one event alone and return its EventResult."""
+    return model.run_case(writes, close_event(words)).events[0]
+
+
+def decode_record(record):
+    return {"event": record >> 56,
+            "entry": (record >> 51) & 31,
+            "miss":  (record >> 48) & 7,
+            "chi":   (record >> 36) & 0xFFF,
+            "t":     model.signed(record >> 16, 16),
+            "x":     model.signed(record, 16)}
+
+
+def converged(geometry, track, record, tolerance=32):
+    fields = decode_record(record)
+    return (abs(fields["x"] - track.x_at(geometry.z[-1])) <= tolerance
+            and abs(fields["t"] - track.slope) <= 8
+            and fields["miss"] == 0)
+
+
+# ----------------------------------------------------------------------
+# Case output
+# ----------------------------------------------------------------------
+
+SUMMARY = []
+
+
+def write_lines(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_case(name, writes, events, purpose, entries=model.ENTRIES):
+    words = [word for event in events for word in event]
+    engine = model.run_case(writes, words, entries)
+    assert len(writes) <= MAX_WRITES
+    assert len(words) <= MAX_WORDS
+    assert len(engine.records) <= MAX_TRACKS
+    assert len(engine.events) == len(events)
+
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    last_seeds = len(engine.events[-1].seeds)
+    meta = [len(writes), len(words), len(engine.records), len(engine.events), last_seeds, 0, 0, 0]
+    write_lines(folder, "meta.hex", [f"{value:08x}" for value in meta])
+    write_lines(folder, "config.hex", [f"{address:03x}{data:08x}" for address, data in writes])
+    write_lines(folder, "hits.hex", [f"{word:08x}" for word in words])
+    write_lines(folder, "tracks.hex", [f"{record:016x}" for record in engine.records])
+    write_lines(folder, "counters.hex", [f"{engine.counters[n]:04x}" for n in model.COUNTER_NAMES])
+
+    SUMMARY.append((name, len(engine.events), len(words), len(engine.records),
+                    engine.config.thresh, engine.config.max_miss, purpose))
+    print(f"{name}: {len(engine.events)} events, {len(words)} words, "
+          f"{len(engine.records)} records, seeds per event "
+          f"{[len(event.seeds) for event in engine.events]}")
+    print("  counters " + " ".join(f"{n}={engine.counters[n]}" for n in model.COUNTER_NAMES))
+    return engine
+
+
+# ----------------------------------------------------------------------
+# Workload
+# ----------------------------------------------------------------------
+
+def long_event(rng, geometry, writes, min_peaks):
+    """One complete track and 24 noise hits, 48 stored, at least min_peaks peaks."""
+    while True:
+        track = random_track(rng, geometry)
+        words = track.hits + [noise_word(rng) for _ in range(24)]
+        if max(layer_loads(words)) > model.SLOTS:
+            continue
+        rng.shuffle(words)
+        if len(single_event(writes, words).peaks) >= min_peaks:
+            return close_event(words)
+
+
+def make_workload(geometry):
+    rng = random.Random(1001)
+    writes = geometry.writes(thresh=4, max_miss=7)
+    events = [long_event(rng, geometry, writes, model.MAX_SEEDS) for _ in range(12)]
+    engine = write_case("workload", writes, events,
+                        "sustained run, 48 stored hits, 16 seeds and 24 layers an event")
+    for event in engine.events:
+        assert len(event.hits) == 48 and len(event.seeds) == model.MAX_SEEDS
+
+
+# ----------------------------------------------------------------------
+# Directed
+# ----------------------------------------------------------------------
+
+def offset_track(rng, geometry, writes, pitches):
+    """A single track whose first seed is `pitches` straws off at layer 0 and converges."""
+    while True:
+        track = random_track(rng, geometry)
+        event = single_event(writes, track.hits)
+        if not event.seeds:
+            continue
+        seed = event.seeds[0]
+        offset = seed.x + model.P(seed.t, geometry.z[0], 8) - track.x_at(geometry.z[0])
+        if abs(abs(offset) - 256 * pitches) > 32:
+            continue
+        first = [r for r in event.records if decode_record(r)["entry"] == 0]
+        if first and converged(geometry, track, first[0]):
+            return track
+
+
+def plateau_track(rng, geometry, writes):
+    """A converging single track with one peak whose next angle bin is also 15."""
+    while True:
+        track = random_track(rng, geometry)
+        event = single_event(writes, track.hits)
+        if len(event.peaks) != 1:
+            continue
+        a, j = event.peaks[0]
+        saturated = (a + 1 < model.ANGLES and event.histogram[a][j] == 15
+                     and event.histogram[a + 1][j] == 15)
+        if saturated and any(converged(geometry, track, r) for r in event.records):
+            return track
+
+
+def make_directed(geometry):
+    rng = random.Random(2002)
+    writes = geometry.writes(thresh=8, max_miss=2)
+    events = []
+
+    # seeds one and two pitches off
+    for pitches in (1, 2):
+        events.append(close_event(offset_track(rng, geometry, writes, pitches).hits))
+
+    # two hits in one layer, straws eight apart, the far one first
+    track = random_track(rng, geometry)
+    words = list(track.hits)
+    layer = 7
+    true_word = words[layer]
+    straw = (true_word >> 16) & 63
+    other = straw + 8 if straw < 56 else straw - 8
+    words.insert(layer, hit_word(layer, other, rng.randrange(256)))
+    events.append(close_event(words))
+
+    # nine hits in one layer, the ninth dropped
+    track = random_track(rng, geometry)
+    layer = 5
+    straw = (track.hits[layer] >> 16) & 63
+    far = [s for s in range(64) if abs(s - straw) >= 3]
+    crowd = [hit_word(layer, s, rng.randrange(256)) for s in rng.sample(far, 8)]
+    words = track.hits[:layer + 1] + crowd + track.hits[layer + 1:]
+    events.append(close_event(words))
+
+    # layers 24 to 31 inside an event
+    track = random_track(rng, geometry)
+    words = list(track.hits)
+    for bad in range(24, 32):
+        words.insert(3 * (bad - 24) + 1, hit_word(bad, rng.randrange(64), rng.randrange(256)))
+    events.append(close_event(words))
+
+    # events closed by a word of layer 24 to 31
+    for bad in range(24, 32):
+        kind = bad % 3
+        if kind == 0:
+            words = random_track(rng, geometry).hits
+        elif kind == 1:
+            words = []
+        else:
+            words = [noise_word(rng) for _ in range(2)]
+        events.append(words + [hit_word(bad, rng.randrange(64), rng.randrange(256), eoe=1)])
+
+    # plateau of saturated bins, one seed
+    events.append(close_event(plateau_track(rng, geometry, writes).hits))
+
+    # no peak
+    layers = rng.sample(range(model.LAYERS), 3)
+    events.append(close_event([noise_word(rng, layer) for layer in layers]))
+
+    engine = write_case("directed", writes, events,
+                        "offset seeds, slot collisions, full layer, layers 24 to 31, "
+                        "plateau, no peak")
+    assert engine.counters["LAYER_FULL"] == 1
+    assert engine.counters["BAD_LAYER"] == 16
+    assert len(engine.events[13].seeds) == 1
+    assert not engine.events[14].peaks
+
+
+# ----------------------------------------------------------------------
+# Forks
+# ----------------------------------------------------------------------
+
+def fork_properties(event, entries=model.ENTRIES):
+    steps = event.fit.steps
+    forked = [s for s in steps if s.fork is not None]
+    written = [s for s in forked if s.fork_index is not None]
+    adjacent = any(a.fork_index is not None and b.fork_index is not None
+                   and b.cycle == a.cycle + 1 and b.index == a.index + 1
+                   and a.before.layer == b.before.layer
+                   for a, b in zip(written, written[1:]))
+    on_slot = any((s.cycle + model.STEP_LATENCY) % entries == s.fork_index for s in written)
+    return {"written": len(written), "dropped": len(forked) - len(written),
+            "adjacent": adjacent, "on_slot": on_slot}
+
+
+def fork_event(rng, geometry, writes, tracks, noise, want):
+    """An event with the wanted fork properties, from up to 400 attempts."""
+    for _ in range(400):
+        words = []
+        for _ in range(tracks):
+            words += random_track(rng, geometry).hits
+        words += [noise_word(rng) for _ in range(noise)]
+        if max(layer_loads(words)) > model.SLOTS:
+            continue
+        rng.shuffle(words)
+        properties = fork_properties(single_event(writes, words))
+        if all(properties[key] == value for key, value in want.items()):
+            return close_event(words)
+    raise RuntimeError(f"no event with {want}")
+
+
+def make_forks(geometry):
+    rng = random.Random(3003)
+    writes = geometry.writes(thresh=6, max_miss=3)
+    events = [
+        fork_event(rng, geometry, writes, 1, 0, {"dropped": 0, "adjacent": True}),
+        fork_event(rng, geometry, writes, 2, 0, {"adjacent": True}),
+        fork_event(rng, geometry, writes, 1, 24, {"adjacent": True}),
+        fork_event(rng, geometry, writes, 1, 24, {"on_slot": True}),
+        fork_event(rng, geometry, writes, 3, 0, {"adjacent": True}),
+        fork_event(rng, geometry, writes, 2, 12, {}),
+    ]
+    engine = write_case("forks", writes, events,
+                        "forks into free entries, adjacent entries forking at one layer, "
+                        "dropped forks")
+    properties = [fork_properties(event) for event in engine.events]
+    assert any(p["written"] and not p["dropped"] for p in properties)
+    assert any(p["dropped"] for p in properties)
+    assert any(len(event.seeds) == model.MAX_SEEDS for event in engine.events)
+    assert engine.counters["FORKS_DROP"] > 0
+
+
+# ----------------------------------------------------------------------
+# Short event after a long one
+# ----------------------------------------------------------------------
+
+def make_short_after_long(geometry):
+    rng = random.Random(4004)
+    writes = geometry.writes(thresh=6, max_miss=7)
+    events = []
+    for _ in range(4):
+        events.append(long_event(rng, geometry, writes, 1))
+        track = random_track(rng, geometry)
+        events.append(close_event(sorted(rng.sample(track.hits, 10))))
+    engine = write_case("short_after_long", writes, events,
+                        "48-hit events each followed by a 10-hit event")
+    for index, event in enumerate(engine.events):
+        assert len(event.hits) == (48 if index % 2 == 0 else 10)
+
+
+# ----------------------------------------------------------------------
+# Random
+# ----------------------------------------------------------------------
+
+def make_random(geometry):
+    rng = random.Random(5005)
+    writes = geometry.writes(thresh=5, max_miss=3)
+    events = []
+    for _ in range(16):
+        count = rng.randint(1, 60)
+        words = []
+        for _ in range(rng.choice((0, 1, 1, 2))):
+            track = random_track(rng, geometry, slope_limit=120, complete=False)
+            words += [w for w in track.hits if rng.random() < 0.9]
+        if rng.random() < 0.25:
+            layer = rng.randrange(model.LAYERS)
+            words += [noise_word(rng, layer) for _ in range(rng.randint(6, 11))]
+        while len(words) < count:
+            if rng.random() < 0.05:
+                words.append(hit_word(rng.randrange(24, 32), rng.randrange(64), rng.randrange(256)))
+            else:
+                words.append(noise_word(rng))
+        rng.shuffle(words)
+        words = words[:count]
+        reserved_mask = 0x60C0FF00
+        words = [w | (rng.getrandbits(32) & reserved_mask) for w in words]
+        events.append(close_event(words))
+    write_case("random", writes, events,
+               "random hit counts from 1 to 60, noise, crowded layers, reserved bits")
+
+
+# ----------------------------------------------------------------------
+# Tables through the register interface
+# ----------------------------------------------------------------------
+
+def make_axi_tables():
+    rng = random.Random(6006)
+    geometry = register_test_geometry()
+    thresh, max_miss = 8, 2
+
+    # two fit parameters written twice
+    writes = [(0x010, 0xFFFF), (0x020, 1)]
+    writes += geometry.writes(thresh, max_miss)[:6]
+
+    # layer table, a wrong value first on every third layer
+    for layer in range(model.LAYERS):
+        word_a, word_b = geometry.layer_words(layer)
+        if layer % 3 == 0:
+            writes.append((0x100 + 8 * layer, rng.getrandbits(32)))
+            writes.append((0x104 + 8 * layer, rng.getrandbits(32)))
+        writes.append((0x104 + 8 * layer, word_b))
+        writes.append((0x100 + 8 * layer, word_a))
+
+    # radius words in shuffled order, each low half then high half
+    drifts = list(range(256))
+    rng.shuffle(drifts)
+    for position, drift in enumerate(drifts):
+        word = geometry.radius_word(drift)
+        if position % 16 == 0:
+            garbage = rng.getrandbits(64)
+            writes.append((0x800 + 8 * drift, garbage & 0xFFFFFFFF))
+            writes.append((0x804 + 8 * drift, garbage >> 32))
+        if position % 16 == 5:
+            writes.append((0x800 + 8 * drifts[0], rng.getrandbits(32)))
+        writes.append((0x800 + 8 * drift, word & 0xFFFFFFFF))
+        writes.append((0x804 + 8 * drift, word >> 32))
+
+    config = model.Config()
+    for address, data in writes:
+        config.write(address, data)
+    assert config.radius == [geometry.radius_word(d) for d in range(256)]
+
+    track = random_track(rng, geometry)
+    words = track.hits + [noise_word(rng) for _ in range(6)]
+    rng.shuffle(words)
+    write_case("axi_tables", writes, [close_event(words)],
+               "tables loaded out of order with overwrites and half-word radius writes")
+
+
+# ----------------------------------------------------------------------
+# README
+# ----------------------------------------------------------------------
+
+def rst_table(rows):
+    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    for row in rows[1:]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+DIRECTED_EVENTS = [
+    ("0", "single track, first seed one pitch off at layer 0, converges"),
+    ("1", "single track, first seed two pitches off at layer 0, converges"),
+    ("2", "track with a second hit eight straws away in layer 7, arriving first"),
+    ("3", "track with eight more hits in layer 5, the last of them dropped"),
+    ("4", "track with one word of each layer 24 to 31 inside the event"),
+    ("5 to 12", "closed by a word of layer 24 to 31 in turn, holding a track (24, 27, 30), "
+                "nothing (25, 28, 31) or two noise hits (26, 29)"),
+    ("13", "track whose peak and next angle bin are both 15, one seed"),
+    ("14", "three hits and no peak"),
+]
+
+FORK_EVENTS = [
+    ("0", "one track, forks into free entries and none dropped"),
+    ("1", "two tracks, entries 0 and 1 fork at layer 0 into adjacent entries"),
+    ("2", "one track and 24 noise hits, 16 seeds, forks dropped"),
+    ("3", "as event 2, and a fork is written into the entry of the slot being "
+          "considered in that cycle"),
+    ("4", "three tracks"),
+    ("5", "two tracks and 12 noise hits"),
+]
+
+
+def write_readme():
+    cases = [("Case", "Events", "Hit words", "Records", "THRESH", "MAX_MISS", "Contents")]
+    cases += [(name, str(events), str(words), str(records), str(thresh), str(max_miss), purpose)
+              for name, events, words, records, thresh, max_miss, purpose in SUMMARY]
+    directed = [("Event", "Contents")] + DIRECTED_EVENTS
+    forks = [("Event", "Contents")] + FORK_EVENTS
+
+    text = f"""\
+.. ======================================================================
+.. README.rst
+.. Test cases and how to remake them
+.. ======================================================================
+
+==========
+Test cases
+==========
+
+1 Origin
+========
+
+Every case in this folder is written by ``model/gen_cases.py`` from the
+reference model, with fixed random seeds, so a rerun gives the same files.
+To remake them, run from the repository root::
+
+   python3 model/gen_cases.py
+   python3 model/dump_steps.py
+
+The second command rewrites ``lane_steps/`` from the workload and forks
+cases, so it runs after the first. Both need only Python 3.11.
+
+2 Files
+=======
+
+A case folder holds the following files, each with one hex value a line.
+
+============  ==============================================================
+File          Contents
+============  ==============================================================
+meta.hex      config writes, hit words, records, events, seeds of the last
+              event, then three zero words (32 bits each)
+config.hex    AXI writes in order, ``{{addr[11:0], data[31:0]}}``
+hits.hex      hit words of every event in order
+tracks.hex    expected records in the order they leave
+counters.hex  the eight counters at 0x040 to 0x05C after the case
+============  ==============================================================
+
+A case starts from reset, so its first event is event 0 and its counters
+start at zero. The configuration writes are made while the engine is
+stopped and idle, and the run bit is not among them. Every case assumes 18
+candidate entries.
+
+``lane_steps/steps.hex`` holds one Kalman step a line for a testbench of
+the lane alone, with the entry before the step, the layer parameters, the
+layer's directory and radii, and the entry and fork after it. The bit
+layout is given at the top of ``model/dump_steps.py``, and
+``lane_steps/count.hex`` holds the number of lines.
+
+3 Cases
+=======
+
+The cases are listed in the following table.
+
+{rst_table(cases)}
+
+The geometry has 24 layers spaced 222 LSB from z = 2000, with stagger
+alternating 0 and 128, R of 600 and radius tables of slightly different
+scale in each layer group. The gate is 4095 for layers 0 to 7, 640 for
+layers 8 to 11 and 256 beyond, because the first seed of a saturated ridge
+can be several angle bins off the true slope. The fit parameters are
+QXX = 16, QTT = 16, C0XX = 4096 and C0TT = 300. The axi_tables case uses
+its own geometry with negative stagger, reversed layer groups and R varying
+by layer, and writes the tables out of order, with wrong values first and
+a stale radius low half that a later low half replaces.
+
+Each workload event holds one complete track and 24 noise hits. The events
+of the directed case are listed in the following table.
+
+{rst_table(directed)}
+
+The events of the forks case are listed in the following table.
+
+{rst_table(forks)}
+
+The short_after_long case alternates an event of one track and 24 noise
+hits with an event of ten hits of one track. The random case mixes partial
+tracks, noise, crowded layers, layers 24 to 31 and set reserved bits.
+"""
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write(text)
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    geometry = standard_geometry()
+    make_workload(geometry)
+    make_directed(geometry)
+    make_forks(geometry)
+    make_short_after_long(geometry)
+    make_random(geometry)
+    make_axi_tables()
+    write_readme()
+
+
+if __name__ == "__main__":
+    main()

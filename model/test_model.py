@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+# ======================================================================
+# test_model.py
+# Hand-computed checks of the reference model
+# ======================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tubeworm_model as model
+from tubeworm_model import ACTIVE, P, Pv, sat12u, sat16
+
+FAILURES = []
+CHECKS = 0
+
+
+def check(name, got, expected):
+    global CHECKS
+    CHECKS += 1
+    if got != expected:
+        FAILURES.append(f"{name}: got {got}, expected {expected}")
+
+
+# ----------------------------------------------------------------------
+# Rounding and saturation
+# ----------------------------------------------------------------------
+
+check("P(-1,1,1) is -0.5 up to 0", P(-1, 1, 1), 0)
+check("P(-3,1,1) is -1.5 up to -1", P(-3, 1, 1), -1)
+check("P(1,1,1) is 0.5 up to 1", P(1, 1, 1), 1)
+check("P(-6,1,2) is -1.5 up to -1", P(-6, 1, 2), -1)
+check("P(-7,1,2) is -1.75 to -2", P(-7, 1, 2), -2)
+check("P(-5,1,2) is -1.25 to -1", P(-5, 1, 2), -1)
+check("Pv(-300,7,0) unshifted", Pv(-300, 7, 0), -2100)
+check("Pv(-3,1,1)", Pv(-3, 1, 1), -1)
+
+check("sat16 upper", sat16(32768), 32767)
+check("sat16 lower", sat16(-32769), -32768)
+check("sat16 at limit", sat16(-32768), -32768)
+check("sat12u below zero", sat12u(-1), 0)
+check("sat12u upper", sat12u(4096), 4095)
+
+
+# ----------------------------------------------------------------------
+# Reciprocal and angle tables
+# ----------------------------------------------------------------------
+
+check("BASE[0]", model.RECIP_BASE[0], 32768)
+check("SLOPE[0]", model.RECIP_SLOPE[0], 504)
+check("BASE[63]", model.RECIP_BASE[63], 16513)
+check("SLOPE[63]", model.RECIP_SLOPE[63], 129)
+check("rinv(1)", model.reciprocal(1), (32768, 0))
+check("rinv(3)", model.reciprocal(3), (21845, 1))
+check("rinv(32767)", model.reciprocal(32767), (16385, 14))
+check("rinv(16639), end of segment 0", model.reciprocal(16639), (32266, 14))
+check("rinv(16640), start of segment 1", model.reciprocal(16640), (32264, 14))
+
+check("tan[0]", model.TAN[0], -248)
+check("tan[16]", model.TAN[16], 8)
+check("sec[0] of 22811.31", model.SEC[0], 22811)
+check("sec[16] of 16391.998", model.SEC[16], 16392)
+check("sec[23] of 18094.69", model.SEC[23], 18095)
+
+
+# ----------------------------------------------------------------------
+# Peak scan
+# ----------------------------------------------------------------------
+
+def histogram(cells):
+    counts = [[0] * model.BINS for _ in range(model.ANGLES)]
+    for (a, j), value in cells.items():
+        counts[a][j] = value
+    return counts
+
+
+square = {(5, 3): 15, (5, 4): 15, (6, 3): 15, (6, 4): 15}
+check("plateau gives its first bin", model.find_peaks(histogram(square), 8), [(5, 3)])
+
+rising = {(10, 7): 9, (10, 8): 9, (11, 8): 12}
+check("later higher neighbour wins", model.find_peaks(histogram(rising), 8), [(11, 8)])
+
+notch = {(0, 0): 15, (1, 0): 15, (2, 0): 15, (2, 1): 15, (2, 2): 15, (1, 2): 15, (0, 2): 15}
+check("plateau with a notch gives two peaks", model.find_peaks(histogram(notch), 8),
+      [(0, 0), (0, 2)])
+
+check("below threshold", model.find_peaks(histogram({(3, 3): 7}), 8), [])
+
+
+# ----------------------------------------------------------------------
+# Fork timing
+# ----------------------------------------------------------------------
+
+# Seed 0 sits on a hit of radius 8 at layers 0 and 1, so both hypotheses pass
+# there. The other seeds are at least 1024 away and fail the gate.
+config = model.Config(max_miss=7)
+for layer in range(model.LAYERS):
+    config.layers[layer] = model.Layer(z=2000 + 222 * layer, stagger=0, r=600, gate=256)
+directory = [[19] if layer < 2 else [] for layer in range(model.LAYERS)]
+hit_buffer = [0] * 256
+hit_buffer[0] = (19 << 16) | 8
+hit_buffer[8] = (19 << 16) | 8
+
+
+def seed(x):
+    return model.Entry(x=x, t=0, cxx=4096, ctt=300, state=ACTIVE)
+
+
+def issues(result, index):
+    return [(step.cycle, step.before.layer) for step in result.steps if step.index == index]
+
+
+result = model.fit([seed(4992)] + [seed(4992 + 1024 * k) for k in range(1, 16)],
+                   directory, hit_buffer, config)
+forks = [(step.cycle + model.STEP_LATENCY, step.fork_index)
+         for step in result.steps if step.fork is not None]
+check("forks: written cycle and entry", forks, [(17, 16), (35, 17), (51, None)])
+check("fork into 16 first issues at 34", issues(result, 16)[:2], [(34, 1), (52, 2)])
+check("fork written into 17 in its own slot waits a round", issues(result, 17)[:1], [(53, 2)])
+check("one fork dropped", result.forks_dropped, 1)
+
+result = model.fit([seed(4992), seed(4992)], directory, hit_buffer, config)
+layer0 = [(step.index, step.fork_index) for step in result.steps if step.before.layer == 0]
+check("adjacent entries fork at layer 0", layer0, [(0, 2), (1, 3)])
+check("fork into 2 first issues at 20", issues(result, 2)[:1], [(20, 1)])
+check("fork into 3 first issues at 21", issues(result, 3)[:1], [(21, 1)])
+
+
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+
+for failure in FAILURES:
+    print("FAIL " + failure)
+if FAILURES:
+    print(f"{len(FAILURES)} of {CHECKS} checks failed")
+    sys.exit(1)
+print(f"PASS {CHECKS} checks")
