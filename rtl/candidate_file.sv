@@ -164,9 +164,18 @@ module candidate_file #(
   end
 
   // assertions
+  // Assertions are held off until the first reset has acted, so that a
+  // random or unknown start state does not fire them.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // A fork or seed targets a FREE entry and the lane writes an ACTIVE one.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       assert (!(wr0_en && wr1_en && wr0_addr == wr1_addr));
     end
   end

@@ -332,9 +332,18 @@ module hough_seeder (
 
   assign read_word = scan_read ? scan_addr : s3_index;
 
-  one_reader : assert property (@(posedge clk) disable iff (reset) !(s3_valid && scan_read));
+  // Assertions are held off until the first reset has acted, so that a
+  // random or unknown start state does not fire them.
+  logic checks_on = 1'b0;
 
-  read_before_write : assert property (@(posedge clk) disable iff (reset)
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
+  one_reader : assert property (@(posedge clk) disable iff (reset || !checks_on) !(s3_valid && scan_read));
+
+  read_before_write : assert property (@(posedge clk) disable iff (reset || !checks_on)
     (s3_valid || scan_read) |-> !((s4_valid && s4_index == read_word)
                                   || (s5_valid && s5_index == read_word)
                                   || (s6_valid && s6_index == read_word)));

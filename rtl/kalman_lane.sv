@@ -1067,16 +1067,25 @@ module kalman_lane #(
   // Assertions
   // ====================================================================
 
+  // Assertions are held off until the first reset has acted, so that a
+  // random or unknown start state does not fire them.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // An entry still ACTIVE after its write-back issues again E cycles after
   // its previous issue.
   property reissue_after_e;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checks_on)
       $past(wr0_en && wr0_data[101:100] == ACTIVE, E - 17) |-> issue && slot_q == $past(wr0_addr, E - 17);
   endproperty
 
   assert property (reissue_after_e);
 
   // A fit starts only on an idle lane.
-  assert property (@(posedge clk) disable iff (reset) fit_start |-> lane_idle);
+  assert property (@(posedge clk) disable iff (reset || !checks_on) fit_start |-> lane_idle);
 
 endmodule
