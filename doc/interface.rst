@@ -76,15 +76,24 @@ never falls without a transfer, except by ``rst_n``.
 The slave serves one access at a time. A write needs ``s_axi_awvalid`` and
 ``s_axi_wvalid`` together, and both ready signals rise together for one
 cycle. When a read and a write are presented in the same cycle the write is
-served first. Addresses are byte addresses, and bits 1:0 are ignored. A write
-with ``s_axi_wstrb`` other than 4'hF gets SLVERR and has no effect.
+served first. A read is served when ``s_axi_arvalid`` is high and the write
+address and data are not both valid. Addresses are byte addresses, and bits
+1:0 are ignored. A write with ``s_axi_wstrb`` other than 4'hF gets SLVERR
+from the AXI half and never reaches the core, in reset or not. Reserved
+bits read as 0, and every read answered with SLVERR returns 0.
 
 An accepted access is passed to the core domain by a toggle handshake. The
 AXI half toggles a request flag and holds the address, data and direction.
 The core half sees the toggle, commits the access in one ``clk`` cycle,
 holds the response code and read data, and toggles an acknowledge flag. The
 AXI half then raises ``s_axi_bvalid`` or ``s_axi_rvalid``. An access takes
-about five ``axi_clk`` cycles from address to response.
+about six ``axi_clk`` cycles from address to response. Reads of the radius
+table and of the candidate file are answered when their data returns. A core
+reset before then answers them with SLVERR and data 0.
+
+The resets act on the handshake as the specification's section 2.2 says. An
+access committed before a reset keeps its effect: a RADIUS_HI write that has
+committed reaches the SRAM even if either reset follows at once.
 
 5 Registers
 ===========
@@ -99,7 +108,7 @@ effect.
 Address        Name        Access  Reset    Contents
 =============  ==========  ======  =======  ================================================
 0x000          CTRL        RW      0        [0] run
-0x004          STATUS      RO      1        [0] idle, [1] run, [2] fit active,
+0x004          STATUS      RO      0x31     [0] idle, [1] run, [2] fit active,
                                             [3] vote active, [5:4] buffers free (A, B)
 0x008          ID          RO      const    [31:16] 0x4B46, [7:0] E
 0x010          QXX         RWI     0        [15:0] process noise added to Cxx
@@ -141,6 +150,14 @@ word b from the SRAM and returns its half. Radius table reads are RWI too:
 outside the idle state they get SLVERR and return 0. The staging register is
 cleared by ``rst_n``.
 
+5.2 Candidate reads
+-------------------
+
+CAND_A to CAND_D can be read at any time. Entries at E or above are
+unmapped. The value returned is the entry as it stands in the cycle after
+the track output leaves read port 1 free, so a read during a fit sees a
+snapshot, and the order against the lane's writes is free.
+
 6 Requests that meet
 ====================
 
@@ -164,7 +181,7 @@ AXI write of CTRL while running      Takes effect; clearing run lets the current
 Intake and fit on the hit buffers    Each buffer is owned by one stage at a time: intake, then
                                      vote with directory copy, then fit. Intake of event k+2
                                      waits for event k's buffer.
-Directory copy and vote on one       Vote first; the copy uses the other cycles.
+Directory copy and vote on one       Cannot occur: the copy of an event follows its peak scan.
 buffer
 Two forks in one cycle               Cannot occur: the lane writes at most one step a cycle.
 AXI read and write together          Write first.

@@ -235,7 +235,12 @@ For each accepted word:
    (address ``layer * 8 + count``), the layer's count increments and
    ``HITS`` increments.
 4. If ``eoe`` is 1 the event is closed, whatever steps 1 to 3 did:
-   ``EVENTS`` increments and the buffer is handed to the seeder.
+   ``EVENTS`` increments and the buffer is handed to the seeder. An event
+   with no stored hit (only words of layers 24 to 31) still takes an event
+   number, and gives no peak and no record.
+
+The counters of steps 1 to 4 change a few cycles after the word is taken,
+and always before ``idle`` can rise.
 
 5.3 Radius table
 ----------------
@@ -268,11 +273,11 @@ The wire position of straw ``s`` in layer ``l`` is
 
 The straw directory is a copy of the straw numbers of the event being
 fitted, 24 layers by 8 slots of 6 bits in flops, with the counts. The copy
-of event k's straws starts only after the lane has made its last directory
-lookup and hit read for event k-1, and event k's seeds are loaded only after
-the copy is complete. Each candidate therefore sees only its own event's
-directory and buffer. The copy reads the hit buffer in the cycles that the
-seeder leaves free.
+of event k's straws starts only after event k's peak scan and after the
+lane has made its last directory lookup and hit read for event k-1, and
+event k's seeds are loaded only after the copy is complete. Each candidate
+therefore sees only its own event's directory and buffer. Since the copy
+follows the peak scan, it never meets the vote of the same buffer.
 
 A buffer is released to intake when its event's fit has ended (section 11.4),
 or, for an event with no seed, when its peak scan has ended.
@@ -324,13 +329,15 @@ After the last vote of an event the peak finder scans the 512 bins in
 angle-major order (a = 0 to 31, bin j = 0 to 15 within each a). Bin (a, j)
 with count c is a peak when all of the following hold:
 
-- c >= ``THRESH`` (4 bits, section 15 of the interface document)
+- c >= ``THRESH`` (4 bits, interface section 5)
 - c > the count of each earlier neighbour: (a-1, j-1), (a-1, j), (a-1, j+1), (a, j-1)
 - c >= the count of each later neighbour: (a, j+1), (a+1, j-1), (a+1, j), (a+1, j+1)
 
 A neighbour outside 0 <= a <= 31, 0 <= j <= 15 is ignored. The tie-break
-by scan order gives a plateau of equal counts exactly one peak, at its
-first bin in scan order, unless a later neighbour is higher.
+by scan order gives a flat plateau of equal counts one peak, at its first
+bin in scan order. A plateau whose outline is not convex in scan order (a
+notch) can give two. With ``THRESH`` at 0 an empty histogram gives one peak
+at (0, 0), as the rule says.
 
 The first 16 peaks in scan order become seeds 0 to 15. Each further peak
 increments ``PEAKS_DROPPED``. Seed i of peak (a, j) is
@@ -338,7 +345,7 @@ increments ``PEAKS_DROPPED``. Seed i of peak (a, j) is
 .. code-block:: text
 
    x = 1024 * j + 512     t = tan[a]
-   Cxx = C0XX   Cxt = 0   Ctt = C0TT   chi = 0   layer = 0   miss = 0
+   Cxx = sat16(C0XX)   Cxt = 0   Ctt = sat16(C0TT)   chi = 0   layer = 0   miss = 0
 
 The peak scan reads both banks in parallel and queues the seeds in a
 16-entry seed queue, which frees the banks for the next vote before the
@@ -456,7 +463,8 @@ Gates               Result
 ==================  ==========================================================================
 neither passes,     miss: the entry takes (xp, t, cxxp, cxtp, cttp), chi unchanged, miss + 1
 or no valid slot    (saturating at 7). If the new miss count exceeds ``MAX_MISS`` the entry
-                    becomes DEAD and ``KILLED`` increments.
+                    becomes DEAD and ``KILLED`` increments. A DEAD entry keeps the predicted
+                    values, which a debug read shows.
 one passes          the entry takes that hypothesis: (x_h, t_h, cxxu, cxtu, cttu, chi_h)
 both pass           the better hypothesis, the one with the smaller dchi (plus on a tie), is
                     written to the entry; the other is a fork (10.6)
@@ -514,8 +522,10 @@ Cycle   Work
 ----------------
 
 A fork written at T + 17 into entry f first issues at the first cycle
-c >= T + 18 with ``(c - F0) mod E = f``. Forks are picked in write order,
-which is issue order, since the lane writes at most one step a cycle.
+c >= T + 18 with ``(c - F0) mod E = f``. A fork written in the very cycle
+in which its entry's slot comes up therefore waits one whole round. Forks
+are picked in write order, which is issue order, since the lane writes at
+most one step a cycle.
 
 11.4 End of fit
 ---------------

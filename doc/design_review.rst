@@ -1,0 +1,81 @@
+.. ======================================================================
+.. design_review.rst
+.. Plan review findings and their cover
+.. ======================================================================
+
+====================
+Design review record
+====================
+
+1 Method
+========
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and
+pin counts, timing budgets, clocks, power and the design's own hazards) and
+reported faults that they could show. A second set of cases was found later
+by reading the plan and the requirements. Every fault below was fixed in the
+plan or the specification. The last column names the testbench run
+(``+test=NAME``) or flow run that covers it.
+
+2 Findings
+==========
+
+The findings of the first review are listed in the following table.
+
+====  ========  ================================================  ==============================================  ==============================
+Id    Severity  Failing case                                      Fix                                             Covered by
+====  ========  ================================================  ==============================================  ==============================
+O1    high      A seed one straw pitch off its track read the     A straw directory of the fitted event (24 x 8   ``directed`` (seeds one and
+                wrong straw at every layer, because the lane      straws) is searched for the hit nearest the     two pitches off)
+                read only the slot of the predicted straw.        prediction.
+O2    high      Hits stored at {layer, straw[2:0]} collided for   Eight slots a layer in arrival order; a ninth   ``directed`` (straws eight
+                straws eight apart, losing about 5 of 48 hits.    hit is dropped and counted in LAYER_FULL.       apart, nine hits in a layer)
+O3,   high      With 12 to 15 entries a full event needs two      E = 18; all seeds are loaded before a fit       ``workload``
+B1              fitting rounds (855 cycles an event); with 16     starts; forks take only free entries.           (``FIGURE event_cycles``),
+                every fork is dropped.                                                                            ``forks``
+O4    medium    A 32-bit write to the 64-bit radius table with    The low half is staged and the whole word is    ``axi_regs`` (halves written
+                no mask overwrote the other half.                 written with the high half.                     alone and read back)
+O5,   medium    Tables could not be loaded under traffic, and a   ``run`` bit (reset 0) and ``idle`` status;      ``axi_regs`` (writes while
+L3              table write could meet an intake read on the      table writes only while stopped and idle,       running get SLVERR)
+                radius table's single port.                       checked in the commit cycle.
+L1    high      A reset of one domain alone left the request and  The toggle pair is reset by the AXI reset       ``reset_axi``,
+                acknowledge toggles out of step, so a write was   only; during the core reset the core half       ``reset_traffic``
+                replayed or the next access hung.                 answers SLVERR and commits nothing.
+L2    high      The Hough banks are not reset, so a reset         A touched flag for each bank word, cleared by   ``reset_traffic`` (mid-vote),
+                mid-vote left counts that seeded ghosts.          reset and at each vote start.                   four-state run
+L4    medium    Layers 24 to 31 indexed past the slot range and   Such words are counted and dropped; their end   ``directed``
+                the layer table.                                  flag still closes the event.
+L5    medium    Candidate entries behind clock gates kept stale   State flags on the ungated clock; the           ``reset_traffic`` (mid-fit),
+                state through a synchronous reset.                registered reset is ORed into every gate        four-state run
+                                                                  enable.
+B2    medium    The unit estimates left out hold buffers and      Re-estimated at about 60,000 cells; the first   first synthesis, runs/
+                reset trees and undercounted the lane.            synthesis gives the figure.
+B3    medium    The fake SRAM Liberty draws 2.6 to 5.2 mW, over   Each SRAM clock is gated by its enable; two M5  signoff ir; own drop report
+                the 1.5 mW booked, and M6 cannot reach the        strap pairs cross every macro.                  with Liberty power
+                macros' M4 supply pins.
+====  ========  ================================================  ==============================================  ==============================
+
+3 Second review cases
+=====================
+
+The cases of the second review are listed in the following table.
+
+====  ========  ================================================  ==============================================  ==============================
+Id    Severity  Failing case                                      Fix                                             Covered by
+====  ========  ================================================  ==============================================  ==============================
+S1    high      A short event voted during a long fit overwrote   The copy of event k's straws starts after the   ``short_after_long``
+                the only straw directory while the lane still     lane's last lookup for event k-1; seeds load
+                used it.                                          after the copy.
+S2    high      Which forks survive depended on track             A fit starts with all seeds loaded; entries     ``backpressure`` (same
+                back-pressure, so results could not match the     freed by the track output are never reused      records with random
+                model.                                            within an event.                                ``trk_ready`` and debug reads)
+S3    medium    Saturated counts form plateaus; a strict rule     A peak must exceed its earlier neighbours and   ``directed`` (saturated
+                finds no seed and a loose one finds many.         equal or exceed its later ones.                 plateau gives one seed)
+S4    medium    Early forks took entries that late seeds          All seeds are loaded before the fit starts.     ``workload``, ``forks``
+                needed, forcing a second fitting round.
+S5    medium    A write committed just before the core reset      Only the AXI reset clears the toggle pair;      ``reset_axi`` (a reset in
+                was answered SLVERR.                              during the core reset pending accesses are
+                                                                  answered SLVERR without effect.                 every cycle of an access),
+                                                                                                                  ``reset_traffic``
+====  ========  ================================================  ==============================================  ==============================
