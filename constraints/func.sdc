@@ -1,0 +1,38 @@
+# ======================================================================
+# constraints/func.sdc
+# Functional mode clocks and scan state
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------
+create_clock -name clk -period 1041.6 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# AXI clock
+# ----------------------------------------------------------------------
+# The chip divides axi_clk from clk, so both edges line up at the ports and
+# every path between the two is timed, with no clock groups.
+create_clock -name axi_clk -period 2083.2 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [get_clocks axi_clk]
+set_clock_uncertainty -hold  8  [get_clocks axi_clk]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+# Scan shift is off in functional mode: scan_en is held at 0 so that only
+# the functional data inputs of the scan flops are timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# Chains 0 to 6 hold clk flops and chain 7 the axi_clk flops. Their ports
+# carry nothing in this mode and get half a period each way.
+set_input_delay  -clock clk     -max 520.8  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay  -clock clk     -min 0      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk     -max 520.8  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk     -min 0      [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  -clock axi_clk -max 1041.6 [get_ports {scan_in[7]}]
+set_input_delay  -clock axi_clk -min 0      [get_ports {scan_in[7]}]
+set_output_delay -clock axi_clk -max 1041.6 [get_ports {scan_out[7]}]
+set_output_delay -clock axi_clk -min 0      [get_ports {scan_out[7]}]

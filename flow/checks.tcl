@@ -1,0 +1,117 @@
+# ======================================================================
+# flow/checks.tcl
+# Stage checks and checkpoint writing
+# ======================================================================
+
+proc to_um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc to_dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc flow_macros {{master_name *}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $master_name [$master getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -index 0 $found] { lindex $pair 1 }]
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+# Every endpoint is timed and every port has its delay.
+proc flow_check_constraints {} {
+    if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops]} {
+        error "constraints leave parts of the design untimed"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+# Each macro is fixed inside the die, on the manufacturing grid, and
+# overlaps no other macro.
+proc flow_check_macros {} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set grid  [[[ord::get_db] getTech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [flow_macros] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { error "macro $name is not fixed" }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+            error "macro $name lies outside the die"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} { error "macro $name is off the manufacturing grid" }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} { error "macros $name and $other overlap" }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    if {![llength $boxes]} { error "the design has no macros" }
+}
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+# Every supply pin of every instance is on VDD or VSS, and both nets form
+# one connected grid with block pins. Until the cells are legalized only
+# the grid itself can be checked.
+proc flow_check_supplies {{cells_legal 1}} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} { error "[llength $open] supply pins are unconnected, such as [lrange $open 0 4]" }
+    foreach net {VDD VSS} {
+        if {$cells_legal} {
+            check_power_grid -net $net
+        } else {
+            check_power_grid -net $net -floorplanning
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------
+# The database serves the next stage, the DEF the sign-off command and the
+# pictures, and the report the run table.
+proc flow_write_checkpoint {stage_dir figures} {
+    global design stage_start
+    file mkdir $stage_dir
+    write_db  $stage_dir/$design.odb
+    write_def $stage_dir/$design.def
+    set block [ord::get_db_block]
+    set cells 0
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} continue
+        incr cells
+        set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+    dict set figures cells    $cells
+    dict set figures area_um2 [format %.1f $area]
+    dict set figures seconds  [expr {[clock seconds] - $stage_start}]
+    set report [open $stage_dir/figures.txt w]
+    dict for {key value} $figures { puts $report [format "%-22s %s" $key $value] }
+    close $report
+    dict for {key value} $figures { puts [format "figure %-22s %s" $key $value] }
+}
