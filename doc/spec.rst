@@ -582,3 +582,136 @@ records of consecutive events over a sustained run, and prints it as
 cycles earlier, with no logic and no stall. The two flop stages have no
 reset, lie in strips along the north and south edges, and bit k keeps one x
 position on both edges.
+
+15 Implementation
+=================
+
+15.1 Size and entry count
+-------------------------
+
+The first synthesis of the whole design at E = 18 gave 52,057 cells and
+8,001.6 um2 of standard cells, with 12,960 flops, against the estimate of
+52,000 cells. One entry of the candidate file costs about 366 cells, so
+E = 19 would give about 52,420. E = 18 is therefore the count nearest the
+estimate, and it is also the smallest count that keeps one fitting round
+for 16 seeds with two entries for forks. Cells per unit are listed in the
+following table.
+
+====================  ======  =========  ======  ============  =================
+Unit                  Cells   Area um2   Flops   Gated flops   Plan estimate
+====================  ======  =========  ======  ============  =================
+kalman_lane           22,839  3,389.6    4,597   0             28,000
+candidate_file        6,597   1,155.0    2,046   2,004         8,400
+config_regs           5,258   792.6      1,693   0             5,000 (with AXI)
+hough_seeder          5,183   736.9      913     0             6,000
+hit_buffers           2,984   596.2      1,449   1,152         3,500
+peak_finder           2,761   369.7      485     0             3,000
+track_output          1,503   277.4      546     0             1,500
+axi_core, axi_slave   1,726   265.2      319     0             (in config_regs)
+top level             1,163   59.5       2       0             1,400 (control)
+readout_pipe          795     166.1      530     0             600
+intake                785     113.8      207     0             1,400
+event_control         463     79.6       173     0             (in control)
+Total                 52,057  8,001.6    12,960  3,156         about 60,000
+====================  ======  =========  ======  ============  =================
+
+The plan's total included 1,600 cells of hold buffers, which are added in
+layout and are not in this count.
+
+15.2 Outline
+------------
+
+The outline is sized for 53% utilization of the core by the standard cells
+after synthesis, counted at the area of their scan twins, and the five
+macros:
+
+.. code-block:: text
+
+   cells as scan flops      8,946.4 um2
+   macros                   1,872.6 um2
+   core area                (8,946.4 + 1,872.6) / 0.53 = 20,413 um2
+   die                      170.640 x 121.770 um (1.401 : 1)
+   core                     die less 0.432 um at the sides, 0.540 um at top and bottom
+   utilization              52.8%
+
+The flow computes these figures from the netlist each time it builds the
+floorplan, and the floorplan check holds them to 53% +- 1 point and
+1.4 : 1.
+
+15.3 Macros and pins
+--------------------
+
+The east edge carries no pins and holds the memory spine. The macros are
+placed as follows.
+
+==================  =====================  ===========  =================================
+Macro               Place                  Orientation  Reason
+==================  =====================  ===========  =================================
+Hit buffer A        north-east, flush east  R0           pins face the lane in the centre
+Hit buffer B        south-east, flush east  R0           pins face the lane in the centre
+Radius table        north, 15 um west of A MY           pins face the intake channel
+Hough bank 0        south-west, flush west MY           pins face the seeder
+Hough bank 1        above bank 0           MY           pins face the seeder
+==================  =====================  ===========  =================================
+
+Each macro has a halo of 1.08 um, and a soft blockage on its pin side wide
+enough for five hold buffers on every driven input at half fill. The hit
+stream pins lie on the north edge over the intake channel between the
+radius table and hit buffer A (x 146.8 to 161.8 um). The readout bus enters
+on the north edge and leaves on the south edge over x 10.5 to 115 um (the
+plan's 10 to 110 um scaled to the real width), bit k at the same x on both
+edges, on M5. The track record pins lie on the south edge, centre-east. The
+AXI, clock, reset and scan pins lie in the upper half of the west edge,
+because the Hough banks block M4 along its lower half. The readout
+registers are kept in strips along the north edge (stage 1) and the south
+edge (stage 2) over the bus span.
+
+15.4 Power grid
+---------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um and an M8 and
+M9 mesh of 1.6 um straps at 8 um. The M9 straps are the block's supply
+pins. The macros' supply pins are horizontal M4, which only M5 can join, so
+each macro has its own M5 straps at 2.16 um, which gives at least two pairs
+over every macro. The static drop budget is 2% of the supply on each rail,
+with 1.5 mW booked for each SRAM macro. The fake SRAM Liberty draws 2.6 mW
+(single port) to 5.2 mW (two clocks) at 960 MHz with a free clock, so the
+drop is also reported with Liberty's SRAM power, as an estimate.
+
+15.5 Clocks and budgets
+-----------------------
+
+Both clock trees start at their west ports and are balanced to each other,
+because the clocks are edge-aligned at the ports and every path between
+them is timed. The SRAM clock pins hang on the register tree. Port delays
+count from the mean clock arrival at the registers, so the port registers
+are kept near the mean latency.
+
+The port budgets leave the following time inside the block in one
+``clk`` period (1,041.6 ps) after the 30 ps setup uncertainty.
+
+============  ===========  ==========================================
+Interface     Outside      Inside, for input wire, logic and setup
+============  ===========  ==========================================
+hit stream    420 ps       591.6 ps
+track port    570 ps       441.6 ps from the register to the pin
+readout bus   470 ps       541.6 ps each way, one flop each side
+AXI           1,040 ps     1,013.2 ps of the 2,083.2 ps axi_clk period
+============  ===========  ==========================================
+
+Inputs are driven by a BUFx4 cell (a neighbouring block's port buffer) and
+the clock ports by a BUFx8 cell (a leaf of the chip's clock tree). Each
+output drives 10 fF, a BUFx4 input and about 50 um of wire. Derates are 5%
+early and late on cells and nets, and 10% on the SRAM macros, whose views
+are typical only. Every timing figure through an SRAM is therefore an
+estimate.
+
+15.6 Cells
+----------
+
+Synthesis maps to RVT, LVT and SLVT cells, with flops and clock buffers in
+RVT. SLVT is limited to 28% of cells, and the first synthesis used 5.3%.
+Each candidate-file entry has its own clock gate (an ICG cell behind the
+``clock_gate`` wrapper), so 97.9% of the file's flops are gated, against
+the target of 90%. The state flags of the entries run on the ungated clock.
