@@ -19,7 +19,7 @@ MAX_WRITES = 1024
 MAX_WORDS  = 8192
 MAX_TRACKS = 2048
 
-STANDARD_GATES = [4095] * 8 + [640] * 4 + [256] * 12
+STANDARD_GATES = [4095] + [144] * 23
 
 
 # ----------------------------------------------------------------------
@@ -30,7 +30,7 @@ class Geometry:
     """One sector: layer table, radius table and fit parameters."""
 
     def __init__(self, z, stagger, r, gate, group, radius_gain,
-                 qxx=16, qtt=16, c0xx=4096, c0tt=300):
+                 qxx=16, qtt=16, c0xx=32767, c0tt=32767):
         self.z = z
         self.stagger = stagger
         self.r = r
@@ -75,9 +75,9 @@ class Geometry:
 
 def standard_geometry():
     layers = range(model.LAYERS)
-    return Geometry(z=[2000 + 222 * l for l in layers],
+    return Geometry(z=[222 * l for l in layers],
                     stagger=[128 * (l % 2) for l in layers],
-                    r=[600] * model.LAYERS,
+                    r=[64] * model.LAYERS,
                     gate=list(STANDARD_GATES),
                     group=[l // 6 for l in layers],
                     radius_gain=[128, 131, 134, 137])
@@ -85,9 +85,9 @@ def standard_geometry():
 
 def register_test_geometry():
     layers = range(model.LAYERS)
-    return Geometry(z=[1980 + 223 * l for l in layers],
+    return Geometry(z=[223 * l for l in layers],
                     stagger=[-96 if l % 2 else 32 for l in layers],
-                    r=[560 + 16 * (l % 5) for l in layers],
+                    r=[56 + 8 * (l % 5) for l in layers],
                     gate=list(STANDARD_GATES),
                     group=[3 - l // 6 for l in layers],
                     radius_gain=[126, 130, 133, 129])
@@ -273,6 +273,111 @@ def plateau_track(rng, geometry, writes):
             return track
 
 
+def crowded_event(rng, geometry, writes, placements):
+    """An event from crowded_words whose fit finds every placed slot pair
+    as the two nearest slots of some step, from up to 400 attempts."""
+    config = model.Config()
+    for address, data in writes:
+        config.write(address, data)
+    wanted = {tuple(sorted(pair[:2])) for pair in placements.values()}
+    for _ in range(400):
+        words = crowded_words(rng, geometry, placements)
+        pairs, chosen = nearest_pairs(single_event(writes, words), config)
+        if wanted <= pairs and (21 not in placements or (21, placements[21][0]) in chosen):
+            return close_event(words)
+    raise RuntimeError(f"no crowded event for {placements}")
+
+
+def crowded_words(rng, geometry, placements):
+    """One complete track with eight hits in some layers.
+
+    placements maps a layer to (track slot, near slot, tie): the track's
+    hit and a hit one straw away (on the same straw when tie is set) take
+    those two slots, and six hits at least four straws away fill the
+    others. Every other layer holds the track's hit alone.
+    """
+    track = random_track(rng, geometry)
+    layers = []
+    for layer, word in enumerate(track.hits):
+        if layer not in placements:
+            layers.append([word])
+            continue
+        track_slot, near_slot, tie = placements[layer]
+        straw = (word >> 16) & 63
+        if tie:
+            near_straw = straw
+        else:
+            near_straw = straw + rng.choice((-1, 1))
+            if not 0 <= near_straw < 64:
+                near_straw = 2 * straw - near_straw
+        drift = word & 255
+        near_drift = rng.choice([d for d in range(256) if abs(d - drift) > 40])
+        far = rng.sample([s for s in range(64) if abs(s - straw) >= 4], 6)
+        slots = [hit_word(layer, s, rng.randrange(256)) for s in far]
+        near = hit_word(layer, near_straw, near_drift)
+        for slot, value in sorted(((track_slot, word), (near_slot, near))):
+            slots.insert(slot, value)
+        layers.append(slots)
+
+    # random interleaving of the layers, slot order kept within each
+    words = []
+    while any(layers):
+        layer = rng.choice([l for l in range(model.LAYERS) if layers[l]])
+        words.append(layers[layer].pop(0))
+    return words
+
+
+def crowded_placements(rng):
+    """Placements for seven crowded events with four full layers each from
+    layer 8 on, every slot pair once, the track's hit in either slot of its
+    pair and a tie in a quarter of the layers."""
+    pairs = [(i, j) for i in range(model.SLOTS) for j in range(i + 1, model.SLOTS)]
+    rng.shuffle(pairs)
+    events = []
+    for start in range(0, len(pairs), 4):
+        layers = rng.sample(range(8, 21), 4)
+        placements = {}
+        for layer, (i, j) in zip(layers, pairs[start:start + 4]):
+            if rng.random() < 0.5:
+                i, j = j, i
+            placements[layer] = (i, j, rng.random() < 0.25)
+        events.append(placements)
+
+    # The track's hit sits in slot 4 of layer 21, and slot 4 of layer 23,
+    # copied later, holds a far hit, so that a wrong directory write to
+    # layer 21 slot 4 moves the fit.
+    events[0][21] = (4, 7, False)
+    events[0][23] = (0, 1, False)
+    return events
+
+
+def nearest_pairs(event, config):
+    """Slot pairs that were the two nearest of a full layer in some step, with
+    different straws or radii, and the slots chosen in each layer."""
+    directory = [[] for _ in range(model.LAYERS)]
+    radii = [[] for _ in range(model.LAYERS)]
+    for layer, straw, radius in event.hits:
+        directory[layer].append(straw)
+        radii[layer].append(radius)
+    pairs = set()
+    chosen = set()
+    for step in event.fit.steps:
+        layer = step.before.layer
+        straws = directory[layer]
+        if not straws:
+            continue
+        xp = model.predict(step.before, step.params, config)[0]
+        chosen.add((layer, model.choose_slot(xp, straws, step.params.stagger)))
+        if len(straws) < model.SLOTS:
+            continue
+        order = sorted(range(len(straws)),
+                       key=lambda i: (abs(xp - model.wire(straws[i], step.params.stagger)), i))
+        first, second = order[:2]
+        if (straws[first], radii[layer][first]) != (straws[second], radii[layer][second]):
+            pairs.add(tuple(sorted((first, second))))
+    return pairs, chosen
+
+
 def make_directed(geometry):
     rng = random.Random(2002)
     writes = geometry.writes(thresh=8, max_miss=2)
@@ -326,13 +431,25 @@ def make_directed(geometry):
     layers = rng.sample(range(model.LAYERS), 3)
     events.append(close_event([noise_word(rng, layer) for layer in layers]))
 
+    # full layers, the track's hit and a near one in varying slots
+    for placements in crowded_placements(rng):
+        events.append(crowded_event(rng, geometry, writes, placements))
+
     engine = write_case("directed", writes, events,
                         "offset seeds, slot collisions, full layer, layers 24 to 31, "
-                        "plateau, no peak")
+                        "plateau, no peak, nearest-slot pairs")
     assert engine.counters["LAYER_FULL"] == 1
     assert engine.counters["BAD_LAYER"] == 16
     assert len(engine.events[13].seeds) == 1
     assert not engine.events[14].peaks
+    pairs = set()
+    chosen = set()
+    for event in engine.events[15:]:
+        event_pairs, event_chosen = nearest_pairs(event, engine.config)
+        pairs |= event_pairs
+        chosen |= event_chosen
+    assert len(pairs) == model.SLOTS * (model.SLOTS - 1) // 2, sorted(pairs)
+    assert (21, 4) in chosen
 
 
 # ----------------------------------------------------------------------
@@ -349,7 +466,8 @@ def fork_properties(event, entries=model.ENTRIES):
                    for a, b in zip(written, written[1:]))
     on_slot = any((s.cycle + model.STEP_LATENCY) % entries == s.fork_index for s in written)
     return {"written": len(written), "dropped": len(forked) - len(written),
-            "adjacent": adjacent, "on_slot": on_slot}
+            "adjacent": adjacent, "on_slot": on_slot,
+            "full": len(event.seeds) == model.MAX_SEEDS, "drops": len(forked) > len(written)}
 
 
 def fork_event(rng, geometry, writes, tracks, noise, want):
@@ -374,8 +492,8 @@ def make_forks(geometry):
     events = [
         fork_event(rng, geometry, writes, 1, 0, {"dropped": 0, "adjacent": True}),
         fork_event(rng, geometry, writes, 2, 0, {"adjacent": True}),
-        fork_event(rng, geometry, writes, 1, 24, {"adjacent": True}),
-        fork_event(rng, geometry, writes, 1, 24, {"on_slot": True}),
+        fork_event(rng, geometry, writes, 1, 24, {"adjacent": True, "full": True, "drops": True}),
+        fork_event(rng, geometry, writes, 1, 24, {"on_slot": True, "full": True}),
         fork_event(rng, geometry, writes, 3, 0, {"adjacent": True}),
         fork_event(rng, geometry, writes, 2, 12, {}),
     ]
@@ -487,6 +605,46 @@ def make_axi_tables():
 
 
 # ----------------------------------------------------------------------
+# Radii over the whole 16-bit range
+# ----------------------------------------------------------------------
+
+class WideRadiusGeometry(Geometry):
+    """Radius tables that reach 0xFFFF: a rising and a falling ramp, a
+    scattered table and the standard one."""
+
+    def radius(self, drift, group):
+        if group == 0:
+            return 257 * drift
+        if group == 1:
+            return 0xFFFF - 257 * drift
+        if group == 2:
+            return (drift * 40503 + 4660) & 0xFFFF
+        return super().radius(drift, group)
+
+
+def make_radius_range():
+    rng = random.Random(7007)
+    layers = range(model.LAYERS)
+    geometry = WideRadiusGeometry(z=[222 * l for l in layers],
+                                  stagger=[128 * (l % 2) for l in layers],
+                                  r=[64] * model.LAYERS,
+                                  gate=list(STANDARD_GATES),
+                                  group=[l % 4 for l in layers],
+                                  radius_gain=[128] * 4)
+    writes = geometry.writes(thresh=1, max_miss=7)
+    events = []
+    for count in (1, 1, 1, 2, 2, 2, 3, 4, 6, 8):
+        events.append(close_event([noise_word(rng) for _ in range(count)]))
+    engine = write_case("radius_range", writes, events,
+                        "radius tables up to 0xFFFF, few hits an event, every peak a seed")
+
+    # radii above 32767 stored and voted
+    wide = [radius for event in engine.events for _, _, radius in event.hits if radius > 32767]
+    assert len(wide) >= 4
+    assert engine.counters["TRACKS"] > 0
+
+
+# ----------------------------------------------------------------------
 # README
 # ----------------------------------------------------------------------
 
@@ -510,6 +668,10 @@ DIRECTED_EVENTS = [
                 "nothing (25, 28, 31) or two noise hits (26, 29)"),
     ("13", "track whose peak and next angle bin are both 15, one seed"),
     ("14", "three hits and no peak"),
+    ("15 to 21", "track with four layers of eight hits from layer 8 on: its own hit and one a straw "
+                 "away, or on the same straw, in two slots and far hits in the rest, every slot pair "
+                 "once; event 15 also holds its hit in slot 4 of layer 21 and a far hit in slot 4 of "
+                 "layer 23"),
 ]
 
 FORK_EVENTS = [
@@ -587,15 +749,19 @@ The cases are listed in the following table.
 
 {rst_table(cases)}
 
-The geometry has 24 layers spaced 222 LSB from z = 2000, with stagger
-alternating 0 and 128, R of 600 and radius tables of slightly different
-scale in each layer group. The gate is 4095 for layers 0 to 7, 640 for
-layers 8 to 11 and 256 beyond, because the first seed of a saturated ridge
-can be several angle bins off the true slope. The fit parameters are
-QXX = 16, QTT = 16, C0XX = 4096 and C0TT = 300. The axi_tables case uses
-its own geometry with negative stagger, reversed layer groups and R varying
-by layer, and writes the tables out of order, with wrong values first and
-a stale radius low half that a later low half replaces.
+The geometry has 24 layers spaced 222 LSB from z = 0, so the first layer
+is the reference plane of the seeds. The stagger alternates 0 and 128, R is
+64 and the radius tables differ slightly in scale from one layer group to
+the next. The fit parameters are QXX = 16, QTT = 16 and C0XX = C0TT =
+32767, the largest seed covariance. The gate is 144 (a chi-square of 9)
+from layer 1 on. Layer 0 keeps a gate of 4095, because a seed taken at the
+first bin of a saturated ridge can be up to 330 slope units and 3,000 LSB
+off at the first layer, which no 16-bit Cxx covers. Since the seed lies on
+the first layer, its first step moves only the position, and the slope is
+fitted from layer 1 on, where C0TT covers its error. The axi_tables case
+uses its own geometry with negative stagger, reversed layer groups and R
+varying by layer, and writes the tables out of order, with wrong values
+first and a stale radius low half that a later low half replaces.
 
 Each workload event holds one complete track and 24 noise hits. The events
 of the directed case are listed in the following table.
@@ -609,6 +775,12 @@ The events of the forks case are listed in the following table.
 The short_after_long case alternates an event of one track and 24 noise
 hits with an event of ten hits of one track. The random case mixes partial
 tracks, noise, crowded layers, layers 24 to 31 and set reserved bits.
+
+The radius_range case keeps the standard layers but assigns the layer
+groups in turn. Its radius table holds a rising ramp (257 times the drift
+bin), a falling ramp, a scattered table and the standard radii, so radii
+reach 0xFFFF. Its events hold one to eight random hits, THRESH is 1 and
+MAX_MISS is 7, so every peak becomes a record.
 """
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(text)
@@ -623,6 +795,7 @@ def main():
     make_short_after_long(geometry)
     make_random(geometry)
     make_axi_tables()
+    make_radius_range()
     write_readme()
 
 

@@ -154,6 +154,9 @@ module tubeworm_kf_tb;
   bit     axi_armed;
   logic [3:0] core_reset_history;
   logic [3:0] axi_reset_history;
+  logic [1:0] both_reset_history;
+  bit         known_armed;
+  int         known_cycles;
 
   // case data
   string       case_name;
@@ -292,6 +295,7 @@ module tubeworm_kf_tb;
   endtask
 
   task automatic finish_bench();
+    $display("[%s] control outputs checked for X and Z in %0d cycles", test_name, known_cycles);
     if (errors == 0) begin
       $display("[%s] done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
@@ -459,6 +463,30 @@ module tubeworm_kf_tb;
         fail($sformatf("bresp unknown: %b", s_axi_bresp));
       if (s_axi_rvalid === 1'b1 && $isunknown(s_axi_rresp))
         fail($sformatf("rresp unknown: %b", s_axi_rresp));
+    end
+  end
+
+  // ====================================================================
+  // Known control outputs
+  // ====================================================================
+
+  // From the second clk edge after both resets have ended, and through
+  // every later reset, no control output may be X or Z.
+  always @(posedge clk) begin
+    both_reset_history = {both_reset_history[0], rst_n === 1'b1 && axi_rst_n === 1'b1};
+  end
+
+  always @(negedge clk) begin : known_outputs
+    if (core_armed && axi_armed && both_reset_history == 2'b11)
+      known_armed = 1'b1;
+    if (known_armed) begin
+      if ($isunknown({hit_ready, trk_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                      s_axi_rvalid, rdo_out_valid, scan_out}))
+        fail($sformatf({"control output unknown: hit_ready %b trk_valid %b awready %b wready %b bvalid %b ",
+                        "arready %b rvalid %b rdo_out_valid %b scan_out %b"},
+                       hit_ready, trk_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                       s_axi_rvalid, rdo_out_valid, scan_out));
+      known_cycles = known_cycles + 1;
     end
   end
 
@@ -1645,11 +1673,16 @@ module tubeworm_kf_tb;
         plan.push_back("start 2");
         plan.push_back("registers");
         plan.push_back("case axi_tables 1 10 0 100 1 0 0 1");
+        plan.push_back("case radius_range 1 0 0 100 0 0 0 1");
       end
       "reset_axi": begin
         plan.push_back("start 1");
         plan.push_back("sweep directed");
         plan.push_back("case directed 0 10 1 70 0 0 0 0");
+      end
+      "fourstate": begin
+        plan.push_back("start 0");
+        plan.push_back("case axi_tables 0 0 0 100 0 0 0 0");
       end
       "reset_traffic": begin
         plan.push_back("start 0");
@@ -1738,6 +1771,9 @@ module tubeworm_kf_tb;
     axi_armed = 1'b0;
     core_reset_history = 4'hF;
     axi_reset_history = 4'hF;
+    both_reset_history = 2'b00;
+    known_armed = 1'b0;
+    known_cycles = 0;
     rdo_cycles = 0;
     axi_busy = 1'b0;
     axi_start_now = 1'b0;
