@@ -49,7 +49,9 @@ foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir /opt/signoff $sdc }
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide eqcheck from the RTL to this netlist; they leave
+# the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist -flat -paths $netlist
 report_results         > $out_dir/results.txt

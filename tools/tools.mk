@@ -12,13 +12,15 @@ SYNTH_CMD     = gatesyn tools/synth.tcl
 # ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
-PNR_CMD       = laypnr -threads $(THREADS) -exit
+PNR_HOOKS     = tools/pnr_hooks.tcl
+PNR_CMD       = PNR_HOOKS=$(PNR_HOOKS) laypnr -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------
 # Open tools
 # ----------------------------------------------------------------------
 OPENROAD_CMD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEW_CMD      = QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD)
+KLAYOUT_CMD   = klayout -zz
 
 # ----------------------------------------------------------------------
 # Log checks
