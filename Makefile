@@ -20,10 +20,11 @@ design_key   = $(shell python3 -c 'import functools, json, sys; \
 RTL_FILES   := $(call design_key,files)
 RTL_INCLUDE := $(call design_key,inc)
 FLOW_SDC    := $(call design_key,flow sdc)
+SHIFT_SDC   := constraints/shift.sdc constraints/tubeworm_kf.sdc
 
-export DESIGN BUILD_DIR THREADS FLOW_SDC
+export DESIGN BUILD_DIR THREADS FLOW_SDC SHIFT_SDC
 
-FLOW_COMMON := flow/load.tcl flow/kit.tcl flow/settings.tcl flow/checks.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/load.tcl flow/kit.tcl flow/settings.tcl flow/checks.tcl $(FLOW_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -79,6 +80,53 @@ $(eval $(call layout_stage,global_place,$(BUILD_DIR)/scan/$(DESIGN).odb,STAGE_IN
 $(eval $(call layout_stage,place,$(BUILD_DIR)/global_place/$(DESIGN).odb,STAGE_INPUT_DB))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/place/$(DESIGN).odb,STAGE_INPUT_DB))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/cts/$(DESIGN).odb,STAGE_INPUT_DB))
+$(eval $(call layout_stage,final,$(BUILD_DIR)/route/$(DESIGN).odb,STAGE_INPUT_DB))
+
+# ----------------------------------------------------------------------
+# Stream and hand-off views
+# ----------------------------------------------------------------------
+# The GDS merges the final DEF with the cell layouts. The views come from
+# the final database, the timing models one corner a session.
+FINAL_DB  := $(BUILD_DIR)/final/$(DESIGN).odb
+GDS       := $(BUILD_DIR)/final/$(DESIGN).gds
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef _func.sdc _shift.sdc)
+
+$(GDS): $(FINAL_DB) flow/stream.py
+	$(KLAYOUT_CMD) -r flow/stream.py -rd stream_list=$(BUILD_DIR)/final/stream.txt -rd gds_file=$@ \
+	    > $(BUILD_DIR)/final/stream_log.txt 2>&1 || { tail -20 $(BUILD_DIR)/final/stream_log.txt; exit 1; }
+	@tail -1 $(BUILD_DIR)/final/stream_log.txt
+
+$(VIEW_FILES) &: $(FINAL_DB) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/views_log.txt 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_log.txt; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/liberty.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$(if $(filter SS,$*),slow,fast) STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/liberty.tcl \
+	    > $(VIEWS_DIR)/liberty_$*_log.txt 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_$*_log.txt; exit 1; }
+
+$(BUILD_DIR)/final/layout.png: $(FINAL_DB) flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/final/$(DESIGN).def PICTURE_FILE=$@ \
+	    $(VIEW_CMD) flow/picture.tcl > $(BUILD_DIR)/final/picture_log.txt 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/final/picture_log.txt; exit 1; }
+	@test -s $@
+
+.PHONY: final gds views final-picture
+final:         $(FINAL_DB)
+gds:           $(GDS)
+views:         $(GDS) $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
+final-picture: $(BUILD_DIR)/final/layout.png
+
+# ----------------------------------------------------------------------
+# Global placement netlist and its equivalence with the RTL
+# ----------------------------------------------------------------------
+$(BUILD_DIR)/global_place/$(DESIGN).v: $(BUILD_DIR)/global_place/$(DESIGN).odb scripts/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(@D)/netlist_log.txt 2>&1 \
+	    || { tail -20 $(@D)/netlist_log.txt; exit 1; }
+
+include tools/eqcheck.mk
 
 # ----------------------------------------------------------------------
 # Picture
@@ -108,20 +156,31 @@ check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb $(BUILD_DIR)/scan/$(D
 	    || { cat $(BUILD_DIR)/$(CHECK_STAGE)/check_floorplan.txt; exit 1; }
 	@grep -E '^(pass|FAIL)' $(BUILD_DIR)/$(CHECK_STAGE)/check_floorplan.txt
 
+# Each faulty copy must fail the check on its own item.
+define floorplan_refusal
+	@if $(call floorplan_check,$(BUILD_DIR)/check_test/$(1).def) > $(BUILD_DIR)/check_test/$(1).txt 2>&1; then \
+	    echo "the floorplan check passed $(3)"; exit 1; \
+	fi
+	@grep -E '^FAIL $(2)' $(BUILD_DIR)/check_test/$(1).txt \
+	    || { echo "the floorplan check did not refuse $(3) on $(2)"; exit 1; }
+endef
+
 test-check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb $(BUILD_DIR)/scan/$(DESIGN).odb
 	@mkdir -p $(BUILD_DIR)/check_test
 	python3 scripts/move_pin.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def 'rdo_out_data[7]' 5.0 \
 	    $(BUILD_DIR)/check_test/moved_pin.def
-	@if $(call floorplan_check,$(BUILD_DIR)/check_test/moved_pin.def) > $(BUILD_DIR)/check_test/check.txt 2>&1; then \
-	    echo "the floorplan check passed a moved readout pin"; exit 1; \
-	fi
-	@grep -E '^FAIL' $(BUILD_DIR)/check_test/check.txt
-	@echo "the floorplan check refused the moved pin, as it must"
+	python3 scripts/break_chain.py cut $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def $(BUILD_DIR)/check_test/cut_chain.def
+	python3 scripts/break_chain.py swap $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def $(BUILD_DIR)/check_test/mixed_chains.def
+	$(call floorplan_refusal,moved_pin,pins:readout_order,a moved readout pin)
+	$(call floorplan_refusal,cut_chain,scan_chains,a cut scan chain)
+	$(call floorplan_refusal,mixed_chains,scan_chains,chains that mix clocks)
+	@echo "the floorplan check refused every faulty copy, as it must"
 
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
-.PHONY: synth floorplan scan global_place place cts route picture check-floorplan test-check-floorplan ci-flow
+.PHONY: synth floorplan scan global_place place cts route picture check-floorplan test-check-floorplan ci-flow \
+        ci ci-early ci-function
 
 synth:        $(NETLIST)
 floorplan:    $(BUILD_DIR)/floorplan/$(DESIGN).odb
@@ -134,3 +193,108 @@ picture:      $(BUILD_DIR)/place/layout.png
 
 ci-flow: global_place
 	$(MAKE) check-floorplan CHECK_STAGE=global_place CHECK_LEGAL=0
+
+# ----------------------------------------------------------------------
+# Landing check
+# ----------------------------------------------------------------------
+# The flow through global placement with its proof and early sign-off,
+# then the bench, coverage and mutants. Each partial sign-off run must end
+# SIGNOFF PARTIAL with exit 0 and no failed check.
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+SIGNOFF_DIR     := $(BUILD_DIR)/signoff
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+define signoff_partial
+	@mkdir -p $(SIGNOFF_DIR)
+	@{ signoff run $(SIGNOFF_CONFIG) $(2) --out $(SIGNOFF_DIR)/$(1) 2>&1; echo $$? > $(SIGNOFF_DIR)/$(1).txt.status; } \
+	    | tee $(SIGNOFF_DIR)/$(1).txt
+	scripts/check_verdict.sh $(SIGNOFF_DIR)/$(1).txt $(SIGNOFF_DIR)/$(1)
+endef
+
+ci-early: global_place
+	$(call signoff_partial,ci-early,--early $(BUILD_DIR)/global_place/$(DESIGN).def)
+
+ci-function:
+	$(call signoff_partial,ci-function,--only $(FUNCTION_CHECKS) -j $(THREADS))
+
+ci:
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) ci-early
+	$(MAKE) ci-function
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Everything is rebuilt from the sources to the GDS and views, and then
+# judged as a whole. The project's own checks run after it, where the
+# Makefile has them, and a failure of either fails the target. The run
+# stands on a line of its own, so that make -n does not start it.
+SIGNOFF_FLAGS ?= --out $(SIGNOFF_DIR)/full
+
+.PHONY: signoff
+signoff: views
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_DIR)/signoff.status
+	@status=0; \
+	for check in scan-sim fourstate own-checks; do \
+	    if grep -qE "^$$check:" Makefile; then $(MAKE) $$check || status=1; fi; \
+	done; \
+	[ "$$(cat $(SIGNOFF_DIR)/signoff.status)" = 0 ] || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------
+# A known pattern goes through every chain of the latest layout's netlist.
+# The test swaps two scan inputs in a copy and must see the shift fail.
+SCAN_SIM_DIR := $(BUILD_DIR)/scan-sim
+
+.PHONY: scan-sim test-scan-sim
+scan-sim:
+	BUILD_DIR=$(BUILD_DIR) SCAN_SIM_DIR=$(SCAN_SIM_DIR) THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" \
+	    scripts/scan_sim.sh
+
+test-scan-sim: scan-sim
+	python3 scripts/swap_scan_inputs.py $(SCAN_SIM_DIR)/layout.v $(SCAN_SIM_DIR)/swapped.v
+	@if BUILD_DIR=$(BUILD_DIR) SCAN_SIM_DIR=$(SCAN_SIM_DIR)/test THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" \
+	    scripts/scan_sim.sh $(abspath $(SCAN_SIM_DIR))/swapped.v > $(SCAN_SIM_DIR)/test.txt 2>&1; then \
+	    cat $(SCAN_SIM_DIR)/test.txt; echo "the scan shift passed a netlist with swapped scan inputs"; exit 1; \
+	fi
+	@grep -E '^(chain [0-7]: .* [1-9][0-9]* wrong|FAIL)' $(SCAN_SIM_DIR)/test.txt
+	@echo "the scan shift refused the swapped scan inputs, as it must"
+
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+# Targets that the sign-off command leaves out, on the floorplan and the
+# latest layout. The test spoils a copy of both and of the SRAM views, and
+# must see every check fail.
+OWN_CHECKS_DIR := $(BUILD_DIR)/own-checks
+OWN_TEST_DIR   := $(OWN_CHECKS_DIR)/test
+LATEST_DEF      = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,$(addsuffix /$(DESIGN).def,final route place))))
+
+define own_checks
+BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" python3 scripts/own_checks.py $(1)
+endef
+
+.PHONY: own-checks test-own-checks
+own-checks:
+	OWN_WORK=$(OWN_CHECKS_DIR)/work $(call own_checks,$(OWN_CHECKS_DIR)/results.txt)
+
+test-own-checks:
+	@mkdir -p $(OWN_TEST_DIR)
+	SPOIL_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def SPOIL_OUT=$(OWN_TEST_DIR)/floorplan.def \
+	    $(OPENROAD_CMD) scripts/spoil_layout.tcl > $(OWN_TEST_DIR)/spoil_floorplan.log 2>&1
+	SPOIL_DEF=$(LATEST_DEF) SPOIL_OUT=$(OWN_TEST_DIR)/layout.def SPOIL_LIB_DIR=$(OWN_TEST_DIR)/lib \
+	    $(OPENROAD_CMD) scripts/spoil_layout.tcl > $(OWN_TEST_DIR)/spoil_layout.log 2>&1
+	@grep -h '^spoil:' $(OWN_TEST_DIR)/spoil_floorplan.log $(OWN_TEST_DIR)/spoil_layout.log
+	@if OWN_WORK=$(OWN_TEST_DIR)/work OWN_FLOORPLAN_DEF=$(OWN_TEST_DIR)/floorplan.def OWN_LAYOUT_DEF=$(OWN_TEST_DIR)/layout.def \
+	    OWN_MACRO_LIBS="$$(echo $(OWN_TEST_DIR)/lib/*.lib)" $(call own_checks,$(OWN_TEST_DIR)/results.txt) > $(OWN_TEST_DIR)/checks.txt 2>&1; then \
+	    cat $(OWN_TEST_DIR)/checks.txt; echo "the own checks passed a spoiled layout"; exit 1; \
+	fi
+	@cat $(OWN_TEST_DIR)/results.txt
+	@if grep -q ' PASS ' $(OWN_TEST_DIR)/results.txt || [ $$(grep -c ' FAIL ' $(OWN_TEST_DIR)/results.txt) -ne 9 ]; then \
+	    echo "some own check passed the spoiled layout"; exit 1; \
+	fi
+	@echo "every own check refused the spoiled inputs, as it must"

@@ -1,18 +1,7 @@
 # ======================================================================
 # constraints/tubeworm_kf.sdc
-# Port budgets, drivers, loads and derates for every mode
+# Port budgets, resets and derates for every mode
 # ======================================================================
-
-# ----------------------------------------------------------------------
-# Drivers and loads
-# ----------------------------------------------------------------------
-# Data inputs come from a neighbouring block's port buffer (BUFx4), and the
-# clock ports from a leaf of the chip's clock tree (BUFx8). Each output
-# drives 10 fF: a BUFx4 input at the far block and up to 50 um of wire.
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk axi_clk}]
-set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------
 # Clock arrival reference

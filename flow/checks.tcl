@@ -92,12 +92,18 @@ proc flow_check_supplies {{cells_legal 1}} {
 # Checkpoint
 # ----------------------------------------------------------------------
 # The database serves the next stage, the DEF the sign-off command and the
-# pictures, and the report the run table.
-proc flow_write_checkpoint {stage_dir figures} {
-    global design stage_start
+# pictures, and the report the run table. A routed stage writes its
+# database before extraction, which drops the router's patches, and its
+# figures after it.
+proc flow_write_database {stage_dir} {
+    global design
     file mkdir $stage_dir
     write_db  $stage_dir/$design.odb
     write_def $stage_dir/$design.def
+}
+
+proc flow_write_figures {stage_dir figures} {
+    global stage_start
     set block [ord::get_db_block]
     set cells 0
     set area  0.0
@@ -114,4 +120,9 @@ proc flow_write_checkpoint {stage_dir figures} {
     dict for {key value} $figures { puts $report [format "%-22s %s" $key $value] }
     close $report
     dict for {key value} $figures { puts [format "figure %-22s %s" $key $value] }
+}
+
+proc flow_write_checkpoint {stage_dir figures} {
+    flow_write_database $stage_dir
+    flow_write_figures $stage_dir $figures
 }

@@ -92,6 +92,8 @@ dict for {chain members} $chains {
     }
 
     # The RTL ties scan_out low; its tie cell goes once the port is stitched.
+    # Where synthesis shares that tie with other loads, the net is renamed,
+    # since a netlist would read its old name as the port.
     set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
@@ -101,6 +103,8 @@ dict for {chain members} $chains {
         if {$loads == 0} {
             foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
             odb::dbNet_destroy $tie_net
+        } else {
+            $tie_net rename "scan_tie_$chain"
         }
     }
     puts "scan chain $chain: [llength $ordered] flops"

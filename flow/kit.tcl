@@ -24,6 +24,10 @@ set cell_lefs [lmap vt $vt_flavours { string cat $lef_dir/asap7sc7p5t_28_${vt}_1
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
 set macro_lefs    [lmap m $macro_masters { string cat $lef_dir/$m.lef }]
 
+# The macros have no layout: the GDS keeps them as empty cells.
+set cell_gds      [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set klayout_tech  $platform_dir/KLayout/asap7.lyt
+
 # ----------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------
@@ -40,6 +44,7 @@ proc kit_cell_libs {corner} {
     return $files
 }
 set slow_libs  [kit_cell_libs SS]
+set slow_supply 0.63
 set fast_libs  [kit_cell_libs FF]
 set macro_libs [lmap m $macro_masters { string cat $lib_dir/$m.lib }]
 
@@ -60,6 +65,7 @@ set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
 
 set site_name     asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_R
+set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 set tie_high_cell {TIEHIx1_ASAP7_75t_R H}
 set tie_low_cell  {TIELOx1_ASAP7_75t_R L}
 set hold_buffer   BUFx2_ASAP7_75t_R

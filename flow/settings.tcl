@@ -87,6 +87,20 @@ set scan_band            5.4
 # ----------------------------------------------------------------------
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew    30.0
+
+# SRAM clocks run ahead of the registers by the lead, through a gate strong
+# enough for the macro's clock pin, hung on a tree net within reach. The
+# wire to that net is priced in ps per um when the net is chosen.
+set sram_clock_gate      ICGx4_ASAP7_75t_R
+set sram_clock_lead      30.0
+set sram_clock_reach     90.0
+set sram_clock_wire_cost 0.5
+
+# The two clock trees are balanced at their roots with these buffers.
+set clock_delay_buffer     BUFx4_ASAP7_75t_R
+set clock_balance_tolerance 10.0
+set clock_balance_buffers  24
 set hold_margin       5.0
 
 # ----------------------------------------------------------------------
@@ -94,6 +108,27 @@ set hold_margin       5.0
 # ----------------------------------------------------------------------
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# The readout bus keeps to M5 to M7, and M7 over its span keeps this many
+# times the bus's track count. A bus net may run this far beyond the core
+# height on its way from pin to pin.
+set readout_layers       M5-M7
+set readout_m7_headroom  1.5
+set readout_detour       20.0
+set antenna_margin       10
+
+# ----------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------
+# Bumps stand on a checkerboard of this pitch with pads of this size, and
+# each feeds its rail's M9 straps at points this far apart.
+set fill_cells  {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set bump_pitch  35.0
+set bump_pad    16.0
+set feed_step   4.0
 
 # ----------------------------------------------------------------------
 # Placement

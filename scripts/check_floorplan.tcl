@@ -19,6 +19,8 @@ set top_supply_layer         M9
 set slvt_limit               0.28
 set channel_range            {14.0 16.0}
 set edge_tolerance           0.05
+set chain_target             8
+set axi_chain_target         7
 
 set failures 0
 proc verdict {name ok detail} {
@@ -347,7 +349,10 @@ verdict readout_strips [expr {![llength $strip_faults]}] "[llength $strip_faults
 # ----------------------------------------------------------------------
 # Each chain runs from scan_in[k] to scan_out[k] through scan inputs, with
 # only buffers and inverters between flops. Every scan flop lies on exactly
-# one chain, and chain 7 holds the axi_clk flops alone.
+# one chain, chain 7 holds the axi_clk flops and the others clk flops.
+verdict settings:scan [expr {$scan_chain_count == $chain_target && $scan_chain_for_clock eq [list axi_clk $axi_chain_target]}] \
+    "the flow stitches $scan_chain_count chains, with $scan_chain_for_clock"
+
 proc is_repeater {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -389,9 +394,16 @@ set scan_flops 0
 foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops } }
 set visited [dict create]
 set chain_faults {}
-lassign $scan_chain_for_clock own_clock own_chain
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*\]}]]
+if {$scan_ports != $chain_target} { lappend chain_faults "$scan_ports scan inputs for $chain_target chains" }
+for {set chain 0} {$chain < $chain_target} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+        lappend chain_faults "no port scan_in\[$chain\]"
+        continue
+    }
+    set net [$scan_in getNet]
+    set chain_clock [expr {$chain == $axi_chain_target ? "axi_clk" : "clk"}]
     set length 0
     set ended 0
     while {$net ne "NULL" && $length <= $scan_flops} {
@@ -412,8 +424,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         dict set visited [$object getName] $chain
         set clock [clock_port [[$object findITerm CLK] getNet]]
-        if {($chain == $own_chain) != ($clock eq $own_clock)} {
-            lappend chain_faults "chain $chain holds [$object getName] of $clock"
+        if {$clock ne $chain_clock} {
+            lappend chain_faults "chain $chain holds [$object getName] of clock '$clock'"
         }
         incr length
         set net [[$object findITerm QN] getNet]

@@ -1,0 +1,36 @@
+# ======================================================================
+# flow/views.tcl
+# Abstract, netlist, parasitics and constraints for hand-off
+# ======================================================================
+
+set flow_corners {slow}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+flow_propagate_clocks
+
+# ----------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------
+# Every layer in use is blocked over the die, so that the chip routes over
+# the block on M8 and M9 alone and reaches only its pins.
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+# ----------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------
+write_verilog -remove_cells $physical_cells $views_dir/$design.v
+set_extraction_rules_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $views_dir/$design.spef
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+# Each mode as the layout reads it, with the port budgets' reference pins
+# resolved.
+foreach mode {func shift} {
+    write_sdc -mode $mode $views_dir/${design}_$mode.sdc
+}

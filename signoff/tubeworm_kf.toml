@@ -1,0 +1,317 @@
+# ----------------------------------------------------------------------
+# tubeworm_kf.toml
+# Sign-off configuration of the Tubeworm-KF engine
+# ----------------------------------------------------------------------
+
+include = "signoff/tubeworm_kf.limits.toml"
+design  = "design.json"
+
+# The AXI clock is divided from clk outside the block, edge-aligned
+related_clocks = [["clk", "axi_clk"]]
+
+# ======================================================================
+# Built views
+# ======================================================================
+
+[files]
+synth = "build/synth/tubeworm_kf.v"
+def   = "build/final/tubeworm_kf.def"
+gds   = "build/final/tubeworm_kf.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/tubeworm_kf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc", "constraints/tubeworm_kf.sdc"]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# Radius table
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+# Hit buffers A and B
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# Hough banks 0 and 1
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan, and the RTL ties scan_out low"
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+# The reserved bits of the hit word are ignored (Tubeworm-KF engine
+# specification, section 5.1), and so are bits 1:0 of every AXI address,
+# since each register is a 32-bit word (Tubeworm-KF interface, section 4).
+[[allow]]
+what   = "unread_input"
+names  = ["hit_data[30]", "hit_data[29]", "hit_data[23]", "hit_data[22]", "hit_data[15]", "hit_data[14]", "hit_data[13]", "hit_data[12]", "hit_data[11]", "hit_data[10]", "hit_data[9]", "hit_data[8]",
+          "s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "reserved hit word bits and the byte offset of AXI addresses are ignored by the specification"
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+# Clock ports are driven by a leaf of the chip's clock tree.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "axi_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+# Each reset is a registered signal of its own clock at chip level and is
+# registered once inside, so it gets half its clock's period.
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.5208]
+
+[[timing.port]]
+name     = "axi_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 1.0416]
+
+# Scan ports carry nothing in functional mode and get half a period of
+# their chain's clock: chain 7 holds the axi_clk flops, 0 to 6 the clk
+# flops.
+[[timing.port]]
+name      = "scan_*[7]"
+modes     = ["func"]
+input_ns  = [0.0, 1.0416]
+output_ns = [0.0, 1.0416]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5208]
+output_ns = [0.0, 0.5208]
+
+# The tester drives and strobes the chains at 40% of the 10 ns shift
+# period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their functional budgets in shift mode, of which
+# the hit stream's is the shortest.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+# Data inputs come from a neighbouring block's port buffer, and each
+# output drives a BUFx4 input at the far block and up to 50 um of wire.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# The bench's sustained workload gives the activity. The supplies are fed
+# at the bumps: a checkerboard of 35 um pitch, each rail's bumps about
+# 50 um apart, feeding the M9 straps of their rail under a 16 um pad at
+# points 4 um apart.
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9", 20.032, 2.385],
+    ["M9", 20.032, 6.385],
+    ["M9", 20.032, 10.385],
+    ["M9", 20.032, 14.385],
+    ["M9", 12.032, 2.385],
+    ["M9", 12.032, 6.385],
+    ["M9", 12.032, 10.385],
+    ["M9", 12.032, 14.385],
+    ["M9", 92.032, 2.385],
+    ["M9", 92.032, 6.385],
+    ["M9", 92.032, 10.385],
+    ["M9", 92.032, 14.385],
+    ["M9", 84.032, 2.385],
+    ["M9", 84.032, 6.385],
+    ["M9", 84.032, 10.385],
+    ["M9", 84.032, 14.385],
+    ["M9", 156.032, 2.385],
+    ["M9", 156.032, 6.385],
+    ["M9", 156.032, 10.385],
+    ["M9", 156.032, 14.385],
+    ["M9", 148.032, 2.385],
+    ["M9", 148.032, 6.385],
+    ["M9", 148.032, 10.385],
+    ["M9", 148.032, 14.385],
+    ["M9", 52.032, 37.385],
+    ["M9", 52.032, 41.385],
+    ["M9", 52.032, 45.385],
+    ["M9", 52.032, 49.385],
+    ["M9", 44.032, 37.385],
+    ["M9", 44.032, 41.385],
+    ["M9", 44.032, 45.385],
+    ["M9", 44.032, 49.385],
+    ["M9", 124.032, 37.385],
+    ["M9", 124.032, 41.385],
+    ["M9", 124.032, 45.385],
+    ["M9", 124.032, 49.385],
+    ["M9", 116.032, 37.385],
+    ["M9", 116.032, 41.385],
+    ["M9", 116.032, 45.385],
+    ["M9", 116.032, 49.385],
+    ["M9", 20.032, 72.385],
+    ["M9", 20.032, 76.385],
+    ["M9", 20.032, 80.385],
+    ["M9", 20.032, 84.385],
+    ["M9", 12.032, 72.385],
+    ["M9", 12.032, 76.385],
+    ["M9", 12.032, 80.385],
+    ["M9", 12.032, 84.385],
+    ["M9", 92.032, 72.385],
+    ["M9", 92.032, 76.385],
+    ["M9", 92.032, 80.385],
+    ["M9", 92.032, 84.385],
+    ["M9", 84.032, 72.385],
+    ["M9", 84.032, 76.385],
+    ["M9", 84.032, 80.385],
+    ["M9", 84.032, 84.385],
+    ["M9", 156.032, 72.385],
+    ["M9", 156.032, 76.385],
+    ["M9", 156.032, 80.385],
+    ["M9", 156.032, 84.385],
+    ["M9", 148.032, 72.385],
+    ["M9", 148.032, 76.385],
+    ["M9", 148.032, 80.385],
+    ["M9", 148.032, 84.385],
+    ["M9", 52.032, 107.385],
+    ["M9", 52.032, 111.385],
+    ["M9", 52.032, 115.385],
+    ["M9", 52.032, 119.385],
+    ["M9", 44.032, 107.385],
+    ["M9", 44.032, 111.385],
+    ["M9", 44.032, 115.385],
+    ["M9", 44.032, 119.385],
+    ["M9", 124.032, 107.385],
+    ["M9", 124.032, 111.385],
+    ["M9", 124.032, 115.385],
+    ["M9", 124.032, 119.385],
+    ["M9", 116.032, 107.385],
+    ["M9", 116.032, 111.385],
+    ["M9", 116.032, 115.385],
+    ["M9", 116.032, 119.385],
+]
+sources.VSS = [
+    ["M9", 57.432, 2.385],
+    ["M9", 57.432, 6.385],
+    ["M9", 57.432, 10.385],
+    ["M9", 57.432, 14.385],
+    ["M9", 49.432, 2.385],
+    ["M9", 49.432, 6.385],
+    ["M9", 49.432, 10.385],
+    ["M9", 49.432, 14.385],
+    ["M9", 121.432, 2.385],
+    ["M9", 121.432, 6.385],
+    ["M9", 121.432, 10.385],
+    ["M9", 121.432, 14.385],
+    ["M9", 113.432, 2.385],
+    ["M9", 113.432, 6.385],
+    ["M9", 113.432, 10.385],
+    ["M9", 113.432, 14.385],
+    ["M9", 17.432, 37.385],
+    ["M9", 17.432, 41.385],
+    ["M9", 17.432, 45.385],
+    ["M9", 17.432, 49.385],
+    ["M9", 9.432, 37.385],
+    ["M9", 9.432, 41.385],
+    ["M9", 9.432, 45.385],
+    ["M9", 9.432, 49.385],
+    ["M9", 89.432, 37.385],
+    ["M9", 89.432, 41.385],
+    ["M9", 89.432, 45.385],
+    ["M9", 89.432, 49.385],
+    ["M9", 81.432, 37.385],
+    ["M9", 81.432, 41.385],
+    ["M9", 81.432, 45.385],
+    ["M9", 81.432, 49.385],
+    ["M9", 161.432, 37.385],
+    ["M9", 161.432, 41.385],
+    ["M9", 161.432, 45.385],
+    ["M9", 161.432, 49.385],
+    ["M9", 153.432, 37.385],
+    ["M9", 153.432, 41.385],
+    ["M9", 153.432, 45.385],
+    ["M9", 153.432, 49.385],
+    ["M9", 57.432, 72.385],
+    ["M9", 57.432, 76.385],
+    ["M9", 57.432, 80.385],
+    ["M9", 57.432, 84.385],
+    ["M9", 49.432, 72.385],
+    ["M9", 49.432, 76.385],
+    ["M9", 49.432, 80.385],
+    ["M9", 49.432, 84.385],
+    ["M9", 121.432, 72.385],
+    ["M9", 121.432, 76.385],
+    ["M9", 121.432, 80.385],
+    ["M9", 121.432, 84.385],
+    ["M9", 113.432, 72.385],
+    ["M9", 113.432, 76.385],
+    ["M9", 113.432, 80.385],
+    ["M9", 113.432, 84.385],
+    ["M9", 17.432, 107.385],
+    ["M9", 17.432, 111.385],
+    ["M9", 17.432, 115.385],
+    ["M9", 17.432, 119.385],
+    ["M9", 9.432, 107.385],
+    ["M9", 9.432, 111.385],
+    ["M9", 9.432, 115.385],
+    ["M9", 9.432, 119.385],
+    ["M9", 89.432, 107.385],
+    ["M9", 89.432, 111.385],
+    ["M9", 89.432, 115.385],
+    ["M9", 89.432, 119.385],
+    ["M9", 81.432, 107.385],
+    ["M9", 81.432, 111.385],
+    ["M9", 81.432, 115.385],
+    ["M9", 81.432, 119.385],
+    ["M9", 161.432, 107.385],
+    ["M9", 161.432, 111.385],
+    ["M9", 161.432, 115.385],
+    ["M9", 161.432, 119.385],
+    ["M9", 153.432, 107.385],
+    ["M9", 153.432, 111.385],
+    ["M9", 153.432, 115.385],
+    ["M9", 153.432, 119.385],
+]
