@@ -8,15 +8,21 @@ Runs
 ====
 
 Each run that decided something is listed in the following table, with a
-record of its own where the run changed the design or the flow. Slacks are
-at the SS corner in ``func`` mode, in ps. A dash means the stage did not
-produce the figure.
+record of its own where the run changed the design or the flow. Setup
+slacks are at the SS corner in ``func`` mode and hold slacks at the worst
+corner, in ps. A dash means the stage did not produce the figure, and a
+commit marked + is the work tree above that commit.
 
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 Run    Commit    Stage        Cells          WNS     TNS    Hold   Overflow  DRC   Area um2   Record
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 r01    1f284ac   synthesis    52,057         +1      0      --     --        --    8,001.6    ``r01_first_synthesis.rst``
 r02    ba092be   placement    56,297         +25.5   0      --     --        --    9,272      ``r02_first_placement.rst``
+r03    ba092be+  clock tree   58,409         -33.3   -52.5  +7.8   --        --    9,556.5    ``r03_scan_port_budgets.rst``
+r04    ba092be+  clock tree   58,418         +18.5   0      +5.6   --        --    9,523.9    ``r04_clock_trees.rst``
+r05    ba092be+  routing      59,245         +18.4   0      +5.5   0         0     9,592.4    ``r05_readout_routing.rst``
+full1  ba092be+  sign-off     59,298         +26.2   0      +5.6   0         0     9,603.8    ``r06_signoff_full1.rst``, FAIL
+full2  ba092be+  sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r07_signoff_full2.rst``, PASS
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

@@ -22,7 +22,8 @@ placement      56,297   +25.5      6.6%
 =============  =======  =========  ==========
 
 The placed timing is inside the aim of 5% of the period (-52 ps), so no RTL
-change was needed at this stage. The placed picture is ``layout.png``.
+change was needed at this stage. The placed picture stood in ``layout.png`` until the final layout of r07
+replaced it.
 
 Not checked in this run: propagated clocks, hold, routing, the SRAM clock
 pins' place on the tree.
