@@ -26,3 +26,8 @@ KLAYOUT_CMD   = klayout -zz
 # Log checks
 # ----------------------------------------------------------------------
 LOG_CHECK     = tools/check_log.sh
+
+# ----------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------
+FOURSTATE_SIM = poppy sim --timescale 1ns/1ps --seed 1 --top tubeworm_kf_tb
