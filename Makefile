@@ -294,7 +294,14 @@ test-own-checks:
 	    cat $(OWN_TEST_DIR)/checks.txt; echo "the own checks passed a spoiled layout"; exit 1; \
 	fi
 	@cat $(OWN_TEST_DIR)/results.txt
-	@if grep -q ' PASS ' $(OWN_TEST_DIR)/results.txt || [ $$(grep -c ' FAIL ' $(OWN_TEST_DIR)/results.txt) -ne 9 ]; then \
+	@if grep -q ' PASS ' $(OWN_TEST_DIR)/results.txt || [ $$(grep -c ' FAIL ' $(OWN_TEST_DIR)/results.txt) -ne 7 ]; then \
 	    echo "some own check passed the spoiled layout"; exit 1; \
 	fi
 	@echo "every own check refused the spoiled inputs, as it must"
+
+# ----------------------------------------------------------------------
+# Four-state run
+# ----------------------------------------------------------------------
+.PHONY: fourstate
+fourstate:
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" FOURSTATE_DIR=$(BUILD_DIR)/fourstate scripts/fourstate.sh

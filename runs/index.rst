@@ -23,6 +23,7 @@ r04    ba092be+  clock tree   58,418         +18.5   0      +5.6   --        -- 
 r05    ba092be+  routing      59,245         +18.4   0      +5.5   0         0     9,592.4    ``r05_readout_routing.rst``
 full1  ba092be+  sign-off     59,298         +26.2   0      +5.6   0         0     9,603.8    ``r06_signoff_full1.rst``, FAIL
 full2  ba092be+  sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r07_signoff_full2.rst``, PASS
+r08    565bc2b+  own checks   59,245         --      --     --     --        --    9,592.4    ``r08_own_checks.rst``, PASS
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

@@ -21,7 +21,8 @@ and streamed layout gave **SIGNOFF PASS** in both modes at SS, TT and FF, with
 no pending item. The layout was built from the work tree just above commit
 ba092be, and the committed flow (565bc2b) is that tree. The project's own
 scripts (scan shift through every chain, four-state run, layout and drop
-checks) are listed below with their own results. A fresh `make signoff` from
+checks) all pass on that layout (runs/r08_own_checks.rst, `make scan-sim`,
+`make fourstate`, `make own-checks`). A fresh `make signoff` from
 a clean checkout has not yet been run on the committed tree, so the
 sign-off stands on `full2` until it is repeated.
 
