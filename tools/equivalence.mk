@@ -1,5 +1,5 @@
 # ======================================================================
-# tools/eqcheck.mk
+# tools/equivalence.mk
 # Equivalence of the global placement netlist and the RTL
 # ======================================================================
 
@@ -21,10 +21,14 @@ export DESIGN_JSON EQCHECK_BUDGET EQCHECK_HOLD EQCHECK_CUT
 # ----------------------------------------------------------------------
 # The stamp is written only on a proof, so a failed run is repeated.
 $(EQCHECK_DIR)/equivalent: $(EQCHECK_NETLIST) $(NETLIST) $(RTL_FILES) $(DESIGN_JSON) flow/kit.tcl \
-        tools/eqcheck.mk tools/eqcheck.sh tools/eqcheck_job.yaml tools/eqcheck_ports.py
+        tools/equivalence.mk tools/eqcheck.sh tools/eqcheck_job.yaml tools/eqcheck_ports.py
 	@rm -f $@
 	tools/eqcheck.sh $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(RTL_FILES)
 	@touch $@
 
 .PHONY: eqcheck
 eqcheck: $(EQCHECK_DIR)/equivalent
+
+# Tool-neutral name used by the Makefile
+.PHONY: equivalence
+equivalence: eqcheck
