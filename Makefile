@@ -126,7 +126,7 @@ $(BUILD_DIR)/global_place/$(DESIGN).v: $(BUILD_DIR)/global_place/$(DESIGN).odb s
 	NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(@D)/netlist_log.txt 2>&1 \
 	    || { tail -20 $(@D)/netlist_log.txt; exit 1; }
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ----------------------------------------------------------------------
 # Picture
@@ -219,7 +219,7 @@ ci-function:
 
 ci:
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) ci-early
 	$(MAKE) ci-function
 
