@@ -93,3 +93,12 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_event_cycles"
 max    = 840
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+# Die of 170.640 x 121.770 um, 1.4 : 1, at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 20780
