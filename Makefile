@@ -227,20 +227,37 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------
 # Everything is rebuilt from the sources to the GDS and views, and then
-# judged as a whole. The project's own checks run after it, where the
-# Makefile has them, and a failure of either fails the target. The run
-# stands on a line of its own, so that make -n does not start it.
-SIGNOFF_FLAGS ?= --out $(SIGNOFF_DIR)/full
+# judged as a whole. Every own check in OWN_SIGNOFF_CHECKS then runs, and
+# a failure of either, or an own check whose target is missing, fails the
+# target. The run stands on a line of its own, so that make -n does not
+# start it.
+SIGNOFF_FLAGS      ?= --out $(SIGNOFF_DIR)/full
+OWN_SIGNOFF_CHECKS ?= scan-sim fourstate own-checks
 
-.PHONY: signoff
+.PHONY: signoff own-signoff-checks
 signoff: views
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_DIR)/signoff.status
-	@status=0; \
-	for check in scan-sim fourstate own-checks; do \
-	    if grep -qE "^$$check:" Makefile; then $(MAKE) $$check || status=1; fi; \
-	done; \
+	@status=0; $(MAKE) own-signoff-checks || status=1; \
+	echo "sign-off command exit status $$(cat $(SIGNOFF_DIR)/signoff.status)"; \
 	[ "$$(cat $(SIGNOFF_DIR)/signoff.status)" = 0 ] || status=1; \
+	exit $$status
+
+# Each own check runs even when one before it failed. Every own check is a
+# phony target with a recipe, so a name with no recipe (a renamed target
+# still declared phony does nothing and exits 0) fails like a failed check.
+OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+own-signoff-checks:
+	@status=0; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	    echo "own check $$check"; \
+	    recipe=$$($(OWN_MAKE) -n $$check 2>&1); \
+	    if [ -z "$$recipe" ] || echo "$$recipe" | grep -qE "Nothing to be done|No rule to make target"; then \
+	        echo "own check $$check: FAIL, the Makefile has no recipe for it"; status=1; \
+	    elif $(OWN_MAKE) $$check; then echo "own check $$check: pass"; \
+	    else echo "own check $$check: FAIL"; status=1; fi; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------
