@@ -1,11 +1,9 @@
 # ======================================================================
 # tools/equivalence.mk
-# Equivalence of the global placement netlist and the RTL
+# Equivalence of layout netlists and the RTL
 # ======================================================================
 
-EQCHECK_STAGE   ?= global_place
 EQCHECK_DIR     := $(BUILD_DIR)/eqcheck
-EQCHECK_NETLIST := $(BUILD_DIR)/$(EQCHECK_STAGE)/$(DESIGN).v
 EQCHECK_STAGES  := $(SYNTH_DIR)/stages
 EQCHECK_BUDGET  ?= 1200
 
@@ -17,18 +15,29 @@ EQCHECK_CUT     := scan_out
 export DESIGN_JSON EQCHECK_BUDGET EQCHECK_HOLD EQCHECK_CUT
 
 # ----------------------------------------------------------------------
-# Proof
+# Proofs
 # ----------------------------------------------------------------------
-# The stamp is written only on a proof, so a failed run is repeated.
-$(EQCHECK_DIR)/equivalent: $(EQCHECK_NETLIST) $(NETLIST) $(RTL_FILES) $(DESIGN_JSON) flow/kit.tcl \
+# One proof a netlist: the global placement netlist in CI, the final
+# netlist of the hand-off views at sign-off. The stamp is written only on
+# a proof, so a failed run is repeated.
+define eqcheck_proof
+$(EQCHECK_DIR)/$(1)/equivalent: $(2) $(NETLIST) $(RTL_FILES) $(DESIGN_JSON) flow/kit.tcl \
         tools/equivalence.mk tools/eqcheck.sh tools/eqcheck_job.yaml tools/eqcheck_ports.py
-	@rm -f $@
-	tools/eqcheck.sh $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(RTL_FILES)
-	@touch $@
+	@rm -f $$@
+	tools/eqcheck.sh $(EQCHECK_DIR)/$(1)/work $(2) $(EQCHECK_STAGES) $(RTL_FILES)
+	@touch $$@
+endef
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/equivalent
+$(eval $(call eqcheck_proof,global_place,$(BUILD_DIR)/global_place/$(DESIGN).v))
+$(eval $(call eqcheck_proof,final,$(VIEWS_DIR)/$(DESIGN).v))
 
-# Tool-neutral name used by the Makefile
-.PHONY: equivalence
+.PHONY: eqcheck eqcheck-final
+eqcheck:       $(EQCHECK_DIR)/global_place/equivalent
+eqcheck-final: $(EQCHECK_DIR)/final/equivalent
+
+# Tool-neutral names used by the Makefile
+.PHONY: equivalence equivalence-final
 equivalence: eqcheck
+
+equivalence-final: eqcheck-final
+	@echo "the final netlist is proved equal to the RTL: $(EQCHECK_DIR)/final/work/report.json"
