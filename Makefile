@@ -232,7 +232,7 @@ ci:
 # target. The run stands on a line of its own, so that make -n does not
 # start it.
 SIGNOFF_FLAGS      ?= --out $(SIGNOFF_DIR)/full
-OWN_SIGNOFF_CHECKS ?= scan-sim fourstate own-checks
+OWN_SIGNOFF_CHECKS ?= equivalence-final scan-sim fourstate own-checks
 
 .PHONY: signoff own-signoff-checks
 signoff: views
@@ -244,16 +244,18 @@ signoff: views
 	exit $$status
 
 # Each own check runs even when one before it failed. Every own check is a
-# phony target with a recipe, so a name with no recipe (a renamed target
-# still declared phony does nothing and exits 0) fails like a failed check.
+# phony target with a recipe of its own, so a name that make's database
+# holds without a recipe (a renamed target still declared phony does
+# nothing and exits 0) fails like a failed check.
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 own-signoff-checks:
 	@status=0; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 	    echo "own check $$check"; \
-	    recipe=$$($(OWN_MAKE) -n $$check 2>&1); \
-	    if [ -z "$$recipe" ] || echo "$$recipe" | grep -qE "Nothing to be done|No rule to make target"; then \
+	    recipe=$$($(OWN_MAKE) -pRrq : 2>/dev/null | awk -v target="$$check:" \
+	        '$$1 == target { entry = 1; next } entry && /^#  recipe to execute/ { print "yes"; exit } entry && /^$$/ { exit }'); \
+	    if [ "$$recipe" != yes ]; then \
 	        echo "own check $$check: FAIL, the Makefile has no recipe for it"; status=1; \
 	    elif $(OWN_MAKE) $$check; then echo "own check $$check: pass"; \
 	    else echo "own check $$check: FAIL"; status=1; fi; \
