@@ -17,6 +17,7 @@ flow_propagate_clocks
 # Every layer in use is blocked over the die, so that the chip routes over
 # the block on M8 and M9 alone and reaches only its pins.
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+flow_view_header $views_dir/$design.lef flow/views.tcl
 
 # ----------------------------------------------------------------------
 # Netlist and parasitics
