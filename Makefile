@@ -113,11 +113,19 @@ $(BUILD_DIR)/final/layout.png: $(FINAL_DB) flow/picture.tcl
 	    || { tail -20 $(BUILD_DIR)/final/picture_log.txt; exit 1; }
 	@test -s $@
 
-.PHONY: final gds views final-picture
+.PHONY: final gds views committed-views final-picture
 final:         $(FINAL_DB)
 gds:           $(GDS)
 views:         $(GDS) $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
 final-picture: $(BUILD_DIR)/final/layout.png
+
+# The LEF and both timing models are committed under views/, and the
+# sign-off run holds them to the layout that it judges.
+COMMITTED_VIEWS := $(addprefix $(DESIGN),.lef _SS.lib _FF.lib)
+
+committed-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # ----------------------------------------------------------------------
 # Global placement netlist and its equivalence with the RTL
