@@ -14,8 +14,8 @@ flow_propagate_clocks
 # ----------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------
-# Every layer in use is blocked over the die, so that the chip routes over
-# the block on M8 and M9 alone and reaches only its pins.
+# Every layer that the block uses, M1 to M9, is blocked over the whole die,
+# so the chip routes nothing over the block and reaches only its pins.
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 flow_view_header $views_dir/$design.lef flow/views.tcl
 
