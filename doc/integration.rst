@@ -7,66 +7,485 @@
 Tubeworm-KF integration
 =======================
 
+The engine is delivered as one flat ASAP7 hard macro, ``tubeworm_kf``, of
+170.640 x 121.770 um. It holds 59,245 placed cells and five SRAM macros,
+runs ``clk`` at 960 MHz and ``axi_clk`` at 480 MHz, and passed sign-off in
+both modes at SS, TT and FF. Measured figures come from sign-off run
+``full2`` or from the project's checks on the layout that ``full2`` judged,
+and each names its source. Figures through the SRAMs, and all power and drop
+figures, are estimates, because the SRAM views are typical only.
+
 1 Views
 =======
 
-The block is delivered as one flat hard macro. ``make views`` builds the
-hand-off views from the final layout, as listed in the following table.
+``make views`` builds the hand-off views from the final layout. It writes
+the GDS under ``build/final/`` and the other views under ``build/views/``.
+The LEF and the two Liberty models are also committed under ``views/``.
+The views are listed in the following table.
 
-==============  ===============================================  ===========================
-View            Contents                                         Made from
-==============  ===============================================  ===========================
-GDS             full layout, standard cells merged               final database
-LEF             abstract with pins on M4 and M5, supply pins     final database
-                on M9, obstructions M1 to M9
-Liberty SS      timing at SS, 0.63 V, 100 C, one session alone   final database and SPEF
-Liberty FF      timing at FF, one session alone                  final database and SPEF
-Netlist         final Verilog netlist with scan                  final database
-SPEF            extracted parasitics                             final database
-SDC             ``func`` and ``shift`` constraints               ``constraints/``
-==============  ===============================================  ===========================
+==========  ======================================  ===========================================  ================================
+View        File                                    Contents                                     Made from
+==========  ======================================  ===========================================  ================================
+GDS         ``build/final/tubeworm_kf.gds``         full layout with the kit's cell layouts      final DEF and the kit's cell
+                                                    merged, the five SRAMs as empty cells        layouts
+LEF         ``views/tubeworm_kf.lef``               abstract with signal pins on M4 and M5,      final database
+                                                    supply pins on M9, M1 to M9 blocked over
+                                                    the whole outline
+Liberty SS  ``views/tubeworm_kf_SS.lib``            functional timing at SS, 0.63 V, 100 C       final database and its
+                                                                                                 extracted parasitics
+Liberty FF  ``views/tubeworm_kf_FF.lib``            functional timing at FF                      final database and its
+                                                                                                 extracted parasitics
+Netlist     ``build/views/tubeworm_kf.v``           Verilog netlist with scan, without tap and   final database
+                                                    filler cells
+SPEF        ``build/views/tubeworm_kf.spef``        extracted parasitics                         final database
+SDC func    ``build/views/tubeworm_kf_func.sdc``    functional constraints, with the reference   ``constraints/func.sdc`` and
+                                                    pins of the port budgets resolved            ``constraints/tubeworm_kf.sdc``
+SDC shift   ``build/views/tubeworm_kf_shift.sdc``   scan shift constraints, resolved alike       ``constraints/shift.sdc`` and
+                                                                                                 ``constraints/tubeworm_kf.sdc``
+==========  ======================================  ===========================================  ================================
+
+Each Liberty model is written in a session with only its corner loaded, so
+the fast model does not take the slow corner's delays. Both models describe
+the functional mode and count from the block's pins, without the leaf cell
+that the constraints put on each clock pin. Each model's operating
+conditions are those of its corner's cell library (0.63 V and 100 C at SS,
+0.77 V and 0 C at FF), and its first line says that ``make views`` wrote
+it.
 
 The five SRAMs are the kit's fake memories. They have no layout of their
-own, and their timing views are typical only, so every figure through them
-is an estimate.
+own, so the GDS holds them as empty cells. Their timing views are typical
+only, so any figure through them is an estimate.
 
-2 Clocks and resets
-===================
+2 Supply
+========
 
-``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the
-block's pins. The block's timing assumes that the two clock pins see the
-same chip-level latency, within the 30 ps setup and 8 ps hold uncertainty.
-Both resets are synchronous, active low and may be released in either
-order. ``rst_n`` must be held low for at least 24 ``clk`` cycles and
-``axi_rst_n`` for at least 8 ``axi_clk`` cycles.
+2.1 Supply pins
+---------------
 
-Port budgets count from the mean clock arrival at the block's registers,
-so the chip's clock tree must deliver the block's clock pins at the latency
-that the chip's own port registers see, less the block's insertion delay
-given in its Liberty views.
+The supply pins are the block's M9 straps. M9 is the top metal layer of the
+kit below its pad layer, and it runs vertically. Each strap is 1.6 um wide
+and runs the full height of the block, from y = 0 to 121.770 um. The straps
+are listed in the following table (LEF of the ``full2`` layout).
 
-3 Power
-=======
+=====  ======  ===========================  ======
+Net    Straps  Centre x (um)                Pitch
+=====  ======  ===========================  ======
+VDD    21      4.032 + 8k, k = 0 to 20      8 um
+VSS    22      1.432 + 8k, k = 0 to 21      8 um
+=====  ======  ===========================  ======
 
-The supply pins are the M9 straps, at 8 um pitch. The chip's grid must join
-them from above. The static drop inside the block is budgeted at 2% of the
-supply on each rail. The chip's own drop adds to it, so the chip must keep
-its share within its own budget.
+Inside the block the straps join an M8 mesh of the same width and pitch,
+which feeds the straps on M7, M6 and M5 and the M1 and M2 rails
+(*Tubeworm-KF engine specification*, section 15.4).
 
-4 Start-up
+2.2 Bumps
+---------
+
+The drop figures assume bumps over the block on a checkerboard of 35 um
+pitch with 16 um pads, VDD and VSS alternating, so that the nearest bumps of
+one rail are 49.5 um apart on the diagonal. The checkerboard has five
+columns and four rows centred on the block. Bump centres lie at
+x = 15.320 + 35i (i = 0 to 4) and y = 8.385 + 35j (j = 0 to 3) from the
+block's origin, with VDD where i + j is even. Each bump feeds the two M9
+straps of its rail that lie under its pad, at points 2 um and 6 um above
+and below its centre, so each rail is fed at 80 points. These points are the
+power sources of the sign-off configuration, from which the bump centres in
+the following table are derived.
+
+=====  ========  ========  ==========================
+Rail   x (um)    y (um)    M9 straps fed, x (um)
+=====  ========  ========  ==========================
+VDD    15.320    8.385     12.032 and 20.032
+VDD    85.320    8.385     84.032 and 92.032
+VDD    155.320   8.385     148.032 and 156.032
+VDD    50.320    43.385    44.032 and 52.032
+VDD    120.320   43.385    116.032 and 124.032
+VDD    15.320    78.385    12.032 and 20.032
+VDD    85.320    78.385    84.032 and 92.032
+VDD    155.320   78.385    148.032 and 156.032
+VDD    50.320    113.385   44.032 and 52.032
+VDD    120.320   113.385   116.032 and 124.032
+VSS    50.320    8.385     49.432 and 57.432
+VSS    120.320   8.385     113.432 and 121.432
+VSS    15.320    43.385    9.432 and 17.432
+VSS    85.320    43.385    81.432 and 89.432
+VSS    155.320   43.385    153.432 and 161.432
+VSS    50.320    78.385    49.432 and 57.432
+VSS    120.320   78.385    113.432 and 121.432
+VSS    15.320    113.385   9.432 and 17.432
+VSS    85.320    113.385   81.432 and 89.432
+VSS    155.320   113.385   153.432 and 161.432
+=====  ========  ========  ==========================
+
+2.3 Connection to the straps
+----------------------------
+
+The figures assume that the supply enters only through these bumps over the
+block. The chip must place its bumps at the centres of section 2.2, in
+block coordinates, and join each pad through V9 to both M9 straps of its
+rail under it, with vias at least at the four feed points of each strap.
+
+The chip could instead join the straps with M9 of its grid, but only at
+the north and south edges, where the straps end, because M9 runs vertically
+and the LEF blocks it over the whole outline. The chip's M9 must then
+continue each strap with the same net, x and width. Current would then
+enter only at the strap ends, up to 61 um from the middle of the block.
+This case has not been analysed, and the drop figures of section 2.4 do not
+apply to it. The chip would have to analyse the block's static drop again
+with the sources at the strap ends.
+
+2.4 Static drop
+---------------
+
+The static drop inside the block is budgeted at 2% of the supply on each
+rail, counted from the feed points (*Tubeworm-KF engine specification*,
+section 15.4). The figures were taken at TT, 0.70 V, with the activity of
+the sustained workload and ideal supplies at the 80 feed points of each
+rail, as the following table shows.
+
+===============================  ===============  ===============  ==================================
+SRAM power                       VDD              VSS              Source
+===============================  ===============  ===============  ==================================
+Workload, plus 1.5 mW a macro    1.60% (11.2 mV)  1.67% (11.7 mV)  sign-off run ``full2``
+Liberty, 960 MHz, free clock     1.91% (13.3 mV)  1.87% (13.1 mV)  own checks on the ``full2`` layout
+===============================  ===============  ===============  ==================================
+
+Both figures are estimates. The worst points lie at the Hough banks on the
+west edge (bank 1 for VDD, bank 0 for VSS). In the first row each macro
+draws its Liberty power at the workload's activity plus the 1.5 mW that the
+specification books for it (section 6). In the second the five macros draw
+18.8 mW and the cells 21.5 mW.
+
+All drop ahead of the feed points belongs to the chip, which includes the
+package, the bumps, the pads and the V9 vias. The chip must keep the drop
+up to the feed points within its total budget less 2% on each rail. The
+block's share is the 2% budget, not the measured figure, because the
+measured figures are estimates.
+
+3 Clocking
 ==========
 
-After both resets the engine is stopped, with ``STATUS.idle`` at 1. Software
-loads the layer table, the radius table (each word as RADIUS_LO, then
-RADIUS_HI) and the fit parameters, and then sets ``CTRL.run``. The hit
-stream is not accepted until then. To reload a table, software clears
-``run``, waits for ``STATUS.idle`` and writes the table. Writes made while
-the engine runs are answered with SLVERR and have no effect.
+3.1 Insertion delay
+-------------------
 
-5 Readout bus
+Both clock trees start at their west pins and are balanced to each other.
+The mean clock arrival at the registers is given in the following table
+(sign-off run ``full2``, the same in the functional and shift modes). It
+is counted from the input of the BUFx8 cell that the constraints put on
+each clock pin as the chip's leaf, so it includes that cell's delay.
+
+=========  ========  ========  ========
+Clock      SS        TT        FF
+=========  ========  ========  ========
+clk        288.8 ps  203.6 ps  155.4 ps
+axi_clk    291.9 ps  203.1 ps  152.3 ps
+=========  ========  ========  ========
+
+The two means agree within 3.2 ps at each corner. The port registers lie
+within 12.7 ps of the mean for ``clk`` and within 1.5 ps for ``axi_clk``
+at all three corners (``full2``).
+
+The Liberty models give the least and greatest clock arrival inside the
+block, counted from each clock pin, against the slew at the pin. They are
+read at 10 ps and 40 ps for the rising edge in the following table (Liberty
+views of the ``full2`` layout).
+
+=========  =====  ================  ================
+Clock      Model  At 10 ps slew     At 40 ps slew
+=========  =====  ================  ================
+clk        SS     246.4 to 292.2    257.1 to 302.9
+axi_clk    SS     286.4 to 296.1    297.8 to 307.5
+clk        FF     132.9 to 160.0    139.3 to 166.2
+axi_clk    FF     150.3 to 156.1    158.9 to 164.7
+=========  =====  ================  ================
+
+3.2 Clock pins
+--------------
+
+In sign-off each clock pin is driven by a BUFx8 cell at the pin. The ``clk``
+pin loads it with 13.1 fF and the ``axi_clk`` pin with 0.64 fF (SS model).
+The slews at the pins and the delays of the two leaf cells are given in the
+following table (sign-off run ``full2``).
+
+======  ================  ==================  ===============  ==================
+Corner  clk slew          clk leaf delay      axi_clk slew     axi_clk leaf delay
+======  ================  ==================  ===============  ==================
+SS      36.8 to 37.5 ps   18.2 to 20.7 ps     11.9 to 12.2 ps  0.5 to 0.7 ps
+TT      23.9 to 24.3 ps   13.5 to 15.2 ps     8.0 to 8.1 ps    0.4 to 0.5 ps
+FF      16.6 to 16.9 ps   11.2 to 12.7 ps     6.0 to 6.1 ps    0.3 to 0.4 ps
+======  ================  ==================  ===============  ==================
+
+3.3 Edge alignment
+------------------
+
+``axi_clk`` is ``clk`` divided by two in the chip. Its rising edges must
+coincide with every second rising edge of ``clk`` at the inputs of the two
+leaf cells, where the constraints put both edges at time zero. Because the
+``clk`` pin has the larger load, this puts ``clk`` about 18 to 20 ps behind
+``axi_clk`` at the pins at SS, and 11 to 12 ps at FF. A chip that aligns
+the edges at the pins instead moves ``clk`` that much earlier against
+``axi_clk`` than sign-off assumed, which is more than the 8 ps hold
+uncertainty covers.
+
+The timing models hide the paths between the two clocks inside the block,
+so the chip's timer cannot check this alignment. Any remaining misalignment,
+together with jitter, must fit within the clock uncertainty of 30 ps for
+setup and 8 ps for hold.
+
+3.4 Chip clock tree
+-------------------
+
+The chip's clock tree must deliver the following:
+
+- Latency. The port budgets count from the mean arrival at the block's
+  registers, so the chip's registers at the other end of each port must be
+  clocked at that instant. Each clock must reach the input of its leaf
+  earlier than the chip's port registers by the mean arrival of section
+  3.1 (288.8 ps for ``clk`` at SS). With a leaf other than BUFx8 the
+  chip's timer derives the same from the Liberty models.
+- Slew. The block was signed off with the slews of section 3.2. A slower
+  edge lengthens the insertion delay, which the Liberty models give, but
+  the block's inside timing has not been checked for it.
+- Uncertainty. The 30 ps setup and 8 ps hold uncertainty must hold the
+  jitter of the chip's clock, the skew between the block and the chip's
+  port registers, and the misalignment of section 3.3.
+
+3.5 Port budgets
+----------------
+
+Each port is timed against the mean arrival of its clock, with the outside
+delay of the following table for inputs and outputs alike (specification,
+section 15.5, and the constraints of each mode). The minimum outside delay
+is 0 ps for all ports.
+
+==================  ===============================  ===========  =============
+Interface           Ports                            Clock        Outside delay
+==================  ===============================  ===========  =============
+Hit stream          ``hit_*``                        clk          420 ps
+Track records       ``trk_*``                        clk          570 ps
+Readout bus         ``rdo_*``                        clk          470 ps
+AXI4-Lite           ``s_axi_*``                      axi_clk      1,040 ps
+Core reset          ``rst_n``                        clk          520.8 ps
+AXI reset           ``axi_rst_n``                    axi_clk      1,041.6 ps
+Scan, functional    ``scan_*[0]`` to ``scan_*[6]``   clk          520.8 ps
+Scan, functional    ``scan_*[7]``                    axi_clk      1,041.6 ps
+Scan, shift         ``scan_*[0]`` to ``scan_*[6]``   clk          4,000 ps
+Scan, shift         ``scan_*[7]``                    axi_clk      4,000 ps
+Others, shift       all other ports                  as above     420 ps
+==================  ===============================  ===========  =============
+
+Inputs are driven by a BUFx4 cell, and each output drives 10 fF (a BUFx4
+input and about 50 um of wire). ``scan_en`` is held at 0 in the functional
+mode and at 1 in the shift mode. All budgets were met in sign-off run
+``full2``.
+
+4 Pins
+======
+
+4.1 Pin table
+-------------
+
+The signal pins are listed by edge in the following table (LEF of the
+``full2`` layout). North and south pins are M5 shapes 0.024 um wide and
+0.084 um deep. West pins are M4 shapes 0.084 um deep and 0.024 um high.
+The extent gives the pin centres along the edge from the block's origin,
+in x on the north and south edges and in y on the west edge. Each bus
+rises with its bit index, and the east edge has no pins.
+
+=================  =====  =====  ===  =====  ===================
+Port               Width  Layer  Dir  Edge   Extent (um)
+=================  =====  =====  ===  =====  ===================
+rdo_in_data        256    M5     in   north  10.476 to 111.420
+rdo_in_tag         8      M5     in   north  111.756 to 114.780
+rdo_in_valid       1      M5     in   north  115.116
+hit_valid          1      M5     in   north  147.948
+hit_data           32     M5     in   north  148.284 to 160.428
+hit_ready          1      M5     out  north  160.764
+rdo_out_data       256    M5     out  south  10.476 to 111.420
+rdo_out_tag        8      M5     out  south  111.756 to 114.780
+rdo_out_valid      1      M5     out  south  115.116
+trk_valid          1      M5     out  south  117.180
+trk_data           64     M5     out  south  117.708 to 158.220
+trk_ready          1      M5     in   south  158.748
+scan_out           8      M4     out  west   62.892 to 66.060
+scan_in            8      M4     in   west   66.492 to 69.660
+scan_en            1      M4     in   west   70.092
+axi_rst_n          1      M4     in   west   70.572
+rst_n              1      M4     in   west   71.004
+axi_clk            1      M4     in   west   71.484
+clk                1      M4     in   west   71.916
+s_axi_awvalid      1      M4     in   west   72.348
+s_axi_awaddr       12     M4     in   west   72.828 to 77.772
+s_axi_wvalid       1      M4     in   west   78.204
+s_axi_wdata        32     M4     in   west   78.684 to 92.652
+s_axi_wstrb        4      M4     in   west   93.132 to 94.476
+s_axi_awready      1      M4     out  west   94.908
+s_axi_wready       1      M4     out  west   95.388
+s_axi_bvalid       1      M4     out  west   95.820
+s_axi_bresp        2      M4     out  west   96.252 to 96.732
+s_axi_bready       1      M4     in   west   97.164
+s_axi_arvalid      1      M4     in   west   97.644
+s_axi_araddr       12     M4     in   west   98.076 to 103.020
+s_axi_arready      1      M4     out  west   103.500
+s_axi_rvalid       1      M4     out  west   103.932
+s_axi_rdata        32     M4     out  west   104.412 to 118.380
+s_axi_rresp        2      M4     out  west   118.812 to 119.292
+s_axi_rready       1      M4     in   west   119.724
+=================  =====  =====  ===  =====  ===================
+
+4.2 Readout bus positions
+-------------------------
+
+Bit k of the readout bus has the same x on both edges. Counting the data
+bits 0 to 255, then the tag bits 0 to 7 and then valid, the 265 positions
+rise from 10.476 um to 115.116 um on free M5 tracks. Neighbouring bits lie
+0.336 um or 0.384 um apart, and 20 wider steps of 0.816 to 0.912 um pass
+the M5 supply straps, so no single formula gives the positions. The LEF
+holds the exact x of each bit.
+
+4.3 Routing over the block
+--------------------------
+
+The LEF blocks M1 to M9 over the whole outline, so no metal layer is left
+for the chip's routing over the block. Only the kit's pad layer and V9
+remain above it, and they are kept for the bumps and their connection to
+the M9 straps (section 2.3). Signals reach the pins from outside the
+outline.
+
+4.4 Keep-outs and halos
+-----------------------
+
+Inside the block each SRAM macro has a halo of 1.08 um and a band for hold
+buffers on its pin side, and the readout registers keep to strips along the
+north and south edges. These need nothing from the chip. No halo around the
+block itself was derived, because sign-off checked the block alone, so the
+chip's usual rule for hard macros applies at the outline. The M9 straps end
+on the north and south edges, so chip M9 that meets them there must carry
+the strap's net (section 2.3).
+
+5 Resets, start-up and scan
+===========================
+
+5.1 Resets
+----------
+
+Both resets are synchronous and active low, and each is registered once
+in its domain. The chip must drive each from a register on the same
+clock, within the budgets of section 3.5. The minimum lengths are given in
+the following table (*Tubeworm-KF engine specification*, section 2.2).
+
+=============  ========  ====================  ==============================================
+Reset          Clock     Minimum length        Clears
+=============  ========  ====================  ==============================================
+``rst_n``      clk       24 ``clk`` cycles     engine, parameters and counters, while AXI
+                                               accesses are answered with SLVERR
+``axi_rst_n``  axi_clk   8 ``axi_clk`` cycles  AXI slave and its handshake with the core
+=============  ========  ====================  ==============================================
+
+Either reset may be applied alone, and the two may be released in either
+order. The layer table, the radius table and the SRAM contents survive both.
+``hit_ready`` and ``trk_valid`` are low while ``rst_n`` is applied. The
+readout bus has no reset (section 7).
+
+5.2 Start-up
+------------
+
+After both resets the engine is stopped, and STATUS reads 0x31 (idle, both
+hit buffers free). Software then starts it in the steps of the following
+table. Each write must have all four strobes set.
+
+====  ===========================================================  =======================================
+Step  Action                                                       Registers
+====  ===========================================================  =======================================
+1     Load the layer table for l = 0 to 23                         LAYER_A[l], LAYER_B[l]
+2     Load the radius table for b = 0 to 255, each word as its     RADIUS_LO, then RADIUS_HI
+      low half and then its high half
+3     Write the fit parameters whose reset values do not serve     QXX, QTT, C0XX, C0TT, THRESH, MAX_MISS
+4     Set ``run``                                                  CTRL[0]
+====  ===========================================================  =======================================
+
+The hit stream is accepted only after step 4. To reload a table, software
+clears ``run``, waits until ``STATUS.idle`` is 1, writes the table and sets
+``run`` again. Table and parameter writes made while ``run`` is 1 or the
+engine is not idle are answered with SLVERR and have no effect. After
+``rst_n`` alone the tables keep their contents, and only steps 3 and 4 are
+repeated.
+
+5.3 Scan
+--------
+
+The block has full scan through muxed scan flops in eight chains, chain k
+from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes clocks. The
+chain lengths in the following table were traced on the ``full2`` layout
+by the project's scan shift simulation, which passed on all eight.
+
+=======  ========  ===============
+Chain    Clock     Flops
+=======  ========  ===============
+0 to 5   clk       1,839 each
+6        clk       1,837
+7        axi_clk   89
+Total              12,960
+=======  ========  ===============
+
+Each chain inverts, so a bit shifted in at ``scan_in[k]`` leaves
+``scan_out[k]`` inverted. In the shift mode ``scan_en`` is 1, which also
+opens the clock gates, and both clock pins run at 100 MHz from one source
+with aligned edges. The tester gets 4 ns, 40% of the 10 ns period, on each
+side, counted from the mean arrival of the chain's clock. ``scan_in`` may
+change up to 4 ns after a rising edge, and ``scan_out`` is valid at most
+6 ns after a rising edge, so the tester strobes it in the last 4 ns of the
+period. The shift mode passed at SS, TT and FF in sign-off run ``full2``.
+
+6 Power
+=======
+
+The power of the sustained workload (the testbench's workload run, 19.7 us
+at 960 MHz) at TT, 0.70 V, is given by group in the following table
+(sign-off run ``full2``).
+
+===================  ========
+Group                Power
+===================  ========
+Clock network        5.58 mW
+Sequential cells     12.43 mW
+Combinational cells  3.46 mW
+SRAM macros          14.28 mW
+Total                35.74 mW
+===================  ========
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The SRAM figure is an estimate. For each macro it holds the
+macro's Liberty power at the workload's activity and the 1.5 mW that the
+specification books for the drop budget, as the following table shows
+(instance power of sign-off run ``full2``). The first drop figure of
+section 2.4 uses these powers.
+
+=============  =================  ========  ========
+Macro          Liberty, workload  Booked    Total
+=============  =================  ========  ========
+Hit buffer A   0.60 mW            1.50 mW   2.10 mW
+Hit buffer B   0.60 mW            1.50 mW   2.10 mW
+Hough bank 0   2.67 mW            1.50 mW   4.17 mW
+Hough bank 1   2.67 mW            1.50 mW   4.17 mW
+Radius table   0.24 mW            1.50 mW   1.74 mW
+Total          6.78 mW            7.50 mW   14.28 mW
+=============  =================  ========  ========
+
+At 960 MHz with a free clock the fake SRAMs' Liberty power is 18.8 mW for
+the five macros, which the second drop figure of section 2.4 uses (own
+checks on the ``full2`` layout).
+
+7 Readout bus
 =============
 
 The readout bus has no function inside the engine. It enters on the north
 edge and leaves on the south edge, bit k at the same x position on both
-edges, exactly two ``clk`` cycles later. It is never stalled and has no
-reset, so its first two output words after power-up are undefined.
+edges (section 4.2), exactly two ``clk`` cycles later. It is never stalled
+and has no reset, so its first two output words after power-up are
+undefined.
+
+8 Views read back
+=================
+
+The read-back tables of the LEF, the GDS and both Liberty files follow.
