@@ -107,17 +107,30 @@ $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESI
 	VIEW_CORNER=$(if $(filter SS,$*),slow,fast) STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/liberty.tcl \
 	    > $(VIEWS_DIR)/liberty_$*_log.txt 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_$*_log.txt; exit 1; }
 
-$(BUILD_DIR)/final/layout.png: $(FINAL_DB) flow/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/final/$(DESIGN).def PICTURE_FILE=$@ \
-	    $(VIEW_CMD) flow/picture.tcl > $(BUILD_DIR)/final/picture_log.txt 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/final/picture_log.txt; exit 1; }
+# The README shows the units picture and runs/ keeps the routed one. The
+# viewer's PNG is redrawn with one palette of 256 colours, which keeps the
+# units picture near a quarter of its size.
+PICTURE_DIR     ?= runs
+PICTURE_LOG_DIR ?= $(BUILD_DIR)/final
+PICTURES        := $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/layout_routed.png
+PALETTE_CMD      = magick
+
+$(PICTURE_DIR)/layout.png:        PICTURE_STYLE := units
+$(PICTURE_DIR)/layout_routed.png: PICTURE_STYLE := routed
+
+$(PICTURES): $(FINAL_DB) flow/picture.tcl
+	@mkdir -p $(@D) $(PICTURE_LOG_DIR)
+	PICTURE_STYLE=$(PICTURE_STYLE) PICTURE_DEF=$(BUILD_DIR)/final/$(DESIGN).def PICTURE_FILE=$@ \
+	    $(VIEW_CMD) flow/picture.tcl > $(PICTURE_LOG_DIR)/picture_$(PICTURE_STYLE)_log.txt 2>&1 \
+	    || { tail -20 $(PICTURE_LOG_DIR)/picture_$(PICTURE_STYLE)_log.txt; exit 1; }
+	$(PALETTE_CMD) $@ -dither None -colors 256 PNG8:$@
 	@test -s $@
 
 .PHONY: final gds views committed-views final-picture
 final:         $(FINAL_DB)
 gds:           $(GDS)
 views:         $(GDS) $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
-final-picture: $(BUILD_DIR)/final/layout.png
+final-picture: $(PICTURES)
 
 # The LEF and both timing models are committed under views/, and the
 # sign-off run holds them to the layout that it judges.
