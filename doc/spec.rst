@@ -3,9 +3,9 @@
 .. Tubeworm-KF engine specification
 .. ======================================================================
 
-==============================
+================================
 Tubeworm-KF engine specification
-==============================
+================================
 
 1 Design
 ========
@@ -28,7 +28,8 @@ another on one resource are given in the interface document
 (*Tubeworm-KF interface*). This document gives the function, bit for bit,
 the timing rules that the results depend on, and the implementation plan.
 The reference model (``model/tubeworm_model.py``) implements sections 4 to
-12 exactly, and the RTL must match it bit for bit.
+12 and the latencies of section 13.1 exactly. The RTL must match its
+results bit for bit and its latencies to the cycle.
 
 2 Clocks, resets and modes
 ==========================
@@ -42,12 +43,12 @@ paths between them are timed by STA. No path in the block is asynchronous.
 
 The clocks are listed in the following table.
 
-=========  ==================  ==================  =====================================
-Clock      Functional period   Shift period        Drives
-=========  ==================  ==================  =====================================
-clk        1041.6 ps (960 MHz) 10 ns               every unit except the AXI slave
-axi_clk    2083.2 ps (480 MHz) 10 ns               AXI slave, its request and response
-=========  ==================  ==================  =====================================
+=========  ===================  ============  =====================================
+Clock      Functional period    Shift period  Drives
+=========  ===================  ============  =====================================
+clk        1041.6 ps (960 MHz)  10 ns         every unit except the AXI slave
+axi_clk    2083.2 ps (480 MHz)  10 ns         AXI slave, its request and response
+=========  ===================  ============  =====================================
 
 2.2 Resets
 ----------
@@ -204,16 +205,15 @@ into ``rtl/recip_table.sv`` and is not loadable.
 A hit word is accepted on a ``clk`` edge where ``hit_valid`` and
 ``hit_ready`` are both 1. Every accepted word is one hit.
 
-============  ========  =====================================================
-Bits          Field     Meaning
-============  ========  =====================================================
-31            eoe       last hit of its event
-28:24         layer     0 to 23 are stored; 24 to 31 are counted and dropped
-21:16         straw     straw number in the layer, 0 to 63
-7:0           drift     drift-time bin, 0 to 255
-30:29, 23:22, reserved  ignored
-15:8
-============  ========  =====================================================
+=====================  ========  =====================================================
+Bits                   Field     Meaning
+=====================  ========  =====================================================
+31                     eoe       last hit of its event
+28:24                  layer     0 to 23 are stored; 24 to 31 are counted and dropped
+21:16                  straw     straw number in the layer, 0 to 63
+7:0                    drift     drift-time bin, 0 to 255
+30:29, 23:22, 15:8     reserved  ignored
+=====================  ========  =====================================================
 
 5.2 Intake
 ----------
@@ -277,7 +277,8 @@ of event k's straws starts only after event k's peak scan and after the
 lane has made its last directory lookup and hit read for event k-1, and
 event k's seeds are loaded only after the copy is complete. Each candidate
 therefore sees only its own event's directory and buffer. Since the copy
-follows the peak scan, it never meets the vote of the same buffer.
+follows the peak scan, it never meets the vote of the same buffer. The copy
+reads one stored hit a cycle, and section 13.1 gives its length and start.
 
 A buffer is released to intake when its event's fit has ended (section 11.4),
 or, for an event with no seed, when its peak scan has ended.
@@ -572,7 +573,102 @@ hidden behind voting. The steady-state interval of events of 48 hits, 16
 seeds and 24 layers is therefore about 800 cycles, and must be at most 840.
 The testbench measures it as the mean distance in cycles between the last
 records of consecutive events over a sustained run, and prints it as
-``FIGURE event_cycles N``.
+``FIGURE event_cycles N``. Section 13.1 gives each step's cycle count
+exactly.
+
+13.1 Latency
+------------
+
+Latencies are counted in ``clk`` cycles from cycle 0, the cycle in which
+the event's ``eoe`` word is taken (``hit_valid``, ``hit_ready`` and bit 31
+of ``hit_data`` high). The first record appears in cycle R, the first cycle
+in which ``trk_valid`` is high with the event's first record on
+``trk_data``. The latencies depend on the event's content through the terms
+in the following table.
+
+====  ==========================================================================
+Term  Meaning
+====  ==========================================================================
+H     hits stored (section 5.2), 0 to 192
+n     seeds (section 8), 0 to 16
+D     length of the peak scan, given by the rule below
+B     cycle of the peak scan in which the Hough banks are released, by the rule
+      below
+C     length of the directory copy: H + 6, or 2 when H is 0
+F     length of the fit, from F0 to its end (section 11.4). It is 431 + n when
+      every candidate runs through 24 layers without a fork.
+d     lowest candidate entry that is DONE at the end of the fit
+E     candidate entries, 18
+====  ==========================================================================
+
+An event that finds the engine idle has the latencies in the following
+table, provided no record has been held on the track port (``trk_valid``
+high with ``trk_ready`` low) before its first record. The example is an
+event of 48 hits and 16 seeds whose scan decides at most one peak a step
+and none in angle row 31, and whose candidates all reach layer 24 without
+a fork (D = 21, F = 447, d = 0).
+
+========================  ========================================  =======
+Step                      Cycles after the ``eoe`` word             Example
+========================  ========================================  =======
+Peak scan start           L_scan = 17 + 16 H, or 10 when H is 0     785
+Fit start (F0)            L_fit = L_scan + D + C + n + 7            883
+First record (R)          L_rec = L_fit + F + 5 + d                 1,335
+Directory copy            C cycles from L_scan + D + 2              54
+========================  ========================================  =======
+
+An event without seeds has no copy, fit or record. Its hit buffer is
+released at the end of its peak scan.
+
+The peak scan starts in the cycle in which the event control starts the
+peak finder, which reads bank word 0 in the next cycle. Neither this cycle
+nor F0 is visible at the ports. STATUS bits 3 (vote active) and 2 (fit
+active) follow the vote and the fit, but a register read cannot place them
+to the cycle, so both steps are observed through the first record, which
+follows F0 by F + 5 + d cycles.
+
+The scan issues 17 steps. Step 0 is issued in cycle P, the scan start, and
+reads bank word 0, step i reads word i, and step 16 reads nothing. A step
+lands three cycles after its issue and decides the peaks of angle row 0
+(step 0), rows 2i - 1 and 2i (step i) or row 31 (step 16). A step that
+decides one or more peaks places them in the peak FIFO as one entry in the
+cycle after it lands. The FIFO holds four entries. In each cycle its head
+entry passes one peak to the seed queue and leaves in the cycle in which it
+passes its last one. Once 16 seeds are queued, the head leaves at once and
+passes none. From cycle P + 1 on, the next step is issued only if the
+FIFO's entries and the steps issued in the three previous cycles number
+fewer than four, or fewer than five when the head entry leaves in that
+cycle. The banks are released in cycle P + B, in which step 15 lands. The
+scan is done in cycle P + D, one cycle after the first cycle following the
+landing of step 16 in which the FIFO is empty. D is 21 and B is 18 when no
+step decides more than one peak and row 31 holds none.
+
+When events follow closely, a step of an event can wait for the events
+before it. Each step then takes place in the latest of the cycles listed in
+the following table. Cycles are counted from the event's cycle 0, and those
+of earlier events in the same count. A prime marks a term of the previous
+event and an asterisk one of the last earlier event with seeds. A term is
+left out when that event does not exist, and F0' is left out when the
+previous event had no seeds. With every term but the first left out, the
+table gives the latencies above.
+
+=====  ==============================  ===========================================
+Cycle  Step                            Latest of
+=====  ==============================  ===========================================
+VS     vote start                      8, P' + B' + 1
+P      peak scan start                 VS + 9 + 16 H (VS + 2 when H is 0),
+                                       P' + D' + 2, F0' - 1
+CS     directory copy start            P + D + 2, FE* + 3
+LS     seed load start                 CS + C + 2, FE* + E + 6
+F0     fit start                       LS + n + 3
+FE     fit end (section 11.4)          F0 + F
+R      first record                    FE + 5 + d
+=====  ==============================  ===========================================
+
+These cycles are exact under the same proviso as above. The read-out of
+the E entries ends in cycle FE + E + 4 when no record is held. A record held
+on the track port delays the later records and, once the track FIFO is
+full, the read-out (section 12), and with it the next event's seed load.
 
 14 Readout bus
 ==============
@@ -644,15 +740,15 @@ floorplan, and the floorplan check holds them to 53% +- 1 point and
 The east edge carries no pins and holds the memory spine. The macros are
 placed as follows.
 
-==================  =====================  ===========  =================================
-Macro               Place                  Orientation  Reason
-==================  =====================  ===========  =================================
-Hit buffer A        north-east, flush east  R0           pins face the lane in the centre
-Hit buffer B        south-east, flush east  R0           pins face the lane in the centre
-Radius table        north, 15 um west of A MY           pins face the intake channel
-Hough bank 0        south-west, flush west MY           pins face the seeder
-Hough bank 1        above bank 0           MY           pins face the seeder
-==================  =====================  ===========  =================================
+==================  ========================  ===========  =================================
+Macro               Place                     Orientation  Reason
+==================  ========================  ===========  =================================
+Hit buffer A        north-east, flush east    R0           pins face the lane in the centre
+Hit buffer B        south-east, flush east    R0           pins face the lane in the centre
+Radius table        north, 15 um west of A    MY           pins face the intake channel
+Hough bank 0        south-west, flush west    MY           pins face the seeder
+Hough bank 1        above bank 0              MY           pins face the seeder
+==================  ========================  ===========  =================================
 
 Each macro has a halo of 1.08 um, and a soft blockage on its pin side wide
 enough for five hold buffers on every driven input at half fill. The hit
