@@ -18,6 +18,8 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 MAX_WRITES = 1024
 MAX_WORDS  = 8192
 MAX_TRACKS = 2048
+MAX_EVENTS = 256
+NONE       = 0xFFFF
 
 STANDARD_GATES = [4095] + [144] * 23
 
@@ -186,13 +188,31 @@ def write_lines(folder, name, lines):
             handle.write(line + "\n")
 
 
+def latency_lines(engine):
+    """One line an event: eleven 16-bit fields, the first in the top bits."""
+    lines = []
+    first_record = 0
+    for event in engine.events:
+        timing = event.timing
+        fields = [timing.hits, timing.seeds, timing.scan, timing.bank_release, timing.copy,
+                  timing.fit, timing.first_done, first_record if event.records else None,
+                  timing.latency_scan, timing.latency_fit, timing.latency_record]
+        first_record += len(event.records)
+        value = 0
+        for field in fields:
+            assert field is None or 0 <= field < NONE
+            value = (value << 16) | (NONE if field is None else field)
+        lines.append(f"{value:044x}")
+    return lines
+
+
 def write_case(name, writes, events, purpose, entries=model.ENTRIES):
     words = [word for event in events for word in event]
     engine = model.run_case(writes, words, entries)
     assert len(writes) <= MAX_WRITES
     assert len(words) <= MAX_WORDS
     assert len(engine.records) <= MAX_TRACKS
-    assert len(engine.events) == len(events)
+    assert len(engine.events) == len(events) <= MAX_EVENTS
 
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
@@ -203,6 +223,7 @@ def write_case(name, writes, events, purpose, entries=model.ENTRIES):
     write_lines(folder, "hits.hex", [f"{word:08x}" for word in words])
     write_lines(folder, "tracks.hex", [f"{record:016x}" for record in engine.records])
     write_lines(folder, "counters.hex", [f"{engine.counters[n]:04x}" for n in model.COUNTER_NAMES])
+    write_lines(folder, "latency.hex", latency_lines(engine))
 
     SUMMARY.append((name, len(engine.events), len(words), len(engine.records),
                     engine.config.thresh, engine.config.max_miss, purpose))
@@ -435,9 +456,13 @@ def make_directed(geometry):
     for placements in crowded_placements(rng):
         events.append(crowded_event(rng, geometry, writes, placements))
 
+    # a track with no hit in layer 20, so that the directory copy skips it
+    track = random_track(rng, geometry)
+    events.append(close_event([word for word in track.hits if word_layer(word) != 20]))
+
     engine = write_case("directed", writes, events,
                         "offset seeds, slot collisions, full layer, layers 24 to 31, "
-                        "plateau, no peak, nearest-slot pairs")
+                        "plateau, no peak, nearest-slot pairs, empty layer 20")
     assert engine.counters["LAYER_FULL"] == 1
     assert engine.counters["BAD_LAYER"] == 16
     assert len(engine.events[13].seeds) == 1
@@ -450,6 +475,8 @@ def make_directed(geometry):
         chosen |= event_chosen
     assert len(pairs) == model.SLOTS * (model.SLOTS - 1) // 2, sorted(pairs)
     assert (21, 4) in chosen
+    gap = engine.events[22]
+    assert all(layer != 20 for layer, _, _ in gap.hits) and gap.records
 
 
 # ----------------------------------------------------------------------
@@ -672,6 +699,7 @@ DIRECTED_EVENTS = [
                  "away, or on the same straw, in two slots and far hits in the rest, every slot pair "
                  "once; event 15 also holds its hit in slot 4 of layer 21 and a far hit in slot 4 of "
                  "layer 23"),
+    ("22", "track with no hit in layer 20, so that the directory copy has a layer to skip"),
 ]
 
 FORK_EVENTS = [
@@ -705,9 +733,10 @@ Test cases
 1 Origin
 ========
 
-Every case in this folder is written by ``model/gen_cases.py`` from the
-reference model, with fixed random seeds, so a rerun gives the same files.
-To remake them, run from the repository root::
+Every case in this folder, and this file, is written by
+``model/gen_cases.py`` from the reference model, with fixed random seeds,
+so a rerun gives the same files. To remake them, run from the repository
+root::
 
    python3 model/gen_cases.py
    python3 model/dump_steps.py
@@ -729,7 +758,29 @@ config.hex    AXI writes in order, ``{{addr[11:0], data[31:0]}}``
 hits.hex      hit words of every event in order
 tracks.hex    expected records in the order they leave
 counters.hex  the eight counters at 0x040 to 0x05C after the case
+latency.hex   timing terms and latencies of each event, one event a line
 ============  ==============================================================
+
+A line of ``latency.hex`` holds eleven 16-bit fields, the first in the top
+bits. They are the terms and latencies of the specification's section 13.1
+for the event on its own, in ``clk`` cycles. 0xFFFF marks a value that the
+event does not have.
+
+=====  ==============  ============================================================
+Field  Name            Contents
+=====  ==============  ============================================================
+0      hits            H, hits stored
+1      seeds           n, seeds
+2      scan            D, scan start to scan done
+3      bank_release    B, scan start to the release of the Hough banks
+4      copy            C, length of the directory copy
+5      fit             F, length of the fit, 0 without seeds
+6      first_done      d, lowest entry that ends DONE
+7      first_record    line of the event's first record in ``tracks.hex``
+8      latency_scan    ``eoe`` word to peak scan start
+9      latency_fit     ``eoe`` word to fit start (F0)
+10     latency_record  ``eoe`` word to the first record on ``trk_data``
+=====  ==============  ============================================================
 
 A case starts from reset, so its first event is event 0 and its counters
 start at zero. The configuration writes are made while the engine is

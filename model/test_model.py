@@ -127,6 +127,37 @@ check("fork into 3 first issues at 21", issues(result, 3)[:1], [(21, 1)])
 
 
 # ----------------------------------------------------------------------
+# Event timing
+# ----------------------------------------------------------------------
+
+# Step 16 lands in cycle 19. A peak in row 31 holds the FIFO in cycle 20.
+# Three peaks decided by step 1 enter in cycle 5 and hold step 5 back once.
+check("scan with no peak", model.scan_timing([]), (21, 18))
+check("peak in row 31 delays scan done", model.scan_timing([(31, 3)]), (22, 18))
+check("three peaks in one step", model.scan_timing([(2, 1), (2, 5), (2, 9)]), (22, 19))
+
+long_event = model.EventTiming(hits=48, seeds=16, scan=21, bank_release=18, copy=54, fit=447,
+                               first_done=0)
+short_event = model.EventTiming(hits=1, seeds=2, scan=21, bank_release=18, copy=7, fit=433,
+                                first_done=1)
+check("idle latencies of 48 hits and 16 seeds",
+      (long_event.latency_scan, long_event.latency_fit, long_event.latency_record), (785, 883, 1335))
+
+# The second vote waits for the first scan to free the banks in cycle 803.
+steps = model.schedule([long_event, long_event], [0, 100])
+check("second event's scan after the first one's banks", steps[1]["scan"], 804 + 777)
+check("second event's fit", (steps[1]["copy"], steps[1]["load"], steps[1]["fit"]), (1604, 1660, 1679))
+
+# A short event's scan waits for the first seed load, and its copy and
+# seed load for the first fit and read-out.
+steps = model.schedule([long_event, short_event], [0, 100])
+check("short event's scan after the seed load", steps[1]["scan"], 882)
+check("short event's copy after the fit", steps[1]["copy"], 1333)
+check("short event's seeds after the read-out", steps[1]["load"], 1330 + 18 + 6)
+check("short event's first record", steps[1]["record"], 1354 + 2 + 3 + 433 + 5 + 1)
+
+
+# ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 

@@ -435,6 +435,150 @@ def seed_entry(angle, offset_bin, config):
 
 
 # ----------------------------------------------------------------------
+# Event timing
+# ----------------------------------------------------------------------
+
+SCAN_STEPS       = 17
+SCAN_LANDING     = 3
+PEAK_FIFO        = 4
+VOTE_START       = 8
+HIT_VOTE_CYCLES  = 16
+RECORD_AFTER_FIT = 5
+
+
+def scan_timing(peaks):
+    """Peak scan from its start in cycle 0. Returns (D, B): the cycle of
+    scan done, and the cycle in which step 15 lands and frees the banks.
+
+    Step 0 decides row 0, step i rows 2i-1 and 2i, step 16 row 31. A step
+    lands three cycles after its issue, and one with peaks enters the FIFO
+    in the cycle after that.
+    """
+    rows = [0] * ANGLES
+    for angle, _ in peaks:
+        rows[angle] += 1
+    step_peaks = [rows[0]] + [rows[2 * i - 1] + rows[2 * i] for i in range(1, 16)] + [rows[31]]
+
+    issued = [0]
+    fifo = []
+    queued = 0
+    cycle = 0
+    while True:
+        cycle += 1
+
+        # entries join in the cycle after their step lands
+        for step, issue in enumerate(issued):
+            if issue + SCAN_LANDING + 1 == cycle and step_peaks[step]:
+                fifo.append(step_peaks[step])
+
+        # the head passes one peak a cycle, or leaves at once with 16 queued
+        leaving = bool(fifo) and (queued >= MAX_SEEDS or fifo[0] == 1)
+        in_flight = sum(1 for issue in issued if cycle - SCAN_LANDING <= issue < cycle)
+        if len(issued) == SCAN_STEPS and in_flight == 0 and not fifo:
+            bank_release = issued[15] + SCAN_LANDING
+            return cycle + 1, bank_release
+
+        if len(issued) < SCAN_STEPS and len(fifo) + in_flight < PEAK_FIFO + int(leaving):
+            issued.append(cycle)
+
+        if fifo:
+            if queued < MAX_SEEDS:
+                queued += 1
+                fifo[0] -= 1
+            if leaving:
+                fifo.pop(0)
+
+
+@dataclass(frozen=True)
+class EventTiming:
+    """Terms of the event latencies, in clk cycles."""
+    hits:         int
+    seeds:        int
+    scan:         int
+    bank_release: int
+    copy:         int
+    fit:          int
+    first_done:   int = None
+
+    @property
+    def vote(self):
+        """Vote start to scan start when the scan does not wait."""
+        if self.hits == 0:
+            return 2
+        return HIT_VOTE_CYCLES * self.hits + 9
+
+    @property
+    def latency_scan(self):
+        return VOTE_START + self.vote
+
+    @property
+    def latency_fit(self):
+        if not self.seeds:
+            return None
+        return self.latency_scan + self.scan + 2 + self.copy + 2 + self.seeds + 3
+
+    @property
+    def latency_record(self):
+        if self.first_done is None:
+            return None
+        return self.latency_fit + self.fit + RECORD_AFTER_FIT + self.first_done
+
+
+def event_timing(hits, peaks, fit_result):
+    """fit_result is None for an event without seeds."""
+    scan, bank_release = scan_timing(peaks)
+    seeds = min(len(peaks), MAX_SEEDS)
+    copy = None
+    first_done = None
+    fit_cycles = 0
+    if seeds:
+        copy = len(hits) + 6 if hits else 2
+        fit_cycles = fit_result.cycles
+        done = [i for i, entry in enumerate(fit_result.entries) if entry.state == DONE]
+        first_done = done[0] if done else None
+    return EventTiming(hits=len(hits), seeds=seeds, scan=scan, bank_release=bank_release,
+                       copy=copy, fit=fit_cycles, first_done=first_done)
+
+
+def schedule(timings, eoe_cycles, entries=ENTRIES):
+    """Cycles of the steps of consecutive events from an idle engine, given
+    the cycle in which each eoe word is taken. Keys: scan, scan_done,
+    bank_release, copy, load, fit, fit_end, record (None where absent)."""
+    result = []
+    previous = None
+    fitted = None
+    for timing, eoe in zip(timings, eoe_cycles):
+        vote_start = eoe + VOTE_START
+        if previous is not None:
+            vote_start = max(vote_start, previous["bank_release"] + 1)
+        scan_start = vote_start + timing.vote
+        if previous is not None:
+            scan_start = max(scan_start, previous["scan_done"] + 2)
+            if previous["fit"] is not None:
+                scan_start = max(scan_start, previous["fit"] - 1)
+        cycles = {"eoe": eoe, "scan": scan_start, "scan_done": scan_start + timing.scan,
+                  "bank_release": scan_start + timing.bank_release,
+                  "copy": None, "load": None, "fit": None, "fit_end": None, "record": None}
+
+        if timing.seeds:
+            copy = cycles["scan_done"] + 2
+            if fitted is not None:
+                copy = max(copy, fitted["fit_end"] + 3)
+            load = copy + timing.copy + 2
+            if fitted is not None:
+                load = max(load, fitted["fit_end"] + entries + 6)
+            fit = load + timing.seeds + 3
+            cycles.update(copy=copy, load=load, fit=fit, fit_end=fit + timing.fit)
+            if timing.first_done is not None:
+                cycles["record"] = cycles["fit_end"] + RECORD_AFTER_FIT + timing.first_done
+            fitted = cycles
+
+        result.append(cycles)
+        previous = cycles
+    return result
+
+
+# ----------------------------------------------------------------------
 # Engine
 # ----------------------------------------------------------------------
 
@@ -447,6 +591,7 @@ class EventResult:
     seeds:     list
     fit:       FitResult
     records:   list
+    timing:    EventTiming
 
 
 class Engine:
@@ -532,9 +677,11 @@ class Engine:
         self.count("TRACKS", len(records))
         self.records.extend(records)
 
+        timing = event_timing(hits, peaks, result if seeds else None)
         self.events.append(EventResult(number=self.event_number, hits=hits,
                                        histogram=histogram, peaks=peaks,
-                                       seeds=seeds, fit=result, records=records))
+                                       seeds=seeds, fit=result, records=records,
+                                       timing=timing))
 
 
 def run_case(writes, words, entries=ENTRIES):
