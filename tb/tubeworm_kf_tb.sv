@@ -15,6 +15,7 @@ module tubeworm_kf_tb;
   localparam int MAX_CONFIG = 1024;
   localparam int MAX_HITS   = 8192;
   localparam int MAX_TRACKS = 2048;
+  localparam int MAX_EVENTS = 256;
   localparam int MAX_ERRORS = 20;
 
   localparam int CORE_RESET_CYCLES = 24;
@@ -165,6 +166,7 @@ module tubeworm_kf_tb;
   logic [31:0] case_hits     [MAX_HITS];
   logic [63:0] case_tracks   [MAX_TRACKS];
   logic [15:0] case_counters [8];
+  logic [175:0] case_latency [MAX_EVENTS];
   int          config_count;
   int          hit_count;
   int          track_count;
@@ -189,6 +191,7 @@ module tubeworm_kf_tb;
   bit  hit_hold;
   bit  hit_held;
   int  hit_events_closed;
+  longint eoe_cycle [MAX_EVENTS];
   bit  run_known_zero;
   bit  hit_ready_wrong;
 
@@ -200,6 +203,9 @@ module tubeworm_kf_tb;
   int     track_index;
   int     track_expected;
   longint track_cycle [MAX_TRACKS];
+  longint track_shown [MAX_TRACKS];
+  int     shown_index;
+  longint first_hold;
   bit     track_prev_valid;
   bit     track_prev_ready;
   logic [63:0] track_prev_data;
@@ -380,8 +386,11 @@ module tubeworm_kf_tb;
         if (hit_index + 1 > hit_limit)
           fail($sformatf("hit word %0d accepted after run was cleared and its event ended (limit %0d words)",
                          hit_index, hit_limit));
-        if (case_hits[hit_index][31])
+        if (case_hits[hit_index][31]) begin
+          if (hit_events_closed < MAX_EVENTS)
+            eoe_cycle[hit_events_closed] = cycle;
           hit_events_closed = hit_events_closed + 1;
+        end
         hit_index = hit_index + 1;
         hit_pending = 1'b0;
       end
@@ -416,6 +425,13 @@ module tubeworm_kf_tb;
     endcase
 
     if (core_armed) begin
+      if (trk_valid === 1'b1 && track_index < MAX_TRACKS && shown_index != track_index) begin
+        track_shown[track_index] = cycle;
+        shown_index = track_index;
+      end
+      if (trk_valid === 1'b1 && !trk_ready && first_hold > cycle)
+        first_hold = cycle;
+
       transfer = trk_valid === 1'b1 && trk_ready;
       if (transfer) begin
         if ($isunknown(trk_data))
@@ -950,6 +966,10 @@ module tubeworm_kf_tb;
     if (track_count > 0)
       $readmemh({folder, "tracks.hex"}, case_tracks);
     $readmemh({folder, "counters.hex"}, case_counters);
+    foreach (case_latency[i])
+      case_latency[i] = '1;
+    if (event_count > 0 && event_count <= MAX_EVENTS)
+      $readmemh({folder, "latency.hex"}, case_latency);
     $display("[%s] case %s: %0d config writes, %0d hit words, %0d records, %0d events", test_name, name,
              config_count, hit_count, track_count, event_count);
   endtask
@@ -1094,6 +1114,8 @@ module tubeworm_kf_tb;
     hit_gap_pct = opt_gap_pct;
     hit_enable = 1'b1;
     track_index = 0;
+    shown_index = -1;
+    first_hold = 64'h7FFF_FFFF_FFFF_FFFF;
     set_ready_mode(opt_ready_mode, opt_ready_pct);
 
     for (int i = 0; i < config_count; i++) begin
@@ -1162,6 +1184,7 @@ module tubeworm_kf_tb;
     wait_cycles(200);
     if (track_index != track_count)
       fail($sformatf("case %s: %0d records seen, %0d expected", case_name, track_index, track_count));
+    check_latencies();
 
     for (int i = 0; i < counter_total; i++)
       read_check(REG_COUNTERS + 12'(4 * i), 32'hFFFF_FFFF, {16'h0, case_counters[i]});
@@ -1214,6 +1237,128 @@ module tubeworm_kf_tb;
     if (mean > real'(EVENT_CYCLES_MAX))
       fail($sformatf("event interval %0.1f cycles, above %0d", mean, EVENT_CYCLES_MAX));
   endtask
+
+  // ====================================================================
+  // Latencies
+  // ====================================================================
+
+  // Each event's steps follow from its eoe word and the steps of the
+  // events before it. Only the first record can be seen at the ports, and
+  // back-pressure changes the read-out, so an event is judged only while
+  // no record of the case has yet been held on the track port.
+  task automatic check_latencies();
+    logic [15:0] hits;
+    logic [15:0] seeds;
+    logic [15:0] scan;
+    logic [15:0] bank_release;
+    logic [15:0] copy;
+    logic [15:0] fit;
+    logic [15:0] first_done;
+    logic [15:0] first_record;
+    logic [15:0] latency_scan;
+    logic [15:0] latency_fit;
+    logic [15:0] latency_record;
+    longint eoe;
+    longint vote_start;
+    longint scan_start;
+    longint copy_start;
+    longint load_start;
+    longint fit_start;
+    longint record;
+    longint measured;
+    longint last_release;
+    longint last_scan_done;
+    longint last_fit_start;
+    longint last_fit_end;
+    bit     have_last;
+    bit     last_seeds;
+    bit     have_fit;
+    int     checked;
+    int     with_record;
+
+    if (hit_events_closed != event_count) begin
+      fail($sformatf("case %s: %0d eoe words taken, %0d expected; latencies not judged", case_name,
+                     hit_events_closed, event_count));
+      return;
+    end
+    have_last = 1'b0;
+    last_seeds = 1'b0;
+    have_fit = 1'b0;
+    last_release = 0;
+    last_scan_done = 0;
+    last_fit_start = 0;
+    last_fit_end = 0;
+    checked = 0;
+    with_record = 0;
+
+    for (int k = 0; k < event_count; k++) begin
+      {hits, seeds, scan, bank_release, copy, fit, first_done, first_record, latency_scan, latency_fit,
+       latency_record} = case_latency[k];
+      if ($isunknown(case_latency[k]) || hits == 16'hFFFF) begin
+        fail($sformatf("case %s: latency.hex has no line for event %0d", case_name, k));
+        return;
+      end
+      if (seeds != 0 && latency_fit != latency_scan + scan + copy + seeds + 7)
+        fail($sformatf("case %s event %0d: latency.hex gives fit start %0d, its terms give %0d", case_name, k,
+                       latency_fit, latency_scan + scan + copy + seeds + 7));
+      if (first_record != 16'hFFFF && latency_record != latency_fit + fit + 5 + first_done)
+        fail($sformatf("case %s event %0d: latency.hex gives first record %0d, its terms give %0d", case_name,
+                       k, latency_record, latency_fit + fit + 5 + first_done));
+      eoe = eoe_cycle[k];
+
+      // vote and peak scan
+      vote_start = eoe + 8;
+      if (have_last)
+        vote_start = max_cycle(vote_start, last_release + 1);
+      scan_start = vote_start + longint'(latency_scan) - 8;
+      if (have_last) begin
+        scan_start = max_cycle(scan_start, last_scan_done + 2);
+        if (last_seeds)
+          scan_start = max_cycle(scan_start, last_fit_start - 1);
+      end
+      last_release = scan_start + longint'(bank_release);
+      last_scan_done = scan_start + longint'(scan);
+      last_seeds = seeds != 0;
+      have_last = 1'b1;
+      if (seeds == 0)
+        continue;
+
+      // directory copy, seed load and fit
+      copy_start = last_scan_done + 2;
+      if (have_fit)
+        copy_start = max_cycle(copy_start, last_fit_end + 3);
+      load_start = copy_start + longint'(copy) + 2;
+      if (have_fit)
+        load_start = max_cycle(load_start, last_fit_end + longint'(entries) + 6);
+      fit_start = load_start + longint'(seeds) + 3;
+      last_fit_start = fit_start;
+      last_fit_end = fit_start + longint'(fit);
+      have_fit = 1'b1;
+      if (first_record == 16'hFFFF)
+        continue;
+
+      // first record at the port
+      with_record = with_record + 1;
+      record = last_fit_end + 5 + longint'(first_done);
+      if (first_hold < record)
+        continue;
+      measured = track_shown[first_record];
+      if (int'(first_record) >= track_index)
+        fail($sformatf("case %s event %0d: its first record never appeared", case_name, k));
+      else if (measured != record)
+        fail($sformatf("case %s event %0d: eoe word to first record expected %0d cycles, measured %0d (%s)",
+                       case_name, k, record - eoe, measured - eoe,
+                       $sformatf("scan start expected after %0d, fit start after %0d; idle engine %0d, %0d",
+                                 scan_start - eoe, fit_start - eoe, latency_scan, latency_fit)));
+      checked = checked + 1;
+    end
+    $display("[%s] case %s: first-record latency of %0d of %0d events with records judged", test_name,
+             case_name, checked, with_record);
+  endtask
+
+  function automatic longint max_cycle(input longint a, input longint b);
+    return a > b ? a : b;
+  endfunction
 
   // ====================================================================
   // Register tests
@@ -1797,6 +1942,8 @@ module tubeworm_kf_tb;
     track_prev_valid = 1'b0;
     track_prev_ready = 1'b0;
     track_prev_data = '0;
+    shown_index = -1;
+    first_hold = 64'h7FFF_FFFF_FFFF_FFFF;
     ready_phase = 0;
     ready_phase_left = 0;
     set_ready_mode(READY_ALWAYS, 100);
