@@ -90,7 +90,8 @@ $(eval $(call layout_stage,final,$(BUILD_DIR)/route/$(DESIGN).odb,STAGE_INPUT_DB
 FINAL_DB  := $(BUILD_DIR)/final/$(DESIGN).odb
 GDS       := $(BUILD_DIR)/final/$(DESIGN).gds
 VIEWS_DIR := $(BUILD_DIR)/views
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _func.sdc _shift.sdc)
+SPEF       := $(VIEWS_DIR)/$(DESIGN).spef
 
 $(GDS): $(FINAL_DB) flow/stream.py
 	$(KLAYOUT_CMD) -r flow/stream.py -rd stream_list=$(BUILD_DIR)/final/stream.txt -rd gds_file=$@ \
@@ -102,7 +103,12 @@ $(VIEW_FILES) &: $(FINAL_DB) flow/views.tcl
 	STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/views_log.txt 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_log.txt; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/liberty.tcl
+$(SPEF): $(FINAL_DB) flow/extract.tcl flow/kit.tcl
+	@mkdir -p $(VIEWS_DIR)
+	EXTRACT_DEF=$(BUILD_DIR)/final/$(DESIGN).def EXTRACT_SPEF=$@ $(OPENROAD_CMD) flow/extract.tcl \
+	    > $(VIEWS_DIR)/extract_log.txt 2>&1 || { tail -20 $(VIEWS_DIR)/extract_log.txt; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(SPEF) flow/liberty.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$(if $(filter SS,$*),slow,fast) STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/liberty.tcl \
 	    > $(VIEWS_DIR)/liberty_$*_log.txt 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_$*_log.txt; exit 1; }
@@ -129,7 +135,7 @@ $(PICTURES): $(FINAL_DB) flow/picture.tcl
 .PHONY: final gds views committed-views final-picture
 final:         $(FINAL_DB)
 gds:           $(GDS)
-views:         $(GDS) $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
+views:         $(GDS) $(VIEW_FILES) $(SPEF) $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
 final-picture: $(PICTURES)
 
 # The LEF and both timing models are committed under views/, and the

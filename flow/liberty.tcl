@@ -17,8 +17,7 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 flow_propagate_clocks
 
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_spef $views_dir/$design.spef
 
 set corner_name [dict get {slow SS fast FF} $view_corner]
 set model $views_dir/${design}_$corner_name.lib

@@ -20,12 +20,9 @@ write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 flow_view_header $views_dir/$design.lef flow/views.tcl
 
 # ----------------------------------------------------------------------
-# Netlist and parasitics
+# Netlist
 # ----------------------------------------------------------------------
 write_verilog -remove_cells $physical_cells $views_dir/$design.v
-set_extraction_rules_file $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views_dir/$design.spef
 
 # ----------------------------------------------------------------------
 # Constraints
