@@ -346,6 +346,44 @@ test-own-checks:
 	@echo "every own check refused the spoiled inputs, as it must"
 
 # ----------------------------------------------------------------------
+# View read-back
+# ----------------------------------------------------------------------
+# The LEF and GDS against the pin plan, and both timing models in a chip
+# of the block alone against the sign-off run that passed on the same
+# GDS. The test strips the track record arcs from copies of the models
+# and must see the timing rows of that interface fail.
+READBACK_DIR      ?= $(BUILD_DIR)/readback
+READBACK_TEST_DIR := $(READBACK_DIR)/test
+READBACK_REFUSAL  := ^FAIL +timing +track records out (setup|hold) (SS|FF) .* ports have no arc
+
+define readback
+BUILD_DIR=$(BUILD_DIR) DESIGN=$(DESIGN) THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" \
+    KLAYOUT_CMD="$(KLAYOUT_CMD)" python3 scripts/readback_views.py $(1)
+endef
+
+.PHONY: readback test-readback
+readback:
+	READBACK_WORK=$(READBACK_DIR)/work $(call readback,$(READBACK_DIR)/results.txt $(READBACK_DIR)/tables.rst)
+
+test-readback:
+	@mkdir -p $(READBACK_TEST_DIR)
+	for corner in SS FF; do \
+	    python3 scripts/readback_strip_arcs.py trk_data $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	        $(READBACK_TEST_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	@if READBACK_WORK=$(READBACK_TEST_DIR)/work READBACK_PARTS=timing \
+	    READBACK_LIBS="SS=$(READBACK_TEST_DIR)/$(DESIGN)_SS.lib FF=$(READBACK_TEST_DIR)/$(DESIGN)_FF.lib" \
+	    $(call readback,$(READBACK_TEST_DIR)/results.txt $(READBACK_TEST_DIR)/tables.rst) \
+	    > $(READBACK_TEST_DIR)/readback.txt 2>&1; then \
+	    cat $(READBACK_TEST_DIR)/readback.txt; echo "the read-back passed models without track record arcs"; exit 1; \
+	fi
+	@grep -E '$(READBACK_REFUSAL)' $(READBACK_TEST_DIR)/results.txt
+	@if [ $$(grep -cE '$(READBACK_REFUSAL)' $(READBACK_TEST_DIR)/results.txt) -ne 4 ]; then \
+	    echo "the read-back did not refuse the missing track record arcs at both corners"; exit 1; \
+	fi
+	@echo "the read-back refused the models without track record arcs, as it must"
+
+# ----------------------------------------------------------------------
 # Four-state run
 # ----------------------------------------------------------------------
 .PHONY: fourstate
