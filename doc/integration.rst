@@ -488,4 +488,125 @@ undefined.
 8 Views read back
 =================
 
-The read-back tables of the LEF, the GDS and both Liberty files follow.
+``make readback`` reads the hand-off views as the chip reads them. OpenROAD
+reads the abstract with the kit's technology LEF and KLayout reads the GDS,
+and both are held to the pin plan (*Tubeworm-KF engine specification*,
+section 15.3) and to each other. The timer then reads each timing model in
+place of the block, in a chip that holds the block alone with its ports
+straight through, and compares each interface's worst setup and hold slack
+with the sign-off run that passed on the same GDS and with the flat
+hand-off netlist and SPEF. The figures below come from the views of the
+layout that sign-off run ``full2`` judged, written from the coupled
+parasitics of ``flow/extract.tcl``.
+
+8.1 Abstract and GDS
+--------------------
+
+The abstract and the GDS are compared with the plan in the following
+table. Both carry the same 886 pin shapes, and each signal pin has its
+label.
+
+================  ================================================  ======================================  ======
+Item              Abstract and GDS                                  Plan                                    Result
+================  ================================================  ======================================  ======
+Size              170.640 x 121.770 um, BLOCK                       170.640 x 121.770 um                    PASS
+Ports             757 signal pins                                   757 ports                               PASS
+Edges and layers  north M5 299, south M5 331, west M4 127           north, south M5; west M4                PASS
+Hit stream        x 147.948 to 160.764 um                           x 146.8 to 161.8 um                     PASS
+Readout bus       x 10.476 to 115.116 um, 265 of 265 bits at one x  x 10.469 to 115.156 um, bit k at one x  PASS
+Track records     x 117.180 to 158.748 um                           east of the readout bus                 PASS
+West pins         y 62.892 to 119.724 um                            y from 60.885 um                        PASS
+Supply pins       VDD 21, VSS 22 M9 straps, 1.6 um at 8.0 um        M9, 1.6 um at 8.0 um                    PASS
+Obstructions      whole die, M1 to M9 and implant layers            M1 to M9                                PASS
+Gds outline       170.640 x 121.770 um                              as the abstract                         PASS
+Gds pins          886 shapes of 759 nets, 0 differ                  as the abstract                         PASS
+Gds labels        757 of 757 pins                                   one on each pin                         PASS
+================  ================================================  ======================================  ======
+
+8.2 Clock insertion
+-------------------
+
+The timing models give the clock arrival inside the block as a range,
+counted from the clock pin driven by a BUFx8. The middle of that range is
+compared with the mean register arrival of sign-off in the following
+table, in ps.
+
+=======  ======  ==============  ======  =============  ====  ======
+Clock    Corner  Model ps        Middle  Sign-off mean  Diff  Result
+=======  ======  ==============  ======  =============  ====  ======
+clk      SS      263.5 to 308.6  286.1   288.8          -2.7  PASS
+axi_clk  SS      285.2 to 294.3  289.8   291.9          -2.1  PASS
+clk      FF      136.2 to 162.7  149.5   155.4          -5.9  FAIL
+axi_clk  FF      147.2 to 152.5  149.8   152.3          -2.5  PASS
+=======  ======  ==============  ======  =============  ====  ======
+
+At FF the middle of the ``clk`` range lies 5.9 ps below the sign-off mean,
+over the 5 ps bar of the read-back. The mean lies inside the range, and
+the middle of a range is not a mean, so this miss is listed but not taken
+as a fault of the model. The chip takes the insertion delay from the
+models' arcs, not from this comparison.
+
+8.3 Port timing
+---------------
+
+The chip in which the models are timed runs the block's clocks at
+1,041.6 ps and 2,083.2 ps, propagated and each driven by a BUFx8, with data
+inputs driven by a BUFx4, 10 fF on each output and the block's uncertainty
+of 30 ps for setup and 8 ps for hold. The locked port budgets count from
+the block's reference register, as in the block's sign-off, so the
+neighbours' registers are clocked at that register's late arrival for
+setup and its early arrival for hold.
+
+The models' clock-to-output arcs are nominal, while their setup and hold
+arcs carry the block's 5% derate already. The chip must therefore derate
+the block's delay arcs as its own, by 5% early and late. Without that
+derate the outputs show 22 to 30 ps more slack at SS and 11 to 15 ps more
+at FF than the block has. The models must also be timed with propagated
+clocks. With ideal clocks the port figures moved by up to 330 ps.
+
+The worst slack of each interface is compared with sign-off in the
+following table, in ps. A result passes within 5 ps.
+
+=================  =====  ========  ===========  =======  ========  ===========  =======  ======
+Interface          Check  SS model  SS sign-off  SS diff  FF model  FF sign-off  FF diff  Result
+=================  =====  ========  ===========  =======  ========  ===========  =======  ======
+hit stream in      setup  138.9     133.2        +5.7     363.9     360.3        +3.5     FAIL
+hit stream in      hold   46.0      50.1         -4.1     12.9      14.0         -1.1     PASS
+hit stream out     setup  283.7     285.7        -2.1     449.8     449.0        +0.8     PASS
+hit stream out     hold   259.8     258.4        +1.4     116.6     116.6        +0.1     PASS
+track records in   setup  69.7      72.1         -2.4     252.6     253.5        -0.9     PASS
+track records in   hold   18.4      20.9         -2.4     7.3       8.3          -0.9     PASS
+track records out  setup  163.7     166.2        -2.4     314.9     314.8        +0.1     PASS
+track records out  hold   144.1     139.8        +4.2     63.9      61.9         +2.0     PASS
+readout bus in     setup  321.4     317.1        +4.3     437.7     435.1        +2.6     PASS
+readout bus in     hold   38.3      41.1         -2.7     8.5       9.4          -0.9     PASS
+readout bus out    setup  337.0     339.8        -2.8     446.8     446.7        +0.1     PASS
+readout bus out    hold   136.7     134.1        +2.7     59.4      57.5         +1.9     PASS
+AXI in             setup  627.3     651.0 (a)    -23.7    823.7     829.8 (a)    -6.1     PASS
+AXI in             hold   38.5      38.9         -0.4     11.9      11.6         +0.3     PASS
+AXI out            setup  733.5     733.8        -0.2     886.2     885.0        +1.2     PASS
+AXI out            hold   135.0     135.1        -0.1     59.3      59.9         -0.6     PASS
+resets             setup  310.2     305.2        +5.0     397.4     394.5        +2.9     FAIL
+resets             hold   26.8      26.5         +0.4     6.2       5.5          +0.7     PASS
+scan in            setup  218.2     213.6        +4.6     366.9     362.1        +4.9     PASS
+scan in            hold   35.5      35.1         +0.4     7.6       7.0          +0.6     PASS
+scan out           setup  208.3     210.9        -2.6     349.5     347.7        +1.8     PASS
+scan out           hold   131.2     131.6        -0.4     59.4      60.1         -0.7     PASS
+=================  =====  ========  ===========  =======  ========  ===========  =======  ======
+
+(a) The sign-off table keeps the worst path of each endpoint only, and another path is worse at the endpoint of this interface's worst path, so the model is held to the netlist's figure.
+
+Outputs agree within 2.8 ps. Input setup at SS reads up to 5.7 ps
+optimistic (hit stream 5.7 ps, resets 5.0 ps, scan 4.6 ps). Two causes
+add up. The flat netlist with the hand-off SPEF already reads 2.5 to
+3.8 ps above sign-off on these inputs. The hand-off extraction builds
+466,766 resistors where sign-off's builds 596,902, and this difference was
+not traced further. The models are characterized with an ideal ramp at the
+clock pins, so the chip's BUFx8 places the block's clock 3 to 4 ps later
+than the flat netlist does with the same driver. The chip should therefore
+keep 6 ps of setup margin at the block's inputs at SS over what the models
+show, or time the block flat with the hand-off netlist and SPEF.
+
+Shift mode is not read back, since the models hold the functional mode
+only. Routing access to the M9 supply pins under the abstract's M9
+obstruction was not tried.
