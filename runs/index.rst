@@ -24,6 +24,10 @@ r05    ba092be+  routing      59,245         +18.4   0      +5.5   0         0  
 full1  ba092be+  sign-off     59,298         +26.2   0      +5.6   0         0     9,603.8    ``r06_signoff_full1.rst``, FAIL
 full2  ba092be+  sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r07_signoff_full2.rst``, PASS
 r08    565bc2b+  own checks   59,245         --      --     --     --        --    9,592.4    ``r08_own_checks.rst``, PASS
+r09    2ab04bc   sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r09_signoff_clean_checkout.rst``,
+                                                                                              PASS, clean checkout
+r10    7a8aceb   read-back    59,245         --      --     --     --        --    9,592.4    ``r10_views_readback.rst``,
+                                                                                              67 of 70
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following
@@ -33,4 +37,5 @@ table.
 Run    Commit    Checks                                         Result
 =====  ========  =============================================  ======================================
 fn1    7da4a81   lock, design, bench, coverage, mutants         all pass; 5 mutant survivors noted
+fn2    6ee932d   bench, coverage, mutants                       all pass; 30 of 30 and 20 of 20 caught
 =====  ========  =============================================  ======================================

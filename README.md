@@ -6,82 +6,133 @@ times into radii, votes every hit into a 32 x 16 Hough histogram, seeds up to
 16 candidates from its peaks and fits each of them through 24 layers in an
 18-cycle Kalman loop. Fitted tracks leave as 64-bit records. A 265-bit readout
 bus crosses the block in exactly two flop stages. The engine is delivered as
-one flat ASAP7 hard macro, `tubeworm_kf`, at 960 MHz with five SRAM macros.
+one flat ASAP7 hard macro, `tubeworm_kf`, of 170.640 x 121.770 um at 960 MHz,
+with five SRAM macros.
 
-![Routed layout](runs/layout.png)
+![Final layout, standard cells coloured by unit, macros outlined](runs/layout.png)
+
+The picture shows the final layout with its routing hidden, the standard
+cells coloured by unit, the five SRAM macros outlined and labelled, and the
+pins on the north, south and west edges (`make final-picture`; the routed
+picture is `runs/layout_routed.png`).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review record is
+in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
+[doc/integration.rst](doc/integration.rst), and the review record in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The whole sign-off run `full2` (runs/r07_signoff_full2.rst) on the routed
-and streamed layout gave **SIGNOFF PASS** in both modes at SS, TT and FF, with
-no pending item. The layout was built from the work tree just above commit
-ba092be, and the committed flow (565bc2b) is that tree. The project's own
-scripts (scan shift through every chain, four-state run, layout and drop
-checks) all pass on that layout (runs/r08_own_checks.rst, `make scan-sim`,
-`make fourstate`, `make own-checks`). A fresh `make signoff` from
-a clean checkout has not yet been run on the committed tree, so the
-sign-off stands on `full2` until it is repeated.
+The committed tree is signed off. A `make signoff` from a clean checkout of
+commit 2ab04bc (run r09, [runs/r09_signoff_clean_checkout.rst](runs/r09_signoff_clean_checkout.rst))
+rebuilt everything from the sources and gave **SIGNOFF PASS** in both modes at
+SS, TT and FF, with the outline goal met and no pending item, and the
+project's own checks passed on the same layout. The final netlist of the
+hand-off views is proved equal to the RTL. Later commits changed the
+testbench, the views' extraction and the documents, but not the layout,
+whose final DEF is the same byte for byte.
 
-RTL freeze is declared at commit d04e7cb. Any later RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+Open points are listed under known weaknesses below.
 
 The table gives each target against the measured figure, with the commit and
-run that produced it. Figures through the SRAMs and the drop figures rest on
-typical-only SRAM views and are estimates.
+run that produced it. Figures through the SRAMs and the power and drop
+figures rest on typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 960 MHz (1,041.6 ps) | WNS +26.3 ps, TNS 0 | ba092be+, signoff `full2` |
-| Hold at FF | 8 ps uncertainty | WNS +5.5 ps | ba092be+, signoff `full2` |
-| AXI clock | 480 MHz, related | met; mean arrival 3 ps from clk's at SS | ba092be+, signoff `full2` |
-| Scan shift mode | 100 MHz | setup +5.6 ns, hold +5.5 ps | ba092be+, signoff `full2` |
-| Port budgets | 420, 570, 470, 1,040 ps | met; port register skew 12.7 ps (limit 52.1) | ba092be+, signoff `full2` |
-| Event interval, 48 hits, 16 seeds, 24 layers | at most 840 cycles | 802 cycles | 391a72d, bench `+test=workload` |
-| Cells | about 52,000 (limit 120,000) | 52,057 after synthesis (E = 18), 59,245 placed | ba092be+, signoff `full2` |
-| Outline | 1.4 : 1, 53% starting utilization | 170.640 x 121.770 um, 52.8% | ba092be+, own checks |
-| Layers | signals M1 to M7, power M8 and M9 | met, no signal above M7 | ba092be+, signoff `full2` |
-| SLVT share | at most 28% of cells | 5.9% | ba092be+, own checks |
-| Candidate-file flops behind clock gates | at least 90% | 97.9% | ba092be+, own checks |
-| Static IR drop, 1.5 mW a macro | 2% a rail | VDD 1.60%, VSS 1.67% (estimate) | ba092be+, signoff `full2` |
-| Static IR drop, Liberty SRAM power | 2% a rail | VDD 1.91%, VSS 1.87% (estimate) | ba092be+, own checks |
-| Readout bus | exactly two flop stages | 265 bits, one flop a stage, no logic | ba092be+, own checks |
-| Power, workload at TT | none | 35.7 mW, macros 14.3 mW | ba092be+, signoff `full2` |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | ba092be+, signoff `full2` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 99.8% branches; 29 of 30, 19 of 20 | 391a72d, signoff `full2` |
+| Core clock, setup at SS, 0.63 V, 100 C | 960 MHz (1,041.6 ps) | WNS +26.3 ps, TNS 0 | 2ab04bc, r09 |
+| Hold at FF | 8 ps uncertainty | WNS +5.5 ps | 2ab04bc, r09 |
+| AXI clock | 480 MHz, related | met; mean arrival 3 ps from clk's at SS | 2ab04bc, r09 |
+| Scan shift mode | 100 MHz | setup +5.69 ns, hold +5.5 ps | 2ab04bc, r09 |
+| Port budgets | 420, 570, 470, 1,040 ps | met; port register skew 12.7 ps (limit 52.1) | 2ab04bc, r09 |
+| Event interval, 48 hits, 16 seeds, 24 layers | at most 840 cycles | 802 cycles | 2ab04bc, r09 |
+| Outline | 20,780 um2, 1.4 : 1, 53% starting utilization | 170.640 x 121.770 um (20,779 um2), 52.8% | 2ab04bc, r09 and own checks |
+| Cells | about 52,000 (limit 120,000) | 52,057 after synthesis (E = 18), 59,245 placed | 2ab04bc, r09 |
+| Layers | signals M1 to M7, power M8 and M9 | met, no signal above M7 | 2ab04bc, r09 |
+| SLVT share | at most 28% of cells | 5.9% | 2ab04bc, own checks in r09 |
+| Candidate-file flops behind clock gates | at least 90% | 97.9% | 2ab04bc, own checks in r09 |
+| Static IR drop, workload power and 1.5 mW a macro | 2% a rail | VDD 1.60%, VSS 1.67% (estimate) | 2ab04bc, r09 |
+| Static IR drop, Liberty SRAM power at 960 MHz | 2% a rail | VDD 1.91%, VSS 1.87% (estimate) | 2ab04bc, own checks in r09 |
+| Readout bus | exactly two flop stages | 265 bits, one flop a stage, no logic | 2ab04bc, own checks in r09 |
+| Power, workload at TT | none | 35.7 mW, macros 14.3 mW (estimate) | 2ab04bc, r09 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 2ab04bc, r09 |
+| Final netlist against the RTL | proved | 1,478 of 1,478 compare points, scan_en at 0 | 02d18c3, r09 layout |
+| Coverage | 90% | 99.6% lines, 99.8% branches | 6ee932d, fn2 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 6ee932d, fn2 |
+| Hand-off views against sign-off | a few ps | 67 of 70 items within 5 ps; worst 5.9 ps | 7a8aceb, r10 |
 
 The block is flat, so there is one level and no flat-timing script across a
 hierarchy.
 
+Of the sign-off command's checks, six did not apply in r09, each for the
+reason that the command gave:
+
+| Check | Reason |
+|---|---|
+| frozen | the configuration freezes nothing |
+| antenna | the kit has no antenna rules |
+| rebuilt | no `[[rebuilt]]` view was listed; from b8c8f80 the committed LEF and timing models are held to the built ones |
+| levels | no macro is a hardened block with a GDS and no netlist |
+| faults | no `[[fault]]` is listed |
+| record | r09 was a recording run; its 13 figures equal the committed `runs/signoff.csv`, which later runs are judged against |
+
 Known weaknesses:
 
-- Two mutants survive (the directory copy's walker flag of layer 20 and the
-  vote-done term of the peak-scan start). Each only delays work by one
-  cycle, which the specification leaves free, so no test drawn from the
-  specification catches them.
-- Hold at FF has 5.5 ps of margin; flat chip timing can read a few ps worse.
+- Hold at FF has 5.5 ps of margin, at the `axi_rst_n` input; flat chip timing
+  can read a few ps worse.
 - A seed taken at the first bin of a saturated Hough ridge can be far from
   its track, so the first layer's gate must stay open. About 9 of 12 workload
   tracks converge.
-- The DRC check runs on 47 of the die's 234 windows, and 833 of 39,708
-  compare points of the RTL check rest on random cycles, as the sign-off
-  report notes.
+- The timing models read input setup at SS up to 5.7 ps optimistic against
+  sign-off, and three read-back items lie just over their 5 ps bar
+  (runs/r10_views_readback.rst); the integration notes ask the chip for 6 ps
+  of setup margin at the block's inputs.
+- The edges of `clk` and `axi_clk` must be aligned at the inputs of the
+  chip's leaf cells, which puts `clk` 18 to 20 ps behind `axi_clk` at the
+  pins at SS (integration notes, section 3.3).
+- The testbench judges each event's first-record latency only while no
+  record has been held on the track port.
+- The DRC check runs on 47 of the die's 234 windows, as the command samples
+  them. The sign-off command's own RTL check leaves 833 of 39,708 compare
+  points on random cycles; the equivalence proof of the final netlist
+  decides all of its compare points with `scan_en` at 0, and shift mode
+  rests on the scan shift simulation.
+
+RTL freeze is declared at commit d04e7cb. Any later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
+## Hand-off views
+
+`make views` builds the hand-off views from the final layout. The LEF and
+both timing models are committed under [views/](views) (`make
+committed-views`), and every sign-off run holds them to the ones that it has
+just built.
+
+| View | File | Committed |
+|---|---|---|
+| GDS | `build/final/tubeworm_kf.gds` | no |
+| LEF | `views/tubeworm_kf.lef` | yes |
+| Liberty, SS, 0.63 V, 100 C | `views/tubeworm_kf_SS.lib` | yes |
+| Liberty, FF, 0.77 V, 0 C | `views/tubeworm_kf_FF.lib` | yes |
+| Netlist | `build/views/tubeworm_kf.v` | no |
+| SPEF | `build/views/tubeworm_kf.spef` | no |
+| SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
 
 ## Use
 
 The project needs the installed `signoff` command and the team's synthesis,
 layout, simulation and equivalence tools, listed with their versions and the
-step each runs in [tools/README.rst](tools/README.rst). Everything else is
-built from this checkout.
+step each runs in [tools/README.rst](tools/README.rst), with OpenROAD,
+KLayout and ImageMagick. Everything else is built from this checkout.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the flow through global placement, the equivalence proof, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan insertion and placement |
-| `make signoff` | the whole flow to GDS and the hand-off views, the whole sign-off run and the project's own checks |
+| `make views` | the whole flow to GDS and the hand-off views |
+| `make signoff` | the views, the whole sign-off run, and then the own checks: final netlist equivalence, scan shift, four-state run, layout and drop |
+| `make readback` | the hand-off views read back as the chip reads them |
+| `make final-picture` | the two layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 `build/` holds every product and is never committed.
