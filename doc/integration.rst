@@ -31,13 +31,13 @@ GDS         ``build/final/tubeworm_kf.gds``         full layout with the kit's c
 LEF         ``views/tubeworm_kf.lef``               abstract with signal pins on M4 and M5,      final database
                                                     supply pins on M9, M1 to M9 blocked over
                                                     the whole outline
-Liberty SS  ``views/tubeworm_kf_SS.lib``            functional timing at SS, 0.63 V, 100 C       final database and its
-                                                                                                 extracted parasitics
-Liberty FF  ``views/tubeworm_kf_FF.lib``            functional timing at FF                      final database and its
-                                                                                                 extracted parasitics
+Liberty SS  ``views/tubeworm_kf_SS.lib``            functional timing at SS, 0.63 V, 100 C       final database and the
+                                                                                                 hand-off SPEF
+Liberty FF  ``views/tubeworm_kf_FF.lib``            functional timing at FF, 0.77 V, 0 C         final database and the
+                                                                                                 hand-off SPEF
 Netlist     ``build/views/tubeworm_kf.v``           Verilog netlist with scan, without tap and   final database
                                                     filler cells
-SPEF        ``build/views/tubeworm_kf.spef``        extracted parasitics                         final database
+SPEF        ``build/views/tubeworm_kf.spef``        extracted parasitics with couplings          final DEF
 SDC func    ``build/views/tubeworm_kf_func.sdc``    functional constraints, with the reference   ``constraints/func.sdc`` and
                                                     pins of the port budgets resolved            ``constraints/tubeworm_kf.sdc``
 SDC shift   ``build/views/tubeworm_kf_shift.sdc``   scan shift constraints, resolved alike       ``constraints/shift.sdc`` and
