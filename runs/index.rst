@@ -28,6 +28,8 @@ r09    2ab04bc   sign-off     59,245         +26.3   0      +5.5   0         0  
                                                                                               PASS, clean checkout
 r10    7a8aceb   read-back    59,245         --      --     --     --        --    9,592.4    ``r10_views_readback.rst``,
                                                                                               67 of 70
+r11    c42aa3f   release      59,245         +26.3   0      +5.5   0         0     9,592.4    ``r11_release.rst``, PASS,
+                                                                                              release run, clean checkout
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

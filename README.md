@@ -23,14 +23,18 @@ in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
 
 ## Status
 
-The committed tree is signed off. A `make signoff` from a clean checkout of
-commit 2ab04bc (run r09, [runs/r09_signoff_clean_checkout.rst](runs/r09_signoff_clean_checkout.rst))
-rebuilt everything from the sources and gave **SIGNOFF PASS** in both modes at
-SS, TT and FF, with the outline goal met and no pending item, and the
-project's own checks passed on the same layout. The final netlist of the
-hand-off views is proved equal to the RTL. Later commits changed the
-testbench, the views' extraction and the documents, but not the layout,
-whose final DEF is the same byte for byte.
+Release 1.0 is commit c42aa3f, and it is signed off on the committed tree.
+From a clean checkout of that commit (run r11,
+[runs/r11_release.rst](runs/r11_release.rst)), `make signoff` rebuilt
+everything from the sources and gave **SIGNOFF PASS** in both modes at SS,
+TT and FF, with the outline goal met and no pending item. Its own checks
+passed, and the final netlist of the hand-off views was proved equal to the
+RTL. The release run of the sign-off command (`--release`) then passed as
+well. The committed LEF and timing models equal the built ones, and every
+recorded figure lies within 2% of `runs/signoff.csv`. The release is
+described in [doc/release.rst](doc/release.rst), with the checksums of the
+views. The commit after c42aa3f changes only this README, the release note
+and `runs/`.
 
 Open points are listed under known weaknesses below.
 
@@ -40,41 +44,40 @@ figures rest on typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 960 MHz (1,041.6 ps) | WNS +26.3 ps, TNS 0 | 2ab04bc, r09 |
-| Hold at FF | 8 ps uncertainty | WNS +5.5 ps | 2ab04bc, r09 |
-| AXI clock | 480 MHz, related | met; mean arrival 3 ps from clk's at SS | 2ab04bc, r09 |
-| Scan shift mode | 100 MHz | setup +5.69 ns, hold +5.5 ps | 2ab04bc, r09 |
-| Port budgets | 420, 570, 470, 1,040 ps | met; port register skew 12.7 ps (limit 52.1) | 2ab04bc, r09 |
-| Event interval, 48 hits, 16 seeds, 24 layers | at most 840 cycles | 802 cycles | 2ab04bc, r09 |
-| Outline | 20,780 um2, 1.4 : 1, 53% starting utilization | 170.640 x 121.770 um (20,779 um2), 52.8% | 2ab04bc, r09 and own checks |
-| Cells | about 52,000 (limit 120,000) | 52,057 after synthesis (E = 18), 59,245 placed | 2ab04bc, r09 |
-| Layers | signals M1 to M7, power M8 and M9 | met, no signal above M7 | 2ab04bc, r09 |
-| SLVT share | at most 28% of cells | 5.9% | 2ab04bc, own checks in r09 |
-| Candidate-file flops behind clock gates | at least 90% | 97.9% | 2ab04bc, own checks in r09 |
-| Static IR drop, workload power and 1.5 mW a macro | 2% a rail | VDD 1.60%, VSS 1.67% (estimate) | 2ab04bc, r09 |
-| Static IR drop, Liberty SRAM power at 960 MHz | 2% a rail | VDD 1.91%, VSS 1.87% (estimate) | 2ab04bc, own checks in r09 |
-| Readout bus | exactly two flop stages | 265 bits, one flop a stage, no logic | 2ab04bc, own checks in r09 |
-| Power, workload at TT | none | 35.7 mW, macros 14.3 mW (estimate) | 2ab04bc, r09 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | 2ab04bc, r09 |
-| Final netlist against the RTL | proved | 1,478 of 1,478 compare points, scan_en at 0 | 02d18c3, r09 layout |
-| Coverage | 90% | 99.6% lines, 99.8% branches | 6ee932d, fn2 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 6ee932d, fn2 |
-| Hand-off views against sign-off | a few ps | 67 of 70 items within 5 ps; worst 5.9 ps | 7a8aceb, r10 |
+| Core clock, setup at SS, 0.63 V, 100 C | 960 MHz (1,041.6 ps) | WNS +26.3 ps, TNS 0 | c42aa3f, r11 |
+| Hold at FF | 8 ps uncertainty | WNS +5.5 ps | c42aa3f, r11 |
+| AXI clock | 480 MHz, related | met; mean arrival 3 ps from clk's at SS | c42aa3f, r11 |
+| Scan shift mode | 100 MHz | setup +5.69 ns, hold +5.5 ps | c42aa3f, r11 |
+| Port budgets | 420, 570, 470, 1,040 ps | met; port register skew 12.7 ps (limit 52.1) | c42aa3f, r11 |
+| Event interval, 48 hits, 16 seeds, 24 layers | at most 840 cycles | 802 cycles | c42aa3f, r11 |
+| Outline | 20,780 um2, 1.4 : 1, 53% starting utilization | 170.640 x 121.770 um (20,779 um2), 52.8% | c42aa3f, r11 and own checks |
+| Cells | about 52,000 (limit 120,000) | 52,057 after synthesis (E = 18), 59,245 placed | c42aa3f, r11 |
+| Layers | signals M1 to M7, power M8 and M9 | met, no signal above M7 | c42aa3f, r11 |
+| SLVT share | at most 28% of cells | 5.9% | c42aa3f, own checks in r11 |
+| Candidate-file flops behind clock gates | at least 90% | 97.9% | c42aa3f, own checks in r11 |
+| Static IR drop, workload power and 1.5 mW a macro | 2% a rail | VDD 1.60%, VSS 1.67% (estimate) | c42aa3f, r11 |
+| Static IR drop, Liberty SRAM power at 960 MHz | 2% a rail | VDD 1.91%, VSS 1.87% (estimate) | c42aa3f, own checks in r11 |
+| Readout bus | exactly two flop stages | 265 bits, one flop a stage, no logic | c42aa3f, own checks in r11 |
+| Power, workload at TT | none | 35.7 mW, macros 14.3 mW (estimate) | c42aa3f, r11 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | c42aa3f, r11 |
+| Final netlist against the RTL | proved | 1,478 of 1,478 compare points, scan_en at 0 | c42aa3f, r11 |
+| Coverage | 90% | 99.6% lines, 99.8% branches | c42aa3f, r11 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | c42aa3f, r11 |
+| Hand-off views against sign-off | a few ps | 67 of 70 items within 5 ps; worst 5.9 ps | c42aa3f, r11 |
 
 The block is flat, so there is one level and no flat-timing script across a
 hierarchy.
 
-Of the sign-off command's checks, six did not apply in r09, each for the
-reason that the command gave:
+Of the sign-off command's checks, four did not apply in r11, each for the
+reason that the command gave. `rebuilt` and `record`, which did not apply in
+the earlier runs, passed.
 
 | Check | Reason |
 |---|---|
 | frozen | the configuration freezes nothing |
 | antenna | the kit has no antenna rules |
-| rebuilt | no `[[rebuilt]]` view was listed; from b8c8f80 the committed LEF and timing models are held to the built ones |
 | levels | no macro is a hardened block with a GDS and no netlist |
 | faults | no `[[fault]]` is listed |
-| record | r09 was a recording run; its 13 figures equal the committed `runs/signoff.csv`, which later runs are judged against |
 
 Known weaknesses:
 
@@ -85,8 +88,8 @@ Known weaknesses:
   tracks converge.
 - The timing models read input setup at SS up to 5.7 ps optimistic against
   sign-off, and three read-back items lie just over their 5 ps bar
-  (runs/r10_views_readback.rst); the integration notes ask the chip for 6 ps
-  of setup margin at the block's inputs.
+  (runs/r10_views_readback.rst, repeated in r11); the integration notes ask
+  the chip for 6 ps of setup margin at the block's inputs.
 - The edges of `clk` and `axi_clk` must be aligned at the inputs of the
   chip's leaf cells, which puts `clk` 18 to 20 ps behind `axi_clk` at the
   pins at SS (integration notes, section 3.3).
@@ -97,9 +100,6 @@ Known weaknesses:
   points on random cycles; the equivalence proof of the final netlist
   decides all of its compare points with `scan_en` at 0, and shift mode
   rests on the scan shift simulation.
-
-RTL freeze is declared at commit d04e7cb. Any later RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
 
 ## Hand-off views
 
@@ -117,6 +117,11 @@ just built.
 | Netlist | `build/views/tubeworm_kf.v` | no |
 | SPEF | `build/views/tubeworm_kf.spef` | no |
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
+
+## RTL freeze
+
+RTL freeze is declared at commit d04e7cb. Any later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Use
 
