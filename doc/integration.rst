@@ -153,7 +153,8 @@ Liberty, 960 MHz, free clock     1.91% (13.3 mV)  1.87% (13.1 mV)  own checks on
 Both figures are estimates. The worst points lie at the Hough banks on the
 west edge (bank 1 for VDD, bank 0 for VSS). In the first row each macro
 draws its Liberty power at the workload's activity plus the 1.5 mW that the
-specification books for it (section 6). In the second the five macros draw
+specification books for it (*Tubeworm-KF engine specification*, section
+15.4). In the second the five macros draw
 18.8 mW and the cells 21.5 mW.
 
 All drop ahead of the feed points belongs to the chip, which includes the

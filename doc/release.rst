@@ -67,7 +67,10 @@ The views of the release run are listed with their SHA-256 in the
 following table. The LEF and both timing models are committed under
 ``views/`` and are equal, byte for byte, to the ones built in the release
 run, as its ``rebuilt`` check also found. The GDS, netlist, SPEF and SDC
-are rebuilt by ``make views`` and are not committed.
+are rebuilt by ``make views`` and are not committed. A second clean build
+(r12) gave the same files but for the GDS and the SPEF, which carry the
+time at which they were written, so their checksums identify the files of
+the release run only.
 
 ==========  =================================  ================================================================
 View        File                               SHA-256

@@ -30,6 +30,8 @@ r10    7a8aceb   read-back    59,245         --      --     --     --        -- 
                                                                                               67 of 70
 r11    c42aa3f   release      59,245         +26.3   0      +5.5   0         0     9,592.4    ``r11_release.rst``, PASS,
                                                                                               release run, clean checkout
+r12    a056339   sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r11_release.rst``, PASS,
+                                                                                              clean checkout
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

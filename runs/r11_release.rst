@@ -76,6 +76,23 @@ hold +5.5 ps at FF (``axi_rst_n`` to ``axi_rst_q``), port register skew
 12.7 ps against 52.1 ps, drop 1.67% on VSS at Hough bank 0 and 1.60% on VDD
 at Hough bank 1 against 2%, and 20,779 um2 of die against 20,780.
 
+Repeat on the commit of the release note
+========================================
+
+a056339 adds only the release note, this record and the README's new
+status to c42aa3f. A fresh clone of it ran ``make signoff`` again at four
+threads (r12, 39 minutes). It gave the same verdict, ``SIGNOFF PASS
+tubeworm_kf: 30 passed; not applicable: frozen, antenna, levels, faults``,
+with ``rebuilt`` and ``record`` passing and every own check passing, on the
+same final DEF. Of the 90 figures only the RTL simulation wall time
+differed (4.38 s).
+
+The LEF, both timing models, the netlist and both SDC files of r12 were
+equal to those of r11, byte for byte. The GDS and the SPEF were not,
+because each carries the time at which it was written: the GDS in its
+library and cell records, the SPEF in its ``*DATE`` line. Their checksums
+in the release note therefore identify the files of r11 only.
+
 Not checked
 ===========
 

@@ -33,8 +33,9 @@ RTL. The release run of the sign-off command (`--release`) then passed as
 well. The committed LEF and timing models equal the built ones, and every
 recorded figure lies within 2% of `runs/signoff.csv`. The release is
 described in [doc/release.rst](doc/release.rst), with the checksums of the
-views. The commit after c42aa3f changes only this README, the release note
-and `runs/`.
+views. The commit after c42aa3f, a056339, changes only this README, the
+release note and `runs/`, and a clean-checkout `make signoff` of it passed
+again on the same layout (run r12).
 
 Open points are listed under known weaknesses below.
 
