@@ -41,3 +41,23 @@ equivalence: eqcheck
 
 equivalence-final: eqcheck-final
 	@echo "the final netlist is proved equal to the RTL: $(EQCHECK_DIR)/final/work/report.json"
+
+# ----------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------
+# The final netlist of the ECO against the patched RTL, guided by the
+# patched synthesis run's stages.
+ECO_EQCHECK_DIR := $(ECO_DIR)/eqcheck
+ECO_RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+$(ECO_EQCHECK_DIR)/final/equivalent: $(ECO_VIEWS_DIR)/$(DESIGN).v $(ECO_NETLIST) $(ECO_DESIGN) flow/kit.tcl \
+        tools/equivalence.mk tools/eqcheck.sh tools/eqcheck_job.yaml tools/eqcheck_ports.py
+	@rm -f $@
+	DESIGN_JSON=$(ECO_DESIGN) tools/eqcheck.sh $(ECO_EQCHECK_DIR)/final/work $< $(ECO_DIR)/synth/stages $(ECO_RTL_FILES)
+	@touch $@
+
+.PHONY: eqcheck-eco-final eco-equivalence-final
+eqcheck-eco-final: $(ECO_EQCHECK_DIR)/final/equivalent
+
+eco-equivalence-final: eqcheck-eco-final
+	@echo "the final netlist of release 1.1 is proved equal to the patched RTL: $(ECO_EQCHECK_DIR)/final/work/report.json"
