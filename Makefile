@@ -24,6 +24,22 @@ SHIFT_SDC   := constraints/shift.sdc constraints/tubeworm_kf.sdc
 
 export DESIGN BUILD_DIR THREADS FLOW_SDC SHIFT_SDC
 
+# Release 1.1 is an ECO on release 1.0, built from a patched copy of the
+# sources (see the end of this file).
+ECO_DIR        := $(BUILD_DIR)/eco
+ECO_TREE       := $(ECO_DIR)/tree
+ECO_PATCH      := eco/seed_centre.patch
+ECO_COPIED     := rtl model tests tb sim design.json
+ECO_DESIGN     := $(ECO_DIR)/design.json
+ECO_NETLIST    := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_FINAL_DIR  := $(ECO_DIR)/final
+ECO_DB         := $(ECO_FINAL_DIR)/$(DESIGN).odb
+ECO_GDS        := $(ECO_FINAL_DIR)/$(DESIGN).gds
+ECO_VIEWS_DIR  := $(ECO_DIR)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN),.lef .v _func.sdc _shift.sdc)
+ECO_SPEF       := $(ECO_VIEWS_DIR)/$(DESIGN).spef
+ECO_SIGNOFF    := -D variant=eco -D tag=-eco
+
 FLOW_COMMON := flow/load.tcl flow/kit.tcl flow/settings.tcl flow/checks.tcl $(FLOW_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 
 # ----------------------------------------------------------------------
@@ -249,6 +265,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) ci-early
 	$(MAKE) ci-function
+	$(MAKE) ci-eco
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -261,12 +278,19 @@ ci:
 SIGNOFF_FLAGS      ?= --out $(SIGNOFF_DIR)/full
 OWN_SIGNOFF_CHECKS ?= equivalence-final scan-sim fourstate own-checks
 
-.PHONY: signoff own-signoff-checks
-signoff: views
+# Release 1.0 is signed off first, then the ECO of release 1.1 is built
+# on its database and signed off (eco-signoff, below).
+.PHONY: signoff signoff-base own-signoff-checks
+signoff:
+	@status=0; $(MAKE) signoff-base || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+signoff-base: views
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_DIR)/signoff.status
 	@status=0; $(MAKE) own-signoff-checks || status=1; \
-	echo "sign-off command exit status $$(cat $(SIGNOFF_DIR)/signoff.status)"; \
+	echo "sign-off command exit status (release 1.0) $$(cat $(SIGNOFF_DIR)/signoff.status)"; \
 	[ "$$(cat $(SIGNOFF_DIR)/signoff.status)" = 0 ] || status=1; \
 	exit $$status
 
@@ -389,3 +413,126 @@ test-readback:
 .PHONY: fourstate
 fourstate:
 	FOURSTATE_SIM="$(FOURSTATE_SIM)" FOURSTATE_DIR=$(BUILD_DIR)/fourstate scripts/fourstate.sh
+
+# ======================================================================
+# Release 1.1: seeds at the plateau centre, an ECO on release 1.0
+# ======================================================================
+# The ECO's RTL, model, bench and cases are a patch, applied to a copy of
+# the release's sources under the build folder. Release 1.0's sources and
+# stage scripts stay as they are.
+
+# ----------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------
+$(ECO_DIR)/tree.sha256: FORCE
+	$(call stamp,$(ECO_PATCH) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*")),)
+
+$(ECO_DESIGN): $(ECO_DIR)/tree.sha256
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r $(ECO_COPIED) $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 --batch --forward --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_TREE) $@
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL, with the release's script and settings
+# ----------------------------------------------------------------------
+$(ECO_DIR)/synth/inputs.sha256: FORCE $(ECO_DESIGN)
+	$(call stamp,$(ECO_DIR)/tree.sha256 tools/synth.tcl tools/tools.mk flow/kit.tcl $(FLOW_SDC),$(SYNTH_CMD) $(SYNTH_EFFORT))
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) \
+	    > $(ECO_DIR)/synth/files.f
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT_DIR=$(ECO_DIR)/synth SYNTH_FILE_LIST=$(ECO_DIR)/synth/files.f \
+	SYNTH_INCLUDE_DIRS="" SYNTH_SDC="$(FLOW_SDC)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH_CMD) > $(ECO_DIR)/synth/log.txt 2>&1 || { tail -20 $(ECO_DIR)/synth/log.txt; exit 1; }
+	$(LOG_CHECK) $(ECO_DIR)/synth/log.txt
+	@cat $(ECO_DIR)/synth/cells_by_unit.txt
+
+# ----------------------------------------------------------------------
+# ECO stage on the routed database of release 1.0
+# ----------------------------------------------------------------------
+ECO_STAGE_INPUTS := $(BUILD_DIR)/final/$(DESIGN).def $(ECO_NETLIST) $(NETLIST) flow/eco.tcl flow/eco_settings.tcl \
+                    scripts/eco_cones.py $(FLOW_COMMON) tools/tools.mk
+
+$(ECO_FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DB) $(ECO_NETLIST)
+	$(call stamp,$(ECO_STAGE_INPUTS),$(PNR_CMD))
+
+$(ECO_DB): $(ECO_FINAL_DIR)/inputs.sha256
+	@rm -f $@
+	ECO_BASE_DB=$(FINAL_DB) ECO_BASE_NETLIST=$(NETLIST) ECO_NETLIST=$(ECO_NETLIST) ECO_OUT_DIR=$(ECO_FINAL_DIR) \
+	    $(PNR_CMD) flow/eco.tcl > $(ECO_FINAL_DIR)/log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/log.txt; exit 1; }
+	$(LOG_CHECK) $(ECO_FINAL_DIR)/log.txt
+	@cat $(ECO_FINAL_DIR)/figures.txt
+
+# ----------------------------------------------------------------------
+# Stream and hand-off views of release 1.1
+# ----------------------------------------------------------------------
+$(ECO_GDS): $(ECO_DB) flow/stream.py
+	$(KLAYOUT_CMD) -r flow/stream.py -rd stream_list=$(ECO_FINAL_DIR)/stream.txt -rd gds_file=$@ \
+	    > $(ECO_FINAL_DIR)/stream_log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/stream_log.txt; exit 1; }
+	@tail -1 $(ECO_FINAL_DIR)/stream_log.txt
+
+$(ECO_VIEW_FILES) &: $(ECO_DB) flow/views.tcl
+	@mkdir -p $(ECO_VIEWS_DIR)
+	BUILD_DIR=$(ECO_DIR) STAGE_INPUT_DB=$(ECO_DB) $(PNR_CMD) flow/views.tcl > $(ECO_VIEWS_DIR)/views_log.txt 2>&1 \
+	    || { tail -20 $(ECO_VIEWS_DIR)/views_log.txt; exit 1; }
+
+$(ECO_SPEF): $(ECO_DB) flow/extract.tcl flow/kit.tcl
+	@mkdir -p $(ECO_VIEWS_DIR)
+	EXTRACT_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def EXTRACT_SPEF=$@ $(OPENROAD_CMD) flow/extract.tcl \
+	    > $(ECO_VIEWS_DIR)/extract_log.txt 2>&1 || { tail -20 $(ECO_VIEWS_DIR)/extract_log.txt; exit 1; }
+
+$(ECO_VIEWS_DIR)/$(DESIGN)_SS.lib $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib: $(ECO_VIEWS_DIR)/$(DESIGN)_%.lib: $(ECO_DB) $(ECO_SPEF) flow/liberty.tcl
+	@mkdir -p $(ECO_VIEWS_DIR)
+	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=$(if $(filter SS,$*),slow,fast) STAGE_INPUT_DB=$(ECO_DB) $(PNR_CMD) flow/liberty.tcl \
+	    > $(ECO_VIEWS_DIR)/liberty_$*_log.txt 2>&1 || { tail -20 $(ECO_VIEWS_DIR)/liberty_$*_log.txt; exit 1; }
+
+# The 1.1 views are committed beside those of 1.0, named for the release.
+ECO_COMMITTED_VIEWS := lef _SS.lib _FF.lib
+
+.PHONY: eco-tree eco-synth eco eco-gds eco-views eco-committed-views
+eco-tree:  $(ECO_DESIGN)
+eco-synth: $(ECO_NETLIST)
+eco:       $(ECO_DB)
+eco-gds:   $(ECO_GDS)
+eco-views: $(ECO_GDS) $(ECO_VIEW_FILES) $(ECO_SPEF) $(ECO_VIEWS_DIR)/$(DESIGN)_SS.lib $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib
+
+eco-committed-views: eco-views
+	cp $(ECO_VIEWS_DIR)/$(DESIGN).lef views/$(DESIGN)_1v1.lef
+	cp $(ECO_VIEWS_DIR)/$(DESIGN)_SS.lib views/$(DESIGN)_1v1_SS.lib
+	cp $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib views/$(DESIGN)_1v1_FF.lib
+
+# ----------------------------------------------------------------------
+# Landing check and sign-off of release 1.1
+# ----------------------------------------------------------------------
+ECO_SIGNOFF_DIR    := $(ECO_DIR)/signoff
+ECO_SIGNOFF_FLAGS  ?= --out $(ECO_SIGNOFF_DIR)/full
+ECO_OWN_CHECKS     ?= eco-equivalence-final eco-scan-sim eco-fourstate eco-own-checks
+
+.PHONY: ci-eco eco-signoff eco-scan-sim eco-fourstate eco-own-checks
+ci-eco: $(ECO_DESIGN)
+	@mkdir -p $(ECO_SIGNOFF_DIR)
+	@{ signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(ECO_SIGNOFF_DIR)/ci 2>&1; \
+	    echo $$? > $(ECO_SIGNOFF_DIR)/ci.txt.status; } | tee $(ECO_SIGNOFF_DIR)/ci.txt
+	scripts/check_verdict.sh $(ECO_SIGNOFF_DIR)/ci.txt $(ECO_SIGNOFF_DIR)/ci
+
+eco-signoff: eco-views
+	@mkdir -p $(ECO_SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS); echo $$? > $(ECO_SIGNOFF_DIR)/signoff.status
+	@status=0; $(MAKE) own-signoff-checks OWN_SIGNOFF_CHECKS="$(ECO_OWN_CHECKS)" || status=1; \
+	echo "sign-off command exit status (release 1.1) $$(cat $(ECO_SIGNOFF_DIR)/signoff.status)"; \
+	[ "$$(cat $(ECO_SIGNOFF_DIR)/signoff.status)" = 0 ] || status=1; \
+	exit $$status
+
+eco-scan-sim:
+	BUILD_DIR=$(ECO_DIR) SCAN_SIM_DIR=$(ECO_DIR)/scan-sim THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" \
+	    scripts/scan_sim.sh
+
+eco-fourstate: $(ECO_DESIGN)
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" FOURSTATE_DIR=$(ECO_DIR)/fourstate FOURSTATE_DESIGN=$(ECO_DESIGN) \
+	    scripts/fourstate.sh $(ECO_TREE)/rtl
+
+eco-own-checks:
+	BUILD_DIR=$(ECO_DIR) OWN_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def OWN_WORK=$(ECO_DIR)/own-checks/work \
+	    THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" python3 scripts/own_checks.py $(ECO_DIR)/own-checks/results.txt

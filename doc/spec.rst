@@ -340,8 +340,9 @@ bin in scan order. A plateau whose outline is not convex in scan order (a
 notch) can give two. With ``THRESH`` at 0 an empty histogram gives one peak
 at (0, 0), as the rule says.
 
-The first 16 peaks in scan order become seeds 0 to 15. Each further peak
-increments ``PEAKS_DROPPED``. Seed i of peak (a, j) is
+The first 16 peaks in scan order are the seeded peaks and become seeds 0
+to 15. Each further peak increments ``PEAKS_DROPPED``. Seed i is placed at
+angle row a and bin j by the rule of section 8.1, and is
 
 .. code-block:: text
 
@@ -351,6 +352,66 @@ increments ``PEAKS_DROPPED``. Seed i of peak (a, j) is
 The peak scan reads both banks in parallel and queues the seeds in a
 16-entry seed queue, which frees the banks for the next vote before the
 seeds are loaded.
+
+8.1 Seed position
+-----------------
+
+Release 1.0 places every seed at its own peak (a, j). A complete track
+saturates its bin and the bins beside it, so its peak is the first bin in
+scan order of a plateau of 15s that spans several angle rows and one to
+three bins, and the seed lies at the plateau's top-left corner. Release 1.1
+moves the seed of the first peak of each plateau to the centre of the
+plateau's box, by the rule below. Peaks, their order, the number of seeds
+and ``PEAKS_DROPPED`` are the same in both releases.
+
+A run is a maximal set of neighbouring bins of one angle row with equal
+counts. The region of seeded peak s at (a_s, j_s) with count c is built
+row by row, and never goes back to an earlier row:
+
+- In row a_s it is the run of count c that holds bin j_s.
+- In each later row a it is every run of count c that holds a bin j for
+  which row a - 1 of the region holds a bin j' with |j - j'| <= 1.
+- It ends at the first row in which it holds no bin. Later rows add
+  nothing, even where a run there would touch it. Rows end at 0 and 31 and
+  bins at 0 and 15, so a region at an edge or corner is cut there.
+
+Seeded peak s is joined when its region shares a bin with the region of
+some seeded peak m < s, and is a lead peak otherwise. Regions of joined
+peaks still count, so a peak whose region meets only a joined peak's
+region is joined too. Peaks after the 16th have no region.
+
+A lead peak's box spans its first row a_s to the last row a_last in which
+its region holds a bin, and the lowest bin lo to the highest bin hi that
+the region holds in any row. The seed is placed as the following table
+gives, each halving rounded down.
+
+=========  ==========================  ===========================
+Peak       Angle row a                 Bin j
+=========  ==========================  ===========================
+Lead       (a_s + a_last) >> 1         (lo + hi) >> 1
+Joined     a_s                         j_s
+=========  ==========================  ===========================
+
+The following cases follow from the rule.
+
+- A peak whose region is a single bin keeps its place, and a plateau of one
+  row moves only along the row.
+- A plateau with a notch in its top row has two peaks. The first is the
+  lead and moves to the centre, and the second is joined, keeps its own
+  place, and so never lands on the same point.
+- In a U shape the arm whose top comes first in scan order holds the lead
+  peak. The box covers that arm, the row where the arms meet and the rows
+  reached below it. The other arm's rows above the meeting row are outside
+  it, and that arm's peak, if seeded, is joined.
+- An arm of a plateau that starts above the lead peak's row, or that
+  reaches the region only from above without a seeded peak of its own, is
+  outside the box.
+- With ``THRESH`` at 0 an empty histogram has one peak at (0, 0) whose
+  region is the whole histogram, and its seed lies at (15, 7).
+
+The regions are final when step 16 of the peak scan has landed, and the
+moved seeds replace their entries of the seed queue in cycle P + D, in
+which the scan is done. Release 1.1 changes no latency of section 13.1.
 
 9 Candidate file
 ================

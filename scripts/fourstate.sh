@@ -31,7 +31,7 @@ mkdir -p "$work"
 python3 - "$root" "$rtl_dir" > "$work/files.txt" <<'EOF'
 import glob, json, os, sys
 root, rtl_dir = sys.argv[1:3]
-design = json.load(open(os.path.join(root, "design.json")))
+design = json.load(open(os.environ.get("FOURSTATE_DESIGN") or os.path.join(root, "design.json")))
 files = sorted(glob.glob(os.path.join(root, "sim", "cells", "*.sv")))
 files += sorted(glob.glob(os.path.join(root, "sim", "macros", "*.sv")))
 for name in design["files"]:

@@ -3,34 +3,17 @@
 # Sign-off configuration of the Tubeworm-KF engine
 # ----------------------------------------------------------------------
 
-include = "signoff/tubeworm_kf.limits.toml"
-design  = "design.json"
+# Release 1.0 is the base variant. Release 1.1, the seed-centre ECO on
+# its routed database, is the variant eco (-D variant=eco -D tag=-eco).
+include = ["signoff/tubeworm_kf.limits.toml", "signoff/tubeworm_kf_$variant.toml"]
+name    = "tubeworm_kf$tag"
 
 # The AXI clock is divided from clk outside the block, edge-aligned
 related_clocks = [["clk", "axi_clk"]]
 
-# ======================================================================
-# Built views
-# ======================================================================
-
-[files]
-synth = "build/synth/tubeworm_kf.v"
-def   = "build/final/tubeworm_kf.def"
-gds   = "build/final/tubeworm_kf.gds"
-
-# The LEF and both timing models are committed (make committed-views)
-# and must equal the ones built from the layout that the run judges.
-[[rebuilt]]
-committed = "views/tubeworm_kf.lef"
-built     = "build/views/tubeworm_kf.lef"
-
-[[rebuilt]]
-committed = "views/tubeworm_kf_SS.lib"
-built     = "build/views/tubeworm_kf_SS.lib"
-
-[[rebuilt]]
-committed = "views/tubeworm_kf_FF.lib"
-built     = "build/views/tubeworm_kf_FF.lib"
+[vars]
+variant = "base"
+tag     = ""
 
 # ======================================================================
 # Modes
