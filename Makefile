@@ -414,6 +414,14 @@ test-readback:
 fourstate:
 	FOURSTATE_SIM="$(FOURSTATE_SIM)" FOURSTATE_DIR=$(BUILD_DIR)/fourstate scripts/fourstate.sh
 
+# ----------------------------------------------------------------------
+# Supply pin access trial
+# ----------------------------------------------------------------------
+# A chip grid over each abstract of the block in both layout tools, on the
+# final database that is built (runs/r13_supply_access.rst). It is not part
+# of sign-off.
+include scripts/supply_trial/trial.mk
+
 # ======================================================================
 # Release 1.1: seeds at the plateau centre, an ECO on release 1.0
 # ======================================================================
