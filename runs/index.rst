@@ -32,6 +32,8 @@ r11    c42aa3f   release      59,245         +26.3   0      +5.5   0         0  
                                                                                               release run, clean checkout
 r12    a056339   sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r11_release.rst``, PASS,
                                                                                               clean checkout
+r13    852f2b1+  supply       59,245         --      --     --     --        --    9,592.4    ``r13_supply_access.rst``,
+                                                                                              V9 lands on all 43 M9 pins
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following
