@@ -370,7 +370,7 @@ row by row, and never goes back to an earlier row:
 
 - In row a_s it is the run of count c that holds bin j_s.
 - In each later row a it is every run of count c that holds a bin j for
-  which row a - 1 of the region holds a bin j' with |j - j'| <= 1.
+  which row a - 1 of the region holds a bin j' with ``abs(j - j') <= 1``.
 - It ends at the first row in which it holds no bin. Later rows add
   nothing, even where a run there would touch it. Rows end at 0 and 31 and
   bins at 0 and 15, so a region at an edge or corner is cut there.
@@ -408,10 +408,34 @@ The following cases follow from the rule.
   outside the box.
 - With ``THRESH`` at 0 an empty histogram has one peak at (0, 0) whose
   region is the whole histogram, and its seed lies at (15, 7).
+- The centre of a lead peak's box can fall on the seed of a peak of another
+  count, for example where a ring of lower counts surrounds a higher peak.
+  Both seeds then start from one point.
 
 The regions are final when step 16 of the peak scan has landed, and the
 moved seeds replace their entries of the seed queue in cycle P + D, in
 which the scan is done. Release 1.1 changes no latency of section 13.1.
+
+The efficiency of the two rules is measured on a fixed sample, the
+``efficiency`` case, which the reference model writes from the random seed
+1101: 1,000 events with one complete track and then 500 with two, each
+with 24 noise hits, at ``THRESH`` 4 and the standard layer table. A track
+converges when a record of its event has a miss count of 0, an x within 32
+of the track's position at layer 23 and a t within 8 of its slope. A
+duplicate event sends two records that are equal in every bit but the
+entry field. The reference model gives the figures of the following table
+on this sample.
+
+=======  =================  ==========================  ================
+Release  Single tracks       Both tracks of a pair       Duplicate events
+         converged           converged
+=======  =================  ==========================  ================
+1.0      72.1%               37.0%                       73
+1.1      86.6%               46.8%                       105
+=======  =================  ==========================  ================
+
+Release 1.1 must converge at least 80% of the single tracks and send at
+most 73 duplicate events, release 1.0's count.
 
 9 Candidate file
 ================
