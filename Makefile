@@ -539,7 +539,7 @@ eco-scan-sim:
 
 eco-fourstate: $(ECO_DESIGN)
 	FOURSTATE_SIM="$(FOURSTATE_SIM)" FOURSTATE_DIR=$(ECO_DIR)/fourstate FOURSTATE_DESIGN=$(ECO_DESIGN) \
-	    scripts/fourstate.sh $(ECO_TREE)/rtl
+	FOURSTATE_PLUSARGS=+cases=$(ECO_TREE)/tests/cases/ scripts/fourstate.sh $(ECO_TREE)/rtl
 
 eco-own-checks:
 	BUILD_DIR=$(ECO_DIR) OWN_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def OWN_WORK=$(ECO_DIR)/own-checks/work \

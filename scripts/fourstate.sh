@@ -8,8 +8,9 @@
 #
 # FOURSTATE_SIM is the four-state simulator's command, with the options
 # that set the top and the time scale; the make include of the tool set
-# gives it. The source files and the plusargs are appended to it. RTL_DIR
-# replaces rtl/ with a copy, which is how the check is seen to fail.
+# gives it. The source files and the plusargs are appended to it, with
+# FOURSTATE_PLUSARGS last. RTL_DIR replaces rtl/ with a copy, which is how
+# the check is seen to fail.
 
 set -euo pipefail
 
@@ -55,7 +56,7 @@ log=$work/run.log
 cd "$root"
 status=0
 # shellcheck disable=SC2086
-$FOURSTATE_SIM "${sources[@]}" +test=fourstate > "$log" 2>&1 || status=$?
+$FOURSTATE_SIM "${sources[@]}" +test=fourstate ${FOURSTATE_PLUSARGS:-} > "$log" 2>&1 || status=$?
 
 # ----------------------------------------------------------------------
 # Verdict
