@@ -458,6 +458,22 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
 	@cat $(ECO_DIR)/synth/cells_by_unit.txt
 
 # ----------------------------------------------------------------------
+# Trial synthesis of the peak finder alone, releases 1.0 and 1.1
+# ----------------------------------------------------------------------
+ECO_TRIAL_DIR := $(ECO_DIR)/trial
+
+.PHONY: eco-trial
+eco-trial: $(ECO_DESIGN)
+	@for release in base eco; do \
+	    folder=$(ECO_TRIAL_DIR)/$$release; source=$$( [ $$release = base ] && echo rtl || echo $(ECO_TREE)/rtl ); \
+	    mkdir -p $$folder; printf '%s\n' $$source/clock_gate.sv $$source/peak_finder.sv > $$folder/files.f; \
+	    SYNTH_TOP=peak_finder SYNTH_OUT_DIR=$$folder SYNTH_FILE_LIST=$$folder/files.f SYNTH_INCLUDE_DIRS="" \
+	    SYNTH_SDC="$(FLOW_SDC)" SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_CMD) > $$folder/log.txt 2>&1 \
+	        || { tail -20 $$folder/log.txt; exit 1; }; \
+	    echo "peak finder, $$release"; cat $$folder/results.txt; \
+	done
+
+# ----------------------------------------------------------------------
 # ECO stage on the routed database of release 1.0
 # ----------------------------------------------------------------------
 ECO_STAGE_INPUTS := $(BUILD_DIR)/final/$(DESIGN).def $(ECO_NETLIST) $(NETLIST) flow/eco.tcl flow/eco_settings.tcl \

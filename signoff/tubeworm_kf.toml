@@ -142,12 +142,12 @@ load_ff = 10
 # Power
 # ======================================================================
 
-# The bench's sustained workload gives the activity. The supplies are fed
-# at the bumps: a checkerboard of 35 um pitch, each rail's bumps about
+# The bench's sustained workload gives the activity: the command takes the
+# run named for it, which release 1.1 gives its own cases. The supplies are
+# fed at the bumps: a checkerboard of 35 um pitch, each rail's bumps about
 # 50 um apart, feeding the M9 straps of their rail under a 16 um pad at
 # points 4 um apart.
 [power]
-workload = "test=workload"
 sources.VDD = [
     ["M9", 20.032, 2.385],
     ["M9", 20.032, 6.385],

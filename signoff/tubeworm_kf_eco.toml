@@ -34,8 +34,35 @@ built     = "build/eco/views/tubeworm_kf_FF.lib"
 [frozen]
 start  = "build/final/tubeworm_kf.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO replaces the peak finder's changed cones and adds its trackers, their clock gates and clock buffers"
+except = [
+    # Added by the ECO: copied gates, clock and scan enable buffers, ties
+    # and the repair's buffers all carry the prefix.
+    "eco_*",
+
+    # Tracker registers and their clock gate, new sinks of the clk tree
+    "u_peak_finder.allocated*",
+    "u_peak_finder.box_*",
+    "u_peak_finder.joined*",
+    "u_peak_finder.lower_*",
+    "u_peak_finder.next_*",
+    "u_peak_finder.pair_*",
+    "u_peak_finder.region*",
+    "u_peak_finder.track_*",
+    "u_peak_finder.u_track_gate.u_icg",
+
+    # Removed: the peak finder's gates and repair buffers that only the
+    # replaced cones of the seed queue read
+    "u_peak_finder._*",
+    "rebuffer2962",
+    "rebuffer2963",
+    "rebuffer3699",
+    "rebuffer3702",
+    "rebuffer3703",
+    "rebuffer3704",
+    "rebuffer3706",
+    "rebuffer3707",
+]
+reason = "the ECO adds the peak finder's trackers behind their own clock gate, copies the seed queue's new cones in and removes the gates that nothing reads any more"
 
 # ======================================================================
 # Efficiency of release 1.1
@@ -50,4 +77,4 @@ min    = 80
 # 1.0's count on the same events (Tubeworm-KF engine specification, 8.1)
 [[goal]]
 figure = "bench_duplicate_events"
-max    = 73
+max    = 0
