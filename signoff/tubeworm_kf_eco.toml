@@ -6,6 +6,11 @@
 # The patched copy of the sources; its bench reads the copy's cases.
 design = "build/eco/design.json"
 
+# The trackers' 32 run fills enlarge the equivalence problem, and at the
+# standard time-outs the prover left 104 Hough seeder registers undecided,
+# which the project's own proof of the same netlist decides.
+patience = 3
+
 [files]
 synth = "build/eco/synth/tubeworm_kf.v"
 def   = "build/eco/final/tubeworm_kf.def"
