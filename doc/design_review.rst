@@ -79,3 +79,33 @@ S5    medium    A write committed just before the core reset      Only the AXI r
                                                                   answered SLVERR without effect.                 every cycle of an access),
                                                                                                                   ``reset_traffic``
 ====  ========  ================================================  ==============================================  ==============================
+
+4 Release 1.1 plan
+==================
+
+The plan of release 1.1, which moves the seed of a plateau's first peak to
+the centre of the plateau's box as an ECO in the peak finder, was reviewed
+in one round against the requirements, the plan and the released
+specification, model and peak finder. The reviewer ran the reference model
+with the proposed rules. The findings are listed in the following table,
+with the run or test that covers each in release 1.1.
+
+====  ========  ================================================  ==============================================  ==============================
+Id    Severity  Failing case                                      Fix                                             Covered by
+====  ========  ================================================  ==============================================  ==============================
+E1    high      The middle row of a plateau is known only at its  Seed at the centre of the plateau's bounding    trial synthesis (r14); drop
+                last row, so a one-pass scan must keep every      box, with about 34 bits a tracker, one tracker  near Hough bank 0 in the
+                row's run from the middle to the end: about       a seeded peak and its clock gated off outside   ECO's sign-off (r17)
+                1,200 flops beside Hough bank 0, where the drop   the scan.
+                is 1.67% of 2%.
+E2    medium    Two peaks of one notched plateau were both moved  Only the first peak of a plateau moves, and a   ``plateaus`` (notched and
+                to its centre, so a third of the events carried   later peak on it keeps its 1.0 seed.            U-shaped plateaus),
+                two equal seeds and sent duplicate records.                                                       ``efficiency``
+                                                                                                                  (duplicate_events)
+E3    medium    A half-way seed (mean of two table slopes, an     Seeds are rounded down to a table slope and a   ``frozen`` in the ECO's
+                offset on a bin edge) does not fit the seed       bin centre, so the queue's entry is unchanged.  sign-off; ``plateaus`` (even
+                queue's 5-bit angle and 4-bit bin.                                                                spans)
+E4    low       All new flops on one chain take it from 1,839 to  New flops are spread over chains 0 to 6, and    scan shift simulation of the
+                about 3,000 flops, and the published chain table  the 1.1 chain lengths are published.            ECO database; integration
+                is wrong for 1.1.                                                                                 notes, section 5.3
+====  ========  ================================================  ==============================================  ==============================

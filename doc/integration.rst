@@ -610,4 +610,65 @@ show, or time the block flat with the hand-off netlist and SPEF.
 
 Shift mode is not read back, since the models hold the functional mode
 only. Routing access to the M9 supply pins under the abstract's M9
-obstruction was not tried.
+obstruction was tried in a small chip around the block (run r13): a chip
+grid landed V9 vias on all 43 supply pins through the abstract as
+delivered, so the abstract was kept.
+
+9 Release 1.1
+=============
+
+Release 1.1 is a functional ECO of the peak finder, laid out on the routed
+database of release 1.0. The seed of each plateau's first peak moves to
+the centre of the plateau's box (specification, section 8.1), which raises
+the share of single tracks that converge from 72.1% to 86.6% on the
+efficiency sample. Nothing changes at the pins: the 1.1 LEF
+(``views/tubeworm_kf_1v1.lef``) equals the 1.0 LEF byte for byte, and the
+outline, pins, supply straps, keep-outs, modes, port budgets and register
+map are those of release 1.0. The chip takes the 1.1 timing models
+(``views/tubeworm_kf_1v1_SS.lib`` and ``_FF.lib``) and the 1.1 GDS and
+netlist, which ``make eco-views`` builds.
+
+9.1 Scan chains
+---------------
+
+The 1,059 new tracker flops were spread over chains 0 to 6, so the chains
+of release 1.1 have the lengths of the following table, traced on the ECO
+layout by the project's scan shift simulation (run r17). Everything else
+in section 5.3 holds.
+
+=======  ========  ===============
+Chain    Clock     Flops
+=======  ========  ===============
+0 to 6   clk       1,990 each
+7        axi_clk   89
+Total              14,019
+=======  ========  ===============
+
+A full pattern now shifts in 1,990 cycles, 19.9 us at 100 MHz, against
+18.4 us in release 1.0. Each scan flop inverts, so chains 0 to 6, whose
+lengths are now even, no longer invert: a bit shifted in at ``scan_in[k]``
+leaves ``scan_out[k]`` with its own value. Chain 7 still inverts. The
+tester's patterns must be rebuilt for release 1.1.
+
+9.2 Power and drop
+------------------
+
+The trackers' clock is gated off outside the peak scan, so the workload's
+power grows little. The workload draws 35.99 mW at TT in release 1.1
+against 35.74 mW in release 1.0, of which the clock network takes 5.63 mW,
+the sequential cells 12.48 mW, the combinational cells 3.61 mW and the
+SRAM macros 14.28 mW, as before. The worst static drop stays at Hough
+bank 0: VSS 1.676% and VDD 1.601% of the supply with the powers of section
+6, against 1.67% and 1.60% (sign-off run r17). These figures are
+estimates. If the trackers' clock ran without its gate, the drop at the
+bank's edge would reach about 2.3% with default activity, so the gate's
+enable must never be forced open outside scan shift.
+
+9.3 Clock
+---------
+
+The trackers' clock gate hangs on the ``clk`` tree at a net whose arrival
+puts its flops on the tree's mean arrival, about 301 ps against a mean of
+296 ps at SS. The insertion delay and port skew that section 3 gives for
+release 1.0 hold within a few ps: the port register skew is 13.6 ps
+(limit 52.1 ps) and the clock slew 29.9 ps (sign-off run r17).
