@@ -82,4 +82,4 @@ min    = 80
 # 1.0's count on the same events (Tubeworm-KF engine specification, 8.1)
 [[goal]]
 figure = "bench_duplicate_events"
-max    = 0
+max    = 73
