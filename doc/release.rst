@@ -1,22 +1,150 @@
 .. ======================================================================
 .. release.rst
-.. Release 1.0 of the Tubeworm-KF hard macro
+.. Releases of the Tubeworm-KF hard macro
 .. ======================================================================
 
-=======================
-Tubeworm-KF release 1.0
-=======================
+=========================
+Tubeworm-KF release notes
+=========================
 
-Release 1.0 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
+Release 1.1 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
 engine, as one flat ASAP7 hard macro of 170.640 x 121.770 um with five SRAM
-macros, signed off at 960 MHz for ``clk`` and 480 MHz for ``axi_clk``. The
-release commit is c42aa3f. Its sign-off, run r11 from a clean checkout of
-that commit, passed, and so did the release run of the sign-off command.
-The commit that adds this document and the run record changes nothing but
-``README.md``, ``doc/release.rst`` and ``runs/``.
+macros, signed off at 960 MHz for ``clk`` and 480 MHz for ``axi_clk``. It
+is a functional ECO of release 1.0, laid out on release 1.0's routed
+database, that moves the seed of each plateau's first peak to the centre
+of the plateau's box (specification, section 8.1). Its pins, outline and
+abstract are those of release 1.0. Release 1.0 is described in section 7.
 
 1 Delivered
 ===========
+
+Release 1.1 holds the items of the following table. The ECO's source
+changes are one patch, which make applies to a copy of the tree, so that
+release 1.0 still builds byte for byte from the same checkout.
+
+=====================  ==========================================================
+Item                   Contents
+=====================  ==========================================================
+RTL, model, cases      ``eco/seed_centre.patch`` on the tree of release 1.0: the
+                       peak finder's region trackers, the reference model with
+                       both seed rules, regenerated cases, the plateau and
+                       efficiency cases, and twelve self-checking runs
+ECO stage              ``flow/eco.tcl``, ``flow/eco_settings.tcl`` and
+                       ``scripts/eco_cones.py``, on release 1.0's routed
+                       database (``make eco``)
+Sign-off               ``signoff/tubeworm_kf_eco.toml``, the variant ``eco`` of
+                       ``tubeworm_kf`` with the same locked limits
+Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
+                       each mode (``make eco-views``); the LEF and both timing
+                       models committed as ``views/tubeworm_kf_1v1*``
+=====================  ==========================================================
+
+2 Function
+==========
+
+Seeds, their order, the seed count and ``PEAKS_DROPPED`` are those of
+release 1.0, and no latency of the specification's section 13.1 changes.
+The seed of each plateau's first peak lies at the centre of the plateau's
+box, rounded down to a table slope and a bin centre. On the efficiency
+sample of 1,000 single-track and 500 two-track events, the figures of the
+following table were measured by the testbench on the RTL (run r15) and
+equal the reference model's.
+
+=========================  ======================  ===========  ===========
+Figure                     Goal of release 1.1     Release 1.0  Release 1.1
+=========================  ======================  ===========  ===========
+single tracks converged    at least 80%            72.1%        86.6%
+both tracks of a pair      no loss against 1.0     37.0%        46.8%
+duplicate events           at most 73 (1.0's)      73           105, missed
+=========================  ======================  ===========  ===========
+
+3 Sign-off
+==========
+
+Release 1.1 is not signed off. Its sign-off run r17 judged the ECO layout
+with the same locked limits as release 1.0 and passed 28 checks, among
+them every layout, timing, power, drop, DRC and LVS check, ``frozen``
+(only the ECO's named cells differ from release 1.0), the bench, the
+gate-level runs, coverage and mutants, and ``rebuilt`` for the 1.1 views.
+Two items stay open, both listed in ``signoff/pending``, as the following
+table gives.
+
+==========================  ======================================================
+Item                        State
+==========================  ======================================================
+goals: duplicate events     105 against a bound of 73, missed (section 2)
+equiv: registers            the command's prover left 104 registers of unchanged
+                            units undecided, and 3 at three times its time-outs;
+                            the project's own proof of the final netlist against
+                            the patched RTL decides every point and stands in
+==========================  ======================================================
+
+
+4 Figures
+=========
+
+The main figures of release 1.1 are given in the following table, from the
+sign-off run r17 on the ECO layout and the ECO stage's run r16. Figures
+through the SRAMs, the power and the drop rest on typical-only SRAM views
+and are estimates.
+
+=====================================  ======================  ==============================
+Item                                   Limit                   Release 1.1
+=====================================  ======================  ==============================
+setup slack, SS                        0 ps at 1,041.6 ps      +16.2 ps, TNS 0
+hold slack, FF                         0 ps, 8 ps uncertainty  +2.4 ps
+port register skew, clk                at most 52.1 ps         13.6 ps
+static drop, VDD and VSS               at most 2%              1.60%, 1.68% (estimate)
+power, workload, TT                    none                    36.0 mW (estimate)
+die area                               at most 20,780 um2      20,779 um2, as release 1.0
+cells                                  about 52,000            60,989 after synthesis, 69,110
+                                                               placed
+cell area                              none                    10,880.5 um2 (62.6% of the core)
+event interval                         at most 840 cycles      802 cycles
+scan chains                            none                    0 to 6: 1,990 flops, 7: 89
+DRC, routing, LVS                      clean                   0 router markers, LVS pass
+=====================================  ======================  ==============================
+
+5 Not checked
+=============
+
+Section 7.5 holds for release 1.1 as well. The ECO stage's retry for a pin
+without access point in the router, and its path for removed registers,
+were never exercised.
+
+A clean-checkout ``make signoff`` of the final commit was started for
+both releases (run r18) and had not completed when this note was written,
+and the release run of the ECO's configuration (``--release``) was not
+made, since two items are open and it would fail on them.
+
+6 Known weaknesses
+==================
+
+The following weaknesses are known, beside those of section 7.6 that
+concern the layout:
+
+- 105 events of the efficiency sample send duplicate records, against 73
+  in release 1.0, so the duplicates goal is missed and stands in
+  ``signoff/pending``. In 18 of the new ones the centre of a lead's box
+  falls on another plateau's seed (run r15).
+- The peak finder grew from 485 to 1,544 flops and from 370 to 1,485 um2,
+  four times the plan's estimate, and its new cells spread well beyond the
+  unit's 1.0 region (run r14). Wire length grew by 25%, and setup slack on
+  release paths fell by about 10 ps.
+- Chains 0 to 6 no longer invert, so the tester's patterns must be rebuilt
+  (integration notes, section 9.1).
+
+7 Release 1.0
+=============
+
+Release 1.0 delivers the engine with seeds at their peaks. The release
+commit is c42aa3f. Its sign-off, run r11 from a clean checkout of that
+commit, passed, and so did the release run of the sign-off command. The
+commit that adds the release note and the run record changes nothing but
+``README.md``, ``doc/release.rst`` and ``runs/``.
+
+7.1 Delivered
+-------------
 
 The release holds the items of the following table, all in the repository
 at the release commit or built from it by ``make views``.
@@ -36,8 +164,8 @@ Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
                        each mode (section 3)
 =====================  ==========================================================
 
-2 Sign-off
-==========
+7.2 Sign-off
+------------
 
 Every result of the following table comes from one clean checkout of
 c42aa3f, with ``build/`` empty at the start and four threads in every step.
@@ -60,8 +188,8 @@ apply: ``frozen`` (the configuration freezes nothing), ``antenna`` (the
 kit has no antenna rules), ``levels`` (no macro is a hardened block) and
 ``faults`` (no project fault is listed). Nothing is pending.
 
-3 Views and checksums
-=====================
+7.3 Views and checksums
+-----------------------
 
 The views of the release run are listed with their SHA-256 in the
 following table. The LEF and both timing models are committed under
@@ -85,8 +213,8 @@ SDC func    build/views/tubeworm_kf_func.sdc   a8d351e442e382a04cff04f265ee386ed
 SDC shift   build/views/tubeworm_kf_shift.sdc  f6dc7c879464437b11c5729a2ed635dc3d02776ac7ad3b444a8734317b786bb2
 ==========  =================================  ================================================================
 
-4 Figures
-=========
+7.4 Figures
+-----------
 
 The main figures of the release run are given in the following table.
 Figures through the SRAMs, the power and the drop rest on typical-only
@@ -111,8 +239,8 @@ mutants caught, all and control        85%, 70%                30 of 30, 20 of 2
 record                                 within 2%               15 of 15 figures
 =====================================  ======================  =====================================
 
-5 Not checked
-=============
+7.5 Not checked
+---------------
 
 The following were not checked, or were checked only in part:
 
@@ -129,8 +257,8 @@ The following were not checked, or were checked only in part:
 - The timing models cover the functional mode only, and routing access to
   the M9 supply pins under the abstract's obstruction was not tried.
 
-6 Known weaknesses
-==================
+7.6 Known weaknesses
+--------------------
 
 The following weaknesses are known:
 

@@ -34,6 +34,13 @@ r12    a056339   sign-off     59,245         +26.3   0      +5.5   0         0  
                                                                                               clean checkout
 r13    852f2b1+  supply       59,245         --      --     --     --        --    9,592.4    ``r13_supply_access.rst``,
                                                                                               V9 lands on all 43 M9 pins
+r14    f71db10   synthesis    11,710         -60.8   --     --     --        --    1,485.2    ``r14_trial_synthesis.rst``,
+                                                                                              1.1 peak finder alone
+r15    f71db10   bench        --             --      --     --     --        --    --         ``r15_efficiency.rst``,
+                                                                                              86.6% converged, 105 duplicates
+r16    d8412b5   ECO          69,110         +10.9   --     +3.1   0         0     10,880.5   ``r16_eco_stage.rst``
+r17    d8412b5+  sign-off     69,110         +16.2   0      +2.4   0         0     10,880.5   ``r17_eco_signoff.rst``, FAIL:
+                                                                                              equiv undecided, goal open
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

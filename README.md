@@ -23,6 +23,25 @@ in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
 
 ## Status
 
+Release 1.1 is a functional ECO of release 1.0, laid out on its routed
+database: the peak finder seeds each plateau's first peak at the centre of
+the plateau's box (specification, section 8.1), which raises the share of
+single tracks that converge on the efficiency sample from 72.1% to 86.6%.
+Its sources are a patch, `eco/seed_centre.patch`, that make applies to a
+copy of the tree, and its sign-off is the variant `eco` of
+`signoff/tubeworm_kf.toml`. **Release 1.1 is not signed off.**
+Its sign-off run (r17, on d8412b5, [runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst))
+passed 28 checks, every layout, timing, power, drop, DRC and LVS check
+among them, and `frozen` confirmed that only the ECO's named cells differ
+from release 1.0. Two items are open in `signoff/pending`: the duplicates
+goal (105 duplicate events against release 1.0's 73) and the equivalence
+check, whose prover left registers of unchanged units undecided, a fault
+of the command that the project's own proof of the final netlist stands in
+for. A clean-checkout `make signoff` of both releases (r18) was started
+and had not completed at this commit, and the release run of the ECO's
+configuration was not made. Release 1.1 is described in
+[doc/release.rst](doc/release.rst).
+
 Release 1.0 is commit c42aa3f, and it is signed off on the committed tree.
 From a clean checkout of that commit (run r11,
 [runs/r11_release.rst](runs/r11_release.rst)), `make signoff` rebuilt
@@ -39,8 +58,8 @@ again on the same layout (run r12).
 
 Open points are listed under known weaknesses below.
 
-The table gives each target against the measured figure, with the commit and
-run that produced it. Figures through the SRAMs and the power and drop
+The table gives each target of release 1.0 against the measured figure,
+with the commit and run that produced it. Figures through the SRAMs and the power and drop
 figures rest on typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Commit, run |
@@ -66,6 +85,30 @@ figures rest on typical-only SRAM views and are estimates.
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | c42aa3f, r11 |
 | Hand-off views against sign-off | a few ps | 67 of 70 items within 5 ps; worst 5.9 ps | c42aa3f, r11 |
 
+The following table gives the targets of release 1.1 against its
+figures, from the ECO layout (DEF `da62df5f...`). Power and drop are
+estimates.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Single tracks converged, efficiency sample | at least 80% | 86.6% (1.0: 72.1%) | f71db10, r15; d8412b5, r17 |
+| Both tracks of a pair converged | no loss against 1.0 | 46.8% (1.0: 37.0%) | f71db10, r15 |
+| Duplicate events | at most 73 (1.0's) | 105, **missed** | d8412b5, r17 |
+| Core clock, setup at SS | 960 MHz | WNS +16.2 ps, TNS 0 | d8412b5, r17 |
+| Hold at FF | 8 ps uncertainty | WNS +2.4 ps | d8412b5, r17 |
+| Port budgets | as release 1.0 | met; port register skew 13.6 ps (limit 52.1) | d8412b5, r17 |
+| Event interval | at most 840 cycles | 802 cycles | d8412b5, r17 |
+| Outline, pins, abstract | release 1.0's | LEF equal to 1.0's byte for byte | d8412b5, r16 |
+| Only the ECO's cells change | frozen | 10,094 added, 229 removed, 0 moved | d8412b5, r16, r17 |
+| Cells | about 52,000 (limit 120,000) | 60,989 after synthesis, 69,110 placed | d8412b5, r17 |
+| Static IR drop, workload power | 2% a rail | VDD 1.60%, VSS 1.68% (estimate) | d8412b5, r17 |
+| Power, workload at TT | none | 36.0 mW (estimate) | d8412b5, r17 |
+| DRC, LVS, routing | clean | pass, 0 router markers | d8412b5, r17 |
+| Final netlist against the patched RTL | proved | proved by the own check; sign-off's prover undecided on 3 to 104 registers | 5bf222d, own check; r17 |
+| Coverage | 90% | 99.7% lines, 99.8% branches | d8412b5, r17 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | d8412b5, r17 |
+| Scan chains | spread over chains 0 to 6 | 1,990 flops each, 89 on chain 7; shift simulation passes | d8412b5, own check |
+
 The block is flat, so there is one level and no flat-timing script across a
 hierarchy.
 
@@ -84,9 +127,19 @@ Known weaknesses:
 
 - Hold at FF has 5.5 ps of margin, at the `axi_rst_n` input; flat chip timing
   can read a few ps worse.
-- A seed taken at the first bin of a saturated Hough ridge can be far from
-  its track, so the first layer's gate must stay open. About 9 of 12 workload
-  tracks converge.
+- In release 1.0 a seed taken at the first bin of a saturated Hough ridge
+  can be far from its track, so the first layer's gate must stay open, and
+  72.1% of single tracks converge on the efficiency sample. Release 1.1
+  moves it to the plateau's centre (86.6%).
+- Release 1.1 sends 105 duplicate events on the efficiency sample against
+  73 in release 1.0, so its duplicates goal is missed and stands in
+  `signoff/pending` (run r15). In 18 of the new ones the centre of a
+  lead's box falls on another plateau's seed.
+- The 1.1 peak finder grew from 485 to 1,544 flops and from 370 to
+  1,485 um2, four times the plan's estimate, and its cells spread beyond
+  the unit's 1.0 region (run r14). Wire length grew by 25%, and setup slack
+  on release paths fell by about 10 ps. Chains 0 to 6 of release 1.1 no
+  longer invert.
 - The timing models read input setup at SS up to 5.7 ps optimistic against
   sign-off, and three read-back items lie just over their 5 ps bar
   (runs/r10_views_readback.rst, repeated in r11); the integration notes ask
@@ -136,7 +189,12 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 | `make ci` | the test command: bench, coverage and mutants, the flow through global placement, the equivalence proof, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make views` | the whole flow to GDS and the hand-off views |
-| `make signoff` | the views, the whole sign-off run, and then the own checks: final netlist equivalence, scan shift, four-state run, layout and drop |
+| `make signoff` | for release 1.0 and then release 1.1: the views, the whole sign-off run, and then the own checks: final netlist equivalence, scan shift, four-state run, layout and drop |
+| `make eco-tree` | the patched copy of release 1.1's sources under `build/eco/tree` |
+| `make eco-trial` | the peak finder of both releases synthesized alone |
+| `make eco eco-views` | synthesis of the patched RTL, the ECO stage on release 1.0's final database, and the 1.1 views |
+| `make eco-signoff` | the 1.1 views, the sign-off run of the variant `eco` and the 1.1 own checks |
+| `make supply-trial` | the chip grid trial of supply access through the abstract (run r13) |
 | `make readback` | the hand-off views read back as the chip reads them |
 | `make final-picture` | the two layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
