@@ -94,5 +94,7 @@ eco-equivalence-final``) decides every compare point with ``scan_en`` at
 The scan shift simulation passed on all eight chains (1,990 flops on
 chains 0 to 6, 89 on chain 7, 0 wrong bits), and the four-state run knew
 every control output for 10,559 cycles after the resets. Both ran on the
-same work tree. The final-netlist proof is in the README's table with its
-run.
+same work tree. The own proof of the final netlist against the patched
+RTL (``make eco-equivalence-final``, run on the same sources and layout
+in a second work tree) found the two equivalent, with all 1,481 compare
+points decided in 123 s of its 1,200 s budget.

@@ -104,7 +104,7 @@ estimates.
 | Static IR drop, workload power | 2% a rail | VDD 1.60%, VSS 1.68% (estimate) | d8412b5, r17 |
 | Power, workload at TT | none | 36.0 mW (estimate) | d8412b5, r17 |
 | DRC, LVS, routing | clean | pass, 0 router markers | d8412b5, r17 |
-| Final netlist against the patched RTL | proved | proved by the own check; sign-off's prover undecided on 3 to 104 registers | 5bf222d, own check; r17 |
+| Final netlist against the patched RTL | proved | 1,481 of 1,481 compare points proved by the own check, `scan_en` at 0; sign-off's prover left 3 to 104 registers undecided | d8412b5, own check on r16; r17 |
 | Coverage | 90% | 99.7% lines, 99.8% branches | d8412b5, r17 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | d8412b5, r17 |
 | Scan chains | spread over chains 0 to 6 | 1,990 flops each, 89 on chain 7; shift simulation passes | d8412b5, own check |
