@@ -112,8 +112,9 @@ Section 7.5 holds for release 1.1 as well. The ECO stage's retry for a pin
 without access point in the router, and its path for removed registers,
 were never exercised.
 
-A clean-checkout ``make signoff`` of the final commit was started for
-both releases (run r18) and had not completed when this note was written,
+A clean-checkout ``make signoff`` (run r18) rebuilt both releases byte
+for byte and signed off release 1.0 again, but its sign-off of release 1.1
+had not completed when this note was written,
 and the release run of the ECO's configuration (``--release``) was not
 made, since two items are open and it would fail on them.
 

@@ -41,6 +41,8 @@ r15    f71db10   bench        --             --      --     --     --        -- 
 r16    d8412b5   ECO          69,110         +10.9   --     +3.1   0         0     10,880.5   ``r16_eco_stage.rst``
 r17    d8412b5+  sign-off     69,110         +16.2   0      +2.4   0         0     10,880.5   ``r17_eco_signoff.rst``, FAIL:
                                                                                               equiv undecided, goal open
+r18    5bf222d   sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r18_clean_checkout.rst``,
+                                                                                              1.0 PASS; 1.1 not completed
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

@@ -37,9 +37,11 @@ from release 1.0. Two items are open in `signoff/pending`: the duplicates
 goal (105 duplicate events against release 1.0's 73) and the equivalence
 check, whose prover left registers of unchanged units undecided, a fault
 of the command that the project's own proof of the final netlist stands in
-for. A clean-checkout `make signoff` of both releases (r18) was started
-and had not completed at this commit, and the release run of the ECO's
-configuration was not made. Release 1.1 is described in
+for. A clean-checkout `make signoff` (r18,
+[runs/r18_clean_checkout.rst](runs/r18_clean_checkout.rst)) rebuilt both
+releases byte for byte and gave **SIGNOFF PASS** for release 1.0 with its
+own checks passing; its sign-off of release 1.1 had not completed at this
+commit, and the release run of the ECO's configuration was not made. Release 1.1 is described in
 [doc/release.rst](doc/release.rst).
 
 Release 1.0 is commit c42aa3f, and it is signed off on the committed tree.
