@@ -528,6 +528,15 @@ eco-committed-views: eco-views
 	cp $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib views/$(DESIGN)_1v1_FF.lib
 
 # ----------------------------------------------------------------------
+# Duplicates probe of release 1.1
+# ----------------------------------------------------------------------
+# Not a check: figures of fall-back seed rules on the patched copy's model,
+# on three efficiency samples (run r19). About 5 minutes on 6 workers.
+.PHONY: eco-duplicates-probe
+eco-duplicates-probe: $(ECO_DESIGN)
+	python3 scripts/duplicates_probe.py $(ECO_TREE)/model 1101 2202 3303
+
+# ----------------------------------------------------------------------
 # Landing check and sign-off of release 1.1
 # ----------------------------------------------------------------------
 ECO_SIGNOFF_DIR    := $(ECO_DIR)/signoff

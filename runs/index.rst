@@ -43,6 +43,8 @@ r17    d8412b5+  sign-off     69,110         +16.2   0      +2.4   0         0  
                                                                                               equiv undecided, goal open
 r18    5bf222d   sign-off     59,245         +26.3   0      +5.5   0         0     9,592.4    ``r18_clean_checkout.rst``,
                                                                                               1.0 PASS; 1.1 not completed
+r19    0d168d9+  model        --             --      --     --     --        --    --         ``r19_duplicates_probe.rst``,
+                                                                                              no rule meets both goals on 3 samples
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

@@ -136,7 +136,13 @@ Known weaknesses:
 - Release 1.1 sends 105 duplicate events on the efficiency sample against
   73 in release 1.0, so its duplicates goal is missed and stands in
   `signoff/pending` (run r15). In 18 of the new ones the centre of a
-  lead's box falls on another plateau's seed.
+  lead's box falls on another plateau's seed. Most of the rest are a lead
+  that now converges onto the record of another seed of its own track. Of
+  six fall-back rules probed on the model over three samples, none met
+  both goals on every sample; keeping a lead in place where its centre lies
+  within two rows and one bin of another seeded peak cut the extra events
+  by about a quarter with no loss of convergence, and is not in 1.1
+  (run r19).
 - The 1.1 peak finder grew from 485 to 1,544 flops and from 370 to
   1,485 um2, four times the plan's estimate, and its cells spread beyond
   the unit's 1.0 region (run r14). Wire length grew by 25%, and setup slack
