@@ -61,9 +61,13 @@ duplicate events           at most 73 (1.0's)      73           105, missed
 3 Sign-off
 ==========
 
-Release 1.1 is not signed off. Its sign-off run r17 judged the ECO layout
-with the same locked limits as release 1.0 and passed 28 checks, among
-them every layout, timing, power, drop, DRC and LVS check, ``frozen``
+Release 1.1 is not signed off. Its sign-off runs r17 (main work tree) and
+r20 (``make signoff`` from a clean checkout) judged the ECO layout with the
+same locked limits as release 1.0. Both passed 28 checks (r17 the lock,
+which a clean clone cannot compare, r20 the record of figures); r20 gave
+SIGNOFF OPEN, and r17 SIGNOFF FAIL, since the equivalence item was not yet
+listed. The passed checks include
+every layout, timing, power, drop, DRC and LVS check, ``frozen``
 (only the ECO's named cells differ from release 1.0), the bench, the
 gate-level runs, coverage and mutants, and ``rebuilt`` for the 1.1 views.
 Two items stay open, both listed in ``signoff/pending``, as the following
@@ -74,7 +78,8 @@ Item                        State
 ==========================  ======================================================
 goals: duplicate events     105 against a bound of 73, missed (section 2)
 equiv: registers            the command's prover left 104 registers of unchanged
-                            units undecided, and 3 at three times its time-outs;
+                            units undecided, and 3 at three times its time-outs
+                            (r17, and again in r20);
                             the project's own proof of the final netlist against
                             the patched RTL decides every point and stands in
 ==========================  ======================================================
@@ -112,11 +117,11 @@ Section 7.5 holds for release 1.1 as well. The ECO stage's retry for a pin
 without access point in the router, and its path for removed registers,
 were never exercised.
 
-A clean-checkout ``make signoff`` (run r18) rebuilt both releases byte
-for byte and signed off release 1.0 again, but its sign-off of release 1.1
-had not completed when this note was written,
-and the release run of the ECO's configuration (``--release``) was not
-made, since two items are open and it would fail on them.
+A clean-checkout ``make signoff`` of 0d168d9 (run r20) rebuilt both
+releases byte for byte, gave SIGNOFF PASS for release 1.0 and SIGNOFF OPEN
+for release 1.1 on the two items of section 3, and every own check of both
+releases passed. The release run of the ECO's configuration (``--release``)
+was not made, since two items are open and it would fail on them.
 
 6 Known weaknesses
 ==================
@@ -127,7 +132,11 @@ concern the layout:
 - 105 events of the efficiency sample send duplicate records, against 73
   in release 1.0, so the duplicates goal is missed and stands in
   ``signoff/pending``. In 18 of the new ones the centre of a lead's box
-  falls on another plateau's seed (run r15).
+  falls on another plateau's seed (run r15). Of six fall-back rules
+  probed on the model over three samples, none met both goals on every
+  sample (run r19).
+- Hold at FF has 2.4 ps of margin, on a scan link in the Kalman lane
+  (QN to SI); timing of the block inside a chip can read a few ps worse.
 - The peak finder grew from 485 to 1,544 flops and from 370 to 1,485 um2,
   four times the plan's estimate, and its new cells spread well beyond the
   unit's 1.0 region (run r14). Wire length grew by 25%, and setup slack on

@@ -45,6 +45,8 @@ r18    5bf222d   sign-off     59,245         +26.3   0      +5.5   0         0  
                                                                                               1.0 PASS; 1.1 not completed
 r19    0d168d9+  model        --             --      --     --     --        --    --         ``r19_duplicates_probe.rst``,
                                                                                               no rule meets both goals on 3 samples
+r20    0d168d9   sign-off     69,110         +16.2   0      +2.4   0         0     10,880.5   ``r20_clean_checkout.rst``, clean
+                                                                                              checkout: 1.0 PASS; 1.1 OPEN
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

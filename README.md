@@ -30,18 +30,21 @@ single tracks that converge on the efficiency sample from 72.1% to 86.6%.
 Its sources are a patch, `eco/seed_centre.patch`, that make applies to a
 copy of the tree, and its sign-off is the variant `eco` of
 `signoff/tubeworm_kf.toml`. **Release 1.1 is not signed off.**
-Its sign-off run (r17, on d8412b5, [runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst))
-passed 28 checks, every layout, timing, power, drop, DRC and LVS check
-among them, and `frozen` confirmed that only the ECO's named cells differ
+Its sign-off from a clean checkout of 0d168d9 (r20,
+[runs/r20_clean_checkout.rst](runs/r20_clean_checkout.rst)) gave SIGNOFF
+OPEN with 28 checks passed, every layout, timing, power, drop, DRC and LVS
+check among them, as the work-tree run before it had (r17,
+[runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst), which failed on the
+same two items before the equivalence item was listed), and `frozen` confirmed that only the ECO's named cells differ
 from release 1.0. Two items are open in `signoff/pending`: the duplicates
 goal (105 duplicate events against release 1.0's 73) and the equivalence
 check, whose prover left registers of unchanged units undecided, a fault
 of the command that the project's own proof of the final netlist stands in
-for. A clean-checkout `make signoff` (r18,
-[runs/r18_clean_checkout.rst](runs/r18_clean_checkout.rst)) rebuilt both
-releases byte for byte and gave **SIGNOFF PASS** for release 1.0 with its
-own checks passing; its sign-off of release 1.1 had not completed at this
-commit, and the release run of the ECO's configuration was not made. Release 1.1 is described in
+for. The same clean-checkout `make signoff` (r20) rebuilt both releases
+byte for byte, gave **SIGNOFF PASS** for release 1.0, and every own check
+of both releases passed. No seed rule probed on the model meets both of
+release 1.1's goals on every sample (r19), and the release run of the ECO's
+configuration was not made, since it cannot pass with open items. Release 1.1 is described in
 [doc/release.rst](doc/release.rst).
 
 Release 1.0 is commit c42aa3f, and it is signed off on the committed tree.
@@ -95,9 +98,9 @@ estimates.
 |---|---|---|---|
 | Single tracks converged, efficiency sample | at least 80% | 86.6% (1.0: 72.1%) | f71db10, r15; d8412b5, r17 |
 | Both tracks of a pair converged | no loss against 1.0 | 46.8% (1.0: 37.0%) | f71db10, r15 |
-| Duplicate events | at most 73 (1.0's) | 105, **missed** | d8412b5, r17 |
-| Core clock, setup at SS | 960 MHz | WNS +16.2 ps, TNS 0 | d8412b5, r17 |
-| Hold at FF | 8 ps uncertainty | WNS +2.4 ps | d8412b5, r17 |
+| Duplicate events | at most 73 (1.0's) | 105, **missed** | d8412b5, r17; 0d168d9, r20 |
+| Core clock, setup at SS | 960 MHz | WNS +16.2 ps, TNS 0 | d8412b5, r17; 0d168d9, r20 |
+| Hold at FF | 8 ps uncertainty | WNS +2.4 ps | d8412b5, r17; 0d168d9, r20 |
 | Port budgets | as release 1.0 | met; port register skew 13.6 ps (limit 52.1) | d8412b5, r17 |
 | Event interval | at most 840 cycles | 802 cycles | d8412b5, r17 |
 | Outline, pins, abstract | release 1.0's | LEF equal to 1.0's byte for byte | d8412b5, r16 |
@@ -106,10 +109,10 @@ estimates.
 | Static IR drop, workload power | 2% a rail | VDD 1.60%, VSS 1.68% (estimate) | d8412b5, r17 |
 | Power, workload at TT | none | 36.0 mW (estimate) | d8412b5, r17 |
 | DRC, LVS, routing | clean | pass, 0 router markers | d8412b5, r17 |
-| Final netlist against the patched RTL | proved | 1,481 of 1,481 compare points proved by the own check, `scan_en` at 0; sign-off's prover left 3 to 104 registers undecided | d8412b5, own check on r16; r17 |
+| Final netlist against the patched RTL | proved | 1,481 of 1,481 compare points proved by the own check, `scan_en` at 0; sign-off's prover left 3 to 104 registers undecided | d8412b5, own check on r16; r17; 0d168d9, r20 (own check and prover) |
 | Coverage | 90% | 99.7% lines, 99.8% branches | d8412b5, r17 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | d8412b5, r17 |
-| Scan chains | spread over chains 0 to 6 | 1,990 flops each, 89 on chain 7; shift simulation passes | d8412b5, own check |
+| Scan chains | spread over chains 0 to 6 | 1,990 flops each, 89 on chain 7; shift simulation passes | d8412b5, own check; 0d168d9, r20 |
 
 The block is flat, so there is one level and no flat-timing script across a
 hierarchy.
@@ -128,7 +131,8 @@ the earlier runs, passed.
 Known weaknesses:
 
 - Hold at FF has 5.5 ps of margin, at the `axi_rst_n` input; flat chip timing
-  can read a few ps worse.
+  can read a few ps worse. In release 1.1 it has 2.4 ps, on a scan link in
+  the Kalman lane (QN to SI).
 - In release 1.0 a seed taken at the first bin of a saturated Hough ridge
   can be far from its track, so the first layer's gate must stay open, and
   72.1% of single tracks converge on the efficiency sample. Release 1.1
