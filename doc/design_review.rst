@@ -109,3 +109,47 @@ E4    low       All new flops on one chain take it from 1,839 to  New flops are 
                 about 3,000 flops, and the published chain table  the 1.1 chain lengths are published.            ECO database; integration
                 is wrong for 1.1.                                                                                 notes, section 5.3
 ====  ========  ================================================  ==============================================  ==============================
+
+5 Release 1.1 amendment
+=======================
+
+The first layout of release 1.1 showed four faults of the plan or of its
+execution (E5 to E8). The plan's amendment, which makes records unique at
+the read-out, sets a budget for the trackers and asks for a reference
+netlist cut from release 1.0's, was then reviewed in one round against
+the requirements, the plan, the specification, the run records, the ECO
+scripts and the sign-off configuration. The reviewer ran the reference
+model's event schedule (E9 to E12). The findings are listed in the
+following table, with the run or test that covers each.
+
+====  ========  ================================================  ==============================================  ==============================
+Id    Severity  Failing case                                      Fix                                             Covered by
+====  ========  ================================================  ==============================================  ==============================
+E5    high      No seed rule that converges more tracks from the  The track output sends a record only if no      goal ``bench_duplicate_events``
+                same seeds keeps the duplicates at release 1.0's  earlier record of the event was equal in bits   at most 0 (r24); equal-record
+                73: a lead that now converges ends on the same    50:0. The goal becomes no duplicate event.      cases of the track output's
+                record as another seed of its track (105 sent).                                                   unit bench and ``duplicates``
+E6    high      The trackers came to 1,059 flops and 1,099 um2,   A budget of 600 flops and 450 um2 of growth,    trial synthesis of each design
+                spread over a third of the core, lengthened wire  with the seed rule restated to meet it.         (r21); distance of each new
+                by 25% and made six scan chains detour.                                                           cell and chain lengths (r23)
+E7    medium    Against a full new synthesis the prover left      A reference cut from release 1.0's netlist      r22 (no cut exists); sign-off
+                three Kalman lane multiplier registers            (E11), and where none exists the own proof of   equivalence and the own proof
+                undecided, since that synthesis builds the        the final netlist.                              of the final netlist (r24)
+                unchanged multipliers differently.
+E8    low       The frozen exception ``u_peak_finder._*`` named   The frozen table is written from the ECO        frozen check (r24);
+                every gate of the unit, so a wrong removal there  stage's list of changes and names only them.    ``eco-frozen-check``
+                would pass.
+E9    high      The record filter lies in the track output, but   The change list takes a list of units, and      change list and regions of
+                the ECO compared and placed only inside the peak  each unit's new cells are placed in its own     both units (r23); trial
+                finder, so its cells would be left out.           region.                                         synthesis of both (r21)
+E10   medium    A tracker at a 550 um2 budget would still spill,  Budget 450 um2; the peak scan may grow by at    trial synthesis (r21); bench
+                and a slower scan lengthens the interval cycle    most 30 cycles, and the new latencies are       interval; latency checks of
+                for cycle.                                        stated and asserted.                            the bench
+E11   medium    A reference built from the change list would      The reference is built without the change       r22; sign-off equivalence and
+                compare the ECO with itself.                      list, and the own proof runs in every sign-off  own proof in ``make signoff``
+                                                                  of the ECO.
+E12   low       The margin aim could not be repaired with every   Margins are judged on sign-off figures, and     sign-off slack at SS and FF
+                release cell locked, and the stage's extraction   release cells on the ECO's paths may be         (r24)
+                reads release 1.0 8 ps below sign-off.            resized as named frozen exceptions.
+====  ========  ================================================  ==============================================  ==============================
+

@@ -70,6 +70,14 @@ The record format is given in section 12 of the specification. Records of
 one event leave in entry order, and events leave in order. ``trk_valid``
 never falls without a transfer, except by ``rst_n``.
 
+Release 1.0 sends one record for each DONE entry. Release 1.1 sends a DONE
+entry's record only if no record sent earlier in the same event is equal to
+it in bits 50:0 (miss, chi, t and x), so no two records of one event differ
+only in the entry field. The rule and its cases (DEAD entries, forks, all
+entries equal, back-pressure, candidate reads during the read-out) are given
+in section 12.1 of the specification. The port, the record format and the
+handshake are the same in both releases.
+
 4 AXI4-Lite slave
 =================
 

@@ -360,61 +360,70 @@ Release 1.0 places every seed at its own peak (a, j). A complete track
 saturates its bin and the bins beside it, so its peak is the first bin in
 scan order of a plateau of 15s that spans several angle rows and one to
 three bins, and the seed lies at the plateau's top-left corner. Release 1.1
-moves the seed of the first peak of each plateau to the centre of the
-plateau's box, by the rule below. Peaks, their order, the number of seeds
-and ``PEAKS_DROPPED`` are the same in both releases.
+follows each seeded peak's plateau down the rows, one run a row, and moves
+the seed of the first peak of each plateau to the middle of the rows it
+followed, by the rule below. Peaks, their order, the number of seeds and
+``PEAKS_DROPPED`` are the same in both releases.
 
 A run is a maximal set of neighbouring bins of one angle row with equal
-counts. The region of seeded peak s at (a_s, j_s) with count c is built
-row by row, and never goes back to an earlier row:
+counts. The region of seeded peak s at (a_s, j_s) with count c holds one
+run in each of its rows and is built row by row, never going back to an
+earlier row:
 
-- In row a_s it is the run of count c that holds bin j_s.
-- In each later row a it is every run of count c that holds a bin j for
-  which row a - 1 of the region holds a bin j' with ``abs(j - j') <= 1``.
-- It ends at the first row in which it holds no bin. Later rows add
-  nothing, even where a run there would touch it. Rows end at 0 and 31 and
-  bins at 0 and 15, so a region at an edge or corner is cut there.
+- In row a_s it is the run that holds j_s. This run starts at j_s, since a
+  peak is above its left neighbour.
+- In each later row a, let the region's run in row a - 1 span bins lo to
+  hi. The bins of row a from lo - 1 to hi + 1 whose count is c touch the
+  run. If none does, the region ends with row a - 1. Otherwise its run in
+  row a is the run that holds the lowest touching bin.
+- Bins outside 0 to 15 do not exist, and the region ends at row 31 at the
+  latest.
 
-Seeded peak s is joined when its region shares a bin with the region of
-some seeded peak m < s, and is a lead peak otherwise. Regions of joined
-peaks still count, so a peak whose region meets only a joined peak's
-region is joined too. Peaks after the 16th have no region.
+Seeded peak s is joined when its region holds the same run as the region of
+some seeded peak m < s in some row, and is a lead peak otherwise. Peaks
+after the 16th have no region. A lead peak's region ends with row a_last,
+where its run starts at bin lo_last. The seed is placed as the following
+table gives, each halving rounded down.
 
-A lead peak's box spans its first row a_s to the last row a_last in which
-its region holds a bin, and the lowest bin lo to the highest bin hi that
-the region holds in any row. The seed is placed as the following table
-gives, each halving rounded down.
-
-=========  ==========================  ===========================
+=========  ==========================  ===============================
 Peak       Angle row a                 Bin j
-=========  ==========================  ===========================
-Lead       (a_s + a_last) >> 1         (lo + hi) >> 1
+=========  ==========================  ===============================
+Lead       (a_s + a_last) >> 1         (j_s + lo_last + 1) >> 1
 Joined     a_s                         j_s
-=========  ==========================  ===========================
+=========  ==========================  ===============================
 
+The bin is the middle of the first bins of the region's first and last
+runs, half a bin higher, as a track's plateau is most often two bins wide.
 The following cases follow from the rule.
 
-- A peak whose region is a single bin keeps its place, and a plateau of one
-  row moves only along the row.
+- A region of one row keeps its peak's place, however wide its run.
+- Two regions that hold the same run in one row hold the same runs in every
+  later row and end together. A peak is therefore never joined through a
+  joined peak alone, as it meets the lead peak's region in the same row.
+- Where two or more runs of count c touch a region's run, the region takes
+  the lowest of them and none of the others. A plateau that forks
+  downwards is followed along its lower-bin branch.
+- A touching run can start further left than lo - 1, and the region then
+  holds all of it.
 - A plateau with a notch in its top row has two peaks. The first is the
-  lead and moves to the centre, and the second is joined, keeps its own
-  place, and so never lands on the same point.
+  lead, and the second is joined in the row below the notch, where both
+  regions take the same run, and keeps its own place.
 - In a U shape the arm whose top comes first in scan order holds the lead
-  peak. The box covers that arm, the row where the arms meet and the rows
-  reached below it. The other arm's rows above the meeting row are outside
-  it, and that arm's peak, if seeded, is joined.
-- An arm of a plateau that starts above the lead peak's row, or that
-  reaches the region only from above without a seeded peak of its own, is
-  outside the box.
-- With ``THRESH`` at 0 an empty histogram has one peak at (0, 0) whose
-  region is the whole histogram, and its seed lies at (15, 7).
-- The centre of a lead peak's box can fall on the seed of a peak of another
-  count, for example where a ring of lower counts surrounds a higher peak.
-  Both seeds then start from one point.
+  peak. Both regions take the run where the arms meet, so the other arm's
+  peak, if seeded, is joined, and the lead region's last run is that of
+  the rows below the meeting row.
+- An arm of a plateau that starts above the lead peak's row without a
+  seeded peak of its own is outside the region.
+- With ``THRESH`` at 0 an empty histogram has one peak at (0, 0), whose
+  region holds every row whole, and its seed lies at (15, 0).
+- The seed of a lead peak can fall on the seed of a peak of another count,
+  for example where a ring of lower counts surrounds a higher peak. Both
+  seeds then start from one point.
 
-The regions are final when step 16 of the peak scan has landed, and the
-moved seeds replace their entries of the seed queue in cycle P + D, in
-which the scan is done. Release 1.1 changes no latency of section 13.1.
+The peak scan follows the regions one row a cycle. Each seeded peak writes
+its own entry of the seed queue when its region starts, and a lead peak's
+seed replaces the entry in the cycle after its region ends, at the latest
+in cycle P + D, in which the scan is done (section 13.1).
 
 The efficiency of the two rules is measured on a fixed sample, the
 ``efficiency`` case, which the reference model writes from the random seed
@@ -423,19 +432,21 @@ with 24 noise hits, at ``THRESH`` 4 and the standard layer table. A track
 converges when a record of its event has a miss count of 0, an x within 32
 of the track's position at layer 23 and a t within 8 of its slope. A
 duplicate event sends two records that are equal in every bit but the
-entry field. The reference model gives the figures of the following table
-on this sample.
+entry field, counted here on every DONE entry's record, before the track
+output drops repeated records (section 12.1). The reference model gives
+the figures of the following table on this sample.
 
 =======  =================  ==========================  ================
 Release  Single tracks       Both tracks of a pair       Duplicate events
          converged           converged
 =======  =================  ==========================  ================
 1.0      72.1%               37.0%                       73
-1.1      86.6%               46.8%                       105
+1.1      85.8%               48.0%                       96
 =======  =================  ==========================  ================
 
-Release 1.1 must converge at least 80% of the single tracks and send at
-most 73 duplicate events, release 1.0's count.
+Release 1.1 must converge at least 80% of the single tracks, and both
+tracks of a pair at least as often as release 1.0. With the rule of
+section 12.1 it sends no duplicate event, on this sample or any other.
 
 9 Candidate file
 ================
@@ -618,7 +629,8 @@ most one step a cycle.
 
 The fit ends at the first cycle after F0 at which no entry is ACTIVE and no
 step is in flight. The track output then reads the entries in order 0 to
-E-1 and emits one record for each DONE entry. When it has read them all the
+E-1 and emits the record of each DONE entry, in release 1.1 only if it is
+unique (section 12.1). When it has read them all the
 file is cleared to FREE, the event's hit buffer is released, and the next
 fit may start.
 
@@ -644,6 +656,48 @@ The track FIFO holds eight records. While it is full the track output stops
 reading the file, and the next fit waits. Back-pressure changes only when
 records leave, never which records leave or their contents.
 
+Release 1.0 sends the record of every DONE entry. Release 1.1 sends only
+unique records, by the rule of section 12.1.
+
+12.1 Unique records (release 1.1)
+---------------------------------
+
+In release 1.1 the track output sends a DONE entry's record only if no
+record sent earlier in the same read-out is equal to it in bits 50:0 (miss,
+chi, t and x). The event and entry fields are not compared. Records that are
+sent leave in entry order, as in release 1.0, so of a set of DONE entries
+with equal bits 50:0 exactly one record is sent, that of the lowest entry.
+``TRACKS`` counts the records sent.
+
+The rule has the following consequences.
+
+- Only DONE entries send and only records that were sent are compared. A
+  DEAD, FREE or ACTIVE entry never sends a record and never stops one, even
+  when its fields equal those of a DONE entry.
+- A fork always lands in a higher entry than its parent, so where a parent
+  and its fork end equal, the parent's record is sent.
+- The first DONE entry of a read-out is always sent. When all 18 entries are
+  DONE and equal, entry 0 sends the only record.
+- Back-pressure on the track port delays the read-out but does not change
+  which records are sent.
+- A core reset during the read-out ends it. No record of the event follows,
+  as in release 1.0.
+- An event without seeds has no fit and no read-out, and a read-out without
+  a DONE entry sends nothing, in both releases.
+
+The filter keeps the entries that sent a record and reads them again
+through read port 1. The read of each entry is issued as in release 1.0.
+When the data of a DONE entry returns after k >= 1 records of the read-out
+have been sent, the entry is held, and the k entries that sent them are
+read again, one a cycle in entry order, the first in the cycle in which the
+held entry's data returns. The last compare is registered, and in the cycle
+after it the held record enters the track FIFO if no compare was equal. The
+read of the next entry is issued in that same cycle. A held entry therefore
+adds k + 1 cycles to the read-out, and the first DONE entry adds none. The
+filter never writes the file. An AXI read of the candidate file waits while
+read port 1 is busy with these reads, as it waits for the read-out in
+release 1.0, and returns the entry unchanged.
+
 13 Event flow and throughput
 ============================
 
@@ -652,10 +706,12 @@ never overtake one another. Voting of event k+1 runs while the lane fits
 event k. Intake of event k+2 waits until event k's buffer is released.
 
 Voting takes 16 cycles a stored hit, so an event of 48 hits takes 768 cycles
-to vote. The peak scan takes about 20 cycles. A fit of 16 seeds over 24
-layers takes 24 x 18 = 432 cycles and the record read-out 18 more, both
-hidden behind voting. The steady-state interval of events of 48 hits, 16
-seeds and 24 layers is therefore about 800 cycles, and must be at most 840.
+to vote. The peak scan takes at least 21 cycles in release 1.0 and 37 in
+release 1.1. A fit of 16 seeds over 24 layers takes 24 x 18 = 432 cycles
+and the record read-out 18 more (up to 170 more for the compares of
+release 1.1), both hidden behind voting. The steady-state interval of
+events of 48 hits, 16 seeds and 24 layers is therefore about 800 cycles in
+release 1.0 and 810 in release 1.1, and must be at most 840.
 The testbench measures it as the mean distance in cycles between the last
 records of consecutive events over a sustained run, and prints it as
 ``FIGURE event_cycles N``. Section 13.1 gives each step's cycle count
@@ -676,29 +732,30 @@ Term  Meaning
 ====  ==========================================================================
 H     hits stored (section 5.2), 0 to 192
 n     seeds (section 8), 0 to 16
-D     length of the peak scan, given by the rule below
-B     cycle of the peak scan in which the Hough banks are released, by the rule
-      below
+D     length of the peak scan, 37
+B     cycle of the peak scan in which the Hough banks are released, 33
 C     length of the directory copy: H + 6, or 2 when H is 0
 F     length of the fit, from F0 to its end (section 11.4). It is 431 + n when
       every candidate runs through 24 layers without a fork.
 d     lowest candidate entry that is DONE at the end of the fit
 E     candidate entries, 18
+X     cycles that the record filter adds to the read-out (release 1.1): the sum
+      of k + 1 over every DONE entry read after k >= 1 records were sent
+      (section 12.1), 0 to 170. X is 0 in release 1.0.
 ====  ==========================================================================
 
 An event that finds the engine idle has the latencies in the following
 table, provided no record has been held on the track port (``trk_valid``
 high with ``trk_ready`` low) before its first record. The example is an
-event of 48 hits and 16 seeds whose scan decides at most one peak a step
-and none in angle row 31, and whose candidates all reach layer 24 without
-a fork (D = 21, F = 447, d = 0).
+event of 48 hits and 16 seeds whose candidates all reach layer 24 without
+a fork (F = 447, d = 0).
 
 ========================  ========================================  =======
 Step                      Cycles after the ``eoe`` word             Example
 ========================  ========================================  =======
 Peak scan start           L_scan = 17 + 16 H, or 10 when H is 0     785
-Fit start (F0)            L_fit = L_scan + D + C + n + 7            883
-First record (R)          L_rec = L_fit + F + 5 + d                 1,335
+Fit start (F0)            L_fit = L_scan + D + C + n + 7            899
+First record (R)          L_rec = L_fit + F + 5 + d                 1,351
 Directory copy            C cycles from L_scan + D + 2              54
 ========================  ========================================  =======
 
@@ -712,21 +769,16 @@ active) follow the vote and the fit, but a register read cannot place them
 to the cycle, so both steps are observed through the first record, which
 follows F0 by F + 5 + d cycles.
 
-The scan issues 17 steps. Step 0 is issued in cycle P, the scan start, and
-reads bank word 0, step i reads word i, and step 16 reads nothing. A step
-lands three cycles after its issue and decides the peaks of angle row 0
-(step 0), rows 2i - 1 and 2i (step i) or row 31 (step 16). A step that
-decides one or more peaks places them in the peak FIFO as one entry in the
-cycle after it lands. The FIFO holds four entries. In each cycle its head
-entry passes one peak to the seed queue and leaves in the cycle in which it
-passes its last one. Once 16 seeds are queued, the head leaves at once and
-passes none. From cycle P + 1 on, the next step is issued only if the
-FIFO's entries and the steps issued in the three previous cycles number
-fewer than four, or fewer than five when the head entry leaves in that
-cycle. The banks are released in cycle P + B, in which step 15 lands. The
-scan is done in cycle P + D, one cycle after the first cycle following the
-landing of step 16 in which the FIFO is empty. D is 21 and B is 18 when no
-step decides more than one peak and row 31 holds none.
+The scan issues 17 steps, one every second cycle. Step i is issued in
+cycle P + 2i, where P is the scan start, and reads bank word i, except
+step 16, which reads nothing. A step lands three cycles after its issue and
+decides the peaks of angle row 0 (step 0), rows 2i - 1 and 2i (step i) or
+row 31 (step 16). The region trackers of section 8.1 move into row 2i in
+cycle P + 2i + 4 and into row 2i + 1 in cycle P + 2i + 5. A move into row r
+starts the regions of the peaks of row r - 1 and writes their entries of
+the seed queue. The last move, past row 31, is in cycle P + 36. The banks
+are released in cycle P + B, in which step 15 lands, and the scan is done
+in cycle P + D, whatever the peaks.
 
 When events follow closely, a step of an event can wait for the events
 before it. Each step then takes place in the latest of the cycles listed in
@@ -744,16 +796,22 @@ VS     vote start                      8, P' + B' + 1
 P      peak scan start                 VS + 9 + 16 H (VS + 2 when H is 0),
                                        P' + D' + 2, F0' - 1
 CS     directory copy start            P + D + 2, FE* + 3
-LS     seed load start                 CS + C + 2, FE* + E + 6
+LS     seed load start                 CS + C + 2, FE* + E + 6 + X*
 F0     fit start                       LS + n + 3
 FE     fit end (section 11.4)          F0 + F
 R      first record                    FE + 5 + d
 =====  ==============================  ===========================================
 
 These cycles are exact under the same proviso as above. The read-out of
-the E entries ends in cycle FE + E + 4 when no record is held. A record held
-on the track port delays the later records and, once the track FIFO is
-full, the read-out (section 12), and with it the next event's seed load.
+the E entries ends in cycle FE + E + 4 + X when no record is held, so in
+release 1.1 the next event's seed load waits X* cycles more than in release
+1.0. The first record still appears in cycle FE + 5 + d, since the first
+DONE entry is never held. At the largest X, 170 cycles when all 18 entries
+are DONE and no two are equal, the read-out takes 188 cycles. The next seed
+load still waits mostly for the vote, and on the workload, where X is 159
+to 170, the interval grows by about one cycle. A record held on the track
+port delays the later records and, once the track FIFO is full, the
+read-out (section 12), and with it the next event's seed load.
 
 14 Readout bus
 ==============
