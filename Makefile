@@ -458,26 +458,39 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
 	@cat $(ECO_DIR)/synth/cells_by_unit.txt
 
 # ----------------------------------------------------------------------
-# Trial synthesis of the peak finder alone, releases 1.0 and 1.1
+# Trial synthesis of the changed units alone, releases 1.0 and 1.1
 # ----------------------------------------------------------------------
-ECO_TRIAL_DIR := $(ECO_DIR)/trial
+ECO_TRIAL_DIR   := $(ECO_DIR)/trial
+ECO_TRIAL_UNITS := peak_finder track_output
 
 .PHONY: eco-trial
 eco-trial: $(ECO_DESIGN)
-	@for release in base eco; do \
-	    folder=$(ECO_TRIAL_DIR)/$$release; source=$$( [ $$release = base ] && echo rtl || echo $(ECO_TREE)/rtl ); \
-	    mkdir -p $$folder; printf '%s\n' $$source/clock_gate.sv $$source/peak_finder.sv > $$folder/files.f; \
-	    SYNTH_TOP=peak_finder SYNTH_OUT_DIR=$$folder SYNTH_FILE_LIST=$$folder/files.f SYNTH_INCLUDE_DIRS="" \
+	@for unit in $(ECO_TRIAL_UNITS); do for release in base eco; do \
+	    folder=$(ECO_TRIAL_DIR)/$$unit/$$release; source=$$( [ $$release = base ] && echo rtl || echo $(ECO_TREE)/rtl ); \
+	    mkdir -p $$folder; printf '%s\n' $$source/clock_gate.sv $$source/$$unit.sv > $$folder/files.f; \
+	    SYNTH_TOP=$$unit SYNTH_OUT_DIR=$$folder SYNTH_FILE_LIST=$$folder/files.f SYNTH_INCLUDE_DIRS="" \
 	    SYNTH_SDC="$(FLOW_SDC)" SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_CMD) > $$folder/log.txt 2>&1 \
 	        || { tail -20 $$folder/log.txt; exit 1; }; \
-	    echo "peak finder, $$release"; cat $$folder/results.txt; \
-	done
+	    echo "$$unit, $$release"; grep -E '^(cells|registers|area|worst slack) ' $$folder/results.txt; \
+	done; done
+
+# ----------------------------------------------------------------------
+# Unit benches of the changed units, and mutants of the record filter
+# ----------------------------------------------------------------------
+# The mutants take about 5 minutes and run outside the landing check.
+.PHONY: eco-unit eco-unit-mutants
+eco-unit: $(ECO_DESIGN)
+	bash $(ECO_TREE)/tests/unit/run_front.sh $(abspath $(ECO_DIR))/unit/front
+	bash $(ECO_TREE)/tests/unit/run_output.sh $(abspath $(ECO_DIR))/unit/output
+
+eco-unit-mutants: $(ECO_DESIGN)
+	python3 $(ECO_TREE)/tests/unit/mutate_output.py $(abspath $(ECO_DIR))/unit/mutants
 
 # ----------------------------------------------------------------------
 # ECO stage on the routed database of release 1.0
 # ----------------------------------------------------------------------
 ECO_STAGE_INPUTS := $(BUILD_DIR)/final/$(DESIGN).def $(ECO_NETLIST) $(NETLIST) flow/eco.tcl flow/eco_settings.tcl \
-                    scripts/eco_cones.py $(FLOW_COMMON) tools/tools.mk
+                    scripts/eco_cones.py scripts/eco_chains.py $(FLOW_COMMON) tools/tools.mk
 
 $(ECO_FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DB) $(ECO_NETLIST)
 	$(call stamp,$(ECO_STAGE_INPUTS),$(PNR_CMD))
@@ -488,6 +501,18 @@ $(ECO_DB): $(ECO_FINAL_DIR)/inputs.sha256
 	    $(PNR_CMD) flow/eco.tcl > $(ECO_FINAL_DIR)/log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/log.txt; exit 1; }
 	$(LOG_CHECK) $(ECO_FINAL_DIR)/log.txt
 	@cat $(ECO_FINAL_DIR)/figures.txt
+
+# The frozen table of the ECO's sign-off is written from the stage's list
+# of changes (eco-frozen), and each sign-off of the ECO checks that the
+# committed table is the one that the layout it judges gives.
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_DB)
+	python3 scripts/eco_frozen.py $(ECO_FINAL_DIR)/frozen.txt $(ECO_CONFIG)
+
+eco-frozen-check: $(ECO_DB)
+	python3 scripts/eco_frozen.py $(ECO_FINAL_DIR)/frozen.txt $(ECO_CONFIG) --check
 
 # ----------------------------------------------------------------------
 # Stream and hand-off views of release 1.1
@@ -541,10 +566,11 @@ eco-duplicates-probe: $(ECO_DESIGN)
 # ----------------------------------------------------------------------
 ECO_SIGNOFF_DIR    := $(ECO_DIR)/signoff
 ECO_SIGNOFF_FLAGS  ?= --out $(ECO_SIGNOFF_DIR)/full
-ECO_OWN_CHECKS     ?= eco-equivalence-final eco-scan-sim eco-fourstate eco-own-checks
+ECO_OWN_CHECKS     ?= eco-equivalence-final eco-scan-sim eco-fourstate eco-own-checks eco-frozen-check
 
 .PHONY: ci-eco eco-signoff eco-scan-sim eco-fourstate eco-own-checks
 ci-eco: $(ECO_DESIGN)
+	$(MAKE) eco-unit
 	@mkdir -p $(ECO_SIGNOFF_DIR)
 	@{ signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(ECO_SIGNOFF_DIR)/ci 2>&1; \
 	    echo $$? > $(ECO_SIGNOFF_DIR)/ci.txt.status; } | tee $(ECO_SIGNOFF_DIR)/ci.txt

@@ -47,6 +47,31 @@ proc eco_driver {net} {
     return ""
 }
 
+# The unit that a new cell serves, from the change list or its name
+proc eco_unit_of {name} {
+    global cell_unit eco_units regions
+    if {[dict exists $cell_unit $name]} { return [dict get $cell_unit $name] }
+    foreach unit [dict keys $regions] { if {[string match $unit.* $name]} { return $unit } }
+    return [lindex $eco_units 0]
+}
+
+# A repair buffer or clock buffer has no unit of its own: it counts for
+# the unit whose box lies nearest it.
+proc eco_home {name x y} {
+    global cell_unit eco_units eco_prefix boxes
+    set bare [string range $name [string length $eco_prefix] end]
+    if {[dict exists $cell_unit $name]} { return [dict get $cell_unit $name] }
+    foreach unit [dict keys $boxes] { if {[string match $unit.* $name] || [string match $unit.* $bare]} { return $unit } }
+    set best ""
+    set best_distance 1e30
+    foreach unit [lsort -unique [concat $eco_units [dict values $cell_unit]]] {
+        lassign [dict get $boxes $unit] x0 y0 x1 y1
+        set distance [expr {hypot(max(0, $x0 - $x, $x - $x1), max(0, $y0 - $y, $y - $y1))}]
+        if {$distance < $best_distance} { set best $unit; set best_distance $distance }
+    }
+    return $best
+}
+
 proc eco_count_markers {report} {
     if {![file exists $report] || [file size $report] == 0} { return 0 }
     set handle [open $report]
@@ -74,27 +99,43 @@ set release_masters [dict create]
 set release_places  [dict create]
 set release_nets    [dict create]
 foreach net [$block getNets] { dict set release_nets [$net getName] 1 }
-set unit_x {}
-set unit_y {}
+set unit_x [dict create]
+set unit_y [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} continue
     dict set release_masters [$inst getName] [$master getName]
     dict set release_places [$inst getName] [$inst getLocation]
-    if {[string match $eco_unit.* [$inst getName]]} {
+    set unit [lindex [split [$inst getName] .] 0]
+    if {[string match u_* $unit] && $unit ne [$inst getName]} {
         lassign [eco_centre $inst] x y
-        lappend unit_x $x
-        lappend unit_y $y
+        dict lappend unit_x $unit $x
+        dict lappend unit_y $unit $y
     }
 }
 
-# The unit's region is the box of its cells, trimmed at each side.
-set unit_x [lsort -integer $unit_x]
-set unit_y [lsort -integer $unit_y]
-set trim   [expr {int([llength $unit_x] * $eco_region_trim)}]
-set region [list [lindex $unit_x $trim] [lindex $unit_y $trim] [lindex $unit_x end-$trim] [lindex $unit_y end-$trim]]
-lassign $region region_x0 region_y0 region_x1 region_y1
-puts [format "eco region: %.1f %.1f to %.1f %.1f um" {*}[lmap value $region { to_um $value }]]
+# Each unit's region is the box of its cells, trimmed at each side and
+# then grown by a margin inside the core. New cells are held inside the
+# region of the unit that they serve, and are measured against the whole
+# box of its release cells. A neighbour whose registers read the changed
+# logic (the candidate file's read port) gets a region too.
+set regions [dict create]
+set boxes   [dict create]
+set core    [$block getCoreArea]
+set margin  [to_dbu $eco_region_margin]
+foreach unit [dict keys $unit_x] {
+    set xs [lsort -integer [dict get $unit_x $unit]]
+    set ys [lsort -integer [dict get $unit_y $unit]]
+    set trim [expr {int([llength $xs] * $eco_region_trim)}]
+    dict set regions $unit [list [expr {max([$core xMin], [lindex $xs $trim] - $margin)}] \
+                                 [expr {max([$core yMin], [lindex $ys $trim] - $margin)}] \
+                                 [expr {min([$core xMax], [lindex $xs end-$trim] + $margin)}] \
+                                 [expr {min([$core yMax], [lindex $ys end-$trim] + $margin)}]]
+    dict set boxes $unit [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+foreach unit $eco_units {
+    puts [format "eco region of %s: %.1f %.1f to %.1f %.1f um" $unit {*}[lmap value [dict get $regions $unit] { to_um $value }]]
+}
 
 # ----------------------------------------------------------------------
 # Scan chains
@@ -147,7 +188,11 @@ set changes_file $eco_dir/changes.txt
 set view_options {}
 foreach lef [concat $cell_lefs $macro_lefs] { lappend view_options --lef $lef }
 foreach lib $slow_libs { lappend view_options --lib $lib }
-puts [exec python3 $root/scripts/eco_cones.py --unit $eco_unit {*}$view_options \
+set handle [open $eco_dir/layout_cells.txt w]
+puts $handle [join [dict keys $release_masters] \n]
+close $handle
+puts [exec python3 $root/scripts/eco_cones.py {*}[concat {*}[lmap unit $eco_units { list --unit $unit }]] {*}$view_options \
+    --layout-cells $eco_dir/layout_cells.txt \
     $::env(ECO_BASE_NETLIST) $::env(ECO_NETLIST) $changes_file]
 
 # Lines are split on spaces, not read as lists, since names hold escaped
@@ -188,21 +233,24 @@ set new_insts {}
 set new_flops {}
 set new_gates {}
 set removed_registers {}
+set cell_unit [dict create]
 foreach register $registers {
-    lassign $register name master kind
+    lassign $register name master kind unit
     switch $kind {
         new {
             foreach {plain scan} $scan_twins { if {[string match ${plain}_* $master]} { set master [string map [list $plain $scan] $master] } }
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
             lappend new_insts $inst
+            dict set cell_unit $name $unit
             if {[string match SDF* $master]} { lappend new_flops $inst } else { lappend new_gates $inst }
         }
         removed { lappend removed_registers [$block findInst $name] }
     }
 }
 foreach cell $cells {
-    lassign $cell name master
+    lassign $cell name master unit
     lappend new_insts [odb::dbInst_create $block [$db findMaster $master] $name]
+    dict set cell_unit $name $unit
 }
 
 set nets [dict create]
@@ -270,6 +318,7 @@ foreach pin $pins {
     if {[dict exists $constants $symbol]} {
         lassign [expr {[dict get $constants $symbol] ? $tie_high_cell : $tie_low_cell}] tie_master tie_pin
         set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${eco_prefix}tie_$ties]
+        dict set cell_unit [$tie getName] [eco_unit_of $inst_name]
         set net [odb::dbNet_create $block ${eco_prefix}tie_$ties]
         [$tie findITerm $tie_pin] connect $net
         lappend new_insts $tie
@@ -316,44 +365,50 @@ foreach inst $removed_registers {
 
 # Gates that drive nothing go, and then those behind them, buffers and
 # inverters included. Registers, clock gates and macros stay.
-set removed_gates 0
-set candidates {}
-foreach net $dropped {
-    set driver [eco_driver $net]
-    if {$driver ne ""} { lappend candidates $driver }
-}
-while {[llength $candidates]} {
-    set inst [lindex $candidates end]
-    set candidates [lrange $candidates 0 end-1]
-    if {[catch {$inst getName}]} continue
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [regexp {^(SDF|DFF|ICG|TAP|FILL)} [$master getName]]} continue
-    set loads 0
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        lappend outputs $net
-        incr loads [$net getBTermCount]
-        foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
-    }
-    if {$loads} continue
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend inputs [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $outputs {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-    }
-    foreach net $inputs {
-        dict set touched [$net getName] $net
+proc eco_remove_dead {dropped} {
+    global touched
+    set removed 0
+    set candidates {}
+    foreach net $dropped {
         set driver [eco_driver $net]
         if {$driver ne ""} { lappend candidates $driver }
     }
-    incr removed_gates
+    while {[llength $candidates]} {
+        set inst [lindex $candidates end]
+        set candidates [lrange $candidates 0 end-1]
+        if {[catch {$inst getName}]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [regexp {^(SDF|DFF|ICG|TAP|FILL)} [$master getName]]} continue
+        set loads 0
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            lappend outputs $net
+            incr loads [$net getBTermCount]
+            foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+        }
+        if {$loads} continue
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+            dict unset touched [$net getName]
+            odb::dbNet_destroy $net
+        }
+        foreach net $inputs {
+            dict set touched [$net getName] $net
+            set driver [eco_driver $net]
+            if {$driver ne ""} { lappend candidates $driver }
+        }
+        incr removed
+    }
+    return $removed
 }
+
+set removed_gates [eco_remove_dead $dropped]
 puts "eco: $removed_gates dead gates removed"
 
 foreach output $open_outputs {
@@ -372,13 +427,13 @@ global_connect
 # Placement
 # ----------------------------------------------------------------------
 # Each new cell starts at the mean of the cells it connects to, over nets
-# of small fanout, and is held inside the unit's region. The mean is taken
+# of small fanout, and is held inside its unit's region. The mean is taken
 # again a few times, so that cells joined only to new cells follow.
-set start [list [expr {($region_x0 + $region_x1) / 2}] [expr {($region_y0 + $region_y1) / 2}]]
 set places [dict create]
 set neighbours [dict create]
 foreach inst $new_insts {
-    dict set places [$inst getName] $start
+    lassign [dict get $regions [eco_unit_of [$inst getName]]] region_x0 region_y0 region_x1 region_y1
+    dict set places [$inst getName] [list [expr {($region_x0 + $region_x1) / 2}] [expr {($region_y0 + $region_y1) / 2}]]
     set others {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -401,6 +456,7 @@ for {set pass 0} {$pass < $eco_centroid_passes} {incr pass} {
             incr count
         }
         if {!$count} continue
+        lassign [dict get $regions [eco_unit_of [$inst getName]]] region_x0 region_y0 region_x1 region_y1
         set x [expr {min(max($sum_x / $count, $region_x0), $region_x1)}]
         set y [expr {min(max($sum_y / $count, $region_y0), $region_y1)}]
         dict set places [$inst getName] [list $x $y]
@@ -433,9 +489,24 @@ proc eco_legalize {} {
     check_placement -verbose
 }
 
+# The placer spreads the new cells to the ECO's density. One that it
+# takes out of its unit's region is put back at the region's nearest edge
+# before legalization, so that no unit's cells spill over the core.
 eco_lock LOCKED
 global_placement -incremental -density $eco_place_density
 eco_lock PLACED
+set pulled_back 0
+foreach inst $new_insts {
+    lassign [dict get $regions [eco_unit_of [$inst getName]]] region_x0 region_y0 region_x1 region_y1
+    lassign [eco_centre $inst] x y
+    set inside_x [expr {min(max($x, $region_x0), $region_x1)}]
+    set inside_y [expr {min(max($y, $region_y0), $region_y1)}]
+    if {$inside_x == $x && $inside_y == $y} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$inside_x - [$master getWidth] / 2}] [expr {$inside_y - [$master getHeight] / 2}]
+    incr pulled_back
+}
+puts "eco: $pulled_back new cells put back into their unit's region"
 eco_legalize
 
 # ----------------------------------------------------------------------
@@ -616,112 +687,140 @@ foreach clock_pin $clock_pins {
 # ----------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------
-# The new enable net hangs on the net of the release's enable tree that
-# has a load nearest to the new flops.
-set sum_x 0
-set sum_y 0
-foreach inst $new_flops { lassign [eco_centre $inst] x y; incr sum_x $x; incr sum_y $y }
-set flop_centre [list [expr {$sum_x / max(1, [llength $new_flops])}] [expr {$sum_y / max(1, [llength $new_flops])}]]
+# Each unit's new flops get an enable net and buffer of their own, hung
+# on the net of the release's enable tree that has a load nearest to them.
 set enable_port_net [[$block findBTerm scan_en] getNet]
 set enable_tree [lmap net [eco_tree_nets $enable_port_net] { expr {$net eq $scan_enable || $net eq $enable_port_net ? [continue] : $net} }]
-set enable_source [eco_nearest_net $enable_tree $flop_centre]
-set enable_buffer [odb::dbInst_create $block [$db findMaster $eco_scan_enable_buffer] ${eco_prefix}scan_en_buffer]
-[$enable_buffer findITerm A] connect $enable_source
-[$enable_buffer findITerm Y] connect $scan_enable
-$enable_buffer setLocation {*}$flop_centre
-$enable_buffer setPlacementStatus PLACED
-dict set touched [$enable_source getName] $enable_source
-if {[$enable_source getWire] ne "NULL"} { odb::dbWire_destroy [$enable_source getWire] }
-puts "eco: scan enable of [llength $new_flops] flops from [$enable_source getName]"
+set enable_nets 0
+foreach unit [lsort -unique [lmap inst $new_flops { eco_unit_of [$inst getName] }]] {
+    set flops [lmap inst $new_flops { expr {[eco_unit_of [$inst getName]] eq $unit ? $inst : [continue]} }]
+    if {![llength $flops]} continue
+    set net $scan_enable
+    if {$enable_nets} {
+        set net [odb::dbNet_create $block ${eco_prefix}scan_en_$enable_nets]
+        foreach inst $flops { [$inst findITerm SE] disconnect; [$inst findITerm SE] connect $net }
+        dict set touched [$net getName] $net
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops { lassign [eco_centre $inst] x y; incr sum_x $x; incr sum_y $y }
+    set flop_centre [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+    set enable_source [eco_nearest_net $enable_tree $flop_centre]
+    set enable_buffer [odb::dbInst_create $block [$db findMaster $eco_scan_enable_buffer] ${eco_prefix}scan_en_buffer_$enable_nets]
+    [$enable_buffer findITerm A] connect $enable_source
+    [$enable_buffer findITerm Y] connect $net
+    $enable_buffer setLocation {*}$flop_centre
+    $enable_buffer setPlacementStatus PLACED
+    dict set cell_unit [$enable_buffer getName] $unit
+    dict set touched [$enable_source getName] $enable_source
+    if {[$enable_source getWire] ne "NULL"} { odb::dbWire_destroy [$enable_source getWire] }
+    puts "eco: scan enable of [llength $flops] flops of $unit from [$enable_source getName]"
+    incr enable_nets
+}
 
 # ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
-# The clk chains are filled up to a common length, each from the new
-# flops next in x, and each share is walked in bands as the release's
-# chains are. It goes in between the two chain neighbours that make its
-# detour shortest, in whichever direction is shorter.
+# The clk chains are read from the layout, and the new order of each comes
+# from eco_chains.py: new flops join the nearest chain, and neighbouring
+# chains then hand flops over until every chain is within one flop of the
+# others. A flop whose chain neighbour before it changed is linked again,
+# straight from that neighbour's output. Buffers of the old links that
+# then drive nothing are removed.
 lassign $scan_chain_for_clock own_clock own_chain
 set shared_chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$chain != $own_chain} { lappend shared_chains $chain }
 }
 set release_chains [dict create]
-foreach chain $shared_chains { dict set release_chains $chain [eco_chain $chain] }
-
-set total [llength $new_flops]
-foreach chain $shared_chains { incr total [llength [dict get $release_chains $chain]] }
-set open [llength $shared_chains]
-set shares [dict create]
-set remaining $total
-set lengths [lmap chain $shared_chains { list $chain [llength [dict get $release_chains $chain]] }]
-foreach pair [lsort -integer -decreasing -index 1 $lengths] {
-    lassign $pair chain length
-    set target [expr {int(ceil(double($remaining) / $open))}]
-    dict set shares $chain [expr {max(0, $target - $length)}]
-    set remaining [expr {$remaining - max($target, $length)}]
-    incr open -1
-}
-set extra [expr {[llength $new_flops] - [tcl::mathop::+ {*}[dict values $shares]]}]
+set handle [open $eco_dir/chain_flops.txt w]
 foreach chain $shared_chains {
-    if {$extra == 0} break
-    if {$extra > 0} { dict incr shares $chain; incr extra -1 }
-    if {$extra < 0 && [dict get $shares $chain] > 0} { dict incr shares $chain -1; incr extra }
+    dict set release_chains $chain [eco_chain $chain]
+    foreach inst [dict get $release_chains $chain] { puts $handle "chain $chain [$inst getName] [join [eco_centre $inst]]" }
 }
+foreach inst $new_flops { puts $handle "new [$inst getName] [join [eco_centre $inst]]" }
+close $handle
+puts [exec python3 $root/scripts/eco_chains.py $eco_dir/chain_flops.txt $eco_dir/chain_order.txt]
 
-set band [to_dbu $scan_band]
-set by_x [lsort -integer -index 1 [lmap inst $new_flops { list $inst [lindex [eco_centre $inst] 0] }]]
+set new_order [dict create]
+set handle [open $eco_dir/chain_order.txt]
+while {[gets $handle line] >= 0} {
+    lassign [split $line " "] chain name
+    dict lappend new_order $chain [$block findInst $name]
+}
+close $handle
+
+# The net that feeds a chain's first flop, and the load on its last flop's
+# output that leads to scan_out, move with the ends.
+set scan_dropped {}
+set relinked 0
 set new_per_chain [dict create]
 foreach chain $shared_chains {
-    set count [dict get $shares $chain]
-    set share [lmap pair [lrange $by_x 0 $count-1] { lindex $pair 0 }]
-    set by_x [lrange $by_x $count end]
-    dict set new_per_chain $chain $count
-    if {!$count} continue
-
-    set ordered {}
-    foreach inst $share {
-        lassign [eco_centre $inst] x y
-        set row [expr {$y / $band}]
-        lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
-    }
-    set share [lmap member [lsort -integer -index 2 [lsort -integer -index 1 $ordered]] { lindex $member 0 }]
-
-    set flops [dict get $release_chains $chain]
-    set previous [eco_centre [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]]
-    set first [eco_centre [lindex $share 0]]
-    set last  [eco_centre [lindex $share end]]
-    set best_cost 1e30
-    foreach next $flops {
-        set here [eco_centre $next]
-        foreach direction {0 1} {
-            lassign [expr {$direction ? [list $last $first] : [list $first $last]}] entry exit
-            set cost [expr {[eco_distance $previous $entry] + [eco_distance $exit $here] - [eco_distance $previous $here]}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $next $direction]
-            }
-        }
-        set previous $here
-    }
-    lassign $best next direction
-    if {$direction} { set share [lreverse $share] }
-
-    set link [[$next findITerm SI] getNet]
-    [$next findITerm SI] disconnect
-    dict set touched [$link getName] $link
-    if {[$link getWire] ne "NULL"} { odb::dbWire_destroy [$link getWire] }
-    foreach inst $share {
-        [$inst findITerm SI] connect $link
-        set link [[$inst findITerm QN] getNet]
-        if {$link eq "NULL"} {
-            set link [odb::dbNet_create $block "[$inst getName]_scan"]
-            [$inst findITerm QN] connect $link
+    set old [dict get $release_chains $chain]
+    set order [dict get $new_order $chain]
+    set before [dict create]
+    set previous port
+    foreach inst $old { dict set before [$inst getName] $previous; set previous [$inst getName] }
+    set head_net [[[lindex $old 0] findITerm SI] getNet]
+    set tail_net [[[lindex $old end] findITerm QN] getNet]
+    set tail_loads {}
+    foreach iterm [$tail_net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach out [[$iterm getInst] getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            lassign [eco_next_stop [$out getNet]] kind object
+            if {$kind eq "port" && [$object getName] eq "scan_out\[$chain\]"} { lappend tail_loads $iterm }
         }
     }
-    [$next findITerm SI] connect $link
-    puts "eco: scan chain $chain takes $count new flops before [$next getName]"
+    set tail_bterms [lmap bterm [$tail_net getBTerms] { expr {[$bterm getName] eq "scan_out\[$chain\]" ? $bterm : [continue]} }]
+
+    set previous port
+    dict set new_per_chain $chain 0
+    foreach inst $order {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { dict incr new_per_chain $chain }
+        if {[dict exists $before $name] && [dict get $before $name] eq $previous} {
+            set previous $name
+            continue
+        }
+        set feed [expr {$previous eq "port" ? $head_net : [[[$block findInst $previous] findITerm QN] getNet]}]
+        if {$feed eq "NULL"} {
+            set feed [odb::dbNet_create $block "${previous}_scan"]
+            [[$block findInst $previous] findITerm QN] connect $feed
+        }
+        set scan_in [$inst findITerm SI]
+        set old_net [$scan_in getNet]
+        if {$old_net ne "NULL"} {
+            $scan_in disconnect
+            lappend scan_dropped $old_net
+            dict set touched [$old_net getName] $old_net
+        }
+        $scan_in connect $feed
+        dict set touched [$feed getName] $feed
+        incr relinked
+        set previous $name
+    }
+
+    set last [lindex $order end]
+    if {$last ne [lindex $old end]} {
+        set output [$last findITerm QN]
+        if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create $block "[$last getName]_scan"] }
+        foreach iterm $tail_loads { $iterm disconnect; $iterm connect [$output getNet] }
+        foreach bterm $tail_bterms { $bterm disconnect; $bterm connect [$output getNet] }
+        foreach net [list $tail_net [$output getNet]] { dict set touched [$net getName] $net }
+        incr relinked
+    }
+    puts "eco: scan chain $chain: [llength $old] to [llength $order] flops"
 }
+set removed_gates [expr {$removed_gates + [eco_remove_dead $scan_dropped]}]
+foreach chain $shared_chains {
+    if {[llength [eco_chain $chain]] != [llength [dict get $new_order $chain]]} { error "scan chain $chain was not stitched as ordered" }
+}
+dict for {name net} $touched {
+    if {[catch {$net getWire} wire]} { dict unset touched $name; continue }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $relinked scan links made again"
 
 # ----------------------------------------------------------------------
 # Legalization and global routes
@@ -893,6 +992,49 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $release_masters $name] && [dict get $release_masters $name] ne [[$inst getMaster] getName]} { incr resized }
 }
+# Distance of each new cell from the box of its unit's release cells
+set distances [open $eco_dir/distances.txt w]
+foreach unit [lsort -unique [concat $eco_units [dict values $cell_unit]]] {
+    lassign [dict get $boxes $unit] box_x0 box_y0 box_x1 box_y1
+    set count 0
+    set outside 0
+    set sum 0.0
+    set worst 0.0
+    foreach name $added_names {
+        set inst [$block findInst $name]
+        lassign [eco_centre $inst] x y
+        if {[eco_home $name $x $y] ne $unit} continue
+        set dx [expr {max(0, $box_x0 - $x, $x - $box_x1)}]
+        set dy [expr {max(0, $box_y0 - $y, $y - $box_y1)}]
+        set distance [expr {hypot($dx, $dy) / 1000.0}]
+        puts $distances [format "%s %s %.2f" $unit $name $distance]
+        incr count
+        if {$distance > 0} { incr outside }
+        set sum [expr {$sum + $distance}]
+        set worst [expr {max($worst, $distance)}]
+    }
+    dict set figures ${unit}_cells_added   $count
+    dict set figures ${unit}_cells_outside $outside
+    dict set figures ${unit}_mean_um       [format %.2f [expr {$count ? $sum / $count : 0}]]
+    dict set figures ${unit}_worst_um      [format %.2f $worst]
+}
+close $distances
+
+# What the ECO changed, by name, for the frozen table of its sign-off:
+# new registers and clock gates (every other added cell has the prefix),
+# and removed and resized release cells. A tree net that gains a sink is
+# a change of that sink, not of its driver.
+set frozen [open $eco_dir/frozen.txt w]
+foreach inst [concat $new_flops $new_gates] { puts $frozen "added [$inst getName]" }
+foreach name $removed_names { puts $frozen "removed $name" }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $release_masters $name] && [dict get $release_masters $name] ne [[$inst getMaster] getName]} {
+        puts $frozen "resized $name [dict get $release_masters $name] [[$inst getMaster] getName]"
+    }
+}
+close $frozen
+
 dict set figures drc_after      [expr {[eco_count_markers $eco_dir/route_drc.rpt] + $drc_markers}]
 dict set figures cells_added    [llength $added_names]
 dict set figures cells_removed  [llength $removed_names]

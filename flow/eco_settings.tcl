@@ -6,20 +6,23 @@
 # ----------------------------------------------------------------------
 # Change list
 # ----------------------------------------------------------------------
-# Endpoints of this unit, and those whose cones reach into it, are
+# Endpoints of these units, and those whose cones reach into them, are
 # compared and patched. Every cell and net that the ECO adds but the new
 # registers and clock gates carries the prefix.
-set eco_unit   u_peak_finder
+set eco_units  {u_peak_finder u_track_output}
 set eco_prefix eco_
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 # New cells start at the mean of the pins they connect to, held inside
-# the box of the unit's release cells, trimmed by this share of them at
-# each side. The placer then spreads them to this density around the
+# the box of their unit's release cells, trimmed by this share of them at
+# each side and grown by the margin, in um. For the peak finder that is
+# about the box that reaches Hough bank 0 and the south edge, whose rows
+# have about 500 um2 free at the placement density. The placer then spreads them to this density around the
 # locked release cells, and legalization may move them this far, in um.
 set eco_region_trim      0.05
+set eco_region_margin    10.0
 set eco_centroid_passes  8
 set eco_centroid_fanout  16
 set eco_place_density    0.70
@@ -28,8 +31,9 @@ set eco_max_displacement 40
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
-# New flops go to the clk chains only, and the scan enable reaches them
-# through a buffer of its own from the nearest net of the enable tree.
+# New flops go to the clk chains only, and the scan enable reaches each
+# unit's new flops through a buffer of its own from the nearest net of
+# the enable tree.
 set eco_scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------

@@ -3,13 +3,13 @@
 # scripts/eco_cones.py
 # Change list of a functional ECO from two netlists
 # ======================================================================
-"""usage: eco_cones.py [--unit PREFIX] --lef FILE ... --lib FILE ...
+"""usage: eco_cones.py --unit PREFIX [--unit PREFIX ...] --lef FILE ... --lib FILE ...
                     BASE.v NEW.v CHANGES.txt
 
 The change list holds one record a line:
 
-    register NAME MASTER new|changed|removed
-    cell     NAME MASTER
+    register NAME MASTER new|changed|removed UNIT
+    cell     NAME MASTER UNIT
     net      NAME
     leaf     NAME register|macro|gate INST PIN | port PORT | const 0|1
     pin      INST PIN NET
@@ -17,7 +17,8 @@ The change list holds one record a line:
 
 Names are written as the layout database holds them, with brackets
 escaped. Kept registers keep their layout names, and every copied gate
-and new net takes the prefix eco_.
+and new net takes the prefix eco_. UNIT is the changed unit whose
+register the cell serves, and places it.
 """
 
 import argparse
@@ -210,12 +211,12 @@ class Netlist:
 # ----------------------------------------------------------------------
 class Model:
     """Values of nets on random leaf values, and whether a net's cone
-    reaches the unit."""
+    reaches one of the units."""
 
-    def __init__(self, netlist, functions, unit):
+    def __init__(self, netlist, functions, units):
         self.netlist = netlist
         self.functions = functions
-        self.unit = unit + "."
+        self.unit = tuple(unit + "." for unit in units)
         self.values = {}
         self.touches = {}
 
@@ -374,16 +375,18 @@ def db_name(name):
 # ----------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--unit", default="u_peak_finder")
+    parser.add_argument("--unit", action="append", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--layout-cells", help="file of the layout's instance names, one a line")
     parser.add_argument("base")
     parser.add_argument("new")
     parser.add_argument("changes")
     args = parser.parse_args()
     clock_ports = set(args.clock or ["clk", "axi_clk"])
-    unit = args.unit + "."
+    unit = tuple(name + "." for name in args.unit)
+    units = " ".join(args.unit)
 
     outputs, blocks = read_lefs(args.lef)
     functions = read_functions(args.lib)
@@ -398,7 +401,7 @@ def main():
     removed = sorted(key for key in base_points.keys() - new_points.keys() if key.startswith(unit))
     strays = sorted(key for key in new_points.keys() ^ base_points.keys() if not key.startswith(unit))
     if strays:
-        sys.exit(f"eco_cones: endpoints outside {args.unit} differ by name: {strays[:5]}")
+        sys.exit(f"eco_cones: endpoints outside {units} differ by name: {strays[:5]}")
 
     compared = []
     for key in sorted(base_points.keys() & new_points.keys()):
@@ -430,7 +433,14 @@ def main():
     roots += [net for key in added for net in new_points[key][1].values()]
     _, cone_nets = new.cone([net for net in roots if net not in clock_ports])
     old_gates = {}
+    # Only gates that the layout still holds can be reused: the release's
+    # repairs removed some of the synthesized ones.
+    in_layout = None
+    if args.layout_cells:
+        in_layout = set(Path(args.layout_cells).read_text().split())
     for name, (master, _, outs) in sorted(base.netlist.cells.items()):
+        if in_layout is not None and db_name(name) not in in_layout:
+            continue
         if name.startswith(unit) and not base.netlist.is_leaf_cell(name) and function_of(master) not in TRANSPARENT:
             for net in outs.values():
                 old_gates.setdefault(base.evaluate(net), net)
@@ -459,6 +469,18 @@ def main():
     leaves = {}
     new_nets = set()
     copied = []
+    owner = {}
+    serving = [args.unit[0]]
+
+    # A cell's unit is the changed unit it belongs to, else the first level
+    # of its own path (a neighbour whose register reads the changed logic),
+    # else the unit of the register that it serves.
+    def unit_of(name, default):
+        for prefix in unit:
+            if name.startswith(prefix):
+                return prefix[:-1]
+        head = name.split(".", 1)[0]
+        return head if "." in name and head.startswith("u_") else default
 
     def unbuffered(model, net):
         while model.leaf(net) is None:
@@ -480,6 +502,7 @@ def main():
             cell = new.netlist.driver[net][0]
             if leaf is None and cell not in copied:
                 copied.append(cell)
+                owner[cell] = unit_of(cell, serving[0])
             new_nets.add(PREFIX + net)
             return PREFIX + net
         key, _ = leaf
@@ -504,17 +527,20 @@ def main():
     work += [(layout_name[new_points[key][0]], pin, new_points[key][1][pin])
              for key, changed_pins in sorted(changed.items()) for pin in changed_pins]
     for cell, pin, net in work:
+        serving[0] = unit_of(cell, args.unit[0])
         if net in clock_ports:
             clocks.append((cell, pin, net))
         else:
             pins.append((cell, pin, symbol(net)))
     for name in sorted(added_cells):
+        serving[0] = unit_of(name, args.unit[0])
         for pin, net in sorted(new.netlist.cells[name][2].items()):
             pins.append((name, pin, symbol(net)))
     done = 0
     while done < len(copied):
         cell = copied[done]
         done += 1
+        serving[0] = owner[cell]
         _, ins, outs = new.netlist.cells[cell]
         for pin, net in sorted(outs.items()):
             new_nets.add(PREFIX + net)
@@ -526,15 +552,15 @@ def main():
     records = []
     for key in added:
         name = new_points[key][0]
-        records.append(f"register {db_name(name)} {new.netlist.cells[name][0]} new")
+        records.append(f"register {db_name(name)} {new.netlist.cells[name][0]} new {unit_of(name, args.unit[0])}")
     for key in sorted(changed):
         name = base_points[key][0]
-        records.append(f"register {db_name(name)} {base.netlist.cells[name][0]} changed")
+        records.append(f"register {db_name(name)} {base.netlist.cells[name][0]} changed {unit_of(name, args.unit[0])}")
     for key in removed:
         name = base_points[key][0]
-        records.append(f"register {db_name(name)} {base.netlist.cells[name][0]} removed")
+        records.append(f"register {db_name(name)} {base.netlist.cells[name][0]} removed {unit_of(name, args.unit[0])}")
     for cell in copied:
-        records.append(f"cell {db_name(PREFIX + cell)} {new.netlist.cells[cell][0]}")
+        records.append(f"cell {db_name(PREFIX + cell)} {new.netlist.cells[cell][0]} {owner[cell]}")
     for net in sorted(new_nets):
         records.append(f"net {db_name(net)}")
     for name, fields in sorted(leaves.items()):
@@ -549,9 +575,9 @@ def main():
 
     print(f"eco_cones: {len(compared)} endpoints compared, {len(alike)} pins simulated alike, "
           f"{len(proved)} of {len(alike) + len(candidates)} equivalences proved")
-    print(f"eco_cones: {args.unit} registers: {len(added)} new, "
+    print(f"eco_cones: {units} registers: {len(added)} new, "
           f"{len(changed) - len(outside)} changed, {len(removed)} removed")
-    print(f"eco_cones: {len(outside)} endpoints outside {args.unit} changed {outside[:8]}")
+    print(f"eco_cones: {len(outside)} endpoints outside {units} changed {outside[:8]}")
     print(f"eco_cones: {len(copied)} gates to copy, {len(reused)} old gates reused, "
           f"{len(new_nets)} new nets, {len(leaves)} leaves, {len(clocks)} clock pins")
 
