@@ -489,7 +489,7 @@ eco-unit-mutants: $(ECO_DESIGN)
 # ----------------------------------------------------------------------
 # ECO stage on the routed database of release 1.0
 # ----------------------------------------------------------------------
-ECO_STAGE_INPUTS := $(BUILD_DIR)/final/$(DESIGN).def $(ECO_NETLIST) $(NETLIST) flow/eco.tcl flow/eco_settings.tcl \
+ECO_STAGE_INPUTS := $(BUILD_DIR)/final/$(DESIGN).def $(ECO_NETLIST) flow/eco.tcl flow/eco_settings.tcl \
                     scripts/eco_cones.py scripts/eco_chains.py $(FLOW_COMMON) tools/tools.mk
 
 $(ECO_FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DB) $(ECO_NETLIST)
@@ -497,7 +497,7 @@ $(ECO_FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DB) $(ECO_NETLIST)
 
 $(ECO_DB): $(ECO_FINAL_DIR)/inputs.sha256
 	@rm -f $@
-	ECO_BASE_DB=$(FINAL_DB) ECO_BASE_NETLIST=$(NETLIST) ECO_NETLIST=$(ECO_NETLIST) ECO_OUT_DIR=$(ECO_FINAL_DIR) \
+	ECO_BASE_DB=$(FINAL_DB) ECO_NETLIST=$(ECO_NETLIST) ECO_OUT_DIR=$(ECO_FINAL_DIR) \
 	    $(PNR_CMD) flow/eco.tcl > $(ECO_FINAL_DIR)/log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/log.txt; exit 1; }
 	$(LOG_CHECK) $(ECO_FINAL_DIR)/log.txt
 	@cat $(ECO_FINAL_DIR)/figures.txt

@@ -732,8 +732,10 @@ Term  Meaning
 ====  ==========================================================================
 H     hits stored (section 5.2), 0 to 192
 n     seeds (section 8), 0 to 16
-D     length of the peak scan, 37
-B     cycle of the peak scan in which the Hough banks are released, 33
+D     length of the peak scan: by the rule below in release 1.0, 37 in
+      release 1.1
+B     cycle of the peak scan in which the Hough banks are released: by the
+      rule below in release 1.0, 33 in release 1.1
 C     length of the directory copy: H + 6, or 2 when H is 0
 F     length of the fit, from F0 to its end (section 11.4). It is 431 + n when
       every candidate runs through 24 layers without a fork.
@@ -748,16 +750,16 @@ An event that finds the engine idle has the latencies in the following
 table, provided no record has been held on the track port (``trk_valid``
 high with ``trk_ready`` low) before its first record. The example is an
 event of 48 hits and 16 seeds whose candidates all reach layer 24 without
-a fork (F = 447, d = 0).
+a fork (F = 447, d = 0), with D = 21 in release 1.0 and 37 in release 1.1.
 
-========================  ========================================  =======
-Step                      Cycles after the ``eoe`` word             Example
-========================  ========================================  =======
-Peak scan start           L_scan = 17 + 16 H, or 10 when H is 0     785
-Fit start (F0)            L_fit = L_scan + D + C + n + 7            899
-First record (R)          L_rec = L_fit + F + 5 + d                 1,351
-Directory copy            C cycles from L_scan + D + 2              54
-========================  ========================================  =======
+========================  ========================================  =======  =======
+Step                      Cycles after the ``eoe`` word             1.0      1.1
+========================  ========================================  =======  =======
+Peak scan start           L_scan = 17 + 16 H, or 10 when H is 0     785      785
+Fit start (F0)            L_fit = L_scan + D + C + n + 7            883      899
+First record (R)          L_rec = L_fit + F + 5 + d                 1,335    1,351
+Directory copy            C cycles from L_scan + D + 2              54       54
+========================  ========================================  =======  =======
 
 An event without seeds has no copy, fit or record. Its hit buffer is
 released at the end of its peak scan.
@@ -769,9 +771,26 @@ active) follow the vote and the fit, but a register read cannot place them
 to the cycle, so both steps are observed through the first record, which
 follows F0 by F + 5 + d cycles.
 
-The scan issues 17 steps, one every second cycle. Step i is issued in
-cycle P + 2i, where P is the scan start, and reads bank word i, except
-step 16, which reads nothing. A step lands three cycles after its issue and
+In release 1.0 the scan issues 17 steps. Step 0 is issued in cycle P, the
+scan start, and reads bank word 0, step i reads word i, and step 16 reads
+nothing. A step lands three cycles after its issue and decides the peaks
+of angle row 0 (step 0), rows 2i - 1 and 2i (step i) or row 31 (step 16).
+A step that decides one or more peaks places them in the peak FIFO as one
+entry in the cycle after it lands. The FIFO holds four entries. In each
+cycle its head entry passes one peak to the seed queue and leaves in the
+cycle in which it passes its last one. Once 16 seeds are queued, the head
+leaves at once and passes none. From cycle P + 1 on, the next step is
+issued only if the FIFO's entries and the steps issued in the three
+previous cycles number fewer than four, or fewer than five when the head
+entry leaves in that cycle. The banks are released in cycle P + B, in
+which step 15 lands. The scan is done in cycle P + D, one cycle after the
+first cycle following the landing of step 16 in which the FIFO is empty. D
+is 21 and B is 18 when no step decides more than one peak and row 31 holds
+none.
+
+In release 1.1 the scan issues 17 steps, one every second cycle, and has
+no peak FIFO. Step i is issued in cycle P + 2i and reads bank word i,
+except step 16, which reads nothing. A step lands three cycles after its issue and
 decides the peaks of angle row 0 (step 0), rows 2i - 1 and 2i (step i) or
 row 31 (step 16). The region trackers of section 8.1 move into row 2i in
 cycle P + 2i + 4 and into row 2i + 1 in cycle P + 2i + 5. A move into row r

@@ -182,18 +182,15 @@ proc eco_chain {chain} {
 # ----------------------------------------------------------------------
 # Change list
 # ----------------------------------------------------------------------
-# The release and patched netlists are compared by function, and the
-# change list names the layout's cells, nets and pins.
+# The layout's netlist and the patched synthesis are compared by function,
+# and the change list names the layout's cells, nets and pins.
 set changes_file $eco_dir/changes.txt
 set view_options {}
 foreach lef [concat $cell_lefs $macro_lefs] { lappend view_options --lef $lef }
 foreach lib $slow_libs { lappend view_options --lib $lib }
-set handle [open $eco_dir/layout_cells.txt w]
-puts $handle [join [dict keys $release_masters] \n]
-close $handle
+write_verilog -remove_cells $physical_cells $eco_dir/release.v
 puts [exec python3 $root/scripts/eco_cones.py {*}[concat {*}[lmap unit $eco_units { list --unit $unit }]] {*}$view_options \
-    --layout-cells $eco_dir/layout_cells.txt \
-    $::env(ECO_BASE_NETLIST) $::env(ECO_NETLIST) $changes_file]
+    $eco_dir/release.v $::env(ECO_NETLIST) $changes_file]
 
 # Lines are split on spaces, not read as lists, since names hold escaped
 # brackets.

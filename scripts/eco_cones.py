@@ -6,6 +6,11 @@
 """usage: eco_cones.py --unit PREFIX [--unit PREFIX ...] --lef FILE ... --lib FILE ...
                     BASE.v NEW.v CHANGES.txt
 
+BASE.v is the netlist of the layout that the ECO edits, so that a reused
+gate computes in the layout what it computed when it was compared. The
+release's repairs changed the sense of some internal nets against its
+synthesized netlist.
+
 The change list holds one record a line:
 
     register NAME MASTER new|changed|removed UNIT
@@ -143,42 +148,48 @@ class Netlist:
         head = re.compile(r"^\s+(\S+)\s+(\\\S+\s|\S+)\s*\($")
         pin = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
         port = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(.*);$")
+        # A layout's netlist spreads a bus over lines, puts an instance's
+        # first pin on its head line and closes on its last pin's line.
         with open(path) as handle:
-            for line in handle:
-                match = port.match(line)
-                if match and cell is None:
-                    ports = self.inputs if match.group(1) == "input" else self.outputs
-                    for name in match.group(5).split(","):
-                        name = plain(name)
-                        if match.group(2):
-                            high, low = int(match.group(3)), int(match.group(4))
-                            ports.update(f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1))
-                        else:
-                            ports.add(name)
-                    continue
-                match = head.match(line)
-                if match:
-                    master = match.group(1)
-                    if master not in outputs:
-                        sys.exit(f"eco_cones: no view of cell {master}")
-                    cell = plain(match.group(2))
-                    self.cells[cell] = (master, {}, {})
-                    continue
-                match = pin.match(line)
-                if match and cell is not None:
-                    master, ins, outs = self.cells[cell]
-                    text = match.group(2).strip()
-                    if text.startswith("{"):
-                        bits = [plain(item) for item in text.strip("{} ").split(",")]
-                        named = {f"{match.group(1)}[{len(bits) - 1 - i}]": net for i, net in enumerate(bits)}
+            text = handle.read()
+        text = re.sub(r"\{[^}]*\}", lambda bus: " ".join(bus.group(0).split()), text)
+        text = re.sub(r"^(\s*\S+\s+(?:\\\S+\s|\S+)\s*)\((\.\w+\()", r"\1(\n    \2", text, flags=re.M)
+        text = re.sub(r"\)\);\s*$", ")\n  );", text, flags=re.M)
+        for line in text.splitlines():
+            match = port.match(line)
+            if match and cell is None:
+                ports = self.inputs if match.group(1) == "input" else self.outputs
+                for name in match.group(5).split(","):
+                    name = plain(name)
+                    if match.group(2):
+                        high, low = int(match.group(3)), int(match.group(4))
+                        ports.update(f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1))
                     else:
-                        named = {match.group(1): plain(text)}
-                    for pin_name, net in named.items():
-                        if net:
-                            (outs if pin_name in outputs[master] else ins)[pin_name] = net
-                    continue
-                if line.strip() == ");":
-                    cell = None
+                        ports.add(name)
+                continue
+            match = head.match(line)
+            if match:
+                master = match.group(1)
+                if master not in outputs:
+                    sys.exit(f"eco_cones: no view of cell {master}")
+                cell = plain(match.group(2))
+                self.cells[cell] = (master, {}, {})
+                continue
+            match = pin.match(line)
+            if match and cell is not None:
+                master, ins, outs = self.cells[cell]
+                value = match.group(2).strip()
+                if value.startswith("{"):
+                    bits = [plain(item) for item in value.strip("{} ").split(",")]
+                    named = {f"{match.group(1)}[{len(bits) - 1 - i}]": net for i, net in enumerate(bits)}
+                else:
+                    named = {match.group(1): plain(value)}
+                for pin_name, net in named.items():
+                    if net:
+                        (outs if pin_name in outputs[master] else ins)[pin_name] = net
+                continue
+            if line.strip() == ");":
+                cell = None
         for name in self.inputs:
             self.driver[name] = ("port", name)
         for name, (master, ins, outs) in self.cells.items():
@@ -201,8 +212,10 @@ class Netlist:
                 found[base_name(name)] = (name, ins)
             elif master in self.blocks:
                 found[name] = (name, ins)
+        # The layout drives scan_out from its chains, and the RTL ties it.
         for name in self.outputs:
-            found["port:" + name] = (None, {"": name})
+            if not name.startswith("scan_out"):
+                found["port:" + name] = (None, {"": name})
         return found
 
 
@@ -379,7 +392,6 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
-    parser.add_argument("--layout-cells", help="file of the layout's instance names, one a line")
     parser.add_argument("base")
     parser.add_argument("new")
     parser.add_argument("changes")
@@ -433,14 +445,7 @@ def main():
     roots += [net for key in added for net in new_points[key][1].values()]
     _, cone_nets = new.cone([net for net in roots if net not in clock_ports])
     old_gates = {}
-    # Only gates that the layout still holds can be reused: the release's
-    # repairs removed some of the synthesized ones.
-    in_layout = None
-    if args.layout_cells:
-        in_layout = set(Path(args.layout_cells).read_text().split())
     for name, (master, _, outs) in sorted(base.netlist.cells.items()):
-        if in_layout is not None and db_name(name) not in in_layout:
-            continue
         if name.startswith(unit) and not base.netlist.is_leaf_cell(name) and function_of(master) not in TRANSPARENT:
             for net in outs.values():
                 old_gates.setdefault(base.evaluate(net), net)
