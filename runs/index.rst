@@ -47,6 +47,13 @@ r19    0d168d9+  model        --             --      --     --     --        -- 
                                                                                               no rule meets both goals on 3 samples
 r20    0d168d9   sign-off     69,110         +16.2   0      +2.4   0         0     10,880.5   ``r20_clean_checkout.rst``, clean
                                                                                               checkout: 1.0 PASS; 1.1 OPEN
+r21    246b33d   synthesis    6,434          -12.9   --     --     --        --    773.8      ``r21_trial_synthesis_2.rst``,
+                                                                                              1.1 peak finder alone, second design
+r22    246b33d   analysis     --             --      --     --     --        --    --         ``r22_reference_netlist.rst``,
+                                                                                              no cut at the units' ports
+r23    232e112+  ECO          65,285         +18.4   --     +4.8   0         0     10,214.0   ``r23_eco_stage_2.rst``
+r24    232e112+  sign-off     65,285         +25.2   0      +4.9   0         0     10,214.0   ``r24_eco_signoff_2.rst``, FAIL:
+                                                                                              record and a stale pending row
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

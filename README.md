@@ -24,28 +24,25 @@ in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
 ## Status
 
 Release 1.1 is a functional ECO of release 1.0, laid out on its routed
-database: the peak finder seeds each plateau's first peak at the centre of
-the plateau's box (specification, section 8.1), which raises the share of
-single tracks that converge on the efficiency sample from 72.1% to 86.6%.
-Its sources are a patch, `eco/seed_centre.patch`, that make applies to a
-copy of the tree, and its sign-off is the variant `eco` of
-`signoff/tubeworm_kf.toml`. **Release 1.1 is not signed off.**
-Its sign-off from a clean checkout of 0d168d9 (r20,
-[runs/r20_clean_checkout.rst](runs/r20_clean_checkout.rst)) gave SIGNOFF
-OPEN with 28 checks passed, every layout, timing, power, drop, DRC and LVS
-check among them, as the work-tree run before it had (r17,
-[runs/r17_eco_signoff.rst](runs/r17_eco_signoff.rst), which failed on the
-same two items before the equivalence item was listed), and `frozen` confirmed that only the ECO's named cells differ
-from release 1.0. Two items are open in `signoff/pending`: the duplicates
-goal (105 duplicate events against release 1.0's 73) and the equivalence
-check, whose prover left registers of unchanged units undecided, a fault
-of the command that the project's own proof of the final netlist stands in
-for. The same clean-checkout `make signoff` (r20) rebuilt both releases
-byte for byte, gave **SIGNOFF PASS** for release 1.0, and every own check
-of both releases passed. No seed rule probed on the model meets both of
-release 1.1's goals on every sample (r19), and the release run of the ECO's
-configuration was not made, since it cannot pass with open items. Release 1.1 is described in
-[doc/release.rst](doc/release.rst).
+database. Its second design changes two units: the peak finder follows
+each plateau one run a row and seeds its first peak at the middle of the
+rows and runs it followed (specification, section 8.1), and the track
+output sends each record of an event once (section 12.1). Its sources are
+a patch, `eco/seed_centre.patch`, that make applies to a copy of the
+tree, and its sign-off is the variant `eco` of `signoff/tubeworm_kf.toml`.
+**Release 1.1 is not signed off.** The sign-off of its second layout in
+the work tree (r24, [runs/r24_eco_signoff_2.rst](runs/r24_eco_signoff_2.rst))
+passed 29 checks, `equiv`, `rtl`, `frozen`, every layout, timing, power,
+drop, DRC and LVS check and both goals among them: 85.8% of single tracks
+converge and no event sends a duplicate record. It failed `record`, whose
+figures are still the first layout's, and a pending row that the goal
+made stale (removed since). The `--record` run, the release run and a
+clean-checkout `make signoff` of the second layout were not made, and the
+project's own proof of its final netlist ended inconclusive; both stand
+in `signoff/pending`. The second design and layout are recorded in r21
+to r24; the first layout's figures below (r14 to r20) are kept for
+reference. Release 1.1 is described in [doc/release.rst](doc/release.rst),
+which still gives the first layout.
 
 Release 1.0 is commit c42aa3f, and it is signed off on the committed tree.
 From a clean checkout of that commit (run r11,
@@ -90,9 +87,28 @@ figures rest on typical-only SRAM views and are estimates.
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | c42aa3f, r11 |
 | Hand-off views against sign-off | a few ps | 67 of 70 items within 5 ps; worst 5.9 ps | c42aa3f, r11 |
 
-The following table gives the targets of release 1.1 against its
-figures, from the ECO layout (DEF `da62df5f...`). Power and drop are
-estimates.
+The following table gives the second layout of release 1.1 (DEF
+`bc482e12...`, run r24 on 232e112 with the later fixes of the ECO stage)
+against its targets. Power and drop are estimates.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Single tracks converged, efficiency sample | at least 80% | 85.8% (1.0: 72.1%); 84.9% and 84.1% on samples 2202 and 3303 | 246b33d, r21; r24 |
+| Both tracks of a pair converged | no loss against 1.0 | 48.0% (1.0: 37.0%) | r21, r24 |
+| Duplicate events | none | 0 | r24 |
+| Peak finder growth, unit alone | 600 flops, 450 um2 | 79 flops, 387.4 um2 | 246b33d, r21 |
+| Record filter | at most 150 um2 | 73 um2 | 246b33d, r21 |
+| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +25.2 ps | r24 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +4.9 ps (aim missed by 0.1 ps) | r24 |
+| Event interval | at most 840 cycles | 812 cycles | r24 |
+| Only the ECO's cells change | frozen | 9,419 added, 3,379 removed, 0 moved or resized; `frozen` passes | r23, r24 |
+| Equivalence with the patched RTL | proved | `equiv` and `rtl` pass; own proof inconclusive (pending) | r24 |
+| Static IR drop, power | 2% a rail | `ir` passes; 35.8 mW (estimate) | r24 |
+| DRC, LVS, routing | clean | pass | r24 |
+| Scan chains | chains 0 to 6 within a few flops | 1,865 or 1,866 each, 89 on chain 7; shift simulation passes | r23, r24 |
+
+The following table gives the targets of release 1.1 against the figures
+of its first layout (DEF `da62df5f...`). Power and drop are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -129,6 +145,12 @@ the earlier runs, passed.
 | faults | no `[[fault]]` is listed |
 
 Known weaknesses:
+
+- The second layout of release 1.1 has 4.9 ps of hold at FF, 0.1 ps under
+  the amendment's aim of 5 ps, and release 1.0's 5.5 ps; its path and
+  cause were not yet read (run r24). Its `record` figures are not renewed,
+  and the project's own proof of its final netlist ended inconclusive,
+  while the sign-off command's `equiv` and `rtl` checks passed.
 
 - Hold at FF has 5.5 ps of margin, at the `axi_rst_n` input; flat chip timing
   can read a few ps worse. In release 1.1 it has 2.4 ps, on a scan link in
