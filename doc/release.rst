@@ -15,6 +15,11 @@ database, that moves the seed of each plateau's first peak to the centre
 of the plateau's box (specification, section 8.1). Its pins, outline and
 abstract are those of release 1.0. Release 1.0 is described in section 7.
 
+Sections 1 to 6 give the first layout of release 1.1. Its second design,
+with compact trackers and unique records, and its second layout are
+recorded in runs r21 to r24 and summed up in the README. Its sign-off is
+not complete, so this note has not yet been rewritten for it.
+
 1 Delivered
 ===========
 
