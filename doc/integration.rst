@@ -617,58 +617,88 @@ delivered, so the abstract was kept.
 9 Release 1.1
 =============
 
-Release 1.1 is a functional ECO of the peak finder, laid out on the routed
-database of release 1.0. The seed of each plateau's first peak moves to
-the centre of the plateau's box (specification, section 8.1), which raises
-the share of single tracks that converge from 72.1% to 86.6% on the
-efficiency sample. Nothing changes at the pins: the 1.1 LEF
-(``views/tubeworm_kf_1v1.lef``) equals the 1.0 LEF byte for byte, and the
-outline, pins, supply straps, keep-outs, modes, port budgets and register
-map are those of release 1.0. The chip takes the 1.1 timing models
-(``views/tubeworm_kf_1v1_SS.lib`` and ``_FF.lib``) and the 1.1 GDS and
-netlist, which ``make eco-views`` builds.
+Release 1.1 is a functional ECO of two units, laid out on the routed
+database of release 1.0. The peak finder follows each plateau one run a
+row and seeds its first peak at the middle of the rows and runs it
+followed (specification, section 8.1), which raises the share of single
+tracks that converge from 72.1% to 85.8% on the efficiency sample. The
+track output sends each record of an event once (section 12.1). Nothing
+changes at the pins: the 1.1 LEF (``views/tubeworm_kf_1v1.lef``) equals
+the 1.0 LEF byte for byte, and the outline, pins, supply straps,
+keep-outs, modes, port budgets and register map are those of release 1.0.
+The chip takes the 1.1 timing models (``views/tubeworm_kf_1v1_SS.lib`` and
+``_FF.lib``) and the 1.1 GDS and netlist, which ``make eco-views`` builds.
+The figures of this section come from the second 1.1 layout (DEF SHA-256
+``bc482e12...``): the ECO stage's run r23 and the sign-off run r26.
 
 9.1 Scan chains
 ---------------
 
-The 1,059 new tracker flops were spread over chains 0 to 6, so the chains
-of release 1.1 have the lengths of the following table, traced on the ECO
-layout by the project's scan shift simulation (run r17). Everything else
-in section 5.3 holds.
+The ECO removed release 1.0's peak FIFO (156 flops) and added 341 flops.
+Each new flop joined the chain whose flops lie nearest it, and neighbouring
+chains then handed 109 flops over until chains 0 to 6 were within one flop
+of one another (run r23). The chains of release 1.1 have the lengths of
+the following table. Everything else in section 5.3 holds.
 
-=======  ========  ===============
-Chain    Clock     Flops
-=======  ========  ===============
-0 to 6   clk       1,990 each
-7        axi_clk   89
-Total              14,019
-=======  ========  ===============
+=======  ========  ===========  ==============
+Chain    Clock     Flops        Inverts
+=======  ========  ===========  ==============
+0, 1     clk       1,865 each   yes
+2        clk       1,866        no
+3 to 6   clk       1,865 each   yes
+7        axi_clk   89           yes
+Total              13,145
+=======  ========  ===========  ==============
 
-A full pattern now shifts in 1,990 cycles, 19.9 us at 100 MHz, against
-18.4 us in release 1.0. Each scan flop inverts, so chains 0 to 6, whose
-lengths are now even, no longer invert: a bit shifted in at ``scan_in[k]``
-leaves ``scan_out[k]`` with its own value. Chain 7 still inverts. The
-tester's patterns must be rebuilt for release 1.1.
+A full pattern now shifts in 1,866 cycles, 18.7 us at 100 MHz, against
+18.4 us in release 1.0. Each scan flop inverts, so a chain of odd length
+inverts and one of even length does not: a bit shifted in at
+``scan_in[2]`` leaves ``scan_out[2]`` with its own value, and every other
+chain returns the complement, as in release 1.0. The tester's patterns
+must be rebuilt for release 1.1, since the chains' contents and lengths
+changed.
 
 9.2 Power and drop
 ------------------
 
-The trackers' clock is gated off outside the peak scan, so the workload's
-power grows little. The workload draws 35.99 mW at TT in release 1.1
-against 35.74 mW in release 1.0, of which the clock network takes 5.63 mW,
-the sequential cells 12.48 mW, the combinational cells 3.61 mW and the
-SRAM macros 14.28 mW, as before. The worst static drop stays at Hough
-bank 0: VSS 1.676% and VDD 1.601% of the supply with the powers of section
-6, against 1.67% and 1.60% (sign-off run r17). These figures are
-estimates. If the trackers' clock ran without its gate, the drop at the
-bank's edge would reach about 2.3% with default activity, so the gate's
+The workload draws 35.80 mW at TT in release 1.1 against 35.74 mW in
+release 1.0, of which the clock network takes 5.60 mW, the sequential
+cells 12.43 mW, the combinational cells 3.59 mW and the SRAM macros
+14.19 mW (sign-off run r26). The trackers' clock is gated off outside the
+peak scan. The worst static drop stays at the Hough banks: VSS 1.651% at
+bank 0 and VDD 1.582% at bank 1, with the powers of section 6, against
+1.67% and 1.60% in release 1.0. These figures are estimates. The gate's
 enable must never be forced open outside scan shift.
 
 9.3 Clock
 ---------
 
-The trackers' clock gate hangs on the ``clk`` tree at a net whose arrival
-puts its flops on the tree's mean arrival, about 301 ps against a mean of
-296 ps at SS. The insertion delay and port skew that section 3 gives for
-release 1.0 hold within a few ps: the port register skew is 13.6 ps
-(limit 52.1 ps) and the clock slew 29.9 ps (sign-off run r17).
+The trackers' clock gate hangs on the ``clk`` tree at a leaf net whose
+branch puts its 213 flops nearest the tree's mean arrival. The other new
+flops hang on the leaf net of the register nearest them (run r23). The
+port register skew is 14.0 ps at SS (limit 52.1 ps), and the clock slew
+at TT reaches 46.6 ps (limit 60 ps, release 1.0 29.9 ps) at a track
+output flop, on a leaf that the new flops loaded (sign-off run r26).
+
+9.4 Track port latency
+----------------------
+
+The record of each event leaves later in release 1.1, as the
+specification's section 13.1 states to the cycle:
+
+- The peak scan takes 37 cycles for every event (D), against 21 at the
+  least in release 1.0, and releases the banks in its cycle 33 (B),
+  against 18. The fit and the first record of an event that finds the
+  engine idle therefore come 16 cycles later when the release 1.0 scan
+  took 21 cycles: 1,351 cycles after the ``eoe`` word in the
+  specification's example of 48 hits and 16 seeds, against 1,335.
+- The first record is never held by the record filter. Each later DONE
+  entry that is read after k records were sent waits k + 1 cycles for the
+  filter, so the read-out of an event takes up to 170 cycles more (X), 188
+  cycles in all when all 18 entries are DONE and no two are equal. A
+  record equal in bits 50:0 to one sent earlier in the event is not sent.
+- The next event's seed load waits for that read-out. On the workload the
+  event interval grows from 802 to 812 cycles (limit 840).
+
+The chip sees the same record format, order and handshake. A chip that
+counted duplicate records of an event must no longer expect them.

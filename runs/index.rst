@@ -54,6 +54,10 @@ r22    246b33d   analysis     --             --      --     --     --        -- 
 r23    232e112+  ECO          65,285         +18.4   --     +4.8   0         0     10,214.0   ``r23_eco_stage_2.rst``
 r24    232e112+  sign-off     65,285         +25.2   0      +4.9   0         0     10,214.0   ``r24_eco_signoff_2.rst``, FAIL:
                                                                                               record and a stale pending row
+r25    ad0f188   proof        --             --      --     --     --        --    --         ``r25_eco_equivalence.rst``,
+                                                                                              own proof of 1.1 in two steps
+r26    41076b5+  sign-off     65,285         +25.2   0      +4.9   0         0     10,214.0   ``r26_eco_record.rst``, record
+                                                                                              renewed; stale pending row only
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

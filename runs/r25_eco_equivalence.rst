@@ -9,8 +9,9 @@ r25: own proof of the second 1.1 layout, in two steps
 
 The project's own proof of the second layout's final netlist (DEF SHA-256
 ``bc482e12...``) against the patched RTL ended without an answer in r24.
-On a rebuilt work tree of ad0f188's parents (the same DEF, THREADS=8), it
-was run again, diagnosed, and replaced by a proof in two steps.
+In the work tree above 9465d54, rebuilt on a new machine at eight threads
+to the same DEF, it was run again, diagnosed, and replaced by a proof in
+two steps, whose scripts ad0f188 commits.
 
 1 The one-step proof
 ====================
