@@ -552,6 +552,20 @@ eco-committed-views: eco-views
 	cp $(ECO_VIEWS_DIR)/$(DESIGN)_SS.lib views/$(DESIGN)_1v1_SS.lib
 	cp $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib views/$(DESIGN)_1v1_FF.lib
 
+# The picture of release 1.1's layout, cells coloured by unit, for the
+# README.
+ECO_PICTURE := $(PICTURE_DIR)/layout_1v1.png
+
+$(ECO_PICTURE): $(ECO_DB) flow/picture.tcl
+	PICTURE_STYLE=units PICTURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def PICTURE_FILE=$@ \
+	    $(VIEW_CMD) flow/picture.tcl > $(ECO_FINAL_DIR)/picture_units_log.txt 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/picture_units_log.txt; exit 1; }
+	$(PALETTE_CMD) $@ -dither None -colors 256 PNG8:$@
+	@test -s $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
 # ----------------------------------------------------------------------
 # Duplicates probe of release 1.1
 # ----------------------------------------------------------------------

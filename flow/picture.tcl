@@ -58,6 +58,9 @@ set units {
 
 proc unit_group {name} {
     global units
+    # A cell that an ECO of release 1.1 added carries its unit's name
+    # behind "eco_".
+    regsub {^eco_(u_)} $name {\1} name
     foreach {unit group colour patterns} $units {
         foreach pattern $patterns {
             if {[string match $pattern $name]} { return $group }
