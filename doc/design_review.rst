@@ -133,9 +133,9 @@ E6    high      The trackers came to 1,059 flops and 1,099 um2,   A budget of 60
                 spread over a third of the core, lengthened wire  with the seed rule restated to meet it.         (r21); distance of each new
                 by 25% and made six scan chains detour.                                                           cell and chain lengths (r23)
 E7    medium    Against a full new synthesis the prover left      A reference cut from release 1.0's netlist      r22 (no cut exists); sign-off
-                three Kalman lane multiplier registers            (E11), and where none exists the own proof of   equivalence and the own proof
-                undecided, since that synthesis builds the        the final netlist.                              of the final netlist (r24)
-                unchanged multipliers differently.
+                three Kalman lane multiplier registers            (E11), and where none exists the own proof of   equivalence (r24, r26, r27);
+                undecided, since that synthesis builds the        the final netlist.                              own proof of the final netlist
+                unchanged multipliers differently.                                                                in two steps (r25, r27)
 E8    low       The frozen exception ``u_peak_finder._*`` named   The frozen table is written from the ECO        frozen check (r24);
                 every gate of the unit, so a wrong removal there  stage's list of changes and names only them.    ``eco-frozen-check``
                 would pass.
@@ -147,9 +147,9 @@ E10   medium    A tracker at a 550 um2 budget would still spill,  Budget 450 um2
                 for cycle.                                        stated and asserted.                            the bench
 E11   medium    A reference built from the change list would      The reference is built without the change       r22; sign-off equivalence and
                 compare the ECO with itself.                      list, and the own proof runs in every sign-off  own proof in ``make signoff``
-                                                                  of the ECO.
+                                                                  of the ECO.                                     (r25, r27)
 E12   low       The margin aim could not be repaired with every   Margins are judged on sign-off figures, and     sign-off slack at SS and FF
-                release cell locked, and the stage's extraction   release cells on the ECO's paths may be         (r24)
-                reads release 1.0 8 ps below sign-off.            resized as named frozen exceptions.
+                release cell locked, and the stage's extraction   release cells on the ECO's paths may be         (r24, r26: hold aim missed by
+                reads release 1.0 8 ps below sign-off.            resized as named frozen exceptions.             0.1 ps, README)
 ====  ========  ================================================  ==============================================  ==============================
 

@@ -10,15 +10,16 @@ Tubeworm-KF release notes
 Release 1.1 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
 engine, as one flat ASAP7 hard macro of 170.640 x 121.770 um with five SRAM
 macros, signed off at 960 MHz for ``clk`` and 480 MHz for ``axi_clk``. It
-is a functional ECO of release 1.0, laid out on release 1.0's routed
-database, that moves the seed of each plateau's first peak to the centre
-of the plateau's box (specification, section 8.1). Its pins, outline and
-abstract are those of release 1.0. Release 1.0 is described in section 7.
-
-Sections 1 to 6 give the first layout of release 1.1. Its second design,
-with compact trackers and unique records, and its second layout are
-recorded in runs r21 to r24 and summed up in the README. Its sign-off is
-not complete, so this note has not yet been rewritten for it.
+is a functional ECO of two units of release 1.0, laid out on release 1.0's
+routed database: the peak finder seeds each plateau's first peak at the
+middle of the rows and runs that its tracker followed (specification,
+section 8.1), and the track output sends each record of an event once
+(section 12.1). Its pins, outline and abstract are those of release 1.0.
+The release commit is 5df3f98. Its sign-off, run r27 from a clean
+checkout of that commit, passed for both releases, and so did the release
+run of the sign-off command for release 1.1. Release 1.0 is described in
+section 7. The first layout of release 1.1 (runs r14 to r20) was not
+released; its figures stay in the README and ``runs/``.
 
 1 Delivered
 ===========
@@ -31,14 +32,17 @@ release 1.0 still builds byte for byte from the same checkout.
 Item                   Contents
 =====================  ==========================================================
 RTL, model, cases      ``eco/seed_centre.patch`` on the tree of release 1.0: the
-                       peak finder's region trackers, the reference model with
-                       both seed rules, regenerated cases, the plateau and
-                       efficiency cases, and twelve self-checking runs
-ECO stage              ``flow/eco.tcl``, ``flow/eco_settings.tcl`` and
-                       ``scripts/eco_cones.py``, on release 1.0's routed
-                       database (``make eco``)
+                       peak finder's region trackers, the track output's record
+                       filter, the reference model with the rules of both
+                       releases, regenerated cases, the plateau, duplicates and
+                       efficiency cases, twelve self-checking runs and the two
+                       units' benches
+ECO stage              ``flow/eco.tcl``, ``flow/eco_settings.tcl``,
+                       ``scripts/eco_cones.py`` and ``scripts/eco_chains.py``, on
+                       release 1.0's routed database (``make eco``)
 Sign-off               ``signoff/tubeworm_kf_eco.toml``, the variant ``eco`` of
-                       ``tubeworm_kf`` with the same locked limits
+                       ``tubeworm_kf`` with the same locked limits and a
+                       ``[frozen]`` table written from the ECO's changes
 Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
                        each mode (``make eco-views``); the LEF and both timing
                        models committed as ``views/tubeworm_kf_1v1*``
@@ -47,86 +51,137 @@ Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
 2 Function
 ==========
 
-Seeds, their order, the seed count and ``PEAKS_DROPPED`` are those of
-release 1.0, and no latency of the specification's section 13.1 changes.
-The seed of each plateau's first peak lies at the centre of the plateau's
-box, rounded down to a table slope and a bin centre. On the efficiency
-sample of 1,000 single-track and 500 two-track events, the figures of the
-following table were measured by the testbench on the RTL (run r15) and
-equal the reference model's.
+Seeds, their order and the seed count follow the specification's section
+8.1 for release 1.1: each peak's tracker follows its plateau one run a
+row, and the plateau's first peak is seeded at the middle of the rows and
+runs followed. A DONE entry's record is sent only if no entry read before
+it in the event's read-out sent a record equal in bits 50:0 (section
+12.1). No register, port or record field changes. The latencies that
+change are stated in section 13.1 and summed up in the integration notes,
+section 9.4: the peak scan takes 37 cycles, and the read-out up to 170
+cycles more.
+
+On the efficiency sample of 1,000 single-track and 500 two-track events,
+the testbench measured the figures of the following table on the RTL,
+whose records it checks against the reference model's (sign-off runs r26
+and r27). The model gives 84.9% and 84.1% of single tracks on two further
+samples (run r21).
 
 =========================  ======================  ===========  ===========
 Figure                     Goal of release 1.1     Release 1.0  Release 1.1
 =========================  ======================  ===========  ===========
-single tracks converged    at least 80%            72.1%        86.6%
-both tracks of a pair      no loss against 1.0     37.0%        46.8%
-duplicate events           at most 73 (1.0's)      73           105, missed
+single tracks converged    at least 80%            72.1%        85.8%
+both tracks of a pair      no loss against 1.0     37.0%        48.0%
+duplicate events           none                    73           0
+event interval, cycles     at most 840             802          812
 =========================  ======================  ===========  ===========
 
-3 Sign-off
-==========
+3 Sign-off and views
+====================
 
-Release 1.1 is not signed off. Its sign-off runs r17 (main work tree) and
-r20 (``make signoff`` from a clean checkout) judged the ECO layout with the
-same locked limits as release 1.0. Both passed 28 checks (r17 the lock,
-which a clean clone cannot compare, r20 the record of figures); r20 gave
-SIGNOFF OPEN, and r17 SIGNOFF FAIL, since the equivalence item was not yet
-listed. The passed checks include
-every layout, timing, power, drop, DRC and LVS check, ``frozen``
-(only the ECO's named cells differ from release 1.0), the bench, the
-gate-level runs, coverage and mutants, and ``rebuilt`` for the 1.1 views.
-Two items stay open, both listed in ``signoff/pending``, as the following
-table gives.
+Every result of the following table comes from one clean checkout of
+5df3f98, with ``build/`` empty at the start and eight threads in every
+step. The record of the run is ``runs/r27_release_1v1.rst``.
 
-==========================  ======================================================
-Item                        State
-==========================  ======================================================
-goals: duplicate events     105 against a bound of 73, missed (section 2)
-equiv: registers            the command's prover left 104 registers of unchanged
-                            units undecided, and 3 at three times its time-outs
-                            (r17, and again in r20);
-                            the project's own proof of the final netlist against
-                            the patched RTL decides every point and stands in
-==========================  ======================================================
+========================================  ===========  ==================================================
+Step                                      Run          Result
+========================================  ===========  ==================================================
+make signoff: release 1.0, build          r27          synthesis to GDS and views in 5 minutes; final
+                                                       DEF ``a82b4cf5...``, as release 1.0's
+make signoff: release 1.0, sign-off       r27          SIGNOFF PASS, 29 checks passed, 5 not applicable
+make signoff: release 1.0, own checks     r27          final netlist proved equal to the RTL; scan shift,
+                                                       four-state run, layout and drop checks pass
+make signoff: release 1.1, build          r27          patched tree, synthesis, ECO stage and views in 4
+                                                       minutes; final DEF ``bc482e12...``
+make signoff: release 1.1, sign-off       r27          SIGNOFF PASS, 30 checks passed, 4 not applicable
+make signoff: release 1.1, own checks     r27          final netlist proved equal to the patched RTL in
+                                                       two steps; scan shift, four-state run, layout,
+                                                       drop and frozen-table checks pass
+signoff run ... -D variant=eco --release  r27-release  SIGNOFF PASS, 30 checks passed, 4 not applicable,
+                                                       in 29 minutes
+========================================  ===========  ==================================================
 
+The sign-off runs judged the layouts with the same locked limits; the
+clone had no copy of them beside it, so the lock check did not apply there
+(in the work tree, run r26, it passed). Four checks did not apply to
+release 1.1: ``lock``, ``antenna`` (the kit has no antenna rules),
+``levels`` (no macro is a hardened block) and ``faults`` (no project fault
+is listed). ``frozen`` passed: only the cells that the ECO's change list
+names differ from release 1.0, and the outline, pins and clock tree do
+not. Nothing is pending.
+
+The views of release 1.1 from the clean checkout are listed with their
+SHA-256 in the following table. The LEF and both timing models are
+committed under ``views/`` and are equal to the built ones, as the
+``rebuilt`` check found. The GDS and the SPEF carry the time at which they
+were written, so their checksums identify the files of r27 only.
+
+==========  =====================================  ================================================================
+View        File                                   SHA-256
+==========  =====================================  ================================================================
+GDS         build/eco/final/tubeworm_kf.gds        4b823bcc4f9c10a1f29822a1efabb744106ba27b3612cf36676c8ba080f0a993
+LEF         views/tubeworm_kf_1v1.lef              118ecd5c0d5184dc7e1b3041d24cdbf89d29a59c00101cfd482404f700e30ba4
+Liberty SS  views/tubeworm_kf_1v1_SS.lib           b033e45ba019f1b50f29c686d616df165dcbb31c4348ce4f4d4f0c6b2b306a6f
+Liberty FF  views/tubeworm_kf_1v1_FF.lib           d46e93facc7fe034605a4a6b4669cf0f9c0546c7711fddeb3e780ae1a513fa31
+Netlist     build/eco/views/tubeworm_kf.v          302bb449ab8167a0573360c0683ffbd88c76a98e19723db2263caf59369f5b2d
+SPEF        build/eco/views/tubeworm_kf.spef       530f0ce882899603e74320aa20c5b01f73d71be085c683a86bd71997f9631e5c
+SDC func    build/eco/views/tubeworm_kf_func.sdc   e4f4a4d161db99d143ba28d7731e5b6f71ac28c29e4aa2fdd55adfcf69afa705
+SDC shift   build/eco/views/tubeworm_kf_shift.sdc  a0e6320fb5ec6b1c917664bef1564711409387b52ed3fcaade348df25ba05ee3
+==========  =====================================  ================================================================
 
 4 Figures
 =========
 
-The main figures of release 1.1 are given in the following table, from the
-sign-off run r17 on the ECO layout and the ECO stage's run r16. Figures
-through the SRAMs, the power and the drop rest on typical-only SRAM views
-and are estimates.
+The main figures of release 1.1 are given in the following table, from
+the sign-off run r27 and the ECO stage's run r23. Figures through the
+SRAMs, the power and the drop rest on typical-only SRAM views and are
+estimates.
 
-=====================================  ======================  ==============================
-Item                                   Limit                   Release 1.1
-=====================================  ======================  ==============================
-setup slack, SS                        0 ps at 1,041.6 ps      +16.2 ps, TNS 0
-hold slack, FF                         0 ps, 8 ps uncertainty  +2.4 ps
-port register skew, clk                at most 52.1 ps         13.6 ps
-static drop, VDD and VSS               at most 2%              1.60%, 1.68% (estimate)
-power, workload, TT                    none                    36.0 mW (estimate)
+=====================================  ======================  ==================================
+Item                                   Limit or aim            Release 1.1
+=====================================  ======================  ==================================
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +25.2 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps         +4.9 ps (aim missed by 0.1 ps)
+setup and hold, shift, 100 MHz         0 ps                    +5.69 ns, +4.9 ps
+port register skew, clk                at most 52.1 ps         14.0 ps
+clock slew, TT                         at most 60 ps           46.6 ps
+static drop, VDD and VSS               at most 2%              1.58%, 1.65% (estimate)
+power, workload, TT                    none                    35.8 mW, macros 14.2 mW (estimate)
 die area                               at most 20,780 um2      20,779 um2, as release 1.0
-cells                                  about 52,000            60,989 after synthesis, 69,110
-                                                               placed
-cell area                              none                    10,880.5 um2 (62.6% of the core)
-event interval                         at most 840 cycles      802 cycles
-scan chains                            none                    0 to 6: 1,990 flops, 7: 89
-DRC, routing, LVS                      clean                   0 router markers, LVS pass
-=====================================  ======================  ==============================
+cells                                  about 52,000            57,010 after synthesis, 65,285 placed
+cell area                              none                    10,214.0 um2 (release 1.0: 9,592.4)
+wire length                            none                    400,475 um
+event interval                         at most 840 cycles      812 cycles
+scan chains                            none                    0 to 6: 1,865 or 1,866, 7: 89
+ECO changes                            frozen                  9,419 cells added, 3,379 removed,
+                                                               none moved or resized
+DRC, routing, LVS                      clean                   0, 0, pass
+coverage, lines and branches           at least 90%            99.7%, 99.8%
+mutants caught, all and control        85%, 70%                30 of 30, 20 of 20
+record                                 within 2%               18 of 18 items
+=====================================  ======================  ==================================
+
+The peak finder alone grew by 79 flops and 387.4 um2 over release 1.0's
+in the trial synthesis (budget 600 flops and 450 um2), and the record
+filter adds 73 um2 (limit 150 um2; run r21).
 
 5 Not checked
 =============
 
-Section 7.5 holds for release 1.1 as well. The ECO stage's retry for a pin
-without access point in the router, and its path for removed registers,
-were never exercised.
+Section 7.5 holds for release 1.1 as well, with these changes and
+additions:
 
-A clean-checkout ``make signoff`` of 0d168d9 (run r20) rebuilt both
-releases byte for byte, gave SIGNOFF PASS for release 1.0 and SIGNOFF OPEN
-for release 1.1 on the two items of section 3, and every own check of both
-releases passed. The release run of the ECO's configuration (``--release``)
-was not made, since two items are open and it would fail on them.
+- The sign-off command's RTL check leaves 834 of 40,263 compare points on
+  random cycles. The project's proof decides every point in two steps: the
+  synthesized netlist of the patched RTL against that RTL (1,481 compare
+  points), and the final netlist against the synthesized netlist (27,771
+  points), with ``scan_en`` held at 0 (run r25). The cause of the one-step
+  proof's failure on this netlist was not traced to a register.
+- The ECO stage's retry for a pin without an access point in the router,
+  its resizing of release cells and its path for a removed register on a
+  kept chain link were not exercised.
+- The hand-off views of release 1.1 were not read back as the chip reads
+  them (``make readback`` reads release 1.0's).
 
 6 Known weaknesses
 ==================
@@ -134,20 +189,18 @@ was not made, since two items are open and it would fail on them.
 The following weaknesses are known, beside those of section 7.6 that
 concern the layout:
 
-- 105 events of the efficiency sample send duplicate records, against 73
-  in release 1.0, so the duplicates goal is missed and stands in
-  ``signoff/pending``. In 18 of the new ones the centre of a lead's box
-  falls on another plateau's seed (run r15). Of six fall-back rules
-  probed on the model over three samples, none met both goals on every
-  sample (run r19).
-- Hold at FF has 2.4 ps of margin, on a scan link in the Kalman lane
-  (QN to SI); timing of the block inside a chip can read a few ps worse.
-- The peak finder grew from 485 to 1,544 flops and from 370 to 1,485 um2,
-  four times the plan's estimate, and its new cells spread well beyond the
-  unit's 1.0 region (run r14). Wire length grew by 25%, and setup slack on
-  release paths fell by about 10 ps.
-- Chains 0 to 6 no longer invert, so the tester's patterns must be rebuilt
-  (integration notes, section 9.1).
+- Hold at FF has 4.9 ps of margin, 0.1 ps under the aim of 5 ps, on a
+  scan link from the Kalman lane (``s15_chi[11]``) straight into a track
+  output flop (``store_q[437]``). The ECO hung 22 new flops on that flop's
+  clock leaf, whose arrival moved later (run r26). A hold buffer on the
+  link, in the ECO stage, would restore the margin.
+- The clock slew at TT rose from 29.9 ps to 46.6 ps (limit 60 ps) on leaf
+  nets that the new flops loaded.
+- Setup slack at SS is 25.2 ps, 1.1 ps below release 1.0's, on a path of
+  the Hough seeder whose cells the ECO did not change.
+- The scan chains' contents and lengths changed, and chain 2 no longer
+  inverts, so the tester's patterns must be rebuilt (integration notes,
+  section 9.1).
 
 7 Release 1.0
 =============

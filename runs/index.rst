@@ -58,6 +58,9 @@ r25    ad0f188   proof        --             --      --     --     --        -- 
                                                                                               own proof of 1.1 in two steps
 r26    41076b5+  sign-off     65,285         +25.2   0      +4.9   0         0     10,214.0   ``r26_eco_record.rst``, record
                                                                                               renewed; stale pending row only
+r27    5df3f98   release      65,285         +25.2   0      +4.9   0         0     10,214.0   ``r27_release_1v1.rst``, clean
+                                                                                              checkout: 1.0 and 1.1 PASS;
+                                                                                              1.1 release run PASS
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

@@ -9,12 +9,15 @@ bus crosses the block in exactly two flop stages. The engine is delivered as
 one flat ASAP7 hard macro, `tubeworm_kf`, of 170.640 x 121.770 um at 960 MHz,
 with five SRAM macros.
 
-![Final layout, standard cells coloured by unit, macros outlined](runs/layout.png)
+![Final layout of release 1.1, standard cells coloured by unit, macros outlined](runs/layout_1v1.png)
 
-The picture shows the final layout with its routing hidden, the standard
-cells coloured by unit, the five SRAM macros outlined and labelled, and the
-pins on the north, south and west edges (`make final-picture`; the routed
-picture is `runs/layout_routed.png`).
+The picture shows the final layout of release 1.1 with its routing hidden,
+the standard cells coloured by unit (the ECO's new cells with their unit),
+the five SRAM macros outlined and labelled, and the pins on the north,
+south and west edges (`make eco-picture`). The peak finder's cells lie
+in its release 1.0 region by Hough banks 0 and 1, and the track output's
+along the south edge. Release 1.0's layout is `runs/layout.png` (`make
+final-picture`), and its routed picture `runs/layout_routed.png`.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
@@ -24,25 +27,26 @@ in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
 ## Status
 
 Release 1.1 is a functional ECO of release 1.0, laid out on its routed
-database. Its second design changes two units: the peak finder follows
-each plateau one run a row and seeds its first peak at the middle of the
-rows and runs it followed (specification, section 8.1), and the track
-output sends each record of an event once (section 12.1). Its sources are
-a patch, `eco/seed_centre.patch`, that make applies to a copy of the
-tree, and its sign-off is the variant `eco` of `signoff/tubeworm_kf.toml`.
-**Release 1.1 is not signed off.** The sign-off of its second layout in
-the work tree (r24, [runs/r24_eco_signoff_2.rst](runs/r24_eco_signoff_2.rst))
-passed 29 checks, `equiv`, `rtl`, `frozen`, every layout, timing, power,
-drop, DRC and LVS check and both goals among them: 85.8% of single tracks
-converge and no event sends a duplicate record. It failed `record`, whose
-figures are still the first layout's, and a pending row that the goal
-made stale (removed since). The `--record` run, the release run and a
-clean-checkout `make signoff` of the second layout were not made, and the
-project's own proof of its final netlist ended inconclusive; both stand
-in `signoff/pending`. The second design and layout are recorded in r21
-to r24; the first layout's figures below (r14 to r20) are kept for
-reference. Release 1.1 is described in [doc/release.rst](doc/release.rst),
-which still gives the first layout.
+database. It changes two units: the peak finder follows each plateau one
+run a row and seeds its first peak at the middle of the rows and runs it
+followed (specification, section 8.1), and the track output sends each
+record of an event once (section 12.1). Its sources are a patch,
+`eco/seed_centre.patch`, that make applies to a copy of the tree, and its
+sign-off is the variant `eco` of `signoff/tubeworm_kf.toml`.
+
+Release 1.1 is commit 5df3f98, and it is signed off on the committed
+tree. From a clean checkout of that commit (run r27,
+[runs/r27_release_1v1.rst](runs/r27_release_1v1.rst)), `make signoff`
+rebuilt both releases from the sources and gave **SIGNOFF PASS** for
+release 1.0, with its final DEF unchanged (`a82b4cf5...`), and for release
+1.1 (DEF `bc482e12...`), each with its own checks passing. The release run
+of the sign-off command for release 1.1 (`--release`) then passed as well,
+and nothing is pending. 85.8% of single tracks converge on the efficiency
+sample (release 1.0: 72.1%), and no event sends a duplicate record. The
+release is described in [doc/release.rst](doc/release.rst), sections 1 to
+6. Its second design and layout are recorded in r21 to r27; the first 1.1
+layout (r14 to r20) was not released, and its figures are kept below for
+reference.
 
 Release 1.0 is commit c42aa3f, and it is signed off on the committed tree.
 From a clean checkout of that commit (run r11,
@@ -87,28 +91,40 @@ figures rest on typical-only SRAM views and are estimates.
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | c42aa3f, r11 |
 | Hand-off views against sign-off | a few ps | 67 of 70 items within 5 ps; worst 5.9 ps | c42aa3f, r11 |
 
-The following table gives the second layout of release 1.1 (DEF
-`bc482e12...`, run r24 on 232e112 with the later fixes of the ECO stage)
-against its targets. Power and drop are estimates.
+The following table gives each target of release 1.1 against the figure
+of its released layout (DEF `bc482e12...`), with the commit and run that
+produced it. Figures through the SRAMs and the power and drop figures are
+estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Single tracks converged, efficiency sample | at least 80% | 85.8% (1.0: 72.1%); 84.9% and 84.1% on samples 2202 and 3303 | 246b33d, r21; r24 |
-| Both tracks of a pair converged | no loss against 1.0 | 48.0% (1.0: 37.0%) | r21, r24 |
-| Duplicate events | none | 0 | r24 |
+| Single tracks converged, efficiency sample | at least 80% | 85.8% (1.0: 72.1%); 84.9% and 84.1% on samples 2202 and 3303 by the model | 5df3f98, r27; 246b33d, r21 |
+| Both tracks of a pair converged | no loss against 1.0 | 48.0% (1.0: 37.0%); above 1.0 on all three samples | 5df3f98, r27; 246b33d, r21 |
+| Duplicate events | none | 0 | 5df3f98, r27 |
 | Peak finder growth, unit alone | 600 flops, 450 um2 | 79 flops, 387.4 um2 | 246b33d, r21 |
 | Record filter | at most 150 um2 | 73 um2 | 246b33d, r21 |
-| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +25.2 ps | r24 |
-| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +4.9 ps (aim missed by 0.1 ps) | r24 |
-| Event interval | at most 840 cycles | 812 cycles | r24 |
-| Only the ECO's cells change | frozen | 9,419 added, 3,379 removed, 0 moved or resized; `frozen` passes | r23, r24 |
-| Equivalence with the patched RTL | proved | `equiv` and `rtl` pass; own proof inconclusive (pending) | r24 |
-| Static IR drop, power | 2% a rail | `ir` passes; 35.8 mW (estimate) | r24 |
-| DRC, LVS, routing | clean | pass | r24 |
-| Scan chains | chains 0 to 6 within a few flops | 1,865 or 1,866 each, 89 on chain 7; shift simulation passes | r23, r24 |
+| Peak scan growth | at most 30 cycles | 16 cycles at most (1.0: 21 at the least; 1.1: 37) | 246b33d, r21 |
+| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +25.2 ps, TNS 0 | 5df3f98, r27 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +4.9 ps (aim missed by 0.1 ps, see below) | 5df3f98, r27 |
+| Scan shift mode | 100 MHz | setup +5.69 ns, hold +4.9 ps | 5df3f98, r27 |
+| Port budgets | as release 1.0 | met; port register skew 14.0 ps (limit 52.1) | 5df3f98, r27 |
+| Clock slew at TT | at most 60 ps | 46.6 ps | 5df3f98, r27 |
+| Event interval | at most 840 cycles | 812 cycles | 5df3f98, r27 |
+| Outline, pins, abstract | release 1.0's | LEF equal to 1.0's byte for byte; `frozen` passes | 5df3f98, r27 |
+| Only the ECO's cells change | frozen | 9,419 added, 3,379 removed, 0 moved or resized; `frozen` passes | r23; 5df3f98, r27 |
+| Cells | about 52,000 (limit 120,000) | 57,010 after synthesis, 65,285 placed | 5df3f98, r27 |
+| Static IR drop, workload power | 2% a rail | VDD 1.58%, VSS 1.65% (estimate) | 5df3f98, r27 |
+| Power, workload at TT | none | 35.8 mW, macros 14.2 mW (estimate) | 5df3f98, r27 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 5df3f98, r27 |
+| Final netlist against the patched RTL | proved | `equiv` passes; own proof in two steps: 1,481 and 27,771 compare points, `scan_en` at 0 | 5df3f98, r27; r25 |
+| Coverage | 90% | 99.7% lines, 99.8% branches | 5df3f98, r27 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 5df3f98, r27 |
+| Scan chains | chains 0 to 6 within a few flops | 1,865 or 1,866 each, 89 on chain 7; shift simulation passes | r23; 5df3f98, r27 |
+| Record | within 2% | 18 of 18 items; every figure equal to `runs/signoff.csv` | 5df3f98, r27 |
 
 The following table gives the targets of release 1.1 against the figures
-of its first layout (DEF `da62df5f...`). Power and drop are estimates.
+of its first layout (DEF `da62df5f...`), which was not released. Power and
+drop are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -146,34 +162,35 @@ the earlier runs, passed.
 
 Known weaknesses:
 
-- The second layout of release 1.1 has 4.9 ps of hold at FF, 0.1 ps under
-  the amendment's aim of 5 ps, and release 1.0's 5.5 ps; its path and
-  cause were not yet read (run r24). Its `record` figures are not renewed,
-  and the project's own proof of its final netlist ended inconclusive,
-  while the sign-off command's `equiv` and `rtl` checks passed.
-
-- Hold at FF has 5.5 ps of margin, at the `axi_rst_n` input; flat chip timing
-  can read a few ps worse. In release 1.1 it has 2.4 ps, on a scan link in
-  the Kalman lane (QN to SI).
+- Release 1.1 has 4.9 ps of hold at FF, 0.1 ps under the amendment's aim
+  of 5 ps and under release 1.0's 5.5 ps. The path is a scan link with no
+  cell between, from `QN` of `u_kalman_lane.s15_chi[11]` to `SI` of
+  `u_track_output.store_q[437]`. The ECO hung 22 new flops on that flop's
+  clock leaf (`clknet_leaf_252_clk`, from 28 to 50 sinks), so its clock
+  arrives later (runs r26, r27). A hold buffer on the link, added in the
+  ECO stage, would restore the margin; it was not made. Flat chip timing
+  can read a few ps worse than the block alone, in either release.
+- Release 1.0 has 5.5 ps of hold at FF, at the `axi_rst_n` input.
+- Release 1.1's clock slew at TT rose from 29.9 to 46.6 ps (limit 60) on
+  leaf nets that its new flops loaded, and its setup slack at SS is
+  1.1 ps below release 1.0's, on a Hough seeder path whose cells the ECO
+  did not change.
 - In release 1.0 a seed taken at the first bin of a saturated Hough ridge
   can be far from its track, so the first layer's gate must stay open, and
   72.1% of single tracks converge on the efficiency sample. Release 1.1
-  moves it to the plateau's centre (86.6%).
-- Release 1.1 sends 105 duplicate events on the efficiency sample against
-  73 in release 1.0, so its duplicates goal is missed and stands in
-  `signoff/pending` (run r15). In 18 of the new ones the centre of a
-  lead's box falls on another plateau's seed. Most of the rest are a lead
-  that now converges onto the record of another seed of its own track. Of
-  six fall-back rules probed on the model over three samples, none met
-  both goals on every sample; keeping a lead in place where its centre lies
-  within two rows and one bin of another seeded peak cut the extra events
-  by about a quarter with no loss of convergence, and is not in 1.1
-  (run r19).
-- The 1.1 peak finder grew from 485 to 1,544 flops and from 370 to
-  1,485 um2, four times the plan's estimate, and its cells spread beyond
-  the unit's 1.0 region (run r14). Wire length grew by 25%, and setup slack
-  on release paths fell by about 10 ps. Chains 0 to 6 of release 1.1 no
-  longer invert.
+  seeds at the middle of the plateau's rows and runs (85.8%). With the
+  layer-0 gate at 144, which is not a target, its second design converges
+  4 to 7 points fewer tracks than its first (run r21).
+- The own proof of release 1.1's final netlist runs in two steps, through
+  the synthesized netlist of the patched RTL; a proof of the final netlist
+  straight against the RTL ended without an answer, and its cause was not
+  traced to a register (run r25).
+- The scan chains of release 1.1 changed in content and length, and chain
+  2 no longer inverts; the tester's patterns must be rebuilt.
+- The first layout of release 1.1, not released, sent 105 duplicate events
+  against 73 in release 1.0, and its trackers were four times the plan's
+  size (runs r14, r15, r19). The second design's record filter and compact
+  trackers replace both.
 - The timing models read input setup at SS up to 5.7 ps optimistic against
   sign-off, and three read-back items lie just over their 5 ps bar
   (runs/r10_views_readback.rst, repeated in r11); the integration notes ask
@@ -185,9 +202,9 @@ Known weaknesses:
   record has been held on the track port.
 - The DRC check runs on 47 of the die's 234 windows, as the command samples
   them. The sign-off command's own RTL check leaves 833 of 39,708 compare
-  points on random cycles; the equivalence proof of the final netlist
-  decides all of its compare points with `scan_en` at 0, and shift mode
-  rests on the scan shift simulation.
+  points on random cycles (834 of 40,263 in release 1.1); the equivalence
+  proofs of the final netlists decide all of their compare points with
+  `scan_en` at 0, and shift mode rests on the scan shift simulation.
 
 ## Hand-off views
 
@@ -205,6 +222,13 @@ just built.
 | Netlist | `build/views/tubeworm_kf.v` | no |
 | SPEF | `build/views/tubeworm_kf.spef` | no |
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
+
+`make eco-views` builds the views of release 1.1 under `build/eco/views/`,
+with the same names. Its LEF and timing models are committed as
+`views/tubeworm_kf_1v1.lef`, `views/tubeworm_kf_1v1_SS.lib` and
+`views/tubeworm_kf_1v1_FF.lib` (`make eco-committed-views`), and every
+sign-off run of release 1.1 holds them to the built ones. The 1.1 LEF
+equals the 1.0 LEF byte for byte.
 
 ## RTL freeze
 
@@ -228,6 +252,7 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 | `make eco-trial` | the peak finder of both releases synthesized alone |
 | `make eco eco-views` | synthesis of the patched RTL, the ECO stage on release 1.0's final database, and the 1.1 views |
 | `make eco-signoff` | the 1.1 views, the sign-off run of the variant `eco` and the 1.1 own checks |
+| `make eco-equivalence-final` | the own proof of the 1.1 final netlist, in two steps (`make test-eco-equivalence-final` sees it refuse a changed gate) |
 | `make supply-trial` | the chip grid trial of supply access through the abstract (run r13) |
 | `make readback` | the hand-off views read back as the chip reads them |
 | `make final-picture` | the two layout pictures in `runs/` |
