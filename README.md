@@ -255,7 +255,8 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 | `make eco-equivalence-final` | the own proof of the 1.1 final netlist, in two steps (`make test-eco-equivalence-final` sees it refuse a changed gate) |
 | `make supply-trial` | the chip grid trial of supply access through the abstract (run r13) |
 | `make readback` | the hand-off views read back as the chip reads them |
-| `make final-picture` | the two layout pictures in `runs/` |
+| `make final-picture` | the two layout pictures of release 1.0 in `runs/` |
+| `make eco-picture` | the picture of release 1.1's layout in `runs/` |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 `build/` holds every product and is never committed.
