@@ -61,6 +61,8 @@ r26    41076b5+  sign-off     65,285         +25.2   0      +4.9   0         0  
 r27    5df3f98   release      65,285         +25.2   0      +4.9   0         0     10,214.0   ``r27_release_1v1.rst``, clean
                                                                                               checkout: 1.0 and 1.1 PASS;
                                                                                               1.1 release run PASS
+r28    4bd6258   sign-off     65,285         +25.2   0      +4.9   0         0     10,214.0   ``r27_release_1v1.rst``, clean
+                                                                                              checkout: 1.0 and 1.1 PASS
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

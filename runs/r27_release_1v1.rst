@@ -120,7 +120,27 @@ check and nothing pending, and wrote no figures:
 
 Its report marks the run as a release run, with no check left unrun.
 
-3 Not done
+3 Second clean checkout (r28)
+=============================
+
+A second fresh clone, of 4bd6258 (the commits after 5df3f98 up to the
+README's line for the picture target), with an empty build folder and an
+empty home folder, ran ``make signoff THREADS=8`` again: 80 min 24 s,
+exit 0. Both final DEFs were the same byte for byte (``a82b4cf5...`` and
+``bc482e12...``), and it gave the same verdicts:
+
+.. code-block:: text
+
+    SIGNOFF PASS tubeworm_kf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    sign-off command exit status (release 1.0) 0
+    SIGNOFF PASS tubeworm_kf-eco: 30 passed; not applicable: lock, antenna, levels, faults
+    sign-off command exit status (release 1.1) 0
+
+Every own check of both releases passed. The landing check (``.ci/run``)
+passed on a clean clone of 4bd6258 with an empty home folder in 12 min
+15 s.
+
+4 Not done
 ==========
 
 Release 1.0's release run was not repeated; it is r11. The 1.1 views were

@@ -41,10 +41,12 @@ rebuilt both releases from the sources and gave **SIGNOFF PASS** for
 release 1.0, with its final DEF unchanged (`a82b4cf5...`), and for release
 1.1 (DEF `bc482e12...`), each with its own checks passing. The release run
 of the sign-off command for release 1.1 (`--release`) then passed as well,
-and nothing is pending. 85.8% of single tracks converge on the efficiency
-sample (release 1.0: 72.1%), and no event sends a duplicate record. The
-release is described in [doc/release.rst](doc/release.rst), sections 1 to
-6. Its second design and layout are recorded in r21 to r27; the first 1.1
+and nothing is pending. A second clean-checkout `make signoff`, of
+4bd6258, passed again on the same layouts (run r28). 85.8% of single
+tracks converge on the efficiency sample (release 1.0: 72.1%), and no
+event sends a duplicate record. The release is described in
+[doc/release.rst](doc/release.rst), sections 1 to 6. Its second design
+and layout are recorded in r21 to r28; the first 1.1
 layout (r14 to r20) was not released, and its figures are kept below for
 reference.
 
