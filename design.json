@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -71,7 +71,9 @@
       "+test=random +seed=4",
       "+test=axi_regs +seed=5",
       "+test=reset_axi +seed=6",
-      "+test=reset_traffic +seed=8"
+      "+test=reset_traffic +seed=8",
+      "+test=efficiency",
+      "+test=plateaus +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -189,30 +189,34 @@ def write_lines(folder, name, lines):
 
 
 def latency_lines(engine):
-    """One line an event: eleven 16-bit fields, the first in the top bits."""
+    """One line an event: twelve 16-bit fields, the first in the top bits."""
     lines = []
     first_record = 0
     for event in engine.events:
         timing = event.timing
         fields = [timing.hits, timing.seeds, timing.scan, timing.bank_release, timing.copy,
                   timing.fit, timing.first_done, first_record if event.records else None,
-                  timing.latency_scan, timing.latency_fit, timing.latency_record]
+                  timing.latency_scan, timing.latency_fit, timing.latency_record,
+                  timing.compare]
         first_record += len(event.records)
         value = 0
         for field in fields:
             assert field is None or 0 <= field < NONE
             value = (value << 16) | (NONE if field is None else field)
-        lines.append(f"{value:044x}")
+        lines.append(f"{value:048x}")
     return lines
 
 
-def write_case(name, writes, events, purpose, entries=model.ENTRIES):
+def write_case(name, writes, events, purpose, entries=model.ENTRIES, limits=True):
+    """limits holds the case to the array sizes of the top-level testbench."""
     words = [word for event in events for word in event]
     engine = model.run_case(writes, words, entries)
-    assert len(writes) <= MAX_WRITES
-    assert len(words) <= MAX_WORDS
-    assert len(engine.records) <= MAX_TRACKS
-    assert len(engine.events) == len(events) <= MAX_EVENTS
+    assert len(engine.events) == len(events)
+    if limits:
+        assert len(writes) <= MAX_WRITES
+        assert len(words) <= MAX_WORDS
+        assert len(engine.records) <= MAX_TRACKS
+        assert len(events) <= MAX_EVENTS
 
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
@@ -227,9 +231,11 @@ def write_case(name, writes, events, purpose, entries=model.ENTRIES):
 
     SUMMARY.append((name, len(engine.events), len(words), len(engine.records),
                     engine.config.thresh, engine.config.max_miss, purpose))
+    seeds = [len(event.seeds) for event in engine.events]
+    if len(seeds) > 32:
+        seeds = f"{sum(seeds) / len(seeds):.2f} on average"
     print(f"{name}: {len(engine.events)} events, {len(words)} words, "
-          f"{len(engine.records)} records, seeds per event "
-          f"{[len(event.seeds) for event in engine.events]}")
+          f"{len(engine.records)} records, seeds per event {seeds}")
     print("  counters " + " ".join(f"{n}={engine.counters[n]}" for n in model.COUNTER_NAMES))
     return engine
 
@@ -535,6 +541,79 @@ def make_forks(geometry):
 
 
 # ----------------------------------------------------------------------
+# Equal records
+# ----------------------------------------------------------------------
+
+def equal_groups(event):
+    """Entries of each set of two or more DONE entries whose records are
+    equal in bits 50:0, in entry order."""
+    groups = {}
+    for index, entry in enumerate(event.fit.entries):
+        if entry.state == model.DONE:
+            key = model.track_record(0, index, entry) & model.RECORD_KEY
+            groups.setdefault(key, []).append(index)
+    return [group for group in groups.values() if len(group) > 1]
+
+
+def equal_properties(event):
+    entries = event.fit.entries
+    forks = {step.fork_index for step in event.fit.steps if step.fork_index is not None}
+    groups = equal_groups(event)
+    dropped = sorted(index for group in groups for index in group[1:])
+    return {"sizes": sorted(len(group) for group in groups),
+            "dead_between": any(entries[k].state == model.DEAD
+                                for group in groups for k in range(group[0], group[-1])),
+            "fork": any(index in forks for group in groups for index in group),
+            "late": len(event.records) > 8 and bool(dropped)
+                    and dropped[-1] > sorted(event.fit.entries.index(e) for e in entries
+                                             if e.state == model.DONE)[8]}
+
+
+def equal_event(rng, geometry, writes, want):
+    while True:
+        track = random_track(rng, geometry)
+        words = track.hits + [noise_word(rng) for _ in range(24)]
+        if max(layer_loads(words)) > model.SLOTS:
+            continue
+        rng.shuffle(words)
+        if want(equal_properties(single_event(writes, words))):
+            return close_event(words)
+
+
+def on_wires(start):
+    """Hits of drift 0 along a line of straws: every step has two equal
+    hypotheses, so every entry forks an equal copy while one is FREE."""
+    return close_event([hit_word(layer, start + (3 * layer) // 4, 0) for layer in range(model.LAYERS)])
+
+
+def make_duplicates(geometry):
+    rng = random.Random(6006)
+    writes = geometry.writes(thresh=4, max_miss=2)
+    events = [
+        equal_event(rng, geometry, writes, lambda p: p["sizes"] == [2]),
+        equal_event(rng, geometry, writes, lambda p: p["sizes"] == [3]),
+        equal_event(rng, geometry, writes, lambda p: p["dead_between"] and p["fork"]),
+        close_event([hit_word(5, 20, 40)]),
+        equal_event(rng, geometry, writes, lambda p: len(p["sizes"]) >= 2),
+        equal_event(rng, geometry, writes, lambda p: p["late"]),
+    ]
+    engine = write_case("duplicates", writes, events,
+                        "two and three equal records, equal records around DEAD entries and "
+                        "forks, an event without seeds, a dropped record after eight sent")
+    properties = [equal_properties(event) for event in engine.events]
+    assert properties[0]["sizes"] == [2] and properties[1]["sizes"] == [3]
+    assert not engine.events[3].seeds
+
+    wide = standard_geometry()
+    wide.gate = [4095] * model.LAYERS
+    writes = wide.writes(thresh=15, max_miss=2)
+    engine = write_case("duplicates_equal", writes, [on_wires(10), on_wires(30)],
+                        "all 18 entries DONE with equal records, twice in a row")
+    for event in engine.events:
+        assert equal_properties(event)["sizes"] == [model.ENTRIES] and len(event.records) == 1
+
+
+# ----------------------------------------------------------------------
 # Short event after a long one
 # ----------------------------------------------------------------------
 
@@ -672,6 +751,194 @@ def make_radius_range():
 
 
 # ----------------------------------------------------------------------
+# Plateau shapes
+# ----------------------------------------------------------------------
+
+SHAPES = [
+    ("single",    "single-bin peak"),
+    ("one_row",   "plateau of one row"),
+    ("odd_odd",   "saturated plateau, odd rows, first and last run starting an odd number of bins apart"),
+    ("odd_even",  "saturated plateau, odd rows, first and last run starting an even number of bins apart"),
+    ("even_odd",  "saturated plateau, even rows, first and last run starting an odd number of bins apart"),
+    ("even_even", "saturated plateau, even rows, first and last run starting an even number of bins apart"),
+    ("split",     "two runs of the count next to a region's run, the lower one followed"),
+    ("left_run",  "a region's next run starting more than one bin left of its run"),
+    ("notch",     "notch, a joined peak in the lead peak's row"),
+    ("u_shape",   "U shape, a joined arm meeting the lead region below its own top"),
+    ("side",      "joined peak whose own row already meets an earlier region"),
+    ("merge",     "two merging plateaus, lead and joined peak on different tracks"),
+    ("top",       "plateau on row 0"),
+    ("bottom",    "plateau on row 31"),
+    ("left",      "plateau on bin 0"),
+    ("right",     "plateau on bin 15"),
+    ("corner_tl", "plateau on corner (0, 0)"),
+    ("corner_tr", "plateau on corner (0, 15)"),
+    ("corner_bl", "plateau on corner (31, 0)"),
+    ("corner_br", "plateau on corner (31, 15)"),
+    ("sixteen",   "exactly 16 peaks"),
+    ("over",      "more than 16 peaks"),
+    ("empty",     "empty histogram"),
+]
+SHAPE_TEXT = dict(SHAPES)
+
+CORNERS = {"corner_tl": (0, 0), "corner_tr": (0, 15),
+           "corner_bl": (31, 0), "corner_br": (31, 15)}
+
+
+def alone_histogram(track, config):
+    """Histogram of one track's hits voted without the rest of the event."""
+    hits = []
+    for word in track.hits:
+        layer = word_layer(word)
+        radius = config.radius_of(word & 255, config.layers[layer].group)
+        hits.append((layer, (word >> 16) & 63, radius))
+    banks = model.HoughBanks()
+    banks.vote(sorted(hits), config)
+    return [banks.counts(a) for a in range(model.ANGLES)]
+
+
+def plateau_shapes(event, tracks, config):
+    """Shape keys of one event's histogram under the release 1.1 rule.
+    Plateaus count only as lead regions of more than one bin."""
+    shapes = set()
+    histogram = event.histogram
+    if not event.hits:
+        shapes.add("empty")
+    if len(event.peaks) == model.MAX_SEEDS:
+        shapes.add("sixteen")
+    if len(event.peaks) > model.MAX_SEEDS:
+        shapes.add("over")
+
+    regions = model.seed_regions(histogram, event.peaks)
+    owners = None
+    for region in regions:
+        bins = region.bins
+
+        # lead regions
+        if not region.joined:
+            if len(bins) == 1:
+                shapes.add("single")
+                continue
+            rows = region.last_row - region.first_row + 1
+            apart = region.rows[region.last_row][0] - region.peak[1]
+            if rows == 1:
+                shapes.add("one_row")
+            if region.count == 15:
+                shapes.add(("odd" if rows % 2 else "even") + "_" + ("odd" if apart % 2 else "even"))
+            for row in range(region.first_row + 1, region.last_row + 1):
+                low, high = region.rows[row - 1]
+                window = range(max(0, low - 1), min(model.BINS, high + 2))
+                touching = {model.run_of(histogram[row], k) for k in window
+                            if histogram[row][k] == region.count}
+                if len(touching) > 1:
+                    shapes.add("split")
+                if region.rows[row][0] < low - 1:
+                    shapes.add("left_run")
+            shapes |= {key for key, edge in (("top", region.first_row == 0),
+                                             ("bottom", region.last_row == model.ANGLES - 1),
+                                             ("left", region.low == 0),
+                                             ("right", region.high == model.BINS - 1)) if edge}
+            shapes |= {key for key, corner in CORNERS.items() if corner in bins}
+            continue
+
+        # joined regions
+        lead = regions[region.joins[0]]
+        if region.peak[0] == lead.peak[0]:
+            shapes.add("notch")
+        elif min(a for a, _ in bins & lead.bins) > region.peak[0]:
+            shapes.add("u_shape")
+        else:
+            shapes.add("side")
+
+        # merge, each peak's bin reaching its count from one track alone
+        if len(tracks) < 2:
+            continue
+        if owners is None:
+            owners = [alone_histogram(track, config) for track in tracks]
+
+        def owner(peak):
+            a, j = peak
+            found = [k for k, alone in enumerate(owners) if alone[a][j] >= histogram[a][j]]
+            return found[0] if len(found) == 1 else None
+
+        first, second = owner(lead.peak), owner(region.peak)
+        if first is not None and second is not None and first != second:
+            shapes.add("merge")
+    return shapes
+
+
+def shape_candidate(rng, geometry):
+    """Random hits for the shape search: tracks anywhere in the Hough
+    plane, close track pairs, or noise alone. Returns (words, tracks)."""
+    kind = rng.choice(("tracks", "tracks", "pair", "noise"))
+    tracks = []
+    words = []
+    if kind == "tracks":
+        for _ in range(rng.choice((1, 1, 2, 3))):
+            while True:
+                track = Track(geometry, rng.uniform(-4000, 20000), rng.uniform(-260, 260))
+                if len(track.hits) >= 4:
+                    break
+            tracks.append(track)
+            words += [word for word in track.hits if rng.random() < 0.95]
+        words += [noise_word(rng) for _ in range(rng.choice((0, 0, 4, 12, 24)))]
+    elif kind == "pair":
+        first = random_track(rng, geometry, slope_limit=200)
+        second = Track(geometry, first.x0 + rng.uniform(-1500, 1500),
+                       first.slope + rng.uniform(-40, 40))
+        tracks = [first, second]
+        words = first.hits + second.hits + [noise_word(rng) for _ in range(rng.choice((0, 0, 6)))]
+    else:
+        words = [noise_word(rng) for _ in range(rng.randint(4, 60))]
+    rng.shuffle(words)
+    return words, tracks
+
+
+def make_plateaus(geometry, name, thresh, seed, wanted, attempts=4000):
+    """Random events kept only when they add a wanted shape."""
+    rng = random.Random(seed)
+    writes = geometry.writes(thresh=thresh, max_miss=3)
+    config = model.Config()
+    for address, data in writes:
+        config.write(address, data)
+
+    events = []
+    truth = []
+    if "empty" in wanted:
+        events.append([hit_word(25, rng.randrange(64), rng.randrange(256), eoe=1)])
+        truth.append([])
+    covered = set()
+    for _ in range(attempts):
+        if wanted <= covered:
+            break
+        words, tracks = shape_candidate(rng, geometry)
+        shapes = plateau_shapes(single_event(writes, words), tracks, config)
+        if (shapes & wanted) - covered:
+            events.append(close_event(words))
+            truth.append(tracks)
+            covered |= shapes
+    missing = wanted - covered - {"empty"}
+    assert not missing, f"{name}: no event with {sorted(missing)}"
+
+    engine = write_case(name, writes, events,
+                        f"plateau shapes of the seed rule at THRESH {thresh}")
+    listing = []
+    for event, tracks in zip(engine.events, truth):
+        shapes = plateau_shapes(event, tracks, engine.config)
+        listing.append(shapes)
+        keys = [key for key, _ in SHAPES if key in shapes]
+        print(f"  event {event.number}: peaks {len(event.peaks)}, seeds {event.places}, "
+              f"shapes {' '.join(keys)}")
+    assert wanted <= set().union(*listing)
+    PLATEAU_EVENTS.append((name, listing))
+
+
+PLATEAU_EVENTS = []
+
+ANY_THRESH = {key for key, _ in SHAPES} - {"empty"}
+
+
+# ----------------------------------------------------------------------
 # README
 # ----------------------------------------------------------------------
 
@@ -720,6 +987,22 @@ def write_readme():
     directed = [("Event", "Contents")] + DIRECTED_EVENTS
     forks = [("Event", "Contents")] + FORK_EVENTS
 
+    folders = [name for name, _ in PLATEAU_EVENTS]
+    shapes = [("Shape",) + tuple(folders)]
+    for key, description in SHAPES:
+        row = [", ".join(str(number) for number, found in enumerate(listing) if key in found) or "none"
+               for _, listing in PLATEAU_EVENTS]
+        shapes.append((description,) + tuple(row))
+
+    converged_pct, converged_pairs_pct, duplicate_events = EFFICIENCY[0]
+    figures = [("Figure", "Value"),
+               ("converged_pct", f"{converged_pct:.1f}"),
+               ("converged_pairs_pct", f"{converged_pairs_pct:.1f}"),
+               ("duplicate_events", str(duplicate_events))]
+    efficiency_cycles = f"{round(EFFICIENCY[1], -4):,}"
+    row = next(row for row in SUMMARY if row[0] == "efficiency")
+    efficiency_words, efficiency_records = f"{row[2]:,}", f"{row[3]:,}"
+
     text = f"""\
 .. ======================================================================
 .. README.rst
@@ -742,7 +1025,14 @@ root::
    python3 model/dump_steps.py
 
 The second command rewrites ``lane_steps/`` from the workload and forks
-cases, so it runs after the first. Both need only Python 3.11.
+cases, so it runs after the first. Both need only Python 3.11. The first
+takes a few minutes, most of them in the search for plateau shapes and in
+the efficiency case, which it writes through ``model/gen_efficiency.py``.
+
+The expected records follow the seed rule of release {model.RELEASE}
+(specification, section 8.1 "Seed position"). The model keeps the rule of
+release 1.0 behind its ``release`` parameter, and with it the generator
+gives back the files of release 1.0 unchanged.
 
 2 Files
 =======
@@ -759,9 +1049,10 @@ hits.hex      hit words of every event in order
 tracks.hex    expected records in the order they leave
 counters.hex  the eight counters at 0x040 to 0x05C after the case
 latency.hex   timing terms and latencies of each event, one event a line
+truth.hex     true tracks of each event, efficiency case only
 ============  ==============================================================
 
-A line of ``latency.hex`` holds eleven 16-bit fields, the first in the top
+A line of ``latency.hex`` holds twelve 16-bit fields, the first in the top
 bits. They are the terms and latencies of the specification's section 13.1
 for the event on its own, in ``clk`` cycles. 0xFFFF marks a value that the
 event does not have.
@@ -780,6 +1071,7 @@ Field  Name            Contents
 8      latency_scan    ``eoe`` word to peak scan start
 9      latency_fit     ``eoe`` word to fit start (F0)
 10     latency_record  ``eoe`` word to the first record on ``trk_data``
+11     compare         X, cycles that the record filter adds to the read-out
 =====  ==============  ============================================================
 
 A case starts from reset, so its first event is event 0 and its counters
@@ -805,13 +1097,13 @@ is the reference plane of the seeds. The stagger alternates 0 and 128, R is
 64 and the radius tables differ slightly in scale from one layer group to
 the next. The fit parameters are QXX = 16, QTT = 16 and C0XX = C0TT =
 32767, the largest seed covariance. The gate is 144 (a chi-square of 9)
-from layer 1 on. Layer 0 keeps a gate of 4095, because a seed taken at the
-first bin of a saturated ridge can be up to 330 slope units and 3,000 LSB
-off at the first layer, which no 16-bit Cxx covers. Since the seed lies on
-the first layer, its first step moves only the position, and the slope is
-fitted from layer 1 on, where C0TT covers its error. The axi_tables case
-uses its own geometry with negative stagger, reversed layer groups and R
-varying by layer, and writes the tables out of order, with wrong values
+from layer 1 on. Layer 0 keeps a gate of 4095, because a seed can be up to
+330 slope units and 3,000 LSB off at the first layer (release 1.0 takes it
+at the first bin of a saturated ridge), which no 16-bit Cxx covers. Since
+the seed lies on the first layer, its first step moves only the position,
+and the slope is fitted from layer 1 on, where C0TT covers its error. The
+axi_tables case uses its own geometry with negative stagger, reversed layer
+groups and R varying by layer, and writes the tables out of order, with wrong values
 first and a stale radius low half that a later low half replaces.
 
 Each workload event holds one complete track and 24 noise hits. The events
@@ -832,21 +1124,112 @@ groups in turn. Its radius table holds a rising ramp (257 times the drift
 bin), a falling ramp, a scattered table and the standard radii, so radii
 reach 0xFFFF. Its events hold one to eight random hits, THRESH is 1 and
 MAX_MISS is 7, so every peak becomes a record.
+
+4 Plateau shapes
+================
+
+The cases plateaus, plateaus_thresh0 and plateaus_thresh15 hold the
+histogram shapes that the seed rule treats apart. Their events are drawn
+at random (tracks anywhere in the Hough plane, close pairs of complete
+tracks, or noise alone), the model classifies each histogram, and an event
+is kept only when it adds a shape that the case still lacks. Event 0 of
+plateaus_thresh0 holds no stored hit, only a closing word of layer 25.
+
+A shape is counted as follows. A plateau is the region of a lead peak with
+more than one bin, a single-bin peak is a lead peak whose region is its own
+bin, and the spans of a saturated plateau (count 15) are its rows and the
+distance between the first bins of its first and last runs. A region splits
+where two runs of its count touch its run of the row before, and takes a
+run on the left where that run starts more than one bin left of the run
+before. A plateau on an edge or corner holds a bin of that row, bin or
+corner. A joined peak is a notch when its row is that of the first region
+it joins, a U shape when its region meets that region only below its own
+row, and otherwise meets it in its own row. Two plateaus merge when the
+lead peak and the joined peak each reach their count from a different one
+of the event's tracks voted alone. The events that hold each shape are
+listed in the following table, numbered from 0 within each case.
+
+{rst_table(shapes)}
+
+The search for plateaus_thresh15 does not ask for corners (0, 0) and
+(31, 15), which no track in the chamber saturates, nor for 16 or more
+peaks or one-row plateaus, which saturated counts make rare. The other two cases hold them.
+
+5 Efficiency case
+=================
+
+The efficiency case measures how often a track is found. It is written by
+``model/gen_efficiency.py`` from the fixed random seed 1101, with the
+standard geometry, THRESH 4 and MAX_MISS 7. Events 0 to 999 hold one
+complete track each and events 1000 to 1499 two, every event with 24
+noise hits and at most eight hits a layer, in random order. The case holds
+{efficiency_words} hit words and {efficiency_records} records and runs for about
+{efficiency_cycles} ``clk`` cycles after the tables are loaded.
+
+Each line of ``truth.hex`` holds one event's true tracks as 72 bits (18
+hex digits), in the following fields.
+
+=====  ======  ================================================================
+Bits   Field   Contents
+=====  ======  ================================================================
+71:64  tracks  number of tracks, 1 or 2
+63:48  x0      position of track 0 at the z of layer 23, two's complement
+47:32  t0      slope of track 0
+31:16  x1      position of track 1, 0 when the event has one track
+15:0   t1      slope of track 1, 0 when the event has one track
+=====  ======  ================================================================
+
+The values are in the units of the record's x and t fields and are rounded
+to the nearest integer. Records leave in event order, so the records of
+event k are the consecutive records whose event field is k modulo 256, and
+field 7 of ``latency.hex`` gives the line of the first of them.
+
+A track converges when some record of its event has a miss count of 0, an
+x within 32 of the track's x and a t within 8 of its t, both compared as
+signed 16-bit values. The case has the following figures.
+
+- converged_pct is the percentage of events 0 to 999 whose track
+  converges.
+- converged_pairs_pct is the percentage of events 1000 to 1499 in which
+  both tracks converge.
+- duplicate_events is the number of events, of all 1,500, that send two
+  records equal in every bit but the entry field (bits 55:51).
+
+Both percentages are exact to one decimal, since the counts are divided by
+1,000 and 500. The model gives the following figures for the case.
+
+{rst_table(figures)}
+
+``python3 model/gen_efficiency.py --figures`` prints the same figures for
+releases 1.0 and 1.1 at THRESH 4, at THRESH 10 and with a layer-0 gate of
+144, all on the same events.
 """
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(text)
 
 
+EFFICIENCY = []
+
+
 def main():
+    # late import, as the efficiency script imports this one
+    import gen_efficiency as efficiency
+
     os.makedirs(CASES, exist_ok=True)
     geometry = standard_geometry()
     make_workload(geometry)
     make_directed(geometry)
     make_forks(geometry)
+    make_duplicates(geometry)
     make_short_after_long(geometry)
     make_random(geometry)
     make_axi_tables()
     make_radius_range()
+    EFFICIENCY.extend(efficiency.make_efficiency(write_case, geometry))
+    make_plateaus(geometry, "plateaus", 4, 8004, ANY_THRESH)
+    make_plateaus(geometry, "plateaus_thresh0", 0, 8000, ANY_THRESH | {"empty"})
+    make_plateaus(geometry, "plateaus_thresh15", 15, 8015,
+                  ANY_THRESH - {"corner_tl", "corner_br", "sixteen", "over", "one_row"})
     write_readme()
 
 

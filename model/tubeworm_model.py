@@ -4,7 +4,7 @@
 # ======================================================================
 
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 ENTRIES       = 18
 LAYERS        = 24
@@ -203,6 +203,29 @@ def track_record(event, index, entry):
             | entry.chi << 36
             | (entry.t & 0xFFFF) << 16
             | (entry.x & 0xFFFF))
+
+
+RECORD_KEY = (1 << 51) - 1
+
+
+def read_out(event, entries, release):
+    """Records of one event in entry order, and the cycles that the record
+    filter adds to the read-out. Release 1.1 sends a DONE entry's record
+    only if no record sent before it in the event is equal in bits 50:0
+    (miss, chi, t, x). A DONE entry read after k records were sent reads
+    those k entries again and decides one cycle later: k + 1 cycles."""
+    records = []
+    compare = 0
+    for index, entry in enumerate(entries):
+        if entry.state != DONE:
+            continue
+        record = track_record(event, index, entry)
+        if release != "1.0" and records:
+            compare += len(records) + 1
+            if any((record ^ sent) & RECORD_KEY == 0 for sent in records):
+                continue
+        records.append(record)
+    return records, compare
 
 
 def wire(straw, stagger):
@@ -428,6 +451,107 @@ def find_peaks(histogram, thresh):
     return peaks
 
 
+# ----------------------------------------------------------------------
+# Seed position
+# ----------------------------------------------------------------------
+
+RELEASE = "1.1"
+RELEASES = ("1.0", "1.1")
+
+
+@dataclass
+class Region:
+    """Region of a seeded peak: the run it holds in each row, first and
+    last bin, and its place among the regions of earlier seeded peaks."""
+    peak:   tuple
+    count:  int
+    rows:   dict
+    joined: bool = False
+    joins:  list = field(default_factory=list)
+
+    @property
+    def bins(self):
+        return {(a, j) for a, (low, high) in self.rows.items() for j in range(low, high + 1)}
+
+    @property
+    def first_row(self):
+        return min(self.rows)
+
+    @property
+    def last_row(self):
+        return max(self.rows)
+
+    @property
+    def low(self):
+        return min(low for low, _ in self.rows.values())
+
+    @property
+    def high(self):
+        return max(high for _, high in self.rows.values())
+
+    @property
+    def centre(self):
+        last_low = self.rows[self.last_row][0]
+        return ((self.first_row + self.last_row) >> 1, (self.peak[1] + last_low + 1) >> 1)
+
+
+def run_of(row, j):
+    """First and last bin of the run of equal counts that holds bin j."""
+    low = j
+    while low > 0 and row[low - 1] == row[j]:
+        low -= 1
+    high = j
+    while high < BINS - 1 and row[high + 1] == row[j]:
+        high += 1
+    return low, high
+
+
+def peak_region(histogram, peak):
+    """One run a row, followed forward from the peak's own row through the
+    lowest bin of the peak's count next to the run of the row before."""
+    a, j = peak
+    count = histogram[a][j]
+    low, high = run_of(histogram[a], j)
+    rows = {a: (low, high)}
+    for row in range(a + 1, ANGLES):
+        touched = [k for k in range(max(0, low - 1), min(BINS, high + 2))
+                   if histogram[row][k] == count]
+        if not touched:
+            break
+        low, high = run_of(histogram[row], touched[0])
+        rows[row] = (low, high)
+    return Region(peak=peak, count=count, rows=rows)
+
+
+def seed_regions(histogram, peaks):
+    """Regions of the seeded peaks, each marked joined when it shares a
+    run (and so a bin) with the region of an earlier seeded peak."""
+    regions = []
+    for peak in peaks[:MAX_SEEDS]:
+        region = peak_region(histogram, peak)
+        bins = region.bins
+        region.joins = [m for m, earlier in enumerate(regions) if bins & earlier.bins]
+        region.joined = bool(region.joins)
+        regions.append(region)
+    return regions
+
+
+def place_seeds(histogram, peaks, release=RELEASE):
+    """Angle row and bin of each seed, in the order of the seeded peaks."""
+    if release == "1.0":
+        return list(peaks[:MAX_SEEDS])
+    assert release == "1.1", release
+    return [region.peak if region.joined else region.centre
+            for region in seed_regions(histogram, peaks)]
+
+
+def peak_seeds(counts, thresh, release=RELEASE):
+    """counts[a][j] of 32 rows by 16 bins. Returns the seeds (angle, bin)
+    in seed order and the number of dropped peaks."""
+    peaks = find_peaks(counts, thresh)
+    return place_seeds(counts, peaks, release), max(0, len(peaks) - MAX_SEEDS)
+
+
 def seed_entry(angle, offset_bin, config):
     return Entry(x=1024 * offset_bin + 512, t=TAN[angle], cxx=sat16(config.c0xx),
                  cxt=0, ctt=sat16(config.c0tt), chi=0, layer=0, miss=0,
@@ -440,7 +564,7 @@ def seed_entry(angle, offset_bin, config):
 
 SCAN_STEPS       = 17
 SCAN_LANDING     = 3
-PEAK_FIFO        = 4
+STEP_SPACING     = 2
 VOTE_START       = 8
 HIT_VOTE_CYCLES  = 16
 RECORD_AFTER_FIT = 5
@@ -450,43 +574,13 @@ def scan_timing(peaks):
     """Peak scan from its start in cycle 0. Returns (D, B): the cycle of
     scan done, and the cycle in which step 15 lands and frees the banks.
 
-    Step 0 decides row 0, step i rows 2i-1 and 2i, step 16 row 31. A step
-    lands three cycles after its issue, and one with peaks enters the FIFO
-    in the cycle after that.
+    Step i is issued in cycle 2i and lands three cycles later. The trackers
+    move into row 2i in the cycle after step i lands and into row 2i+1 when
+    step i+1 lands. The last move, past row 31, follows the landing of
+    step 16, and the scan is done in the cycle after it, whatever the peaks.
     """
-    rows = [0] * ANGLES
-    for angle, _ in peaks:
-        rows[angle] += 1
-    step_peaks = [rows[0]] + [rows[2 * i - 1] + rows[2 * i] for i in range(1, 16)] + [rows[31]]
-
-    issued = [0]
-    fifo = []
-    queued = 0
-    cycle = 0
-    while True:
-        cycle += 1
-
-        # entries join in the cycle after their step lands
-        for step, issue in enumerate(issued):
-            if issue + SCAN_LANDING + 1 == cycle and step_peaks[step]:
-                fifo.append(step_peaks[step])
-
-        # the head passes one peak a cycle, or leaves at once with 16 queued
-        leaving = bool(fifo) and (queued >= MAX_SEEDS or fifo[0] == 1)
-        in_flight = sum(1 for issue in issued if cycle - SCAN_LANDING <= issue < cycle)
-        if len(issued) == SCAN_STEPS and in_flight == 0 and not fifo:
-            bank_release = issued[15] + SCAN_LANDING
-            return cycle + 1, bank_release
-
-        if len(issued) < SCAN_STEPS and len(fifo) + in_flight < PEAK_FIFO + int(leaving):
-            issued.append(cycle)
-
-        if fifo:
-            if queued < MAX_SEEDS:
-                queued += 1
-                fifo[0] -= 1
-            if leaving:
-                fifo.pop(0)
+    landing = [STEP_SPACING * step + SCAN_LANDING for step in range(SCAN_STEPS)]
+    return landing[16] + 2, landing[15]
 
 
 @dataclass(frozen=True)
@@ -499,6 +593,7 @@ class EventTiming:
     copy:         int
     fit:          int
     first_done:   int = None
+    compare:      int = 0
 
     @property
     def vote(self):
@@ -543,7 +638,8 @@ def event_timing(hits, peaks, fit_result):
 def schedule(timings, eoe_cycles, entries=ENTRIES):
     """Cycles of the steps of consecutive events from an idle engine, given
     the cycle in which each eoe word is taken. Keys: scan, scan_done,
-    bank_release, copy, load, fit, fit_end, record (None where absent)."""
+    bank_release, copy, load, fit, fit_end, readout_end, record (None where
+    absent)."""
     result = []
     previous = None
     fitted = None
@@ -558,7 +654,8 @@ def schedule(timings, eoe_cycles, entries=ENTRIES):
                 scan_start = max(scan_start, previous["fit"] - 1)
         cycles = {"eoe": eoe, "scan": scan_start, "scan_done": scan_start + timing.scan,
                   "bank_release": scan_start + timing.bank_release,
-                  "copy": None, "load": None, "fit": None, "fit_end": None, "record": None}
+                  "copy": None, "load": None, "fit": None, "fit_end": None, "record": None,
+                  "readout_end": None}
 
         if timing.seeds:
             copy = cycles["scan_done"] + 2
@@ -566,9 +663,10 @@ def schedule(timings, eoe_cycles, entries=ENTRIES):
                 copy = max(copy, fitted["fit_end"] + 3)
             load = copy + timing.copy + 2
             if fitted is not None:
-                load = max(load, fitted["fit_end"] + entries + 6)
+                load = max(load, fitted["readout_end"] + 2)
             fit = load + timing.seeds + 3
             cycles.update(copy=copy, load=load, fit=fit, fit_end=fit + timing.fit)
+            cycles["readout_end"] = cycles["fit_end"] + entries + 4 + timing.compare
             if timing.first_done is not None:
                 cycles["record"] = cycles["fit_end"] + RECORD_AFTER_FIT + timing.first_done
             fitted = cycles
@@ -588,6 +686,7 @@ class EventResult:
     hits:      list
     histogram: list
     peaks:     list
+    places:    list
     seeds:     list
     fit:       FitResult
     records:   list
@@ -597,8 +696,9 @@ class EventResult:
 class Engine:
     """Intake, vote, peak scan, fit and records, one event at a time."""
 
-    def __init__(self, entries=ENTRIES):
+    def __init__(self, entries=ENTRIES, release=RELEASE):
         self.entries = entries
+        self.release = release
         self.config = Config()
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.event_number = 0
@@ -665,28 +765,27 @@ class Engine:
         histogram = [self.banks.counts(a) for a in range(ANGLES)]
         peaks = find_peaks(histogram, config.thresh)
         self.count("PEAKS_DROP", max(0, len(peaks) - MAX_SEEDS))
-        seeds = [seed_entry(a, j, config) for a, j in peaks[:MAX_SEEDS]]
+        places = place_seeds(histogram, peaks, self.release)
+        seeds = [seed_entry(a, j, config) for a, j in places]
 
         # fit and records
         result = fit(seeds, directory, hit_buffer, config, self.entries)
         self.count("FORKS_DROP", result.forks_dropped)
         self.count("KILLED", result.killed)
-        records = [track_record(self.event_number, index, entry)
-                   for index, entry in enumerate(result.entries)
-                   if entry.state == DONE]
+        records, compare = read_out(self.event_number, result.entries, self.release)
         self.count("TRACKS", len(records))
         self.records.extend(records)
 
-        timing = event_timing(hits, peaks, result if seeds else None)
+        timing = replace(event_timing(hits, peaks, result if seeds else None), compare=compare)
         self.events.append(EventResult(number=self.event_number, hits=hits,
                                        histogram=histogram, peaks=peaks,
-                                       seeds=seeds, fit=result, records=records,
+                                       places=places, seeds=seeds, fit=result, records=records,
                                        timing=timing))
 
 
-def run_case(writes, words, entries=ENTRIES):
+def run_case(writes, words, entries=ENTRIES, release=RELEASE):
     """Apply config writes, then feed every hit word. Returns the engine."""
-    engine = Engine(entries)
+    engine = Engine(entries, release)
     for address, data in writes:
         response = engine.write(address, data)
         assert response == 0, f"config write to 0x{address:03X} rejected"

@@ -1,11 +1,12 @@
 // ======================================================================
 // peak_finder.sv
-// Hough peak scan and seed queue
+// Hough peak scan, region trackers and seed queue
 // ======================================================================
 
 module peak_finder (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // configuration
   input  logic [3:0]  thresh,
@@ -114,13 +115,10 @@ module peak_finder (
   // Bank reads
   // ====================================================================
 
-  // Step i reads word i of both banks (rows 2i and 2i+1) and decides rows
-  // 2i-1 and 2i. Step 16 reads nothing and decides row 31. Step 0 is
-  // issued with the start, when the FIFO is empty. A later step is issued
-  // only when the peak FIFO has room for it and every step still in
-  // flight, counting the entry that leaves this cycle.
-  localparam int DEPTH = 4;
-
+  // Step i reads word i of both banks (rows 2i and 2i+1) and lands three
+  // cycles after its issue. Steps are issued every second cycle, so that
+  // the word stays on the bank outputs for the landing cycle and the one
+  // after it. Step 16 reads nothing and decides row 31.
   logic       active;
   logic [4:0] step;
   logic       issue;
@@ -129,21 +127,12 @@ module peak_finder (
   logic       mid_valid;
   logic [4:0] mid_step;
   logic       land_valid;
+  logic       land_second;
   logic [4:0] land_step;
   logic       land_touched0;
   logic       land_touched1;
-  logic [2:0] occupancy;
-  logic       pop;
-  logic [2:0] in_flight;
-  logic       room_kept;
-  logic       room_popped;
 
-  // Both room checks come from flops, so the late pop only selects one.
-  assign in_flight   = 3'(issue_valid) + 3'(mid_valid) + 3'(land_valid);
-  assign room_kept   = occupancy + in_flight < 3'(DEPTH);
-  assign room_popped = occupancy + in_flight < 3'(DEPTH + 1);
-  assign issue       = scan_start
-                       || (active && step != 5'd17 && (pop ? room_popped : room_kept));
+  assign issue = scan_start || (active && step != 5'd17 && !issue_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -152,6 +141,7 @@ module peak_finder (
       scan_read   <= 1'b0;
       mid_valid   <= 1'b0;
       land_valid  <= 1'b0;
+      land_second <= 1'b0;
     end else begin
       if (scan_start) begin
         step <= 5'd1;
@@ -162,13 +152,16 @@ module peak_finder (
       scan_read   <= scan_start || (issue && !step[4]);
       mid_valid   <= issue_valid;
       land_valid  <= mid_valid;
+      land_second <= land_valid;
     end
-    scan_addr     <= scan_start ? 4'd0 : step[3:0];
-    issue_step    <= scan_start ? 5'd0 : step;
-    mid_step      <= issue_step;
-    land_step     <= mid_step;
-    land_touched0 <= touched0[mid_step[3:0]];
-    land_touched1 <= touched1[mid_step[3:0]];
+    scan_addr  <= scan_start ? 4'd0 : step[3:0];
+    issue_step <= scan_start ? 5'd0 : step;
+    mid_step   <= issue_step;
+    if (mid_valid) begin
+      land_step     <= mid_step;
+      land_touched0 <= touched0[mid_step[3:0]];
+      land_touched1 <= touched1[mid_step[3:0]];
+    end
   end
 
   // ====================================================================
@@ -211,111 +204,287 @@ module peak_finder (
     step_peaks  = {last_step ? 16'd0 : lower_peaks, first_step ? 16'd0 : upper_peaks};
   end
 
+  // The held row is row 2i-1 in the landing cycle of step i, row 2i in the
+  // cycle after it, and row 2i+1 from then on, so that the run links below
+  // always compare it with a row of the word on the bank outputs.
   always_ff @(posedge clk) begin
     if (land_valid && !last_step) begin
-      held_row    <= odd_row;
       held_above  <= lower_next;
       held_within <= compare_within(odd_row);
       held_thresh <= over_thresh(odd_row, thresh);
     end
-  end
-
-  // ====================================================================
-  // Peak FIFO
-  // ====================================================================
-
-  logic [DEPTH-1:0][31:0] fifo_peaks;
-  logic [DEPTH-1:0][4:0]  fifo_step;
-  logic [1:0]             write_pointer;
-  logic [1:0]             read_pointer;
-  logic                   push;
-
-  // Every landing writes the tail entry, and only a step with peaks
-  // keeps it. The credits keep the tail entry free at every landing.
-  assign push = land_valid && step_peaks != '0;
-
-  // ====================================================================
-  // Seed extraction
-  // ====================================================================
-
-  // The first peak of the head entry goes to the seed queue each cycle.
-  // Once 16 seeds are queued, every further entry leaves at once and its
-  // peaks are counted as dropped.
-  logic [15:0][8:0] queue;
-  logic [4:0]       queue_count;
-  logic             queue_full;
-  logic [31:0]      head;
-  logic [4:0]       head_step;
-  logic [31:0]      head_rest;
-  logic [31:0]      head_first;
-  logic [4:0]       first_index;
-  logic [7:0]       blocks;
-  logic             head_single;
-  logic             take;
-  logic [5:0]       peak_angle;
-
-  // No two neighbours can both be peaks, so each 2x2 block of an entry
-  // holds at most one, and the blocks tell how many peaks are left.
-  always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      blocks[m] = head[2*m] || head[2*m+1] || head[16+2*m] || head[16+2*m+1];
+    if (land_valid && !last_step) begin
+      held_row <= even_row;
+    end else if (land_second && !last_step) begin
+      held_row <= odd_row;
     end
   end
 
-  assign queue_full  = queue_count[4];
-  assign head        = fifo_peaks[read_pointer];
-  assign head_step   = fifo_step[read_pointer];
-  assign head_rest   = head & (head - 32'd1);
-  assign head_first  = head & ~head_rest;
-  assign head_single = (blocks & (blocks - 8'd1)) == '0;
-  assign take        = occupancy != '0 && !queue_full;
-  assign pop         = occupancy != '0 && (queue_full || head_single);
-  assign peak_angle  = {head_step, 1'b0} + 6'(first_index[4]) - 6'd1;
+  // ====================================================================
+  // Run links
+  // ====================================================================
+
+  // Value at the last stop at or before each bin. The search runs within
+  // groups of four bins and then across the groups, to keep it short.
+  function automatic logic [15:0][4:0] last_stop(input logic [15:0] stop, input logic [15:0][4:0] value);
+    logic [15:0]      local_stop;
+    logic [15:0][4:0] local_value;
+    logic [15:0][4:0] result;
+    for (int k = 0; k < 16; k++) begin
+      if (stop[k] || k % 4 == 0) begin
+        local_stop[k]  = stop[k];
+        local_value[k] = value[k];
+      end else begin
+        local_stop[k]  = local_stop[k-1];
+        local_value[k] = local_value[k-1];
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      result[k] = (local_stop[k] || k < 4) ? local_value[k] : result[4*(k/4) - 1];
+    end
+    return result;
+  endfunction
+
+  // For each bin q of an earlier row, taken as the first bin of a run of
+  // count c, the first bin of the later-row run that holds the lowest bin
+  // of count c next to that run. Inside the run only bins of the same
+  // index can match, and the diagonals count only at the run's two ends.
+  typedef struct packed {
+    logic [15:0]      found;
+    logic [15:0][3:0] start;
+  } follow_t;
+
+  function automatic follow_t follow_runs(input logic [63:0] earlier, input logic [63:0] later);
+    follow_t          result;
+    logic [15:0]      same;
+    logic [15:0]      left;
+    logic [15:0]      right;
+    logic [14:0]      earlier_link;
+    logic [14:0]      later_link;
+    logic [15:0]      run_first;
+    logic [15:0][4:0] bin_index;
+    logic [15:0][4:0] later_start;
+    logic [15:0]      match_stop;
+    logic [15:0][4:0] match_value;
+    logic [15:0][4:0] match;
+    for (int q = 0; q < 16; q++) begin
+      same[q]  = earlier[4*q +: 4] == later[4*q +: 4];
+      left[q]  = q > 0 && earlier[4*q +: 4] == later[4*(q-1) +: 4];
+      right[q] = q < 15 && earlier[4*q +: 4] == later[4*(q+1) +: 4];
+    end
+    for (int k = 0; k < 15; k++) begin
+      earlier_link[k] = earlier[4*k +: 4] == earlier[4*(k+1) +: 4];
+      later_link[k]   = later[4*k +: 4] == later[4*(k+1) +: 4];
+    end
+
+    // first bin of each later-row run
+    for (int k = 0; k < 16; k++) begin
+      run_first[k] = k == 0 || !later_link[k-1];
+      bin_index[k] = 5'(k);
+    end
+    later_start = last_stop(run_first, bin_index);
+
+    // First same-index match at or after q within the earlier run, or the
+    // diagonal past its end. The search runs from bin 15 down.
+    for (int q = 0; q < 16; q++) begin
+      match_stop[15-q]  = same[q] || q == 15 || !earlier_link[q];
+      match_value[15-q] = same[q] ? {1'b1, 4'(q)} : {right[q], 4'(q + 1)};
+    end
+    match = last_stop(match_stop, match_value);
+
+    for (int q = 0; q < 16; q++) begin
+      result.found[q] = left[q] || match[15-q][4];
+      result.start[q] = left[q] ? later_start[q > 0 ? q - 1 : 0][3:0] : match[15-q][3:0];
+    end
+    return result;
+  endfunction
+
+  // tracker clock, open during the scan
+  logic track_clk;
+
+  clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (reset || scan_start || active),
+    .test_enable (scan_en),
+    .gclk        (track_clk)
+  );
+
+  // The landing cycle of step i links rows 2i-1 and 2i, the cycle after it
+  // rows 2i and 2i+1. Nothing follows row 31.
+  logic [63:0] later_row;
+  follow_t     follow_now;
+  follow_t     next_run;
+  logic [15:0] start_peaks;
+  logic [15:0] waiting_peaks;
+
+  assign later_row  = land_second ? odd_row : even_row;
+  assign follow_now = follow_runs(held_row, later_row);
+
+  always_ff @(posedge track_clk) begin
+    if (land_valid || land_second) begin
+      next_run.found <= last_step ? 16'd0 : follow_now.found;
+      next_run.start <= follow_now.start;
+    end
+    if (reset || scan_start) begin
+      start_peaks   <= '0;
+      waiting_peaks <= '0;
+    end else if (land_valid) begin
+      start_peaks   <= step_peaks[15:0];
+      waiting_peaks <= step_peaks[31:16];
+    end else if (land_second) begin
+      start_peaks   <= waiting_peaks;
+    end
+  end
+
+  // ====================================================================
+  // Region trackers
+  // ====================================================================
+
+  // Tracker t follows the region of seeded peak t one row a cycle. A move
+  // into row r takes the links of rows r-1 and r and starts the trackers
+  // of the peaks of row r-1. Moves into row 2i come in the cycle after the
+  // landing of step i, and moves into row 2i+1 with the landing of step i+1.
+  // Two peaks of one row never share a run, and a tracker that starts on
+  // an earlier tracker's run moves with it from then on, or both stop, so
+  // runs are compared only between trackers that held them before the move.
+  logic                   move;
+  logic [5:0]             row_base;
+  logic [4:0]             start_row;
+  logic [7:0]             start_pairs;
+  logic [7:0][4:0]        target;
+  logic [4:0]             start_total;
+  logic [4:0]             placed;
+  logic [15:0]            starting;
+  logic [15:0][15:0]      start_bins;
+  logic [15:0][3:0]       start_bin;
+  logic [15:0][15:0]      held;
+  logic [15:0][15:0]      current;
+  logic [15:0]            found;
+  logic [15:0][3:0]       found_start;
+  logic [15:0]            meets;
+
+  // tracker state
+  logic [4:0]             allocated;
+  logic [15:0]            alive;
+  logic [15:0][3:0]       follow;
+  logic [15:0]            joined;
+
+  assign move        = land_valid || land_second;
+  assign row_base    = {land_step, 1'b0} - (land_second ? 6'd1 : 6'd2);
+  assign start_row   = row_base[4:0];
+
+  // Neighbouring bins are never both peaks, so each pair of bins holds at
+  // most one, and the pairs before it give its rank in the row.
+  always_comb begin
+    start_total = '0;
+    for (int m = 0; m < 8; m++) begin
+      start_pairs[m] = start_peaks[2*m] || start_peaks[2*m+1];
+      target[m]      = allocated + start_total;
+      start_total    = start_total + 5'(start_pairs[m]);
+    end
+    placed = allocated + start_total;
+  end
 
   always_comb begin
-    first_index = '0;
-    for (int k = 0; k < 32; k++) begin
-      if (head_first[k]) begin
-        first_index = first_index | 5'(k);
+    logic [15:0] through;
+    through = '0;
+    for (int t = 0; t < 16; t++) begin
+      start_bins[t] = '0;
+      for (int m = 0; m < 8; m++) begin
+        if (target[m] == 5'(t)) begin
+          start_bins[t][2*m +: 2] = start_peaks[2*m +: 2];
+        end
       end
+      starting[t]  = start_bins[t] != '0;
+      start_bin[t] = '0;
+      for (int j = 0; j < 16; j++) begin
+        if (start_bins[t][j]) begin
+          start_bin[t] = start_bin[t] | 4'(j);
+        end
+      end
+
+      // current run, then its run in the next row
+      held[t]        = alive[t] ? 16'd1 << follow[t] : 16'd0;
+      current[t]     = start_bins[t] | held[t];
+      found[t]       = (current[t] & next_run.found) != '0;
+      found_start[t] = '0;
+      for (int j = 0; j < 16; j++) begin
+        if (current[t][j]) begin
+          found_start[t] = found_start[t] | next_run.start[j];
+        end
+      end
+
+      // same run as an earlier tracker
+      meets[t] = (held[t] & through) != '0;
+      through  = through | held[t];
+    end
+  end
+
+  always_ff @(posedge track_clk) begin
+    if (reset || scan_start) begin
+      allocated <= '0;
+      alive     <= '0;
+      joined    <= '0;
+    end else if (move) begin
+      allocated <= placed > 5'd16 ? 5'd16 : placed;
+      alive     <= found;
+      joined    <= joined | meets;
+    end
+    for (int t = 0; t < 16; t++) begin
+      if (move && found[t]) begin
+        follow[t] <= found_start[t];
+      end
+    end
+  end
+
+  // ====================================================================
+  // Seed queue
+  // ====================================================================
+
+  // Each seeded peak writes its own entry when its tracker starts. A lead
+  // peak's entry is replaced by its seed in the cycle after its region
+  // ends, which is final then, as no later region can meet it. Its first
+  // row and bin are those of the entry. A region of one row keeps the
+  // peak's place.
+  logic [15:0][8:0] queue;
+  logic [15:0]      ending;
+  logic [4:0]       ending_row;
+  logic [15:0][8:0] centre;
+
+  // The entries move after the last tracker move, when the tracker clock
+  // may already be off, so the region ends are kept on the free clock.
+  always_ff @(posedge clk) begin
+    if (reset || scan_start) begin
+      ending <= '0;
+    end else begin
+      ending <= move ? alive & ~found : '0;
+    end
+    if (move) begin
+      ending_row <= start_row;
+    end
+  end
+
+  always_comb begin
+    logic [5:0] row_sum;
+    logic [4:0] bin_sum;
+    for (int t = 0; t < 16; t++) begin
+      row_sum   = 6'(queue[t][8:4]) + 6'(ending_row);
+      bin_sum   = 5'(queue[t][3:0]) + 5'(follow[t]) + 5'd1;
+      centre[t] = {row_sum[5:1], bin_sum[4:1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset || scan_start) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      occupancy     <= '0;
-      queue_count   <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+    for (int t = 0; t < 16; t++) begin
+      if (move && starting[t]) begin
+        queue[t] <= {start_row, start_bin[t]};
+      end else if (ending[t] && !joined[t]) begin
+        queue[t] <= centre[t];
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      if (push && !pop) begin
-        occupancy <= occupancy + 3'd1;
-      end else if (pop && !push) begin
-        occupancy <= occupancy - 3'd1;
-      end
-      if (take) begin
-        queue_count <= queue_count + 5'd1;
-      end
-    end
-    if (land_valid) begin
-      fifo_peaks[write_pointer] <= step_peaks;
-      fifo_step[write_pointer]  <= land_step;
-    end
-    if (take && !pop) begin
-      fifo_peaks[read_pointer] <= head_rest;
-    end
-    if (take) begin
-      queue[queue_count[3:0]] <= {peak_angle[4:0], first_index[3:0]};
     end
   end
 
-  assign seed_count = queue_count;
+  assign seed_count = allocated;
   assign seed_angle = queue[seed_index][8:4];
   assign seed_bin   = queue[seed_index][3:0];
 
@@ -323,23 +492,15 @@ module peak_finder (
   // Dropped peaks
   // ====================================================================
 
-  logic [3:0] dropped;
   logic [3:0] drop_add;
   logic [7:0] drop_pending;
-
-  always_comb begin
-    dropped = '0;
-    for (int m = 0; m < 8; m++) begin
-      dropped = dropped + 4'(blocks[m]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_add     <= '0;
       drop_pending <= '0;
     end else begin
-      drop_add     <= (occupancy != '0 && queue_full) ? dropped : 4'd0;
+      drop_add     <= (move && placed > 5'd16) ? 4'(placed - 5'd16) : 4'd0;
       drop_pending <= drop_pending + 8'(drop_add) - 8'(drop_pending != '0);
     end
   end
@@ -350,15 +511,17 @@ module peak_finder (
   // Scan control
   // ====================================================================
 
+  // The last move, past row 31, comes in the cycle after step 16 lands,
+  // and the scan is done in the cycle after that.
   always_ff @(posedge clk) begin
     if (reset) begin
-      active     <= 1'b0;
-      scan_done  <= 1'b0;
+      active    <= 1'b0;
+      scan_done <= 1'b0;
     end else begin
-      scan_done  <= active && step == 5'd17 && in_flight == '0 && occupancy == '0;
+      scan_done <= land_second && last_step;
       if (scan_start) begin
         active <= 1'b1;
-      end else if (step == 5'd17 && in_flight == '0 && occupancy == '0) begin
+      end else if (land_second && last_step) begin
         active <= 1'b0;
       end
     end

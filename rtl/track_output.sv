@@ -50,13 +50,18 @@ module track_output #(
   logic       debug_issue;
   logic       debug_inflight_q;
   logic [3:0] held;
+  logic       reread;
+  logic [4:0] reread_entry;
+  logic       checking_q;
+  logic       decide_q;
 
   // A read is issued only if its record would still fit, counting the
-  // read already in flight.
-  assign issue       = reading_q && 4'(held) + 4'(inflight_q) < 4'(DEPTH);
-  assign debug_issue = cand_read_request && !issue && !debug_inflight_q;
-  assign rd1_en      = issue || debug_issue;
-  assign rd1_addr    = issue ? index_q : cand_read_entry;
+  // read in flight or the record held for its compare, never both.
+  assign issue       = reading_q && !reread && (!checking_q || decide_q)
+                       && 4'(held) + 4'(inflight_q || checking_q) < 4'(DEPTH);
+  assign debug_issue = cand_read_request && !issue && !reread && !debug_inflight_q;
+  assign rd1_en      = issue || reread || debug_issue;
+  assign rd1_addr    = reread ? reread_entry : issue ? index_q : cand_read_entry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -64,12 +69,10 @@ module track_output #(
       index_q          <= '0;
       inflight_q       <= 1'b0;
       inflight_last_q  <= 1'b0;
-      readout_done     <= 1'b0;
       debug_inflight_q <= 1'b0;
     end else begin
       inflight_q       <= issue;
       inflight_last_q  <= issue && index_q == 5'(E - 1);
-      readout_done     <= inflight_last_q;
       debug_inflight_q <= debug_issue;
       if (readout_start) begin
         reading_q <= 1'b1;
@@ -94,15 +97,126 @@ module track_output #(
   assign cand_read_data = rd1_data;
 
   // ====================================================================
+  // Unique records
+  // ====================================================================
+
+  // A DONE entry that arrives after a record was sent is held, and every
+  // entry that sent one is read again through port 1, one a cycle, lowest
+  // first. The last compare lands in a flop, and the held record is sent
+  // in the next cycle only if no compare was equal in bits 50:0. The next
+  // read waits for that cycle, so records keep their order. Re-read
+  // addresses come from flops to keep port 1's read stage short.
+  logic [46:0]  fields;
+  logic         arrived_done;
+  logic         hold_up;
+  logic         sent_any_q;
+  logic [4:0]   first_q;
+  logic [E-1:0] rest_q;
+  logic [E-1:0] left_q;
+  logic [E-1:0] pool;
+  logic [E-1:0] lowest;
+  logic [4:0]   lowest_entry;
+  logic         more_q;
+  logic [4:0]   reread_entry_q;
+  logic         reread_q;
+  logic         reread_last_q;
+  logic         check_last_q;
+  logic [4:0]   check_entry_q;
+  logic [46:0]  key_q;
+  logic         equal_q;
+  logic         direct_push;
+  logic         checked_push;
+  logic [4:0]   push_entry;
+
+  assign fields       = {rd1_data[99:97], rd1_data[91:80], rd1_data[31:16], rd1_data[15:0]};
+  assign arrived_done = inflight_q && rd1_data[101:100] == DONE;
+  assign hold_up      = arrived_done && sent_any_q;
+  assign reread       = hold_up || (checking_q && more_q);
+  assign reread_entry = checking_q ? reread_entry_q : first_q;
+  assign pool         = checking_q ? left_q : rest_q;
+  assign direct_push  = arrived_done && !sent_any_q;
+  assign checked_push = decide_q && !equal_q;
+  assign push_entry   = checked_push ? check_entry_q : inflight_entry_q;
+
+  // lowest entry of the pool, each bit from its own OR tree
+  always_comb begin
+    lowest_entry = '0;
+    for (int e = 0; e < E; e++) begin
+      lowest[e] = pool[e] && (pool & ((E'(1) << e) - E'(1))) == '0;
+      if (lowest[e]) begin
+        lowest_entry = 5'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_any_q    <= 1'b0;
+      rest_q        <= '0;
+      checking_q    <= 1'b0;
+      more_q        <= 1'b0;
+      reread_q      <= 1'b0;
+      reread_last_q <= 1'b0;
+      decide_q      <= 1'b0;
+      readout_done  <= 1'b0;
+    end else begin
+      reread_q      <= reread;
+      reread_last_q <= reread && pool == '0;
+      decide_q      <= reread_last_q;
+      readout_done  <= (inflight_last_q && !hold_up) || (decide_q && check_last_q);
+      if (reread) begin
+        more_q <= pool != '0;
+      end
+      if (hold_up) begin
+        checking_q <= 1'b1;
+      end else if (decide_q) begin
+        checking_q <= 1'b0;
+      end
+
+      // entries that sent a record
+      if (readout_start) begin
+        sent_any_q <= 1'b0;
+        rest_q     <= '0;
+      end else if (direct_push || checked_push) begin
+        sent_any_q <= 1'b1;
+        for (int e = 0; e < E; e++) begin
+          if (sent_any_q && push_entry == 5'(e)) begin
+            rest_q[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((direct_push || checked_push) && !sent_any_q) begin
+      first_q <= push_entry;
+    end
+    if (reread) begin
+      reread_entry_q <= lowest_entry;
+      left_q         <= pool & ~lowest;
+    end
+    if (hold_up) begin
+      key_q         <= fields;
+      check_entry_q <= inflight_entry_q;
+      check_last_q  <= inflight_last_q;
+      equal_q       <= 1'b0;
+    end else if (reread_q && fields == key_q) begin
+      equal_q <= 1'b1;
+    end
+  end
+
+  // ====================================================================
   // Records
   // ====================================================================
 
   logic        push;
   logic [63:0] record;
 
-  assign push   = inflight_q && rd1_data[101:100] == DONE;
-  assign record = {event_q, inflight_entry_q, rd1_data[99:97], rd1_data[91:80], 4'd0,
-                   rd1_data[31:16], rd1_data[15:0]};
+  assign push   = direct_push || checked_push;
+  assign record = checked_push
+                  ? {event_q, check_entry_q, key_q[46:44], key_q[43:32], 4'd0, key_q[31:0]}
+                  : {event_q, inflight_entry_q, fields[46:44], fields[43:32], 4'd0, fields[31:0]};
 
   // ====================================================================
   // FIFO: output register and seven stored records
@@ -190,6 +304,6 @@ module track_output #(
 
   assign trk_valid   = head_valid_q;
   assign trk_data    = head_q;
-  assign output_idle = !reading_q && !inflight_q && !head_valid_q && stored_q == 3'd0;
+  assign output_idle = !reading_q && !inflight_q && !checking_q && !head_valid_q && stored_q == 3'd0;
 
 endmodule

@@ -407,6 +407,7 @@ module tubeworm_kf #(
   peak_finder u_peak_finder (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .thresh        (thresh),
     .scan_start    (scan_start),
     .banks_free    (banks_free),

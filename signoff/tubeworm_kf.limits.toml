@@ -98,7 +98,8 @@ max    = 840
 # Outline
 # ======================================================================
 
-# Die of 170.640 x 121.770 um, 1.4 : 1, at 53% starting utilization
+# Die at 1.4 : 1 and 53% starting utilization: 170.640 x 121.770 um for
+# release 1.0's function, 174.528 x 124.740 um for release 1.1's
 [[goal]]
 figure = "die_area_um2"
-max    = 20780
+max    = 21780

@@ -13,15 +13,21 @@ module tubeworm_kf_tb;
   // ====================================================================
 
   localparam int MAX_CONFIG = 1024;
-  localparam int MAX_HITS   = 8192;
-  localparam int MAX_TRACKS = 2048;
-  localparam int MAX_EVENTS = 256;
+  localparam int MAX_HITS   = 131072;
+  localparam int MAX_TRACKS = 32768;
+  localparam int MAX_EVENTS = 2048;
   localparam int MAX_ERRORS = 20;
 
-  localparam int CORE_RESET_CYCLES = 24;
-  localparam int AXI_RESET_CYCLES  = 8;
-  localparam int EVENT_CYCLES_MAX  = 840;
-  localparam int AXI_TIMEOUT       = 200;
+  localparam int CORE_RESET_CYCLES   = 24;
+  localparam int AXI_RESET_CYCLES    = 8;
+  localparam int EVENT_CYCLES_MAX    = 840;
+  localparam int AXI_TIMEOUT         = 200;
+  localparam int WATCHDOG_CYCLES     = 400000;
+  localparam int WATCHDOG_EFFICIENCY = 3000000;
+
+  // convergence window of the efficiency run
+  localparam int CONVERGE_X = 32;
+  localparam int CONVERGE_T = 8;
 
   // access results
   localparam int RESP_OKAY    = 0;
@@ -40,6 +46,7 @@ module tubeworm_kf_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
+  localparam int READY_SLOW   = 3;
 
   // register map
   localparam logic [11:0] REG_CTRL      = 12'h000;
@@ -160,13 +167,15 @@ module tubeworm_kf_tb;
   int         known_cycles;
 
   // case data
+  string       cases_root;
   string       case_name;
   logic [31:0] case_meta     [8];
   logic [43:0] case_config   [MAX_CONFIG];
   logic [31:0] case_hits     [MAX_HITS];
   logic [63:0] case_tracks   [MAX_TRACKS];
   logic [15:0] case_counters [8];
-  logic [175:0] case_latency [MAX_EVENTS];
+  logic [191:0] case_latency [MAX_EVENTS];
+  logic [71:0] case_truth    [MAX_EVENTS];
   int          config_count;
   int          hit_count;
   int          track_count;
@@ -200,10 +209,12 @@ module tubeworm_kf_tb;
   int     ready_pct;
   int     ready_phase;
   int     ready_phase_left;
+  int     ready_wait;
   int     track_index;
   int     track_expected;
   longint track_cycle [MAX_TRACKS];
   longint track_shown [MAX_TRACKS];
+  logic [63:0] track_seen [MAX_TRACKS];
   int     shown_index;
   longint first_hold;
   bit     track_prev_valid;
@@ -422,6 +433,13 @@ module tubeworm_kf_tb;
         ready_phase_left = ready_phase_left - 1;
         trk_ready = ready_phase == 0 ? 1'b0 : ready_phase == 1 ? ($urandom_range(99) < ready_pct) : 1'b1;
       end
+      // each record is held for PCT cycles, so the track FIFO fills
+      READY_SLOW: begin
+        ready_wait = trk_valid === 1'b1 ? ready_wait + 1 : 0;
+        trk_ready = ready_wait > ready_pct;
+        if (trk_ready)
+          ready_wait = 0;
+      end
     endcase
 
     if (core_armed) begin
@@ -443,6 +461,7 @@ module tubeworm_kf_tb;
             fail($sformatf("record %0d of case %s: seen %h, expected %h", track_index, case_name,
                            trk_data, case_tracks[track_index]));
           track_cycle[track_index] = cycle;
+          track_seen[track_index] = trk_data;
         end
         track_index = track_index + 1;
       end
@@ -941,13 +960,13 @@ module tubeworm_kf_tb;
 
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_root, name, "/"};
     case_name = name;
     foreach (case_meta[i])
       case_meta[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "meta.hex"}, case_meta);
     if ($isunknown(case_meta[0]) || case_meta[0] === 32'hFFFF_FFFF || case_meta[1] > MAX_HITS
-        || case_meta[0] > MAX_CONFIG || case_meta[2] > MAX_TRACKS) begin
+        || case_meta[0] > MAX_CONFIG || case_meta[2] > MAX_TRACKS || case_meta[3] > MAX_EVENTS) begin
       fail($sformatf("case %s: meta.hex missing or out of bounds", name));
       config_count = 0;
       hit_count = 0;
@@ -1091,6 +1110,7 @@ module tubeworm_kf_tb;
     ready_mode = mode;
     ready_pct = pct;
     ready_phase_left = 0;
+    ready_wait = 0;
   endtask
 
   // Reset, load the tables with hits waiting, then set run
@@ -1258,6 +1278,7 @@ module tubeworm_kf_tb;
     logic [15:0] latency_scan;
     logic [15:0] latency_fit;
     logic [15:0] latency_record;
+    logic [15:0] compare;
     longint eoe;
     longint vote_start;
     longint scan_start;
@@ -1270,6 +1291,7 @@ module tubeworm_kf_tb;
     longint last_scan_done;
     longint last_fit_start;
     longint last_fit_end;
+    longint last_compare;
     bit     have_last;
     bit     last_seeds;
     bit     have_fit;
@@ -1288,12 +1310,13 @@ module tubeworm_kf_tb;
     last_scan_done = 0;
     last_fit_start = 0;
     last_fit_end = 0;
+    last_compare = 0;
     checked = 0;
     with_record = 0;
 
     for (int k = 0; k < event_count; k++) begin
       {hits, seeds, scan, bank_release, copy, fit, first_done, first_record, latency_scan, latency_fit,
-       latency_record} = case_latency[k];
+       latency_record, compare} = case_latency[k];
       if ($isunknown(case_latency[k]) || hits == 16'hFFFF) begin
         fail($sformatf("case %s: latency.hex has no line for event %0d", case_name, k));
         return;
@@ -1329,10 +1352,11 @@ module tubeworm_kf_tb;
         copy_start = max_cycle(copy_start, last_fit_end + 3);
       load_start = copy_start + longint'(copy) + 2;
       if (have_fit)
-        load_start = max_cycle(load_start, last_fit_end + longint'(entries) + 6);
+        load_start = max_cycle(load_start, last_fit_end + longint'(entries) + 6 + last_compare);
       fit_start = load_start + longint'(seeds) + 3;
       last_fit_start = fit_start;
       last_fit_end = fit_start + longint'(fit);
+      last_compare = longint'(compare);
       have_fit = 1'b1;
       if (first_record == 16'hFFFF)
         continue;
@@ -1359,6 +1383,116 @@ module tubeworm_kf_tb;
   function automatic longint max_cycle(input longint a, input longint b);
     return a > b ? a : b;
   endfunction
+
+  // ====================================================================
+  // Efficiency
+  // ====================================================================
+
+  function automatic bit near(input logic [15:0] seen, input logic [15:0] truth, input int window);
+    int difference;
+    difference = int'($signed(seen)) - int'($signed(truth));
+    return difference <= window && difference >= -window;
+  endfunction
+
+  // Judged on the records as they left the port, after the case has
+  // checked each of them against tracks.hex. A record's event number is
+  // 8 bits, so the full number is rebuilt from the order of the records.
+  task automatic report_efficiency();
+    string folder;
+    logic [7:0]  tracks;
+    logic [15:0] x_true [2];
+    logic [15:0] t_true [2];
+    logic [63:0] record;
+    logic [63:0] other;
+    logic [63:0] entry_mask;
+    bit          converged [2];
+    bit          duplicate;
+    int          event_of [$];
+    int          first;
+    int          last;
+    int          event_number;
+    int          singles;
+    int          singles_converged;
+    int          pairs;
+    int          pairs_converged;
+    int          duplicates;
+
+    folder = {cases_root, case_name, "/"};
+    foreach (case_truth[i])
+      case_truth[i] = '1;
+    $readmemh({folder, "truth.hex"}, case_truth);
+    if (event_count < MAX_EVENTS && case_truth[event_count] !== '1) begin
+      fail($sformatf("case %s: truth.hex has more lines than its %0d events", case_name, event_count));
+      return;
+    end
+
+    // event of each record
+    event_number = 0;
+    for (int r = 0; r < track_index; r++) begin
+      event_number = event_number + int'(8'(track_seen[r][63:56] - 8'(event_number)));
+      event_of.push_back(event_number);
+    end
+    if (track_index > 0 && event_number >= event_count) begin
+      fail($sformatf("case %s: records run to event %0d of %0d events", case_name, event_number, event_count));
+      return;
+    end
+
+    entry_mask = ~(64'h1F << 51);
+    singles = 0;
+    singles_converged = 0;
+    pairs = 0;
+    pairs_converged = 0;
+    duplicates = 0;
+    first = 0;
+    for (int k = 0; k < event_count; k++) begin
+      {tracks, x_true[0], t_true[0], x_true[1], t_true[1]} = case_truth[k];
+      if ($isunknown(case_truth[k]) || case_truth[k] === '1 || tracks < 1 || tracks > 2) begin
+        fail($sformatf("case %s: truth.hex line %0d (event %0d) is missing or gives %0d tracks", case_name, k + 1,
+                       k, tracks));
+        return;
+      end
+      while (first < track_index && event_of[first] < k)
+        first = first + 1;
+      last = first;
+      while (last < track_index && event_of[last] == k)
+        last = last + 1;
+
+      converged = '{1'b0, 1'b0};
+      duplicate = 1'b0;
+      for (int r = first; r < last; r++) begin
+        record = track_seen[r];
+        for (int i = 0; i < int'(tracks); i++)
+          if (near(record[15:0], x_true[i], CONVERGE_X) && near(record[31:16], t_true[i], CONVERGE_T)
+              && record[50:48] == 3'd0)
+            converged[i] = 1'b1;
+        for (int q = r + 1; q < last; q++) begin
+          other = track_seen[q];
+          if ((record & entry_mask) == (other & entry_mask))
+            duplicate = 1'b1;
+        end
+      end
+
+      if (tracks == 8'd1) begin
+        singles = singles + 1;
+        if (converged[0])
+          singles_converged = singles_converged + 1;
+      end else begin
+        pairs = pairs + 1;
+        if (converged[0] && converged[1])
+          pairs_converged = pairs_converged + 1;
+      end
+      if (duplicate)
+        duplicates = duplicates + 1;
+    end
+
+    $display("[%s] case %s: %0d of %0d single-track events and %0d of %0d pairs converge, %0d duplicates",
+             test_name, case_name, singles_converged, singles, pairs_converged, pairs, duplicates);
+    $display("FIGURE converged_pct %0.1f", singles == 0 ? 0.0 : 100.0 * singles_converged / singles);
+    $display("FIGURE converged_pairs_pct %0.1f", pairs == 0 ? 0.0 : 100.0 * pairs_converged / pairs);
+    $display("FIGURE duplicate_events %0d", duplicates);
+    if (duplicates != 0)
+      fail($sformatf("case %s: %0d events sent two records equal in bits 50:0", case_name, duplicates));
+  endtask
 
   // ====================================================================
   // Register tests
@@ -1709,17 +1843,52 @@ module tubeworm_kf_tb;
       if (!seen)
         fail("STATUS never showed a vote after the first event closed");
       wait_cycles($urandom_range(200, 20));
-    end else begin
+    end else if (phase == 2) begin
       poll_status(2, 1'b1, 20000, seen);
       if (!seen)
         fail("STATUS never showed a fit");
       wait_cycles($urandom_range(200, 20));
+    end else begin
+      while (track_index < 1 && cycle - start < 100000)
+        @(negedge clk);
+      if (track_index < 1)
+        fail("no record came for a reset in the read-out");
+      wait_cycles($urandom_range(24, 2));
     end
+  endtask
+
+  // AXI reads of the last entry while the read-out compares records. Every
+  // entry of the case's first event holds its first record's fields, and a
+  // clear leaves them in place, so the read sees them whether it is served
+  // before or after the read-out ends.
+  task automatic debug_in_readout(input string name);
+    logic [31:0] data;
+    logic [63:0] record;
+    int resp;
+    longint first;
+    set_options(0, READY_ALWAYS, 100, 1'b0, 1'b0);
+    case_start(name, 1'b1);
+    first = cycle;
+    while (track_index < 1 && cycle - first < 100000)
+      @(negedge clk);
+    first = track_cycle[0];
+    record = case_tracks[0];
+    axi_read(REG_CAND + 12'(16 * (entries - 1)), data, resp);
+    if (resp != RESP_OKAY || data !== record[31:0])
+      fail($sformatf("entry %0d read in the read-out: %s %h, expected t and x %h", entries - 1,
+                     resp_name(resp), data, record[31:0]));
+    axi_read(REG_CAND + 12'(16 * (entries - 1) + 12), data, resp);
+    if (resp != RESP_OKAY || !(data[9:8] inside {2'd0, 2'd2}) || data[7:0] !== {record[50:48], 5'd24})
+      fail($sformatf("entry %0d state read in the read-out: %s %h, expected DONE or FREE, miss %0d, layer 24",
+                     entries - 1, resp_name(resp), data, record[50:48]));
+    $display("[%s] case %s: entry %0d read %0d cycles after the first record", test_name, name, entries - 1,
+             cycle - first);
+    case_finish();
   endtask
 
   task automatic reset_in_traffic(input string name, input int kind, input int phase);
     string phase_name;
-    phase_name = phase == 0 ? "intake" : phase == 1 ? "vote" : "fit";
+    phase_name = phase == 0 ? "intake" : phase == 1 ? "vote" : phase == 2 ? "fit" : "read-out";
     case_start(name, 1'b1);
     wait_phase(phase);
     $display("[%s] %s in mid-%s at cycle %0d, %0d words and %0d records so far", test_name,
@@ -1729,6 +1898,10 @@ module tubeworm_kf_tb;
     hit_enable = 1'b0;
     apply_reset(kind);
     track_expected = 0;
+    if (phase == 3) begin
+      track_index = 0;
+      shown_index = -1;
+    end
     set_ready_mode(READY_ALWAYS, 100);
 
     // no record follows, and waiting hits are not taken
@@ -1779,8 +1952,10 @@ module tubeworm_kf_tb;
   //   registers                           register and table tests
   //   sweep NAME                          resets in every cycle of a write, hits of NAME waiting
   //   traffic NAME KIND PHASE             reset in mid-traffic, then NAME in full
+  //   readout NAME                        AXI reads in the first read-out of NAME
   //   axi_in_case NAME                    axi_rst_n at intake, vote and fit of NAME
   //   staging                             refused low halves left the staging register
+  //   efficiency                          convergence and duplicate figures of the last case
   string plan [$];
 
   task automatic plan_test(input string name);
@@ -1828,6 +2003,34 @@ module tubeworm_kf_tb;
       "fourstate": begin
         plan.push_back("start 0");
         plan.push_back("case axi_tables 0 0 0 100 0 0 0 0");
+      end
+      "efficiency": begin
+        plan.push_back("start 0");
+        plan.push_back("case efficiency 0 0 0 100 0 0 0 0");
+        plan.push_back("efficiency");
+      end
+      "duplicates": begin
+        plan.push_back("start 1");
+        plan.push_back("case duplicates 0 0 0 100 0 0 0 0");
+        plan.push_back("case duplicates_equal 1 0 0 100 0 0 0 0");
+        plan.push_back($sformatf("case duplicates 1 0 %0d 40 0 0 0 0", READY_SLOW));
+        plan.push_back("case duplicates_equal 1 10 2 40 1 0 0 0");
+        plan.push_back("readout duplicates_equal");
+        plan.push_back("traffic duplicates_equal 0 3");
+      end
+      // The seed positions of release 1.1, then its unique records: the
+      // bench takes at most twelve runs.
+      "plateaus": begin
+        plan.push_back("start 2");
+        plan.push_back("case plateaus 1 0 0 100 0 0 0 0");
+        plan.push_back("case plateaus_thresh0 1 0 0 100 0 0 0 0");
+        plan.push_back("case plateaus_thresh15 1 0 0 100 0 0 0 0");
+        plan.push_back("case duplicates 1 0 0 100 0 0 0 0");
+        plan.push_back("case duplicates_equal 1 0 0 100 0 0 0 0");
+        plan.push_back($sformatf("case duplicates 1 0 %0d 40 0 0 0 0", READY_SLOW));
+        plan.push_back("case duplicates_equal 1 10 2 40 1 0 0 0");
+        plan.push_back("readout duplicates_equal");
+        plan.push_back("traffic duplicates_equal 0 3");
       end
       "reset_traffic": begin
         plan.push_back("start 0");
@@ -1888,13 +2091,19 @@ module tubeworm_kf_tb;
         write_expect(radius_addr(9, 1), $urandom, RESP_OKAY);
         read_check(radius_addr(9, 0), 32'hFFFF_FFFF, shadow_radius[9][31:0]);
       end
+      "efficiency": report_efficiency();
+      "readout": debug_in_readout(name);
       default: fail($sformatf("unknown step %s", step));
     endcase
   endtask
 
+  // The efficiency run holds 1,500 events, so it gets a limit of its own.
   initial begin : watchdog
     int limit_cycles;
-    limit_cycles = 400000;
+    string name;
+    limit_cycles = WATCHDOG_CYCLES;
+    if ($value$plusargs("test=%s", name) && name == "efficiency")
+      limit_cycles = WATCHDOG_EFFICIENCY;
     void'($value$plusargs("max_cycles=%d", limit_cycles));
     wait (cycle > longint'(limit_cycles));
     fail($sformatf("watchdog: run did not finish in %0d cycles", limit_cycles));
@@ -1980,6 +2189,10 @@ module tubeworm_kf_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    cases_root = "tests/cases/";
+    void'($value$plusargs("cases=%s", cases_root));
+    if (cases_root.len() > 0 && cases_root[cases_root.len() - 1] != "/")
+      cases_root = {cases_root, "/"};
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("[%s] seed %0d, clk period %0.4f ns", test_name, seed, period_ns);

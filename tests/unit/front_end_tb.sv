@@ -198,6 +198,7 @@ module front_end_tb;
   peak_finder u_peak_finder (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (1'b0),
     .thresh        (thresh),
     .scan_start    (scan_start),
     .banks_free    (banks_free),

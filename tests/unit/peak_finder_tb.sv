@@ -1,6 +1,6 @@
 // ======================================================================
 // peak_finder_tb.sv
-// Peak scan on hand-made and random histograms
+// Peak scan and seed positions against the model
 // ======================================================================
 
 `timescale 1ns / 1ps
@@ -36,6 +36,7 @@ module peak_finder_tb;
   peak_finder u_peak_finder (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (1'b0),
     .thresh        (thresh),
     .scan_start    (scan_start),
     .banks_free    (banks_free),
@@ -72,82 +73,139 @@ module peak_finder_tb;
   end
 
   // ====================================================================
-  // Reference
+  // Vectors
   // ====================================================================
 
-  int counts [32][16];
-  int expected_angle [128];
-  int expected_bin [128];
-  int expected_peaks;
-  int errors;
-  int drops;
-  int longest;
-  bit verbose;
+  // Each case holds a histogram, its touched words and the model's seeds
+  // of both releases. Untouched words hold garbage that must read as zero.
+  localparam int MAX_CASES = 1024;
 
-  function automatic int neighbour(int a, int j);
-    if (a < 0 || a > 31 || j < 0 || j > 15) return -1;
-    return counts[a][j];
-  endfunction
+  string       case_name [MAX_CASES];
+  logic [3:0]  case_thresh [MAX_CASES];
+  logic [31:0] case_touched [MAX_CASES];
+  logic [63:0] case_words [MAX_CASES][32];
+  int          case_seeds [MAX_CASES];
+  int          case_drops [MAX_CASES];
+  int          case_angle [MAX_CASES][16];
+  int          case_bin [MAX_CASES][16];
+  int          cases;
 
-  function automatic void find_peaks();
-    expected_peaks = 0;
-    for (int a = 0; a < 32; a++) begin
-      for (int j = 0; j < 16; j++) begin
-        int c;
-        c = counts[a][j];
-        if (c >= int'(thresh)
-            && c > neighbour(a - 1, j - 1) && c > neighbour(a - 1, j)
-            && c > neighbour(a - 1, j + 1) && c > neighbour(a, j - 1)
-            && c >= neighbour(a, j + 1) && c >= neighbour(a + 1, j - 1)
-            && c >= neighbour(a + 1, j) && c >= neighbour(a + 1, j + 1)) begin
-          expected_angle[expected_peaks] = a;
-          expected_bin[expected_peaks]   = j;
-          expected_peaks++;
-        end
+  task automatic read_vectors(string path, bit old_release);
+    int    file;
+    int    items;
+    int    value;
+    int    angle_old;
+    int    bin_old;
+    int    angle_new;
+    int    bin_new;
+    string word;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("ERROR cannot open %s", path);
+      $finish;
+    end
+    items = $fscanf(file, "cases %d\n", cases);
+    for (int c = 0; c < cases; c++) begin
+      items = $fscanf(file, "case %s\n", word);
+      case_name[c] = word;
+      items = $fscanf(file, "thresh %d touched %h\n", value, case_touched[c]);
+      case_thresh[c] = 4'(value);
+      for (int a = 0; a < 32; a++) begin
+        items = $fscanf(file, "%h\n", case_words[c][a]);
+      end
+      items = $fscanf(file, "seeds %d %d\n", case_seeds[c], case_drops[c]);
+      for (int k = 0; k < case_seeds[c]; k++) begin
+        items = $fscanf(file, "%d %d %d %d\n", angle_old, bin_old, angle_new, bin_new);
+        case_angle[c][k] = old_release ? angle_old : angle_new;
+        case_bin[c][k]   = old_release ? bin_old : bin_new;
       end
     end
-  endfunction
+    $fclose(file);
+  endtask
 
-  // Untouched words hold garbage that must read as zero.
-  function automatic void load_banks(int touched_percent);
+  task automatic load_case(int c);
+    thresh = case_thresh[c];
     for (int a = 0; a < 32; a++) begin
-      logic touched;
-      touched = int'($urandom_range(99)) < touched_percent;
-      if (a[0]) touched1[a >> 1] = touched;
-      else      touched0[a >> 1] = touched;
-      for (int j = 0; j < 16; j++) begin
-        if (!touched) counts[a][j] = 0;
-        bank[a & 1][a >> 1][4*j +: 4] = touched ? 4'(counts[a][j]) : 4'($urandom_range(15));
-      end
+      bank[a & 1][a >> 1] = case_words[c][a];
+      if (a[0]) touched1[a >> 1] = case_touched[c][a];
+      else      touched0[a >> 1] = case_touched[c][a];
     end
-  endfunction
-
-  always @(posedge clk) begin
-    if (cnt_peak_drop) drops <= drops + 1;
-  end
+  endtask
 
   // ====================================================================
   // One scan
   // ====================================================================
 
-  task automatic scan(string name);
-    int cycles;
-    int free_cycle;
-    int seeds;
-    find_peaks();
+  // Every scan frees the banks and ends in fixed cycles after its start,
+  // and the seed entries hold their final values from the cycle after.
+  localparam int BANKS_FREE  = 33;
+  localparam int SCAN_CYCLES = 37;
+
+  int errors;
+  int drops;
+  int longest;
+  int scans;
+
+  always @(posedge clk) begin
+    if (cnt_peak_drop) drops <= drops + 1;
+  end
+
+  task automatic read_entries(int c, output bit same);
+    same = 1'b1;
+    for (int k = 0; k < case_seeds[c]; k++) begin
+      seed_index = 4'(k);
+      #0.001;
+      same = same && int'(seed_angle) == case_angle[c][k] && int'(seed_bin) == case_bin[c][k];
+    end
+  endtask
+
+  // Times are cycles after the start: banks freed, scan done (D), and the
+  // first cycle from which every seed entry holds its final value.
+  task automatic scan(int c);
+    string name;
+    int    cycles;
+    int    free_cycle;
+    int    done_cycle;
+    int    final_cycle;
+    bit    final_now;
+    logic [8:0] previous [16];
+    name = case_name[c];
     drops = 0;
+    load_case(c);
     @(negedge clk);
+    for (int k = 0; k < 16; k++) begin
+      seed_index = 4'(k);
+      #0.001;
+      previous[k] = {seed_angle, seed_bin};
+    end
     scan_start = 1'b1;
     @(negedge clk);
-    scan_start = 1'b0;
-    cycles     = 1;
-    free_cycle = 0;
-    while (!scan_done) begin
+    scan_start  = 1'b0;
+    cycles      = 1;
+    free_cycle  = 0;
+    done_cycle  = 0;
+    final_cycle = -1;
+    while (done_cycle == 0 || cycles < done_cycle + 3) begin
       if (banks_free) free_cycle = cycles;
       if (free_cycle > 0 && scan_read) begin
         $display("ERROR %s: bank read after the banks were freed", name);
         errors++;
       end
+      if (scan_done) begin
+        if (done_cycle != 0) begin
+          $display("ERROR %s: scan done twice", name);
+          errors++;
+        end
+        done_cycle = cycles;
+        if (int'(seed_count) != case_seeds[c]) begin
+          $display("ERROR %s: %0d seeds at scan done, model %0d", name, seed_count, case_seeds[c]);
+          errors++;
+        end
+      end
+      read_entries(c, final_now);
+      final_now = final_now && int'(seed_count) == case_seeds[c];
+      if (!final_now) final_cycle = -1;
+      else if (final_cycle < 0) final_cycle = cycles;
       @(negedge clk);
       cycles++;
       if (cycles > 400) begin
@@ -156,135 +214,123 @@ module peak_finder_tb;
         return;
       end
     end
-    if (free_cycle == 0) begin
-      $display("ERROR %s: banks never freed", name);
+    if (free_cycle != BANKS_FREE) begin
+      $display("ERROR %s: banks freed in cycle %0d, not %0d", name, free_cycle, BANKS_FREE);
       errors++;
     end
-    seeds = expected_peaks < 16 ? expected_peaks : 16;
-    if (int'(seed_count) != seeds) begin
-      $display("ERROR %s: %0d seeds, reference %0d", name, seed_count, seeds);
+    if (done_cycle != SCAN_CYCLES) begin
+      $display("ERROR %s: scan done in cycle %0d, not %0d", name, done_cycle, SCAN_CYCLES);
       errors++;
     end
-    for (int k = 0; k < seeds; k++) begin
+    if (final_cycle < 0 || final_cycle > SCAN_CYCLES + 1) begin
+      $display("ERROR %s: seed entries final from cycle %0d, later than %0d", name, final_cycle,
+               SCAN_CYCLES + 1);
+      errors++;
+    end
+    if (int'(seed_count) != case_seeds[c]) begin
+      $display("ERROR %s: %0d seeds, model %0d", name, seed_count, case_seeds[c]);
+      errors++;
+    end
+    for (int k = 0; k < case_seeds[c]; k++) begin
       seed_index = 4'(k);
-      #0.01;
-      if (int'(seed_angle) != expected_angle[k] || int'(seed_bin) != expected_bin[k]) begin
-        $display("ERROR %s: seed %0d at (%0d, %0d), reference (%0d, %0d)", name, k,
-                 seed_angle, seed_bin, expected_angle[k], expected_bin[k]);
+      #0.001;
+      if (int'(seed_angle) != case_angle[c][k] || int'(seed_bin) != case_bin[c][k]) begin
+        $display("ERROR %s: seed %0d at (%0d, %0d), model (%0d, %0d)", name, k,
+                 seed_angle, seed_bin, case_angle[c][k], case_bin[c][k]);
+        errors++;
+      end
+    end
+    // entries past the seeds keep what they held
+    for (int k = case_seeds[c]; k < 16; k++) begin
+      seed_index = 4'(k);
+      #0.001;
+      if ({seed_angle, seed_bin} != previous[k]) begin
+        $display("ERROR %s: entry %0d past the seeds changed", name, k);
         errors++;
       end
     end
     while (!finder_idle) @(negedge clk);
     @(negedge clk);
-    if (drops != expected_peaks - seeds) begin
-      $display("ERROR %s: %0d drops, reference %0d", name, drops, expected_peaks - seeds);
+    if (drops != case_drops[c]) begin
+      $display("ERROR %s: %0d drops, model %0d", name, drops, case_drops[c]);
       errors++;
     end
-    if (cycles > longest) longest = cycles;
-    if (verbose) $display("%-12s peaks %3d  banks free %2d  scan %3d cycles", name, expected_peaks, free_cycle, cycles);
+    if (done_cycle > longest) longest = done_cycle;
+    scans++;
+    $display("- timing %0s seeds %0d free %0d done %0d final %0d", name, case_seeds[c],
+             free_cycle, done_cycle, final_cycle);
   endtask
+
+  function automatic int find_case(string name);
+    for (int c = 0; c < cases; c++) begin
+      if (case_name[c] == name) return c;
+    end
+    $display("ERROR no case %s", name);
+    return 0;
+  endfunction
 
   // ====================================================================
   // Cases
   // ====================================================================
 
   initial begin
-    int seed;
+    string path;
+    int    seed;
+    int    busy;
+    int    clean;
+    if (!$value$plusargs("vectors=%s", path)) path = "build/unit_front/peak_vectors_1.txt";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    verbose    = $test$plusargs("verbose");
     errors     = 0;
     longest    = 0;
+    scans      = 0;
     scan_start = 1'b0;
     seed_index = '0;
-    thresh     = 4'd8;
+    thresh     = '0;
     touched0   = '0;
     touched1   = '0;
+    read_vectors(path, $test$plusargs("release_1_0"));
     repeat (4) @(negedge clk);
     reset = 1'b0;
     @(negedge clk);
 
-    // empty histogram: a plateau of zeros has one peak at thresh 0
-    foreach (counts[a, j]) counts[a][j] = 0;
-    thresh = 4'd0;
-    load_banks(0);
-    scan("empty");
-    thresh = 4'd1;
-    scan("empty_t1");
-
-    // one saturated plateau
-    foreach (counts[a, j]) counts[a][j] = 15;
-    thresh = 4'd15;
-    load_banks(100);
-    scan("saturated");
-
-    // isolated maxima on every other row and bin: 128 peaks
-    foreach (counts[a, j]) counts[a][j] = (a % 2 == 0 && j % 2 == 0) ? 3 : 1;
-    thresh = 4'd2;
-    load_banks(100);
-    scan("checkerboard");
-
-    // corners and edges, and plateaus at the edges
-    foreach (counts[a, j]) counts[a][j] = 2;
-    counts[0][0] = 9; counts[0][15] = 9; counts[31][0] = 9; counts[31][15] = 9;
-    counts[15][0] = 7; counts[16][0] = 7; counts[10][15] = 6; counts[10][14] = 6;
-    counts[20][7] = 5; counts[20][8] = 5; counts[21][7] = 5; counts[21][8] = 5;
-    counts[5][5] = 4; counts[6][6] = 5;
-    thresh = 4'd4;
-    load_banks(100);
-    scan("edges");
-
-    // a later neighbour higher than a plateau start
-    foreach (counts[a, j]) counts[a][j] = 0;
-    counts[3][3] = 6; counts[3][4] = 6; counts[4][5] = 7;
-    counts[8][8] = 6; counts[9][7] = 6;
-    thresh = 4'd1;
-    load_banks(100);
-    scan("plateaus");
-
-    // twenty peaks in the first rows, so the queue fills early
-    foreach (counts[a, j]) counts[a][j] = 0;
-    for (int k = 0; k < 20; k++) counts[2 * (k / 8)][2 * (k % 8)] = 5;
-    thresh = 4'd3;
-    load_banks(100);
-    scan("early_full");
-
-    // random histograms with many ties
-    for (int r = 0; r < 200; r++) begin
-      int top;
-      top = r % 3 == 0 ? 15 : (r % 3 == 1 ? 3 : 1);
-      foreach (counts[a, j]) counts[a][j] = int'($urandom_range(top));
-      thresh = 4'($urandom_range(top));
-      load_banks(r % 4 == 0 ? 50 : 100);
-      scan($sformatf("random_%0d", r));
+    // every case in order, then again in a shuffled order
+    for (int c = 0; c < cases; c++) begin
+      scan(c);
+    end
+    for (int r = 0; r < cases; r++) begin
+      scan(int'($urandom_range(cases - 1)));
     end
 
-    // reset in the middle of a scan, then a clean scan
-    foreach (counts[a, j]) counts[a][j] = int'($urandom_range(15));
-    thresh = 4'd5;
-    load_banks(100);
-    @(negedge clk);
-    scan_start = 1'b1;
-    @(negedge clk);
-    scan_start = 1'b0;
-    repeat (9) @(negedge clk);
-    reset = 1'b1;
-    repeat (4) @(negedge clk);
-    reset = 1'b0;
-    if (seed_count != 0 || !finder_idle || cnt_peak_drop) begin
-      $display("ERROR reset: finder not cleared");
-      errors++;
+    // Reset in each cycle of a scan, from its start to two cycles after
+    // it is done, then a clean scan of another histogram.
+    busy  = find_case("dense_start");
+    clean = find_case("u_shape_right");
+    for (int offset = 0; offset <= SCAN_CYCLES + 2; offset++) begin
+      load_case(busy);
+      @(negedge clk);
+      scan_start = 1'b1;
+      @(negedge clk);
+      scan_start = 1'b0;
+      repeat (offset) @(negedge clk);
+      reset = 1'b1;
+      repeat (4) @(negedge clk);
+      reset = 1'b0;
+      if (seed_count != 0 || !finder_idle || cnt_peak_drop || scan_done) begin
+        $display("ERROR reset at %0d: finder not cleared", offset);
+        errors++;
+      end
+      scan(offset % 2 == 0 ? clean : int'($urandom_range(cases - 1)));
     end
-    scan("after_reset");
 
-    $display("peak_finder: longest scan %0d cycles", longest);
+    $display("peak_finder: %0d scans, longest %0d cycles", scans, longest);
     if (errors == 0) $display("PASS");
     else $display("FAIL: %0d errors", errors);
     $finish;
   end
 
   initial begin
-    #2ms;
+    #20ms;
     $display("FAIL: watchdog");
     $finish;
   end

@@ -50,10 +50,13 @@ check() {
   fi
 }
 
-# peak scan on hand-made and random histograms
-verilate peak_finder_tb "$work/peak_finder" "$root/rtl/peak_finder.sv"
+# peak scan and seed positions on directed and random histograms
+verilate peak_finder_tb "$work/peak_finder" \
+  "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$root/rtl/clock_gate.sv" "$root/rtl/peak_finder.sv"
 for seed in 1 2 3; do
-  check "$work/peak_finder_$seed.log" "$work/peak_finder/Vpeak_finder_tb" "+seed=$seed"
+  python3 "$root/tests/unit/peak_vectors.py" "$work/peak_vectors_$seed.txt" --seed "$seed"
+  check "$work/peak_finder_$seed.log" "$work/peak_finder/Vpeak_finder_tb" \
+    "+vectors=$work/peak_vectors_$seed.txt" "+seed=$seed"
 done
 
 # front end against the model's cases
