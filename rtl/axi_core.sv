@@ -8,6 +8,7 @@ module axi_core #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         axi_reset,
 
   // request from the AXI clock

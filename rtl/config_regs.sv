@@ -8,6 +8,7 @@ module config_regs #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // register access
   input  logic                reg_write,

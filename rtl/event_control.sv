@@ -6,6 +6,7 @@
 module event_control (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // configuration
   input  logic [15:0]  c0xx,

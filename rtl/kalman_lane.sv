@@ -8,6 +8,7 @@ module kalman_lane #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // fit control
   input  logic                  fit_start,

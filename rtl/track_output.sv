@@ -8,6 +8,7 @@ module track_output #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // read-out control
   input  logic         readout_start,

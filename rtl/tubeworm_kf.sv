@@ -156,6 +156,7 @@ module tubeworm_kf #(
   axi_core #(.E(E)) u_axi_core (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .axi_reset         (axi_reset),
     .request_toggle    (request_toggle),
     .request_write     (request_write),
@@ -216,6 +217,7 @@ module tubeworm_kf #(
   config_regs #(.E(E)) u_config_regs (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
@@ -429,6 +431,7 @@ module tubeworm_kf #(
   event_control u_event_control (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .c0xx           (c0xx),
     .c0tt           (c0tt),
     .buffer_free    (buffer_free),
@@ -521,6 +524,7 @@ module tubeworm_kf #(
   kalman_lane #(.E(E)) u_kalman_lane (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .fit_start     (fit_start),
     .fit_done      (fit_done),
     .lane_idle     (lane_idle),
@@ -559,6 +563,7 @@ module tubeworm_kf #(
   track_output #(.E(E)) u_track_output (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .readout_start     (readout_start),
     .readout_event     (fit_event),
     .readout_done      (readout_done),
