@@ -24,22 +24,6 @@ SHIFT_SDC   := constraints/shift.sdc constraints/tubeworm_kf.sdc
 
 export DESIGN BUILD_DIR THREADS FLOW_SDC SHIFT_SDC
 
-# Release 1.1 is an ECO on release 1.0, built from a patched copy of the
-# sources (see the end of this file).
-ECO_DIR        := $(BUILD_DIR)/eco
-ECO_TREE       := $(ECO_DIR)/tree
-ECO_PATCH      := eco/seed_centre.patch
-ECO_COPIED     := rtl model tests tb sim design.json
-ECO_DESIGN     := $(ECO_DIR)/design.json
-ECO_NETLIST    := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_FINAL_DIR  := $(ECO_DIR)/final
-ECO_DB         := $(ECO_FINAL_DIR)/$(DESIGN).odb
-ECO_GDS        := $(ECO_FINAL_DIR)/$(DESIGN).gds
-ECO_VIEWS_DIR  := $(ECO_DIR)/views
-ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN),.lef .v _func.sdc _shift.sdc)
-ECO_SPEF       := $(ECO_VIEWS_DIR)/$(DESIGN).spef
-ECO_SIGNOFF    := -D variant=eco -D tag=-eco
-
 FLOW_COMMON := flow/load.tcl flow/kit.tcl flow/settings.tcl flow/checks.tcl $(FLOW_SDC) $(SHIFT_SDC) $(PNR_HOOKS)
 
 # ----------------------------------------------------------------------
@@ -241,7 +225,7 @@ ci-flow: global_place
 # Landing check
 # ----------------------------------------------------------------------
 # The flow through global placement with its proof and early sign-off,
-# then the bench, coverage and mutants. Each partial sign-off run must end
+# then the lock, the bench, coverage and mutants, and the unit benches. Each partial sign-off run must end
 # SIGNOFF PARTIAL with exit 0 and no failed check.
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_DIR     := $(BUILD_DIR)/signoff
@@ -265,7 +249,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) ci-early
 	$(MAKE) ci-function
-	$(MAKE) ci-eco
+	$(MAKE) unit
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -278,19 +262,12 @@ ci:
 SIGNOFF_FLAGS      ?= --out $(SIGNOFF_DIR)/full
 OWN_SIGNOFF_CHECKS ?= equivalence-final scan-sim fourstate own-checks
 
-# Release 1.0 is signed off first, then the ECO of release 1.1 is built
-# on its database and signed off (eco-signoff, below).
-.PHONY: signoff signoff-base own-signoff-checks
-signoff:
-	@status=0; $(MAKE) signoff-base || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
-
-signoff-base: views
+.PHONY: signoff own-signoff-checks
+signoff: views
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_DIR)/signoff.status
 	@status=0; $(MAKE) own-signoff-checks || status=1; \
-	echo "sign-off command exit status (release 1.0) $$(cat $(SIGNOFF_DIR)/signoff.status)"; \
+	echo "sign-off command exit status $$(cat $(SIGNOFF_DIR)/signoff.status)"; \
 	[ "$$(cat $(SIGNOFF_DIR)/signoff.status)" = 0 ] || status=1; \
 	exit $$status
 
@@ -422,190 +399,63 @@ fourstate:
 # of sign-off.
 include scripts/supply_trial/trial.mk
 
+# ----------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------
+# Each unit bench builds and runs in a folder of its own.
+UNIT_DIR     := $(abspath $(BUILD_DIR))/unit
+UNIT_BENCHES := axi front lane output
+
+.PHONY: unit unit-mutants
+unit:
+	@for bench in $(UNIT_BENCHES); do \
+	    echo "unit bench $$bench"; bash tests/unit/run_$$bench.sh $(UNIT_DIR)/$$bench || exit 1; \
+	done
+
+# The mutants of the record filter take about 5 minutes and run outside
+# the landing check.
+unit-mutants:
+	python3 tests/unit/mutate_output.py $(UNIT_DIR)/mutants
+
+# Not a check: figures of fall-back seed rules on the model, on three
+# efficiency samples (run r19). About 5 minutes on 6 workers.
+.PHONY: duplicates-probe
+duplicates-probe:
+	python3 scripts/duplicates_probe.py model 1101 2202 3303
+
 # ======================================================================
-# Release 1.1: seeds at the plateau centre, an ECO on release 1.0
+# Functional ECO on the routed database
 # ======================================================================
-# The ECO's RTL, model, bench and cases are a patch, applied to a copy of
-# the release's sources under the build folder. Release 1.0's sources and
-# stage scripts stay as they are.
+# The ECO stage patches the cones of the changed units into the routed
+# database of the release (build/final), from the synthesized netlist of
+# the changed RTL, ECO_NETLIST, and the units named in ECO_UNITS. No ECO
+# of the current release exists yet.
+ECO_DIR       := $(BUILD_DIR)/eco
+ECO_NETLIST   ?=
+ECO_UNITS     ?=
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_DB        := $(ECO_FINAL_DIR)/$(DESIGN).odb
 
-# ----------------------------------------------------------------------
-# Patched copy
-# ----------------------------------------------------------------------
-$(ECO_DIR)/tree.sha256: FORCE
-	$(call stamp,$(ECO_PATCH) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*")),)
+ECO_STAGE_INPUTS = $(BUILD_DIR)/final/$(DESIGN).def $(ECO_NETLIST) flow/eco.tcl flow/eco_settings.tcl \
+                   scripts/eco_cones.py scripts/eco_chains.py $(FLOW_COMMON) tools/tools.mk
 
-$(ECO_DESIGN): $(ECO_DIR)/tree.sha256
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r $(ECO_COPIED) $(ECO_TREE)/
-	patch -d $(ECO_TREE) -p1 --batch --forward --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_TREE) $@
-
-# ----------------------------------------------------------------------
-# Synthesis of the patched RTL, with the release's script and settings
-# ----------------------------------------------------------------------
-$(ECO_DIR)/synth/inputs.sha256: FORCE $(ECO_DESIGN)
-	$(call stamp,$(ECO_DIR)/tree.sha256 tools/synth.tcl tools/tools.mk flow/kit.tcl $(FLOW_SDC),$(SYNTH_CMD) $(SYNTH_EFFORT))
-
-$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) \
-	    > $(ECO_DIR)/synth/files.f
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT_DIR=$(ECO_DIR)/synth SYNTH_FILE_LIST=$(ECO_DIR)/synth/files.f \
-	SYNTH_INCLUDE_DIRS="" SYNTH_SDC="$(FLOW_SDC)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	    $(SYNTH_CMD) > $(ECO_DIR)/synth/log.txt 2>&1 || { tail -20 $(ECO_DIR)/synth/log.txt; exit 1; }
-	$(LOG_CHECK) $(ECO_DIR)/synth/log.txt
-	@cat $(ECO_DIR)/synth/cells_by_unit.txt
-
-# ----------------------------------------------------------------------
-# Trial synthesis of the changed units alone, releases 1.0 and 1.1
-# ----------------------------------------------------------------------
-ECO_TRIAL_DIR   := $(ECO_DIR)/trial
-ECO_TRIAL_UNITS := peak_finder track_output
-
-.PHONY: eco-trial
-eco-trial: $(ECO_DESIGN)
-	@for unit in $(ECO_TRIAL_UNITS); do for release in base eco; do \
-	    folder=$(ECO_TRIAL_DIR)/$$unit/$$release; source=$$( [ $$release = base ] && echo rtl || echo $(ECO_TREE)/rtl ); \
-	    mkdir -p $$folder; printf '%s\n' $$source/clock_gate.sv $$source/$$unit.sv > $$folder/files.f; \
-	    SYNTH_TOP=$$unit SYNTH_OUT_DIR=$$folder SYNTH_FILE_LIST=$$folder/files.f SYNTH_INCLUDE_DIRS="" \
-	    SYNTH_SDC="$(FLOW_SDC)" SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_CMD) > $$folder/log.txt 2>&1 \
-	        || { tail -20 $$folder/log.txt; exit 1; }; \
-	    echo "$$unit, $$release"; grep -E '^(cells|registers|area|worst slack) ' $$folder/results.txt; \
-	done; done
-
-# ----------------------------------------------------------------------
-# Unit benches of the changed units, and mutants of the record filter
-# ----------------------------------------------------------------------
-# The mutants take about 5 minutes and run outside the landing check.
-.PHONY: eco-unit eco-unit-mutants
-eco-unit: $(ECO_DESIGN)
-	bash $(ECO_TREE)/tests/unit/run_front.sh $(abspath $(ECO_DIR))/unit/front
-	bash $(ECO_TREE)/tests/unit/run_output.sh $(abspath $(ECO_DIR))/unit/output
-
-eco-unit-mutants: $(ECO_DESIGN)
-	python3 $(ECO_TREE)/tests/unit/mutate_output.py $(abspath $(ECO_DIR))/unit/mutants
-
-# ----------------------------------------------------------------------
-# ECO stage on the routed database of release 1.0
-# ----------------------------------------------------------------------
-ECO_STAGE_INPUTS := $(BUILD_DIR)/final/$(DESIGN).def $(ECO_NETLIST) flow/eco.tcl flow/eco_settings.tcl \
-                    scripts/eco_cones.py scripts/eco_chains.py $(FLOW_COMMON) tools/tools.mk
-
-$(ECO_FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DB) $(ECO_NETLIST)
-	$(call stamp,$(ECO_STAGE_INPUTS),$(PNR_CMD))
+$(ECO_FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DB)
+	@test -n "$(ECO_NETLIST)" -a -n "$(ECO_UNITS)" || { echo "the ECO stage needs ECO_NETLIST and ECO_UNITS"; exit 1; }
+	$(call stamp,$(ECO_STAGE_INPUTS),$(PNR_CMD) $(ECO_UNITS))
 
 $(ECO_DB): $(ECO_FINAL_DIR)/inputs.sha256
 	@rm -f $@
-	ECO_BASE_DB=$(FINAL_DB) ECO_NETLIST=$(ECO_NETLIST) ECO_OUT_DIR=$(ECO_FINAL_DIR) \
+	ECO_BASE_DB=$(FINAL_DB) ECO_NETLIST=$(ECO_NETLIST) ECO_UNITS="$(ECO_UNITS)" ECO_OUT_DIR=$(ECO_FINAL_DIR) \
 	    $(PNR_CMD) flow/eco.tcl > $(ECO_FINAL_DIR)/log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/log.txt; exit 1; }
 	$(LOG_CHECK) $(ECO_FINAL_DIR)/log.txt
 	@cat $(ECO_FINAL_DIR)/figures.txt
 
-# The frozen table of the ECO's sign-off is written from the stage's list
-# of changes (eco-frozen), and each sign-off of the ECO checks that the
-# committed table is the one that the layout it judges gives.
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+# The frozen table of an ECO's sign-off is written from the stage's list
+# of changes into the configuration given as ECO_CONFIG.
+ECO_CONFIG ?=
 
-.PHONY: eco-frozen eco-frozen-check
+.PHONY: eco eco-frozen
+eco: $(ECO_DB)
+
 eco-frozen: $(ECO_DB)
 	python3 scripts/eco_frozen.py $(ECO_FINAL_DIR)/frozen.txt $(ECO_CONFIG)
-
-eco-frozen-check: $(ECO_DB)
-	python3 scripts/eco_frozen.py $(ECO_FINAL_DIR)/frozen.txt $(ECO_CONFIG) --check
-
-# ----------------------------------------------------------------------
-# Stream and hand-off views of release 1.1
-# ----------------------------------------------------------------------
-$(ECO_GDS): $(ECO_DB) flow/stream.py
-	$(KLAYOUT_CMD) -r flow/stream.py -rd stream_list=$(ECO_FINAL_DIR)/stream.txt -rd gds_file=$@ \
-	    > $(ECO_FINAL_DIR)/stream_log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/stream_log.txt; exit 1; }
-	@tail -1 $(ECO_FINAL_DIR)/stream_log.txt
-
-$(ECO_VIEW_FILES) &: $(ECO_DB) flow/views.tcl
-	@mkdir -p $(ECO_VIEWS_DIR)
-	BUILD_DIR=$(ECO_DIR) STAGE_INPUT_DB=$(ECO_DB) $(PNR_CMD) flow/views.tcl > $(ECO_VIEWS_DIR)/views_log.txt 2>&1 \
-	    || { tail -20 $(ECO_VIEWS_DIR)/views_log.txt; exit 1; }
-
-$(ECO_SPEF): $(ECO_DB) flow/extract.tcl flow/kit.tcl
-	@mkdir -p $(ECO_VIEWS_DIR)
-	EXTRACT_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def EXTRACT_SPEF=$@ $(OPENROAD_CMD) flow/extract.tcl \
-	    > $(ECO_VIEWS_DIR)/extract_log.txt 2>&1 || { tail -20 $(ECO_VIEWS_DIR)/extract_log.txt; exit 1; }
-
-$(ECO_VIEWS_DIR)/$(DESIGN)_SS.lib $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib: $(ECO_VIEWS_DIR)/$(DESIGN)_%.lib: $(ECO_DB) $(ECO_SPEF) flow/liberty.tcl
-	@mkdir -p $(ECO_VIEWS_DIR)
-	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=$(if $(filter SS,$*),slow,fast) STAGE_INPUT_DB=$(ECO_DB) $(PNR_CMD) flow/liberty.tcl \
-	    > $(ECO_VIEWS_DIR)/liberty_$*_log.txt 2>&1 || { tail -20 $(ECO_VIEWS_DIR)/liberty_$*_log.txt; exit 1; }
-
-# The 1.1 views are committed beside those of 1.0, named for the release.
-ECO_COMMITTED_VIEWS := lef _SS.lib _FF.lib
-
-.PHONY: eco-tree eco-synth eco eco-gds eco-views eco-committed-views
-eco-tree:  $(ECO_DESIGN)
-eco-synth: $(ECO_NETLIST)
-eco:       $(ECO_DB)
-eco-gds:   $(ECO_GDS)
-eco-views: $(ECO_GDS) $(ECO_VIEW_FILES) $(ECO_SPEF) $(ECO_VIEWS_DIR)/$(DESIGN)_SS.lib $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib
-
-eco-committed-views: eco-views
-	cp $(ECO_VIEWS_DIR)/$(DESIGN).lef views/$(DESIGN)_1v1.lef
-	cp $(ECO_VIEWS_DIR)/$(DESIGN)_SS.lib views/$(DESIGN)_1v1_SS.lib
-	cp $(ECO_VIEWS_DIR)/$(DESIGN)_FF.lib views/$(DESIGN)_1v1_FF.lib
-
-# The picture of release 1.1's layout, cells coloured by unit, for the
-# README.
-ECO_PICTURE := $(PICTURE_DIR)/layout_1v1.png
-
-$(ECO_PICTURE): $(ECO_DB) flow/picture.tcl
-	PICTURE_STYLE=units PICTURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def PICTURE_FILE=$@ \
-	    $(VIEW_CMD) flow/picture.tcl > $(ECO_FINAL_DIR)/picture_units_log.txt 2>&1 \
-	    || { tail -20 $(ECO_FINAL_DIR)/picture_units_log.txt; exit 1; }
-	$(PALETTE_CMD) $@ -dither None -colors 256 PNG8:$@
-	@test -s $@
-
-.PHONY: eco-picture
-eco-picture: $(ECO_PICTURE)
-
-# ----------------------------------------------------------------------
-# Duplicates probe of release 1.1
-# ----------------------------------------------------------------------
-# Not a check: figures of fall-back seed rules on the patched copy's model,
-# on three efficiency samples (run r19). About 5 minutes on 6 workers.
-.PHONY: eco-duplicates-probe
-eco-duplicates-probe: $(ECO_DESIGN)
-	python3 scripts/duplicates_probe.py $(ECO_TREE)/model 1101 2202 3303
-
-# ----------------------------------------------------------------------
-# Landing check and sign-off of release 1.1
-# ----------------------------------------------------------------------
-ECO_SIGNOFF_DIR    := $(ECO_DIR)/signoff
-ECO_SIGNOFF_FLAGS  ?= --out $(ECO_SIGNOFF_DIR)/full
-ECO_OWN_CHECKS     ?= eco-equivalence-final eco-scan-sim eco-fourstate eco-own-checks eco-frozen-check
-
-.PHONY: ci-eco eco-signoff eco-scan-sim eco-fourstate eco-own-checks
-ci-eco: $(ECO_DESIGN)
-	$(MAKE) eco-unit
-	@mkdir -p $(ECO_SIGNOFF_DIR)
-	@{ signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(ECO_SIGNOFF_DIR)/ci 2>&1; \
-	    echo $$? > $(ECO_SIGNOFF_DIR)/ci.txt.status; } | tee $(ECO_SIGNOFF_DIR)/ci.txt
-	scripts/check_verdict.sh $(ECO_SIGNOFF_DIR)/ci.txt $(ECO_SIGNOFF_DIR)/ci
-
-eco-signoff: eco-views
-	@mkdir -p $(ECO_SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS); echo $$? > $(ECO_SIGNOFF_DIR)/signoff.status
-	@status=0; $(MAKE) own-signoff-checks OWN_SIGNOFF_CHECKS="$(ECO_OWN_CHECKS)" || status=1; \
-	echo "sign-off command exit status (release 1.1) $$(cat $(ECO_SIGNOFF_DIR)/signoff.status)"; \
-	[ "$$(cat $(ECO_SIGNOFF_DIR)/signoff.status)" = 0 ] || status=1; \
-	exit $$status
-
-eco-scan-sim:
-	BUILD_DIR=$(ECO_DIR) SCAN_SIM_DIR=$(ECO_DIR)/scan-sim THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" \
-	    scripts/scan_sim.sh
-
-eco-fourstate: $(ECO_DESIGN)
-	FOURSTATE_SIM="$(FOURSTATE_SIM)" FOURSTATE_DIR=$(ECO_DIR)/fourstate FOURSTATE_DESIGN=$(ECO_DESIGN) \
-	FOURSTATE_PLUSARGS=+cases=$(ECO_TREE)/tests/cases/ scripts/fourstate.sh $(ECO_TREE)/rtl
-
-eco-own-checks:
-	BUILD_DIR=$(ECO_DIR) OWN_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan/$(DESIGN).def OWN_WORK=$(ECO_DIR)/own-checks/work \
-	    THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" python3 scripts/own_checks.py $(ECO_DIR)/own-checks/results.txt

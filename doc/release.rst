@@ -21,6 +21,14 @@ run of the sign-off command for release 1.1. Release 1.0 is described in
 section 7. The first layout of release 1.1 (runs r14 to r20) was not
 released; its figures stay in the README and ``runs/``.
 
+Each release is rebuilt from its own commit, with ``build/`` empty:
+``make signoff THREADS=8`` at c42aa3f rebuilds and signs off release 1.0
+(run r11), and at 5df3f98 rebuilds release 1.0 and then release 1.1 on
+its routed database and signs off both (run r27). The views that they
+give are listed with their checksums in sections 3 and 7.3. The later
+main line holds release 1.1's sources in its tree, without the patch and
+the ECO variant of the sign-off configuration.
+
 1 Delivered
 ===========
 

@@ -6,10 +6,10 @@
 # ----------------------------------------------------------------------
 # Change list
 # ----------------------------------------------------------------------
-# Endpoints of these units, and those whose cones reach into them, are
-# compared and patched. Every cell and net that the ECO adds but the new
-# registers and clock gates carries the prefix.
-set eco_units  {u_peak_finder u_track_output}
+# Endpoints of the changed units (ECO_UNITS), and those whose cones reach
+# into them, are compared and patched. Every cell and net that the ECO adds
+# but the new registers and clock gates carries the prefix.
+set eco_units  $::env(ECO_UNITS)
 set eco_prefix eco_
 
 # ----------------------------------------------------------------------

@@ -3,17 +3,17 @@
 # Sign-off configuration of the Tubeworm-KF engine
 # ----------------------------------------------------------------------
 
-# Release 1.0 is the base variant. Release 1.1, the seed-centre ECO on
-# its routed database, is the variant eco (-D variant=eco -D tag=-eco).
-include = ["signoff/tubeworm_kf.limits.toml", "signoff/tubeworm_kf_$variant.toml"]
-name    = "tubeworm_kf$tag"
+include = ["signoff/tubeworm_kf.limits.toml"]
+name    = "tubeworm_kf"
+design  = "design.json"
 
 # The AXI clock is divided from clk outside the block, edge-aligned
 related_clocks = [["clk", "axi_clk"]]
 
-[vars]
-variant = "base"
-tag     = ""
+[files]
+synth = "build/synth/tubeworm_kf.v"
+def   = "build/final/tubeworm_kf.def"
+gds   = "build/final/tubeworm_kf.gds"
 
 # ======================================================================
 # Modes
@@ -143,7 +143,7 @@ load_ff = 10
 # ======================================================================
 
 # The bench's sustained workload gives the activity: the command takes the
-# run named for it, which release 1.1 gives its own cases. The supplies are
+# run named for it. The supplies are
 # fed at the bumps: a checkerboard of 35 um pitch, each rail's bumps about
 # 50 um apart, feeding the M9 straps of their rail under a 16 um pad at
 # points 4 um apart.
@@ -312,3 +312,42 @@ sources.VSS = [
     ["M9", 153.432, 115.385],
     ["M9", 153.432, 119.385],
 ]
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# The LEF and both timing models are committed (make committed-views)
+# and must equal the ones built from the layout that the run judges.
+[[rebuilt]]
+committed = "views/tubeworm_kf.lef"
+built     = "build/views/tubeworm_kf.lef"
+
+[[rebuilt]]
+committed = "views/tubeworm_kf_SS.lib"
+built     = "build/views/tubeworm_kf_SS.lib"
+
+[[rebuilt]]
+committed = "views/tubeworm_kf_FF.lib"
+built     = "build/views/tubeworm_kf_FF.lib"
+
+# ======================================================================
+# Goals
+# ======================================================================
+
+# Single-track events of the workload's kind that converge
+[[goal]]
+figure = "bench_converged_pct"
+min    = 80
+
+# Events with two records equal but for the entry field: none, since each
+# record of an event is sent once
+[[goal]]
+figure = "bench_duplicate_events"
+max    = 0
+
+# Workload power at TT, with the clock gates of release 2.0 (release 1.1:
+# 35.80 mW)
+[[goal]]
+figure = "power_mw"
+max    = 30.0

@@ -14,10 +14,10 @@ with five SRAM macros.
 The picture shows the final layout of release 1.1 with its routing hidden,
 the standard cells coloured by unit (the ECO's new cells with their unit),
 the five SRAM macros outlined and labelled, and the pins on the north,
-south and west edges (`make eco-picture`). The peak finder's cells lie
+south and west edges (`make eco-picture` at 5df3f98). The peak finder's cells lie
 in its release 1.0 region by Hough banks 0 and 1, and the track output's
 along the south edge. Release 1.0's layout is `runs/layout.png` (`make
-final-picture`), and its routed picture `runs/layout_routed.png`.
+final-picture` at c42aa3f), and its routed picture `runs/layout_routed.png`.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
@@ -26,13 +26,24 @@ in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
 
 ## Status
 
-Release 1.1 is a functional ECO of release 1.0, laid out on its routed
-database. It changes two units: the peak finder follows each plateau one
-run a row and seeds its first peak at the middle of the rows and runs it
-followed (specification, section 8.1), and the track output sends each
-record of an event once (section 12.1). Its sources are a patch,
-`eco/seed_centre.patch`, that make applies to a copy of the tree, and its
-sign-off is the variant `eco` of `signoff/tubeworm_kf.toml`.
+The main line holds release 2.0, which is release 1.1's function with
+clock gates added in the RTL to cut the workload's power to at most
+30.0 mW, laid out anew from its own netlist. It changes nothing at the
+ports. Release 1.1's sources were folded into the tree from its patch, so
+the peak finder seeds at the middle of a plateau's rows and runs
+(specification, section 8.1) and the track output sends each record of an
+event once (section 12.1). The bench and its cases are release 1.1's.
+Release 2.0 is not signed off yet; its state is given under known
+weaknesses.
+
+Releases 1.0 and 1.1 are built from their own commits. `git checkout
+c42aa3f && make signoff THREADS=8` rebuilds and signs off release 1.0
+(run r11), and `git checkout 5df3f98 && make signoff THREADS=8` rebuilds
+release 1.0 and then release 1.1 as an ECO on its routed database, and
+signs off both (run r27, about 80 minutes). The checksums of their views
+are in [doc/release.rst](doc/release.rst). The ECO stage of release 1.1
+stays in the flow (`make eco`), with the routed database of the main
+line as its base; no ECO of release 2.0 exists yet.
 
 Release 1.1 is commit 5df3f98, and it is signed off on the committed
 tree. From a clean checkout of that commit (run r27,
@@ -225,12 +236,10 @@ just built.
 | SPEF | `build/views/tubeworm_kf.spef` | no |
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
 
-`make eco-views` builds the views of release 1.1 under `build/eco/views/`,
-with the same names. Its LEF and timing models are committed as
-`views/tubeworm_kf_1v1.lef`, `views/tubeworm_kf_1v1_SS.lib` and
-`views/tubeworm_kf_1v1_FF.lib` (`make eco-committed-views`), and every
-sign-off run of release 1.1 holds them to the built ones. The 1.1 LEF
-equals the 1.0 LEF byte for byte.
+The committed views are release 1.0's until release 2.0's are built and
+signed off. Release 1.1's LEF and timing models are committed at 5df3f98
+as `views/tubeworm_kf_1v1.lef`, `views/tubeworm_kf_1v1_SS.lib` and
+`views/tubeworm_kf_1v1_FF.lib`.
 
 ## RTL freeze
 
@@ -246,19 +255,17 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through global placement, the equivalence proof, early sign-off and the floorplan check |
+| `make ci` | the test command: the flow through global placement with its floorplan check, the equivalence proof, early sign-off, the lock, bench, coverage and mutants, and the unit benches |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make views` | the whole flow to GDS and the hand-off views |
-| `make signoff` | for release 1.0 and then release 1.1: the views, the whole sign-off run, and then the own checks: final netlist equivalence, scan shift, four-state run, layout and drop |
-| `make eco-tree` | the patched copy of release 1.1's sources under `build/eco/tree` |
-| `make eco-trial` | the peak finder of both releases synthesized alone |
-| `make eco eco-views` | synthesis of the patched RTL, the ECO stage on release 1.0's final database, and the 1.1 views |
-| `make eco-signoff` | the 1.1 views, the sign-off run of the variant `eco` and the 1.1 own checks |
-| `make eco-equivalence-final` | the own proof of the 1.1 final netlist, in two steps (`make test-eco-equivalence-final` sees it refuse a changed gate) |
+| `make signoff` | the views, the whole sign-off run, and then the own checks: final netlist equivalence, scan shift, four-state run, layout and drop |
+| `make unit` | the unit benches (`make unit-mutants`: the record filter's mutants) |
+| `make test-equivalence-final` | the final proof must refuse a netlist with one changed gate |
+| `make eco ECO_NETLIST=... ECO_UNITS=...` | a functional ECO of the named units on the routed database |
 | `make supply-trial` | the chip grid trial of supply access through the abstract (run r13) |
 | `make readback` | the hand-off views read back as the chip reads them |
-| `make final-picture` | the two layout pictures of release 1.0 in `runs/` |
-| `make eco-picture` | the picture of release 1.1's layout in `runs/` |
+| `make final-picture` | the two layout pictures in `runs/` |
+| `make duplicates-probe` | figures of fall-back seed rules on the model (run r19) |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 `build/` holds every product and is never committed.
