@@ -149,6 +149,17 @@ def main(results):
         for line in lines:
             stream.write("{:<22} {:<10} {:<28} {:<5} {}\n".format(*line))
     print(results.read_text(), end="")
+
+    # Gated share by unit, for the record
+    layout_log = WORK / "own_layout.log"
+    gating = [line.split("\t")[1:] for line in layout_log.read_text().splitlines()
+              if line.startswith("gating\t")] if layout_log.is_file() else []
+    with open(results.parent / "gating_by_unit.txt", "w") as stream:
+        stream.write("{:<20} {:>7} {:>7} {:>7}\n".format("unit", "gated", "flops", "share"))
+        for row in gating:
+            stream.write("{:<20} {:>7} {:>7} {:>7}\n".format(*row))
+    print(f"gated flops by unit: {results.parent / 'gating_by_unit.txt'}")
+
     failed = sum(line[3] != "PASS" for line in lines)
     print(f"own checks: {len(lines) - failed} passed, {failed} failed")
     return 1 if failed else 0

@@ -73,6 +73,22 @@ set share [expr {$flops ? double($gated) / $flops : 0.0}]
 result candidate_file_gating [format "%.1f%%" [expr {100 * $share}]] [format ">= %.0f%%" [expr {100 * $gating_limit}]] \
     [expr {$flops > 0 && $share >= $gating_limit}] "$gated of $flops flops behind a clock gate"
 
+# Gated share of every unit's flops, for the record
+set unit_flops [dict create]
+set unit_gated [dict create]
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    set unit [lindex [split [$inst getName] .] 0]
+    if {![string match u_* $unit]} { set unit top }
+    dict incr unit_flops $unit
+    dict incr unit_gated $unit [behind_gate [[$inst findITerm CLK] getNet]]
+}
+foreach unit [lsort [dict keys $unit_flops]] {
+    set flops [dict get $unit_flops $unit]
+    set gated [dict get $unit_gated $unit]
+    puts [format "gating\t%s\t%d\t%d\t%.1f%%" $unit $gated $flops [expr {100.0 * $gated / $flops}]]
+}
+
 # ----------------------------------------------------------------------
 # Readout bus depth
 # ----------------------------------------------------------------------
