@@ -138,6 +138,29 @@ module kalman_lane #(
   end
 
   // ====================================================================
+  // Stage clocks
+  // ====================================================================
+
+  // Stage k captures the step that stage k-1 holds, so its gate opens on
+  // valid_q[k-1]. Stage 1 captures port 0's read data, and issue decodes
+  // that data, so its gate opens on the read enable and its registers keep
+  // issue as their load condition. Each gate is also open during reset.
+  logic [17:1] stage_enable;
+  logic [17:1] stage_clk;
+
+  assign stage_enable[1]    = rd0_en || reset;
+  assign stage_enable[17:2] = valid_q | {16{reset}};
+
+  for (genvar k = 1; k <= 17; k++) begin : g_stage
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[k])
+    );
+  end
+
+  // ====================================================================
   // Stage 0: entry fields and layer lookup
   // ====================================================================
 
@@ -193,23 +216,25 @@ module kalman_lane #(
   logic [7:0][5:0]    s1_straw;
   logic [3:0]         s1_count;
 
-  always_ff @(posedge clk) begin
-    s1_entry      <= slot_q;
-    s1_layer      <= s0_layer;
-    s1_miss       <= s0_miss;
-    s1_chi        <= s0_chi;
-    s1_x          <= s0_x;
-    s1_t          <= s0_t;
-    s1_cxt        <= s0_cxt;
-    s1_ctt        <= s0_ctt;
-    s1_cxx        <= s0_cxx;
-    s1_z          <= z_table[s0_layer];
-    s1_z_previous <= z_previous_table[s0_layer];
-    s1_stagger    <= stagger_table[s0_layer];
-    s1_r          <= r_table[s0_layer];
-    s1_gate       <= gate_table[s0_layer];
-    s1_straw      <= straw_table[s0_layer];
-    s1_count      <= count_table[s0_layer];
+  always_ff @(posedge stage_clk[1]) begin
+    if (issue) begin
+      s1_entry      <= slot_q;
+      s1_layer      <= s0_layer;
+      s1_miss       <= s0_miss;
+      s1_chi        <= s0_chi;
+      s1_x          <= s0_x;
+      s1_t          <= s0_t;
+      s1_cxt        <= s0_cxt;
+      s1_ctt        <= s0_ctt;
+      s1_cxx        <= s0_cxx;
+      s1_z          <= z_table[s0_layer];
+      s1_z_previous <= z_previous_table[s0_layer];
+      s1_stagger    <= stagger_table[s0_layer];
+      s1_r          <= r_table[s0_layer];
+      s1_gate       <= gate_table[s0_layer];
+      s1_straw      <= straw_table[s0_layer];
+      s1_count      <= count_table[s0_layer];
+    end
   end
 
   // ====================================================================
@@ -233,7 +258,7 @@ module kalman_lane #(
   logic [7:0][5:0]    s2_straw;
   logic [7:0]         s2_slot_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     s2_entry     <= s1_entry;
     s2_layer     <= s1_layer;
     s2_miss      <= s1_miss;
@@ -278,7 +303,7 @@ module kalman_lane #(
   logic [7:0][5:0]    s3_straw;
   logic [7:0]         s3_slot_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     s3_entry      <= s2_entry;
     s3_layer      <= s2_layer;
     s3_miss       <= s2_miss;
@@ -297,27 +322,33 @@ module kalman_lane #(
   end
 
   lane_multiplier #(.AW(16), .BW(17), .CW(24), .RW(34)) u_mul_xp (
-    .clk    (clk),
-    .a      (s2_t),
-    .b      (s2_dz),
-    .addend ({s3_x, 8'h80}),
-    .result (xp_sum)
+    .clk         (clk),
+    .enable      (stage_enable[3]),
+    .test_enable (scan_en),
+    .a           (s2_t),
+    .b           (s2_dz),
+    .addend      ({s3_x, 8'h80}),
+    .result      (xp_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(17), .CW(24), .RW(34)) u_mul_cxtp (
-    .clk    (clk),
-    .a      (s2_ctt),
-    .b      (s2_dz),
-    .addend ({s3_cxt, 8'h80}),
-    .result (cxtp_sum)
+    .clk         (clk),
+    .enable      (stage_enable[3]),
+    .test_enable (scan_en),
+    .a           (s2_ctt),
+    .b           (s2_dz),
+    .addend      ({s3_cxt, 8'h80}),
+    .result      (cxtp_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(17), .CW(26), .RW(34)) u_mul_cxx_partial (
-    .clk    (clk),
-    .a      (s2_cxt),
-    .b      (s2_dz),
-    .addend ({s3_cxx_noise, 8'h80}),
-    .result (cxx_partial_sum)
+    .clk         (clk),
+    .enable      (stage_enable[3]),
+    .test_enable (scan_en),
+    .a           (s2_cxt),
+    .b           (s2_dz),
+    .addend      ({s3_cxx_noise, 8'h80}),
+    .result      (cxx_partial_sum)
   );
 
   // ====================================================================
@@ -341,7 +372,7 @@ module kalman_lane #(
   logic [7:0][17:0]   s4_wire;
   logic [7:0]         s4_slot_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_entry       <= s3_entry;
     s4_layer       <= s3_layer;
     s4_miss        <= s3_miss;
@@ -372,12 +403,15 @@ module kalman_lane #(
   logic       slot_found;
 
   nearest_slot u_nearest_slot (
-    .clk           (clk),
-    .position      (s4_xp),
-    .wire_position (s4_wire),
-    .slot_valid    (s4_slot_valid),
-    .choice        (slot_choice),
-    .found         (slot_found)
+    .clk             (clk),
+    .distance_enable (stage_enable[5]),
+    .compare_enable  (stage_enable[6]),
+    .test_enable     (scan_en),
+    .position        (s4_xp),
+    .wire_position   (s4_wire),
+    .slot_valid      (s4_slot_valid),
+    .choice          (slot_choice),
+    .found           (slot_found)
   );
 
   logic [4:0]         s5_entry;
@@ -394,7 +428,7 @@ module kalman_lane #(
   logic [11:0]        s5_gate;
   logic [7:0][5:0]    s5_straw;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     s5_entry       <= s4_entry;
     s5_layer       <= s4_layer;
     s5_miss        <= s4_miss;
@@ -411,11 +445,13 @@ module kalman_lane #(
   end
 
   lane_multiplier #(.AW(16), .BW(17), .CW(34), .RW(36)) u_mul_cxxp (
-    .clk    (clk),
-    .a      (s4_cxtp),
-    .b      (s4_dz),
-    .addend ({s5_cxx_partial, 8'h80}),
-    .result (cxxp_sum)
+    .clk         (clk),
+    .enable      (stage_enable[5]),
+    .test_enable (scan_en),
+    .a           (s4_cxtp),
+    .b           (s4_dz),
+    .addend      ({s5_cxx_partial, 8'h80}),
+    .result      (cxxp_sum)
   );
 
   logic [4:0]         s6_entry;
@@ -432,7 +468,7 @@ module kalman_lane #(
   logic [11:0]        s6_gate;
   logic [7:0][5:0]    s6_straw;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     s6_entry   <= s5_entry;
     s6_layer   <= s5_layer;
     s6_miss    <= s5_miss;
@@ -483,7 +519,7 @@ module kalman_lane #(
   logic signed [15:0] s7_stagger;
   logic [11:0]        s7_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     s7_entry    <= s6_entry;
     s7_layer    <= s6_layer;
     s7_miss     <= s6_miss;
@@ -520,10 +556,13 @@ module kalman_lane #(
   logic [3:0]  exponent;
 
   lane_reciprocal u_reciprocal (
-    .clk      (clk),
-    .variance (s7_variance),
-    .rinv     (rinv),
-    .exponent (exponent)
+    .clk              (clk),
+    .normalize_enable (stage_enable[8]),
+    .lookup_enable    (stage_enable[9]),
+    .test_enable      (scan_en),
+    .variance         (s7_variance),
+    .rinv             (rinv),
+    .exponent         (exponent)
   );
 
   logic [4:0]         s8_entry;
@@ -539,7 +578,7 @@ module kalman_lane #(
   logic signed [15:0] s8_cttp;
   logic [11:0]        s8_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     s8_entry <= s7_entry;
     s8_layer <= s7_layer;
     s8_miss  <= s7_miss;
@@ -567,7 +606,7 @@ module kalman_lane #(
   logic signed [15:0] s9_cttp;
   logic [11:0]        s9_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     s9_entry       <= s8_entry;
     s9_layer       <= s8_layer;
     s9_miss        <= s8_miss;
@@ -603,7 +642,7 @@ module kalman_lane #(
   logic signed [15:0] s10_cttp;
   logic [11:0]        s10_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     s10_entry     <= s9_entry;
     s10_layer     <= s9_layer;
     s10_miss      <= s9_miss;
@@ -650,7 +689,7 @@ module kalman_lane #(
   logic signed [15:0] s11_cttp;
   logic [11:0]        s11_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[11]) begin
     s11_entry     <= s10_entry;
     s11_layer     <= s10_layer;
     s11_miss      <= s10_miss;
@@ -669,35 +708,43 @@ module kalman_lane #(
   end
 
   lane_multiplier #(.AW(16), .BW(17), .CW(16), .RW(32)) u_mul_k0 (
-    .clk    (clk),
-    .a      (s10_cxxp),
-    .b      (rinv_signed),
-    .addend ({2'b00, s11_half_unit}),
-    .result (k0_sum)
+    .clk         (clk),
+    .enable      (stage_enable[11]),
+    .test_enable (scan_en),
+    .a           (s10_cxxp),
+    .b           (rinv_signed),
+    .addend      ({2'b00, s11_half_unit}),
+    .result      (k0_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(17), .CW(16), .RW(32)) u_mul_k1 (
-    .clk    (clk),
-    .a      (s10_cxtp),
-    .b      (rinv_signed),
-    .addend ({2'b00, s11_half_unit}),
-    .result (k1_sum)
+    .clk         (clk),
+    .enable      (stage_enable[11]),
+    .test_enable (scan_en),
+    .a           (s10_cxtp),
+    .b           (rinv_signed),
+    .addend      ({2'b00, s11_half_unit}),
+    .result      (k1_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(17), .CW(16), .RW(32)) u_mul_u_plus (
-    .clk    (clk),
-    .a      (s10_res_plus),
-    .b      (rinv_signed),
-    .addend ({2'b00, s11_half_unit}),
-    .result (u_plus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[11]),
+    .test_enable (scan_en),
+    .a           (s10_res_plus),
+    .b           (rinv_signed),
+    .addend      ({2'b00, s11_half_unit}),
+    .result      (u_plus_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(17), .CW(16), .RW(32)) u_mul_u_minus (
-    .clk    (clk),
-    .a      (s10_res_minus),
-    .b      (rinv_signed),
-    .addend ({2'b00, s11_half_unit}),
-    .result (u_minus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[11]),
+    .test_enable (scan_en),
+    .a           (s10_res_minus),
+    .b           (rinv_signed),
+    .addend      ({2'b00, s11_half_unit}),
+    .result      (u_minus_sum)
   );
 
   logic [4:0]         s12_entry;
@@ -719,7 +766,7 @@ module kalman_lane #(
   logic signed [15:0] s12_cttp;
   logic [11:0]        s12_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[12]) begin
     s12_entry       <= s11_entry;
     s12_layer       <= s11_layer;
     s12_miss        <= s11_miss;
@@ -759,7 +806,7 @@ module kalman_lane #(
   logic signed [15:0] s13_cttp;
   logic [11:0]        s13_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[13]) begin
     s13_entry     <= s12_entry;
     s13_layer     <= s12_layer;
     s13_miss      <= s12_miss;
@@ -807,7 +854,7 @@ module kalman_lane #(
   logic signed [15:0] s14_cttp;
   logic [11:0]        s14_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[14]) begin
     s14_entry <= s13_entry;
     s14_layer <= s13_layer;
     s14_miss  <= s13_miss;
@@ -822,75 +869,93 @@ module kalman_lane #(
   end
 
   lane_multiplier #(.AW(16), .BW(16), .CW(31), .RW(33), .SUBTRACT(1'b1)) u_mul_cxxu (
-    .clk    (clk),
-    .a      (s13_k0),
-    .b      (s13_cxxp),
-    .addend ({s14_cxxp, 15'h3fff}),
-    .result (cxxu_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_k0),
+    .b           (s13_cxxp),
+    .addend      ({s14_cxxp, 15'h3fff}),
+    .result      (cxxu_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(31), .RW(33), .SUBTRACT(1'b1)) u_mul_cxtu (
-    .clk    (clk),
-    .a      (s13_k0),
-    .b      (s13_cxtp),
-    .addend ({s14_cxtp, 15'h3fff}),
-    .result (cxtu_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_k0),
+    .b           (s13_cxtp),
+    .addend      ({s14_cxtp, 15'h3fff}),
+    .result      (cxtu_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(31), .RW(33), .SUBTRACT(1'b1)) u_mul_cttu (
-    .clk    (clk),
-    .a      (s13_k1),
-    .b      (s13_cxtp),
-    .addend ({s14_cttp, 15'h3fff}),
-    .result (cttu_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_k1),
+    .b           (s13_cxtp),
+    .addend      ({s14_cttp, 15'h3fff}),
+    .result      (cttu_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(31), .RW(33)) u_mul_x_plus (
-    .clk    (clk),
-    .a      (s13_k0),
-    .b      (s13_res_plus),
-    .addend ({s14_xp, 15'h4000}),
-    .result (x_plus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_k0),
+    .b           (s13_res_plus),
+    .addend      ({s14_xp, 15'h4000}),
+    .result      (x_plus_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(31), .RW(33)) u_mul_x_minus (
-    .clk    (clk),
-    .a      (s13_k0),
-    .b      (s13_res_minus),
-    .addend ({s14_xp, 15'h4000}),
-    .result (x_minus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_k0),
+    .b           (s13_res_minus),
+    .addend      ({s14_xp, 15'h4000}),
+    .result      (x_minus_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(31), .RW(33)) u_mul_t_plus (
-    .clk    (clk),
-    .a      (s13_k1),
-    .b      (s13_res_plus),
-    .addend ({s14_t, 15'h4000}),
-    .result (t_plus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_k1),
+    .b           (s13_res_plus),
+    .addend      ({s14_t, 15'h4000}),
+    .result      (t_plus_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(31), .RW(33)) u_mul_t_minus (
-    .clk    (clk),
-    .a      (s13_k1),
-    .b      (s13_res_minus),
-    .addend ({s14_t, 15'h4000}),
-    .result (t_minus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_k1),
+    .b           (s13_res_minus),
+    .addend      ({s14_t, 15'h4000}),
+    .result      (t_minus_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(12), .RW(32)) u_mul_dchi_plus (
-    .clk    (clk),
-    .a      (s13_u_plus),
-    .b      (s13_res_plus),
-    .addend (12'sd1024),
-    .result (dchi_plus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_u_plus),
+    .b           (s13_res_plus),
+    .addend      (12'sd1024),
+    .result      (dchi_plus_sum)
   );
 
   lane_multiplier #(.AW(16), .BW(16), .CW(12), .RW(32)) u_mul_dchi_minus (
-    .clk    (clk),
-    .a      (s13_u_minus),
-    .b      (s13_res_minus),
-    .addend (12'sd1024),
-    .result (dchi_minus_sum)
+    .clk         (clk),
+    .enable      (stage_enable[14]),
+    .test_enable (scan_en),
+    .a           (s13_u_minus),
+    .b           (s13_res_minus),
+    .addend      (12'sd1024),
+    .result      (dchi_minus_sum)
   );
 
   // The increment res * u is never negative, since u carries the sign of
@@ -916,7 +981,7 @@ module kalman_lane #(
   logic signed [15:0] s15_cttp;
   logic [11:0]        s15_gate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[15]) begin
     s15_entry      <= s14_entry;
     s15_layer      <= s14_layer;
     s15_miss       <= s14_miss;
@@ -976,7 +1041,7 @@ module kalman_lane #(
   logic signed [15:0] s16_t;
   logic signed [15:0] s16_cttp;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[16]) begin
     s16_entry       <= s15_entry;
     s16_layer_next  <= s15_layer + 5'd1;
     s16_last        <= s15_layer == 5'd23;
@@ -1030,7 +1095,7 @@ module kalman_lane #(
   logic         s17_kill;
   logic [101:0] s17_fork_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[17]) begin
     wr0_addr      <= s16_entry;
     s17_fork_data <= take_plus ? minus_record : plus_record;
     if (take_plus) begin

@@ -11,6 +11,8 @@ module lane_multiplier #(
   parameter bit SUBTRACT = 1'b0
 ) (
   input  logic                 clk,
+  input  logic                 enable,
+  input  logic                 test_enable,
   input  logic signed [AW-1:0] a,
   input  logic signed [BW-1:0] b,
   input  logic signed [CW-1:0] addend,
@@ -23,7 +25,16 @@ module lane_multiplier #(
   logic signed [AW+8:0]    low_q;
 
   // partial products
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     high_q <= a * $signed(b[BW-1:8]);
     low_q  <= a * $signed({1'b0, b[7:0]});
   end

@@ -5,6 +5,9 @@
 
 module lane_reciprocal (
   input  logic        clk,
+  input  logic        normalize_enable,
+  input  logic        lookup_enable,
+  input  logic        test_enable,
   input  logic [14:0] variance,
   output logic [15:0] rinv,
   output logic [3:0]  exponent
@@ -34,11 +37,19 @@ module lane_reciprocal (
     end
   end
 
+  logic       normalize_clk;
   logic [5:0] segment_q;
   logic [7:0] offset_q;
   logic [3:0] exponent_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_normalize (
+    .clk         (clk),
+    .enable      (normalize_enable),
+    .test_enable (test_enable),
+    .gclk        (normalize_clk)
+  );
+
+  always_ff @(posedge normalize_clk) begin
     segment_q  <= mantissa[13:8];
     offset_q   <= mantissa[7:0];
     exponent_q <= 4'd14 - leading_zeros;
@@ -54,11 +65,19 @@ module lane_reciprocal (
     .slope   (slope)
   );
 
+  logic        lookup_clk;
   logic [15:0] base_q;
   logic [8:0]  slope_q;
   logic [7:0]  offset_q2;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_lookup (
+    .clk         (clk),
+    .enable      (lookup_enable),
+    .test_enable (test_enable),
+    .gclk        (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     base_q    <= base;
     slope_q   <= slope;
     offset_q2 <= offset_q;

@@ -5,6 +5,9 @@
 
 module nearest_slot (
   input  logic                    clk,
+  input  logic                    distance_enable,
+  input  logic                    compare_enable,
+  input  logic                    test_enable,
   input  logic signed [15:0]      position,
   input  logic [7:0][17:0]        wire_position,
   input  logic [7:0]              slot_valid,
@@ -13,10 +16,18 @@ module nearest_slot (
 );
 
   // distances
+  logic             distance_clk;
   logic [7:0][16:0] distance_q;
   logic [7:0]       slot_valid_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_distance (
+    .clk         (clk),
+    .enable      (distance_enable),
+    .test_enable (test_enable),
+    .gclk        (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk) begin
     for (int i = 0; i < 8; i++) begin
       logic signed [18:0] above;
       logic signed [18:0] below;
@@ -35,10 +46,18 @@ module nearest_slot (
     return i * 7 - i * (i - 1) / 2 + j - i - 1;
   endfunction
 
+  logic        compare_clk;
   logic [27:0] beats_q;
   logic [7:0]  slot_valid_q2;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_compare (
+    .clk         (clk),
+    .enable      (compare_enable),
+    .test_enable (test_enable),
+    .gclk        (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     for (int i = 0; i < 8; i++) begin
       for (int j = i + 1; j < 8; j++) begin
         beats_q[pair(i, j)] <= slot_valid_q[i] && (!slot_valid_q[j] || distance_q[i] <= distance_q[j]);

@@ -80,6 +80,7 @@ module lane_fit_tb;
   kalman_lane #(.E(E)) u_lane (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (1'b0),
     .fit_start     (fit_start),
     .fit_done      (fit_done),
     .lane_idle     (lane_idle),

@@ -23,10 +23,13 @@ module lane_tables_tb;
   logic [15:0]        sec;
 
   lane_reciprocal u_reciprocal (
-    .clk      (clk),
-    .variance (variance),
-    .rinv     (rinv),
-    .exponent (exponent)
+    .clk              (clk),
+    .normalize_enable (1'b1),
+    .lookup_enable    (1'b1),
+    .test_enable      (1'b0),
+    .variance         (variance),
+    .rinv             (rinv),
+    .exponent         (exponent)
   );
 
   angle_table u_angle_table (
