@@ -49,12 +49,12 @@ module axi_core #(
   // ====================================================================
 
   // The request fields are stable from before the toggle until the
-  // acknowledge, so a free-running copy on the core clock holds them by
-  // the time the toggle is seen.
+  // acknowledge, so the copy loads them in the cycle that sees the toggle.
   logic         request_q;
   logic         write_q;
   logic [11:2]  addr_q;
   logic [31:0]  wdata_q;
+  logic         request_clk;
 
   // The toggle pair and everything in flight belong to the AXI reset
   always_ff @(posedge clk) begin
@@ -65,7 +65,15 @@ module axi_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The toggle comes straight from a flop of the AXI slave
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_toggle != request_q || reset),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     write_q <= request_write;
     addr_q  <= request_addr;
     wdata_q <= request_wdata;
@@ -83,6 +91,7 @@ module axi_core #(
   logic        is_cand_q;
   logic        is_radius_q;
   logic [31:0] read_data_q;
+  logic        decode_clk;
 
   assign byte_addr = {addr_q, 2'b00};
   assign reg_addr  = addr_q[8:2];
@@ -98,7 +107,14 @@ module axi_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_decode (
+    .clk         (clk),
+    .enable      (request_q != decoded_q || reset),
+    .test_enable (scan_en),
+    .gclk        (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     is_ctrl_q     <= byte_addr == 12'h000;
     is_register_q <= byte_addr <= 12'h008
                      || (byte_addr >= 12'h010 && byte_addr <= 12'h024)
@@ -127,6 +143,7 @@ module axi_core #(
   logic start_radius_read;
   logic start_cand_read;
   logic single;
+  logic open_q;
 
   // Nothing is committed while either reset is asserted. During the core
   // reset a pending access is still answered, with SLVERR.
@@ -145,6 +162,27 @@ module axi_core #(
   assign start_cand_read   = answer && core_running && !write_q && is_cand_q;
   assign single            = answer && !start_radius_read && !start_cand_read;
 
+  // Every commit, table access and response falls in a cycle with an
+  // access open, so the registers below load only then.
+  logic commit_clk;
+  logic response_clk;
+
+  assign open_q = decoded_q != ack_q;
+
+  clock_gate u_gate_commit (
+    .clk         (clk),
+    .enable      (open_q || reset),
+    .test_enable (scan_en),
+    .gclk        (commit_clk)
+  );
+
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (open_q || reset || axi_reset),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
   // ====================================================================
   // Radius table staging and access
   // ====================================================================
@@ -153,7 +191,7 @@ module axi_core #(
   logic        radius_wait1_q;
   logic        radius_wait2_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge commit_clk) begin
     if (reset) begin
       staging_q <= '0;
     end else if (answer && write_q && write_ok && is_radius_q && !addr_q[2]) begin
@@ -164,8 +202,11 @@ module axi_core #(
   // A committed table write must still reach the SRAM if a reset
   // follows at once, so these pulses are cleared by their own input.
   always_ff @(posedge clk) begin
-    radius_cfg_we    <= answer && core_running && write_q && write_ok && is_radius_q && addr_q[2];
-    radius_cfg_re    <= start_radius_read;
+    radius_cfg_we <= answer && core_running && write_q && write_ok && is_radius_q && addr_q[2];
+    radius_cfg_re <= start_radius_read;
+  end
+
+  always_ff @(posedge commit_clk) begin
     radius_cfg_addr  <= addr_q[10:3];
     radius_cfg_wdata <= {wdata_q, staging_q};
   end
@@ -194,7 +235,7 @@ module axi_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge commit_clk) begin
     if (start_cand_read) begin
       cand_read_entry <= addr_q[8:4];
     end
@@ -226,24 +267,31 @@ module axi_core #(
 
   always_ff @(posedge clk) begin
     if (axi_reset) begin
-      ack_q          <= 1'b0;
-      busy_q         <= 1'b0;
+      ack_q  <= 1'b0;
+      busy_q <= 1'b0;
+    end else if (single) begin
+      ack_q <= !ack_q;
+    end else if (start_radius_read || start_cand_read) begin
+      busy_q <= 1'b1;
+    end else if (abandon || (busy_q && (radius_done || cand_done))) begin
+      ack_q  <= !ack_q;
+      busy_q <= 1'b0;
+    end
+  end
+
+  // A table or candidate read is never abandoned or done in the cycle
+  // that starts it, so its start needs no branch here.
+  always_ff @(posedge response_clk) begin
+    if (axi_reset) begin
       response_error <= 1'b0;
       response_rdata <= '0;
     end else if (single) begin
-      ack_q          <= !ack_q;
       response_error <= !core_running || !(write_q ? write_ok : read_ok);
       response_rdata <= (core_running && !write_q && read_ok) ? read_data_q : '0;
-    end else if (start_radius_read || start_cand_read) begin
-      busy_q <= 1'b1;
     end else if (abandon) begin
-      ack_q          <= !ack_q;
-      busy_q         <= 1'b0;
       response_error <= 1'b1;
       response_rdata <= '0;
     end else if (busy_q && (radius_done || cand_done)) begin
-      ack_q          <= !ack_q;
-      busy_q         <= 1'b0;
       response_error <= 1'b0;
       response_rdata <= radius_done ? radius_half : cand_word;
     end

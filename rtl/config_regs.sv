@@ -66,25 +66,19 @@ module config_regs #(
   localparam logic [8:2] LAYERS_A = 7'h40;
 
   // ====================================================================
-  // Control and fit parameters
+  // Control
   // ====================================================================
 
+  // run, thresh and max_miss hold 8 flops in three registers, too few
+  // for a gate each, so they stay on the free clock.
   always_ff @(posedge clk) begin
     if (reset) begin
       run      <= 1'b0;
-      qxx      <= '0;
-      qtt      <= '0;
-      c0xx     <= '0;
-      c0tt     <= '0;
       thresh   <= 4'd8;
       max_miss <= 3'd2;
     end else if (reg_write) begin
       case (reg_addr)
         CTRL:     run      <= reg_wdata[0];
-        QXX:      qxx      <= reg_wdata[15:0];
-        QTT:      qtt      <= reg_wdata[15:0];
-        C0XX:     c0xx     <= reg_wdata[15:0];
-        C0TT:     c0tt     <= reg_wdata[15:0];
         THRESH:   thresh   <= reg_wdata[3:0];
         MAX_MISS: max_miss <= reg_wdata[2:0];
         default: ;
@@ -93,22 +87,134 @@ module config_regs #(
   end
 
   // ====================================================================
+  // Fit parameters
+  // ====================================================================
+
+  // Each register has its own gate, open for its write and for the reset
+  logic write_qxx;
+  logic write_qtt;
+  logic write_c0xx;
+  logic write_c0tt;
+  logic qxx_clk;
+  logic qtt_clk;
+  logic c0xx_clk;
+  logic c0tt_clk;
+
+  assign write_qxx  = reg_write && reg_addr == QXX;
+  assign write_qtt  = reg_write && reg_addr == QTT;
+  assign write_c0xx = reg_write && reg_addr == C0XX;
+  assign write_c0tt = reg_write && reg_addr == C0TT;
+
+  clock_gate u_gate_qxx (
+    .clk         (clk),
+    .enable      (write_qxx || reset),
+    .test_enable (scan_en),
+    .gclk        (qxx_clk)
+  );
+
+  clock_gate u_gate_qtt (
+    .clk         (clk),
+    .enable      (write_qtt || reset),
+    .test_enable (scan_en),
+    .gclk        (qtt_clk)
+  );
+
+  clock_gate u_gate_c0xx (
+    .clk         (clk),
+    .enable      (write_c0xx || reset),
+    .test_enable (scan_en),
+    .gclk        (c0xx_clk)
+  );
+
+  clock_gate u_gate_c0tt (
+    .clk         (clk),
+    .enable      (write_c0tt || reset),
+    .test_enable (scan_en),
+    .gclk        (c0tt_clk)
+  );
+
+  always_ff @(posedge qxx_clk) begin
+    if (reset) begin
+      qxx <= '0;
+    end else if (write_qxx) begin
+      qxx <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge qtt_clk) begin
+    if (reset) begin
+      qtt <= '0;
+    end else if (write_qtt) begin
+      qtt <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge c0xx_clk) begin
+    if (reset) begin
+      c0xx <= '0;
+    end else if (write_c0xx) begin
+      c0xx <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge c0tt_clk) begin
+    if (reset) begin
+      c0tt <= '0;
+    end else if (write_c0tt) begin
+      c0tt <= reg_wdata[15:0];
+    end
+  end
+
+  // ====================================================================
   // Layer table
   // ====================================================================
 
-  // The table has no reset
+  // one gate per table word
   for (genvar l = 0; l < LAYERS; l++) begin : g_layer
-    always_ff @(posedge clk) begin
-      if (reg_write && reg_addr == LAYERS_A + 7'(2 * l)) begin
-        layer_stagger[l] <= reg_wdata[31:16];
-        layer_z[l]       <= reg_wdata[15:0];
-      end
-      if (reg_write && reg_addr == LAYERS_A + 7'(2 * l + 1)) begin
-        layer_group[l] <= reg_wdata[29:28];
-        layer_gate[l]  <= reg_wdata[27:16];
-        layer_r[l]     <= reg_wdata[15:0];
+    logic write_a;
+    logic write_b;
+    logic word_a_clk;
+    logic word_b_clk;
+
+    assign write_a = reg_write && reg_addr == LAYERS_A + 7'(2 * l);
+    assign write_b = reg_write && reg_addr == LAYERS_A + 7'(2 * l + 1);
+
+    clock_gate u_gate_a (
+      .clk         (clk),
+      .enable      (write_a || reset),
+      .test_enable (scan_en),
+      .gclk        (word_a_clk)
+    );
+
+    clock_gate u_gate_b (
+      .clk         (clk),
+      .enable      (write_b || reset),
+      .test_enable (scan_en),
+      .gclk        (word_b_clk)
+    );
+
+    // Each row keeps its own words, since the table outputs are shared by
+    // rows on different gated clocks.
+    logic [31:0] word_a_q;
+    logic [29:0] word_b_q;
+
+    always_ff @(posedge word_a_clk) begin
+      if (write_a) begin
+        word_a_q <= reg_wdata[31:0];
       end
     end
+
+    always_ff @(posedge word_b_clk) begin
+      if (write_b) begin
+        word_b_q <= reg_wdata[29:0];
+      end
+    end
+
+    assign layer_stagger[l] = word_a_q[31:16];
+    assign layer_z[l]       = word_a_q[15:0];
+    assign layer_group[l]   = word_b_q[29:28];
+    assign layer_gate[l]    = word_b_q[27:16];
+    assign layer_r[l]       = word_b_q[15:0];
   end
 
   // ====================================================================

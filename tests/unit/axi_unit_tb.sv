@@ -28,6 +28,7 @@ module axi_unit_tb;
   logic axi_rst_n;
   logic rst_q;
   logic axi_rst_q;
+  logic scan_en = 1'b0;
 
   // Both clocks change in one statement, so that they are edge-aligned
   // without a race between their flops.
@@ -164,6 +165,7 @@ module axi_unit_tb;
   axi_core #(.E(E)) u_axi_core (
     .clk               (clk),
     .reset             (!rst_q),
+    .scan_en           (scan_en),
     .axi_reset         (!axi_rst_q),
     .request_toggle    (request_toggle),
     .request_write     (request_write),
@@ -192,6 +194,7 @@ module axi_unit_tb;
   config_regs #(.E(E)) u_config_regs (
     .clk            (clk),
     .reset          (!rst_q),
+    .scan_en        (scan_en),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
@@ -228,7 +231,7 @@ module axi_unit_tb;
   // The radius table wrapper stands in for intake's configuration port
   sram_radius_table u_radius_table (
     .clk     (clk),
-    .scan_en (1'b0),
+    .scan_en (scan_en),
     .ce      (radius_cfg_we || radius_cfg_re),
     .we      (radius_cfg_we),
     .addr    (radius_cfg_addr),
@@ -239,6 +242,7 @@ module axi_unit_tb;
   track_output #(.E(E)) u_track_output (
     .clk               (clk),
     .reset             (!rst_q),
+    .scan_en           (scan_en),
     .readout_start     (readout_start),
     .readout_event     (readout_event),
     .readout_done      (readout_done),
