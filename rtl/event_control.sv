@@ -164,11 +164,27 @@ module event_control (
   logic [4:0] queue_count;
   logic [1:0] release_scan;
   logic [1:0] release_fit;
+  logic       finish_clk;
+
+  // The event numbers and the seed queue load only at the end of a scan
+  clock_gate u_gate_finish (
+    .clk         (clk),
+    .enable      (scan_state == SCAN_FINISH || reset),
+    .test_enable (scan_en),
+    .gclk        (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    if (reset) begin
+      scan_event <= '0;
+    end else if (scan_state == SCAN_FINISH && scan_done) begin
+      scan_event <= scan_event + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_state    <= SCAN_IDLE;
-      scan_event    <= '0;
       scan_start    <= 1'b0;
       buffer_hold   <= '0;
       release_scan  <= '0;
@@ -195,7 +211,6 @@ module event_control (
             end else begin
               buffer_hold[scan_event[0]] <= 1'b1;
             end
-            scan_event <= scan_event + 8'd1;
             scan_state <= SCAN_IDLE;
           end
         end
@@ -270,16 +285,33 @@ module event_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge finish_clk) begin
     if (scan_state == SCAN_FINISH && scan_done) begin
       queue_event <= scan_event;
       queue_count <= seed_count;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (seed_state != SEED_LOAD) begin
       load_index <= '0;
     end else begin
       load_index <= load_index + 4'd1;
     end
+  end
+
+  // The file takes a seed only with seed_we, which is set by the same
+  // edges, so the seed word holds between loads.
+  logic seed_clk;
+
+  clock_gate u_gate_seed (
+    .clk         (clk),
+    .enable      (seed_state == SEED_LOAD || reset),
+    .test_enable (scan_en),
+    .gclk        (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
     seed_entry <= 5'(load_index);
     seed_data  <= {ACTIVE, 3'd0, 5'd0, 12'd0,
                    c0tt[15] ? 16'h7fff : c0tt,
@@ -326,7 +358,16 @@ module event_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fire_clk;
+
+  clock_gate u_gate_fire (
+    .clk         (clk),
+    .enable      (seed_state == SEED_FIRE || reset),
+    .test_enable (scan_en),
+    .gclk        (fire_clk)
+  );
+
+  always_ff @(posedge fire_clk) begin
     if (reset) begin
       fit_event <= '0;
     end else if (seed_state == SEED_FIRE) begin

@@ -105,6 +105,15 @@ module intake (
   logic [5:0] s2_straw;
   logic [1:0] s2_group;
   logic [7:0] s2_drift;
+  logic       s1_clk;
+
+  // accept decodes hit_valid, a port, so the gate takes ready_q alone
+  clock_gate u_gate_s1 (
+    .clk         (clk),
+    .enable      (ready_q || reset),
+    .test_enable (scan_en),
+    .gclk        (s1_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -112,6 +121,9 @@ module intake (
     end else begin
       s1_valid <= accept;
     end
+  end
+
+  always_ff @(posedge s1_clk) begin
     if (accept) begin
       s1_first  <= !in_event_q;
       s1_buffer <= target_q;
@@ -162,6 +174,42 @@ module intake (
   assign count_buffer = s2_buffer;
   assign count_layer  = s2_addr[7:3];
 
+  // From stage 2 on, the data of each stage loads with the valid flag of
+  // the stage before it and holds through bubbles. Every use of a stage's
+  // data is qualified by its own valid or store flag.
+  logic s2_clk;
+  logic s3_clk;
+  logic s4_clk;
+  logic s5_clk;
+
+  clock_gate u_gate_s2 (
+    .clk         (clk),
+    .enable      (s1_valid || reset),
+    .test_enable (scan_en),
+    .gclk        (s2_clk)
+  );
+
+  clock_gate u_gate_s3 (
+    .clk         (clk),
+    .enable      (s2_valid || reset),
+    .test_enable (scan_en),
+    .gclk        (s3_clk)
+  );
+
+  clock_gate u_gate_s4 (
+    .clk         (clk),
+    .enable      (s3_valid || reset),
+    .test_enable (scan_en),
+    .gclk        (s4_clk)
+  );
+
+  clock_gate u_gate_s5 (
+    .clk         (clk),
+    .enable      (s4_valid || reset),
+    .test_enable (scan_en),
+    .gclk        (s5_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       s2_valid       <= 1'b0;
@@ -178,6 +226,9 @@ module intake (
       cnt_layer_full <= s1_valid && !bad_layer && layer_full;
       cnt_bad_layer  <= s1_valid && bad_layer;
     end
+  end
+
+  always_ff @(posedge s2_clk) begin
     s2_eoe    <= s1_eoe;
     s2_buffer <= s1_buffer;
     s2_addr   <= {s1_layer, slot_count[2:0]};
@@ -238,11 +289,17 @@ module intake (
       s4_valid <= s3_valid;
       s4_store <= s3_store;
     end
+  end
+
+  always_ff @(posedge s3_clk) begin
     s3_eoe    <= s2_eoe;
     s3_buffer <= s2_buffer;
     s3_addr   <= s2_addr;
     s3_straw  <= s2_straw;
     s3_group  <= s2_group;
+  end
+
+  always_ff @(posedge s4_clk) begin
     s4_eoe    <= s3_eoe;
     s4_buffer <= s3_buffer;
     s4_addr   <= s3_addr;
@@ -267,6 +324,9 @@ module intake (
       fill_close[0] <= s4_valid && s4_eoe && !s4_buffer;
       fill_close[1] <= s4_valid && s4_eoe && s4_buffer;
     end
+  end
+
+  always_ff @(posedge s5_clk) begin
     fill_buffer <= s4_buffer;
     fill_addr   <= s4_addr;
     fill_data   <= {10'd0, s4_straw, radius};

@@ -13,6 +13,7 @@ module front_end_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic scan_en = 1'b0;
 
   always #0.5208 clk = !clk;
 
@@ -109,7 +110,7 @@ module front_end_tb;
   intake u_intake (
     .clk              (clk),
     .reset            (reset),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .hit_valid        (hit_valid),
     .hit_data         (hit_data),
     .hit_ready        (hit_ready),
@@ -142,7 +143,7 @@ module front_end_tb;
   hit_buffers u_hit_buffers (
     .clk            (clk),
     .reset          (reset),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .count_inc      (count_inc),
     .count_buffer   (count_buffer),
     .count_layer    (count_layer),
@@ -177,7 +178,7 @@ module front_end_tb;
   hough_seeder u_seeder (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .vote_start    (vote_start),
     .vote_done     (vote_done),
     .seeder_idle   (seeder_idle),
@@ -198,7 +199,7 @@ module front_end_tb;
   peak_finder u_peak_finder (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .thresh        (thresh),
     .scan_start    (scan_start),
     .banks_free    (banks_free),
@@ -220,6 +221,7 @@ module front_end_tb;
   event_control u_event_control (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .c0xx           (c0xx),
     .c0tt           (c0tt),
     .buffer_free    (buffer_free),
