@@ -911,6 +911,191 @@ module axi_unit_tb;
   endtask
 
   // ====================================================================
+  // Clock gates
+  // ====================================================================
+
+  // Gated clocks of the AXI core (0 to 3), the fit parameters (4 to 7)
+  // and the table words (8 on, A and B of each row)
+  localparam int GATES = 8 + 48;
+
+  logic [GATES-1:0] gate_clocks;
+  int               gate_pulses [GATES];
+
+  assign gate_clocks[0] = u_axi_core.request_clk;
+  assign gate_clocks[1] = u_axi_core.decode_clk;
+  assign gate_clocks[2] = u_axi_core.commit_clk;
+  assign gate_clocks[3] = u_axi_core.response_clk;
+  assign gate_clocks[4] = u_config_regs.qxx_clk;
+  assign gate_clocks[5] = u_config_regs.qtt_clk;
+  assign gate_clocks[6] = u_config_regs.c0xx_clk;
+  assign gate_clocks[7] = u_config_regs.c0tt_clk;
+
+  for (genvar l = 0; l < 24; l++) begin : g_layer_gates
+    assign gate_clocks[8 + 2 * l]     = u_config_regs.g_layer[l].word_a_clk;
+    assign gate_clocks[8 + 2 * l + 1] = u_config_regs.g_layer[l].word_b_clk;
+  end
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_count
+    always @(posedge gate_clocks[g]) begin
+      gate_pulses[g]++;
+    end
+  end
+
+  task automatic clear_pulses();
+    for (int g = 0; g < GATES; g++) gate_pulses[g] = 0;
+  endtask
+
+  // Every gate pulses exactly the given number of times since the clear
+  task automatic expect_pulses(input int expected, input string when);
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_pulses[g] != expected) begin
+        fail($sformatf("%s: gate %0d pulsed %0d times, expected %0d", when, g, gate_pulses[g], expected));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] fit_value(input int k, input int pass);
+    return 32'(16'(16'h1357 * (k + 1) + 16'h0F0F * pass));
+  endfunction
+
+  function automatic logic [31:0] table_word(input int w, input int pass);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (w + 1) + 32'h0101_0101 * pass;
+    return w[0] ? {2'b00, value[29:0]} : value;
+  endfunction
+
+  task automatic write_all_groups(input int pass);
+    for (int k = 0; k < 4; k++) begin
+      write_expect(12'h010 + 12'(4 * k), fit_value(k, pass), OKAY);
+    end
+    for (int w = 0; w < 48; w++) begin
+      write_expect(12'h100 + 12'(4 * w), table_word(w, pass), OKAY);
+    end
+  endtask
+
+  task automatic check_all_groups(input int pass, input bit fit_reset, input string when);
+    for (int k = 0; k < 4; k++) begin
+      int          response;
+      logic [31:0] data;
+      axi_read(12'h010 + 12'(4 * k), data, response);
+      if (response != OKAY || data !== (fit_reset ? 32'h0 : fit_value(k, pass))) begin
+        fail($sformatf("%s: fit parameter %0d reads %h", when, k, data));
+      end
+    end
+    for (int w = 0; w < 48; w++) begin
+      int          response;
+      logic [31:0] data;
+      axi_read(12'h100 + 12'(4 * w), data, response);
+      if (response != OKAY || data !== table_word(w, pass)) begin
+        fail($sformatf("%s: table word %0d reads %h, expected %h", when, w, data, table_word(w, pass)));
+      end
+    end
+    if ({c0tt, c0xx, qtt, qxx} !== (fit_reset ? 64'h0 : {fit_value(3, pass)[15:0], fit_value(2, pass)[15:0],
+                                                         fit_value(1, pass)[15:0], fit_value(0, pass)[15:0]})) begin
+      fail($sformatf("%s: fit parameter outputs differ from the registers", when));
+    end
+    for (int l = 0; l < 24; l++) begin
+      if ({layer_stagger[l], layer_z[l]} !== table_word(2 * l, pass)
+          || {layer_group[l], layer_gate[l], layer_r[l]} !== table_word(2 * l + 1, pass)[29:0]) begin
+        fail($sformatf("%s: layer %0d outputs differ from the table", when, l));
+      end
+    end
+  endtask
+
+  // Every fit parameter and table word, written and read back. A gate
+  // opened by the wrong write leaves its word unwritten.
+  task automatic test_gated_writes();
+    for (int pass = 1; pass <= 2; pass++) begin
+      write_all_groups(pass);
+      check_all_groups(pass, 1'b0, $sformatf("pass %0d", pass));
+    end
+  endtask
+
+  // The gates stay shut while nothing is accessed, and a reset of the
+  // minimum length reaches the gated fit parameters through them. The
+  // first access after each reset starts in the cycle the reset ends.
+  task automatic test_reset_gates_shut();
+    int          response;
+    logic [31:0] data;
+    write_all_groups(3);
+    clk_cycles(8);
+    clear_pulses();
+    clk_cycles(40);
+    expect_pulses(0, "idle");
+
+    fork
+      core_reset(CORE_RESET);
+      begin
+        clk_cycles(CORE_RESET);
+        axi_read(12'h014, data, response);
+      end
+    join
+    if (response != OKAY || data !== 32'h0) begin
+      fail($sformatf("first read after the core reset: %h response %0d", data, response));
+    end
+    check_all_groups(3, 1'b1, "after the core reset");
+
+    write_all_groups(4);
+    clk_cycles(8);
+    fork
+      axi_reset(AXI_RESET);
+      begin
+        axi_cycles(AXI_RESET);
+        axi_read(12'h01C, data, response);
+      end
+    join
+    if (response != OKAY || data !== fit_value(3, 4)) begin
+      fail($sformatf("first read after the AXI reset: %h response %0d", data, response));
+    end
+    check_all_groups(4, 1'b0, "after the AXI reset");
+  endtask
+
+  // Scan shift opens every gate through its test enable; functional mode
+  // then finds the registers as they were and loads them again.
+  task automatic test_scan_shift();
+    write_all_groups(5);
+    clk_cycles(8);
+    @(negedge clk);
+    clear_pulses();
+    scan_en = 1'b1;
+    clk_cycles(6);
+    @(negedge clk);
+    scan_en = 1'b0;
+    expect_pulses(6, "scan shift");
+    clear_pulses();
+    clk_cycles(10);
+    expect_pulses(0, "after scan shift");
+    check_all_groups(5, 1'b0, "after scan shift");
+    write_all_groups(6);
+    check_all_groups(6, 1'b0, "functional after scan shift");
+  endtask
+
+  // The counters count their own pulses whatever is written elsewhere
+  task automatic test_counters_between_writes();
+    logic [31:0] counts [8];
+    int          response;
+    for (int k = 0; k < 8; k++) begin
+      axi_read(12'h040 + 12'(4 * k), counts[k], response);
+    end
+    fork
+      write_all_groups(7);
+      begin
+        for (int n = 0; n < 50; n++) begin
+          @(negedge clk);
+          count_pulse = 8'h7F;
+          @(negedge clk);
+          count_pulse = 8'h00;
+          clk_cycles(5);
+        end
+      end
+    join
+    clk_cycles(2);
+    for (int k = 0; k < 7; k++) begin
+      read_expect(12'h040 + 12'(4 * k), 32'(counts[k] + 50), OKAY);
+    end
+  endtask
+
+  // ====================================================================
   // Track output
   // ====================================================================
 
@@ -1063,7 +1248,11 @@ module axi_unit_tb;
     test_core_reset_end();
     test_core_reset_mid_read();
     test_track_output();
+    test_gated_writes();
+    test_reset_gates_shut();
+    test_scan_shift();
     test_counters();
+    test_counters_between_writes();
 
     $display("%0d accesses answered, %0d records checked", accesses, records_seen);
     if (errors == 0) begin

@@ -279,6 +279,8 @@ module front_end_tb;
   int           reset_at;
   int           stop_at;
   int           seed;
+  int           idle_reset;
+  int           scan_shift;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -300,6 +302,8 @@ module front_end_tb;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("stop_at=%d", stop_at)) stop_at = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("idle_reset=%d", idle_reset)) idle_reset = 0;
+    if (!$value$plusargs("scan_shift=%d", scan_shift)) scan_shift = 0;
     void'($urandom(seed));
   end
 
@@ -512,6 +516,35 @@ module front_end_tb;
   end
 
   // ====================================================================
+  // Clock gates of intake and event control
+  // ====================================================================
+
+  localparam int GATES = 8;
+
+  logic [GATES-1:0] gate_clocks;
+  int               gate_pulses [GATES];
+
+  assign gate_clocks = {u_event_control.fire_clk, u_event_control.seed_clk, u_event_control.finish_clk,
+                        u_intake.s5_clk, u_intake.s4_clk, u_intake.s3_clk, u_intake.s2_clk, u_intake.s1_clk};
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_count
+    always @(posedge gate_clocks[g]) begin
+      gate_pulses[g]++;
+    end
+  end
+
+  task automatic count_pulses(input int cycles, input int expected, input string when);
+    for (int g = 0; g < GATES; g++) gate_pulses[g] = 0;
+    repeat (cycles) @(negedge clk);
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_pulses[g] != expected) begin
+        fail($sformatf("%s: gate %0d pulsed %0d times in %0d cycles, expected %0d",
+                       when, g, gate_pulses[g], cycles, expected));
+      end
+    end
+  endtask
+
+  // ====================================================================
   // Stimulus
   // ====================================================================
 
@@ -641,10 +674,37 @@ module front_end_tb;
       @(negedge clk);
     end
 
+    // scan shift with every gate shut, then functional mode
+    if (scan_shift > 0) begin
+      count_pulses(20, 0, "idle before scan shift");
+      scan_en = 1'b1;
+      count_pulses(scan_shift, scan_shift, "scan shift");
+      scan_en = 1'b0;
+      count_pulses(20, 0, "idle after scan shift");
+    end
+
     run = 1'b1;
     feed(-1);
     run = 1'b0;
     wait_idle();
+
+    // A whole case, then a reset of the minimum length with every gate
+    // shut, and the case again from a first word presented in the first
+    // cycle after the reset. The event numbers restart from 0 only if
+    // the reset reached them through their gates.
+    if (idle_reset > 0) begin
+      repeat (40) @(negedge clk);
+      count_pulses(40, 0, "idle before the reset");
+      reset = 1'b1;
+      repeat (24) @(negedge clk);
+      if (fit_event !== 8'd0 || fit_buffer !== 1'b0) fail("fit event not cleared by the reset");
+      run          = 1'b1;
+      reset        = 1'b0;
+      fits_started = 0;
+      feed(-1);
+      run = 1'b0;
+      wait_idle();
+    end
 
     // results
     for (int k = 0; k < 5; k++) begin

@@ -22,6 +22,16 @@ sources=(
   "$root/tests/unit/axi_unit_tb.sv"
 )
 
+# Further arguments are sources that replace the RTL file of the same name
+shift $(( $# > 0 ? 1 : 0 ))
+for replacement in "$@"; do
+  for k in "${!sources[@]}"; do
+    if [ "$(basename "${sources[$k]}")" = "$(basename "$replacement")" ]; then
+      sources[$k]=$(realpath "$replacement")
+    fi
+  done
+done
+
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -j 4 \
   -Mdir "$work/axi" --top-module axi_unit_tb "${sources[@]}" \
   > "$work/axi.build.log" 2>&1 || { cat "$work/axi.build.log"; exit 1; }

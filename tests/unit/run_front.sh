@@ -28,6 +28,16 @@ front_sources=(
   "$root/rtl/event_control.sv"
 )
 
+# Further arguments are sources that replace the RTL file of the same name
+shift $(( $# > 0 ? 1 : 0 ))
+for replacement in "$@"; do
+  for k in "${!front_sources[@]}"; do
+    if [ "$(basename "${front_sources[$k]}")" = "$(basename "$replacement")" ]; then
+      front_sources[$k]=$(realpath "$replacement")
+    fi
+  done
+done
+
 verilate() {
   local top=$1
   local folder=$2
@@ -78,6 +88,8 @@ runs=(
   "random +fit=20 +reset_at=3000"
   "forks +reset_at=777"
   "axi_tables"
+  "directed +idle_reset=1"
+  "workload +scan_shift=6"
 )
 for run in "${runs[@]}"; do
   read -r name options <<< "$run"
