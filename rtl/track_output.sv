@@ -189,7 +189,18 @@ module track_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every load of the filter registers below comes with a read in flight
+  // or during a compare, so their gate opens on those flags alone.
+  logic filter_clk;
+
+  clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (reset || inflight_q || checking_q),
+    .test_enable (scan_en),
+    .gclk        (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk) begin
     if ((direct_push || checked_push) && !sent_any_q) begin
       first_q <= push_entry;
     end
@@ -294,12 +305,40 @@ module track_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gates of the head and the slots. A push decodes the file's read data
+  // and a head load the port's ready, so each gate opens on the flops that
+  // allow them and the registers keep their own load conditions.
+  logic             push_window;
+  logic             head_clk;
+  logic [STORE-1:0] slot_clk;
+
+  assign push_window = inflight_q || decide_q;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (reset || push_window || !stored_empty),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_free && refill) begin
       head_q <= next_head;
     end
-    if (push) begin
-      store_q[write_q] <= record;
+  end
+
+  for (genvar i = 0; i < STORE; i++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (reset || (push_window && write_q == 3'(i))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i]) begin
+      if (push && write_q == 3'(i)) begin
+        store_q[i] <= record;
+      end
     end
   end
 
