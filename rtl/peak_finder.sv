@@ -157,6 +157,20 @@ module peak_finder (
     scan_addr  <= scan_start ? 4'd0 : step[3:0];
     issue_step <= scan_start ? 5'd0 : step;
     mid_step   <= issue_step;
+  end
+
+  // Steps land and rows are decided only while the scan is active, so the
+  // registers of those steps share one gate.
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (reset || active),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (mid_valid) begin
       land_step     <= mid_step;
       land_touched0 <= touched0[mid_step[3:0]];
@@ -207,7 +221,7 @@ module peak_finder (
   // The held row is row 2i-1 in the landing cycle of step i, row 2i in the
   // cycle after it, and row 2i+1 from then on, so that the run links below
   // always compare it with a row of the word on the bank outputs.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (land_valid && !last_step) begin
       held_above  <= lower_next;
       held_within <= compare_within(odd_row);
@@ -459,6 +473,9 @@ module peak_finder (
     end else begin
       ending <= move ? alive & ~found : '0;
     end
+  end
+
+  always_ff @(posedge row_clk) begin
     if (move) begin
       ending_row <= start_row;
     end
@@ -474,7 +491,19 @@ module peak_finder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entries load on moves, during the scan, and on region ends, which
+  // are set only in the cycle after a move: while the scan is active or in
+  // the cycle of scan_done.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (reset || active || scan_done),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int t = 0; t < 16; t++) begin
       if (move && starting[t]) begin
         queue[t] <= {start_row, start_bin[t]};
