@@ -110,6 +110,20 @@ module hough_seeder (
     end else if (load) begin
       next_valid <= 1'b0;
     end
+  end
+
+  // The next and held hit load once a hit, one cycle in 16 while voting.
+  logic next_clk;
+  logic hit_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (reset || fetch_arrive),
+    .test_enable (scan_en),
+    .gclk        (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (fetch_arrive) begin
       next_radius <= vote_rdata[15:0];
       next_z      <= arrive_z;
@@ -144,6 +158,16 @@ module hough_seeder (
       issuing     <= issue_index != 4'd15;
       issue_index <= issue_index + 4'd1;
     end
+  end
+
+  clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (reset || load),
+    .test_enable (scan_en),
+    .gclk        (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
     if (load) begin
       hit_radius <= next_radius;
       hit_z      <= next_z;
