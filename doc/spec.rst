@@ -104,9 +104,51 @@ There are two modes. In ``func`` both clocks run at their functional
 periods and ``scan_en`` is 0. In ``shift`` both clocks run at 100 MHz and
 ``scan_en`` is 1. Full scan uses muxed scan flops with synchronous resets in
 eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). The ``axi_clk`` flops
-form a chain of their own, so no chain mixes clocks. Every clock gate takes
-``scan_en`` on its test enable. The RTL ties ``scan_out`` low; the chains
-are stitched after placement.
+form a chain of their own, so no chain mixes clocks. The RTL ties
+``scan_out`` low, and the chains are stitched after placement.
+
+2.4 Clock gates
+---------------
+
+Registers that hold their value on most cycles are clocked through clock
+gates, so that they draw no clock power while they hold. A gate stops a
+register only in cycles in which its new value would not be used, so no
+port, register field, record, latency or cycle count depends on the gates.
+The gated registers and their enables follow these rules:
+
+- A register is gated by the flag of the step whose data it captures. The
+  registers of lane stage k (section 11.2) are gated by ``valid_q[k-1]``,
+  those of stage 1 by the read enable of candidate file port 0, and the
+  partial products of a multiplier by the flag of the stage that holds
+  their inputs' step.
+- The fit parameters are gated by register and the layer table by row,
+  each by its own AXI write. The status counters are gated by their own
+  count events or not at all.
+- The track output's record store is gated by slot. The peak finder,
+  intake, event control, AXI core and Hough seeder are gated where a whole
+  register loads at once.
+- The entries and read-data registers of the candidate file (section 9)
+  and the slots of the straw directory (section 6) have gates of their own.
+- An enable is the register's load condition or a wider condition, decoded
+  in a few gates from flops of the gate's own unit. The clock reaches a
+  gate ahead of the gate's flops, which leaves the enable less than a
+  period.
+- Where the exact load condition decodes candidate file read data, an SRAM
+  output or a port, the gate takes a wider condition from flops (for
+  example a read in flight), and the register keeps its own load condition
+  behind the gate. This applies to the record store's push, the record
+  filter, the intake's accept and the track port's ``trk_ready``.
+- A gated register with a synchronous reset takes its reset value only on
+  a clock edge, so its gate is open while its domain's registered reset
+  (``rst_q`` or ``axi_rst_q``) is asserted.
+- Every gate is open in ``shift`` mode, because ``scan_en`` drives its test
+  enable.
+
+The following registers stay on the ungated clock: the two flop stages of
+the readout bus, every valid or state flag that has a reset, the reset
+registers, the lane's barrel slot counter, the status and idle flags, and
+registers that load on most cycles. Section 15.6 gives the cells of the
+gates.
 
 3 Engine state
 ==============
@@ -279,6 +321,8 @@ event k's seeds are loaded only after the copy is complete. Each candidate
 therefore sees only its own event's directory and buffer. Since the copy
 follows the peak scan, it never meets the vote of the same buffer. The copy
 reads one stored hit a cycle, and section 13.1 gives its length and start.
+Each slot of the directory has its own clock gate, which the copy's write
+of that slot enables.
 
 A buffer is released to intake when its event's fit has ended (section 11.4),
 or, for an event with no seed, when its peak scan has ended.
@@ -356,14 +400,13 @@ seeds are loaded.
 8.1 Seed position
 -----------------
 
-Release 1.0 places every seed at its own peak (a, j). A complete track
-saturates its bin and the bins beside it, so its peak is the first bin in
-scan order of a plateau of 15s that spans several angle rows and one to
-three bins, and the seed lies at the plateau's top-left corner. Release 1.1
-follows each seeded peak's plateau down the rows, one run a row, and moves
-the seed of the first peak of each plateau to the middle of the rows it
-followed, by the rule below. Peaks, their order, the number of seeds and
-``PEAKS_DROPPED`` are the same in both releases.
+A complete track saturates its bin and the bins beside it, so its peak is
+the first bin in scan order of a plateau of 15s that spans several angle
+rows and one to three bins. The peak finder follows each seeded peak's
+plateau down the rows, one run a row, and places the seed of the first peak
+of each plateau at the middle of the rows it followed, by the rule below.
+The rule moves seeds only. Peaks, their order, the number of seeds and
+``PEAKS_DROPPED`` are as section 8 gives them.
 
 A run is a maximal set of neighbouring bins of one angle row with equal
 counts. The region of seeded peak s at (a_s, j_s) with count c holds one
@@ -425,28 +468,19 @@ its own entry of the seed queue when its region starts, and a lead peak's
 seed replaces the entry in the cycle after its region ends, at the latest
 in cycle P + D, in which the scan is done (section 13.1).
 
-The efficiency of the two rules is measured on a fixed sample, the
-``efficiency`` case, which the reference model writes from the random seed
-1101: 1,000 events with one complete track and then 500 with two, each
-with 24 noise hits, at ``THRESH`` 4 and the standard layer table. A track
-converges when a record of its event has a miss count of 0, an x within 32
-of the track's position at layer 23 and a t within 8 of its slope. A
-duplicate event sends two records that are equal in every bit but the
-entry field, counted here on every DONE entry's record, before the track
-output drops repeated records (section 12.1). The reference model gives
-the figures of the following table on this sample.
-
-=======  =================  ==========================  ================
-Release  Single tracks       Both tracks of a pair       Duplicate events
-         converged           converged
-=======  =================  ==========================  ================
-1.0      72.1%               37.0%                       73
-1.1      85.8%               48.0%                       96
-=======  =================  ==========================  ================
-
-Release 1.1 must converge at least 80% of the single tracks, and both
-tracks of a pair at least as often as release 1.0. With the rule of
-section 12.1 it sends no duplicate event, on this sample or any other.
+Tracking efficiency is measured on a fixed sample, the ``efficiency`` case,
+which the reference model writes from the random seed 1101: 1,000 events
+with one complete track and then 500 with two, each with 24 noise hits, at
+``THRESH`` 4 and the standard layer table. A track converges when a record
+of its event has a miss count of 0, an x within 32 of the track's position
+at layer 23 and a t within 8 of its slope. A duplicate event sends two
+records that are equal in every bit but the entry field, counted here on
+every DONE entry's record, before the track output drops repeated records
+(section 12.1). The engine must converge at least 80% of the single tracks,
+and both tracks of a pair at least as often as release 1.0 did. With the
+rule of section 12.1 it sends no duplicate event, on this sample or any
+other. Section 16 gives the reference model's figures on this sample for
+each release.
 
 9 Candidate file
 ================
@@ -478,7 +512,8 @@ cycle (a fork targets a FREE entry, the lane writes an ACTIVE one). A read
 of an entry in the cycle of a write to it returns the written value
 (write-to-read bypass). The storage of each entry sits behind its own clock
 gate, enabled by either write port's select for that entry or by the
-registered reset.
+registered reset. The read-data register of each read port is gated by
+that port's read enable.
 
 10 Kalman step
 ==============
@@ -629,10 +664,9 @@ most one step a cycle.
 
 The fit ends at the first cycle after F0 at which no entry is ACTIVE and no
 step is in flight. The track output then reads the entries in order 0 to
-E-1 and emits the record of each DONE entry, in release 1.1 only if it is
-unique (section 12.1). When it has read them all the
-file is cleared to FREE, the event's hit buffer is released, and the next
-fit may start.
+E-1 and emits the record of each DONE entry that is unique (section 12.1).
+When it has read them all the file is cleared to FREE, the event's hit
+buffer is released, and the next fit may start.
 
 12 Track records
 ================
@@ -656,18 +690,14 @@ The track FIFO holds eight records. While it is full the track output stops
 reading the file, and the next fit waits. Back-pressure changes only when
 records leave, never which records leave or their contents.
 
-Release 1.0 sends the record of every DONE entry. Release 1.1 sends only
-unique records, by the rule of section 12.1.
+12.1 Unique records
+-------------------
 
-12.1 Unique records (release 1.1)
----------------------------------
-
-In release 1.1 the track output sends a DONE entry's record only if no
-record sent earlier in the same read-out is equal to it in bits 50:0 (miss,
-chi, t and x). The event and entry fields are not compared. Records that are
-sent leave in entry order, as in release 1.0, so of a set of DONE entries
-with equal bits 50:0 exactly one record is sent, that of the lowest entry.
-``TRACKS`` counts the records sent.
+The track output sends a DONE entry's record only if no record sent earlier
+in the same read-out is equal to it in bits 50:0 (miss, chi, t and x). The
+event and entry fields are not compared. Records leave in entry order, so
+of a set of DONE entries with equal bits 50:0 exactly one record is sent,
+that of the lowest entry. ``TRACKS`` counts the records sent.
 
 The rule has the following consequences.
 
@@ -680,23 +710,23 @@ The rule has the following consequences.
   DONE and equal, entry 0 sends the only record.
 - Back-pressure on the track port delays the read-out but does not change
   which records are sent.
-- A core reset during the read-out ends it. No record of the event follows,
-  as in release 1.0.
+- A core reset during the read-out ends it, and no record of the event
+  follows.
 - An event without seeds has no fit and no read-out, and a read-out without
-  a DONE entry sends nothing, in both releases.
+  a DONE entry sends nothing.
 
-The filter keeps the entries that sent a record and reads them again
-through read port 1. The read of each entry is issued as in release 1.0.
-When the data of a DONE entry returns after k >= 1 records of the read-out
-have been sent, the entry is held, and the k entries that sent them are
-read again, one a cycle in entry order, the first in the cycle in which the
-held entry's data returns. The last compare is registered, and in the cycle
-after it the held record enters the track FIFO if no compare was equal. The
-read of the next entry is issued in that same cycle. A held entry therefore
-adds k + 1 cycles to the read-out, and the first DONE entry adds none. The
-filter never writes the file. An AXI read of the candidate file waits while
-read port 1 is busy with these reads, as it waits for the read-out in
-release 1.0, and returns the entry unchanged.
+The read-out issues the read of one entry a cycle through read port 1, in
+entry order. The record filter keeps the entries that sent a record and
+reads them again through the same port. When the data of a DONE entry
+returns after k >= 1 records of the read-out have been sent, the entry is
+held, and the k entries that sent them are read again, one a cycle in entry
+order, the first in the cycle in which the held entry's data returns. The
+last compare is registered, and in the cycle after it the held record enters
+the track FIFO if no compare was equal. The read of the next entry is issued
+in that same cycle. A held entry therefore adds k + 1 cycles to the
+read-out, and the first DONE entry adds none. The filter never writes the
+file. An AXI read of the candidate file waits while read port 1 is busy with
+the read-out or these reads, and returns the entry unchanged.
 
 13 Event flow and throughput
 ============================
@@ -706,16 +736,14 @@ never overtake one another. Voting of event k+1 runs while the lane fits
 event k. Intake of event k+2 waits until event k's buffer is released.
 
 Voting takes 16 cycles a stored hit, so an event of 48 hits takes 768 cycles
-to vote. The peak scan takes at least 21 cycles in release 1.0 and 37 in
-release 1.1. A fit of 16 seeds over 24 layers takes 24 x 18 = 432 cycles
-and the record read-out 18 more (up to 170 more for the compares of
-release 1.1), both hidden behind voting. The steady-state interval of
-events of 48 hits, 16 seeds and 24 layers is therefore about 800 cycles in
-release 1.0 and 810 in release 1.1, and must be at most 840.
-The testbench measures it as the mean distance in cycles between the last
-records of consecutive events over a sustained run, and prints it as
-``FIGURE event_cycles N``. Section 13.1 gives each step's cycle count
-exactly.
+to vote. The peak scan takes 37 cycles. A fit of 16 seeds over 24 layers
+takes 24 x 18 = 432 cycles and the record read-out 18 more, and up to 170
+more for the record filter's compares, all hidden behind voting. The
+steady-state interval of events of 48 hits, 16 seeds and 24 layers is
+therefore about 810 cycles, and must be at most 840. The testbench measures
+it as the mean distance in cycles between the last records of consecutive
+events over a sustained run, and prints it as ``FIGURE event_cycles N``.
+Section 13.1 gives each step's cycle count exactly.
 
 13.1 Latency
 ------------
@@ -732,34 +760,32 @@ Term  Meaning
 ====  ==========================================================================
 H     hits stored (section 5.2), 0 to 192
 n     seeds (section 8), 0 to 16
-D     length of the peak scan: by the rule below in release 1.0, 37 in
-      release 1.1
-B     cycle of the peak scan in which the Hough banks are released: by the
-      rule below in release 1.0, 33 in release 1.1
+D     length of the peak scan, 37
+B     cycle of the peak scan in which the Hough banks are released, 33
 C     length of the directory copy: H + 6, or 2 when H is 0
 F     length of the fit, from F0 to its end (section 11.4). It is 431 + n when
       every candidate runs through 24 layers without a fork.
 d     lowest candidate entry that is DONE at the end of the fit
 E     candidate entries, 18
-X     cycles that the record filter adds to the read-out (release 1.1): the sum
-      of k + 1 over every DONE entry read after k >= 1 records were sent
-      (section 12.1), 0 to 170. X is 0 in release 1.0.
+X     cycles that the record filter adds to the read-out: the sum of k + 1
+      over every DONE entry read after k >= 1 records were sent (section
+      12.1), 0 to 170
 ====  ==========================================================================
 
 An event that finds the engine idle has the latencies in the following
 table, provided no record has been held on the track port (``trk_valid``
 high with ``trk_ready`` low) before its first record. The example is an
 event of 48 hits and 16 seeds whose candidates all reach layer 24 without
-a fork (F = 447, d = 0), with D = 21 in release 1.0 and 37 in release 1.1.
+a fork (F = 447, d = 0).
 
-========================  ========================================  =======  =======
-Step                      Cycles after the ``eoe`` word             1.0      1.1
-========================  ========================================  =======  =======
-Peak scan start           L_scan = 17 + 16 H, or 10 when H is 0     785      785
-Fit start (F0)            L_fit = L_scan + D + C + n + 7            883      899
-First record (R)          L_rec = L_fit + F + 5 + d                 1,335    1,351
-Directory copy            C cycles from L_scan + D + 2              54       54
-========================  ========================================  =======  =======
+========================  ========================================  =======
+Step                      Cycles after the ``eoe`` word             Example
+========================  ========================================  =======
+Peak scan start           L_scan = 17 + 16 H, or 10 when H is 0     785
+Fit start (F0)            L_fit = L_scan + D + C + n + 7            899
+First record (R)          L_rec = L_fit + F + 5 + d                 1,351
+Directory copy            C cycles from L_scan + D + 2              54
+========================  ========================================  =======
 
 An event without seeds has no copy, fit or record. Its hit buffer is
 released at the end of its peak scan.
@@ -771,33 +797,15 @@ active) follow the vote and the fit, but a register read cannot place them
 to the cycle, so both steps are observed through the first record, which
 follows F0 by F + 5 + d cycles.
 
-In release 1.0 the scan issues 17 steps. Step 0 is issued in cycle P, the
-scan start, and reads bank word 0, step i reads word i, and step 16 reads
-nothing. A step lands three cycles after its issue and decides the peaks
-of angle row 0 (step 0), rows 2i - 1 and 2i (step i) or row 31 (step 16).
-A step that decides one or more peaks places them in the peak FIFO as one
-entry in the cycle after it lands. The FIFO holds four entries. In each
-cycle its head entry passes one peak to the seed queue and leaves in the
-cycle in which it passes its last one. Once 16 seeds are queued, the head
-leaves at once and passes none. From cycle P + 1 on, the next step is
-issued only if the FIFO's entries and the steps issued in the three
-previous cycles number fewer than four, or fewer than five when the head
-entry leaves in that cycle. The banks are released in cycle P + B, in
-which step 15 lands. The scan is done in cycle P + D, one cycle after the
-first cycle following the landing of step 16 in which the FIFO is empty. D
-is 21 and B is 18 when no step decides more than one peak and row 31 holds
-none.
-
-In release 1.1 the scan issues 17 steps, one every second cycle, and has
-no peak FIFO. Step i is issued in cycle P + 2i and reads bank word i,
-except step 16, which reads nothing. A step lands three cycles after its issue and
-decides the peaks of angle row 0 (step 0), rows 2i - 1 and 2i (step i) or
-row 31 (step 16). The region trackers of section 8.1 move into row 2i in
-cycle P + 2i + 4 and into row 2i + 1 in cycle P + 2i + 5. A move into row r
-starts the regions of the peaks of row r - 1 and writes their entries of
-the seed queue. The last move, past row 31, is in cycle P + 36. The banks
-are released in cycle P + B, in which step 15 lands, and the scan is done
-in cycle P + D, whatever the peaks.
+The scan issues 17 steps, one every second cycle. Step i is issued in cycle
+P + 2i and reads bank word i, except step 16, which reads nothing. A step
+lands three cycles after its issue and decides the peaks of angle row 0
+(step 0), rows 2i - 1 and 2i (step i) or row 31 (step 16). The region
+trackers of section 8.1 move into row 2i in cycle P + 2i + 4 and into row 2i
++ 1 in cycle P + 2i + 5. A move into row r starts the regions of the peaks
+of row r - 1 and writes their entries of the seed queue. The last move, past
+row 31, is in cycle P + 36. The banks are released in cycle P + B, in which
+step 15 lands, and the scan is done in cycle P + D, whatever the peaks.
 
 When events follow closely, a step of an event can wait for the events
 before it. Each step then takes place in the latest of the cycles listed in
@@ -821,16 +829,16 @@ FE     fit end (section 11.4)          F0 + F
 R      first record                    FE + 5 + d
 =====  ==============================  ===========================================
 
-These cycles are exact under the same proviso as above. The read-out of
-the E entries ends in cycle FE + E + 4 + X when no record is held, so in
-release 1.1 the next event's seed load waits X* cycles more than in release
-1.0. The first record still appears in cycle FE + 5 + d, since the first
-DONE entry is never held. At the largest X, 170 cycles when all 18 entries
-are DONE and no two are equal, the read-out takes 188 cycles. The next seed
-load still waits mostly for the vote, and on the workload, where X is 159
-to 170, the interval grows by about one cycle. A record held on the track
-port delays the later records and, once the track FIFO is full, the
-read-out (section 12), and with it the next event's seed load.
+These cycles are exact under the same proviso as above. The read-out of the
+E entries ends in cycle FE + E + 4 + X when no record is held, so the next
+event's seed load waits X* cycles for the record filter. The first record
+still appears in cycle FE + 5 + d, since the first DONE entry is never held.
+At the largest X, 170 cycles when all 18 entries are DONE and no two are
+equal, the read-out takes 188 cycles. The next seed load still waits mostly
+for the vote, and on the workload, where X is 159 to 170, the filter
+lengthens the interval by about one cycle. A record held on the track port
+delays the later records and, once the track FIFO is full, the read-out
+(section 12), and with it the next event's seed load.
 
 14 Readout bus
 ==============
@@ -847,13 +855,13 @@ position on both edges.
 15.1 Size and entry count
 -------------------------
 
-The first synthesis of the whole design at E = 18 gave 52,057 cells and
-8,001.6 um2 of standard cells, with 12,960 flops, against the estimate of
-52,000 cells. One entry of the candidate file costs about 366 cells, so
-E = 19 would give about 52,420. E = 18 is therefore the count nearest the
-estimate, and it is also the smallest count that keeps one fitting round
-for 16 seeds with two entries for forks. Cells per unit are listed in the
-following table.
+The entry count was set by the first synthesis of the whole design, with
+release 1.0's function. At E = 18 it gave 52,057 cells and 8,001.6 um2 of
+standard cells, with 12,960 flops, against the estimate of 52,000 cells. One
+entry of the candidate file costs about 366 cells, so E = 19 would give
+about 52,420. E = 18 is therefore the count nearest the estimate, and it is
+also the smallest count that keeps one fitting round for 16 seeds with two
+entries for forks. Cells per unit are listed in the following table.
 
 ====================  ======  =========  ======  ============  =================
 Unit                  Cells   Area um2   Flops   Gated flops   Plan estimate
@@ -874,27 +882,31 @@ Total                 52,057  8,001.6    12,960  3,156         about 60,000
 ====================  ======  =========  ======  ============  =================
 
 The plan's total included 1,600 cells of hold buffers, which are added in
-layout and are not in this count.
+layout and are not in this count. The gated flops of this table are those
+of the candidate file's and the straw directory's gates.
 
 15.2 Outline
 ------------
 
-The outline is sized for 53% utilization of the core by the standard cells
-after synthesis, counted at the area of their scan twins, and the five
-macros:
+The outline is sized from the netlist of the release, for 53% utilization
+of the core by the standard cells after synthesis, counted at the area of
+their scan twins, and the five macros, at 1.4 : 1:
 
 .. code-block:: text
 
-   cells as scan flops      8,946.4 um2
-   macros                   1,872.6 um2
-   core area                (8,946.4 + 1,872.6) / 0.53 = 20,413 um2
-   die                      170.640 x 121.770 um (1.401 : 1)
-   core                     die less 0.432 um at the sides, 0.540 um at top and bottom
-   utilization              52.8%
+   core area      (cells as scan flops + macros) / 0.53
+   die            width 1.4 x height, so that the core holds the core area,
+                  width rounded up to a multiple of 0.432 um and height
+                  to a multiple of 0.270 um
+   core           die less 0.432 um at the sides, 0.540 um at top and bottom
 
 The flow computes these figures from the netlist each time it builds the
-floorplan, and the floorplan check holds them to 53% +- 1 point and
-1.4 : 1.
+floorplan, and the floorplan check holds the start to 53% +- 1 point and
+1.4 : 1. The die must be at most 21,780 um2, which is release 1.1's
+function at 53% (9,474 um2 of cells as scan flops and 1,873 um2 of
+macros), so the gated netlist must not be larger than release 1.1's at the
+area of its scan flops. The pins keep their edges and their order when the
+outline changes (section 15.3).
 
 15.3 Macros and pins
 --------------------
@@ -914,15 +926,14 @@ Hough bank 1        above bank 0              MY           pins face the seeder
 
 Each macro has a halo of 1.08 um, and a soft blockage on its pin side wide
 enough for five hold buffers on every driven input at half fill. The hit
-stream pins lie on the north edge over the intake channel between the
-radius table and hit buffer A (x 146.8 to 161.8 um). The readout bus enters
-on the north edge and leaves on the south edge over x 10.5 to 115 um (the
-plan's 10 to 110 um scaled to the real width), bit k at the same x on both
-edges, on M5. The track record pins lie on the south edge, centre-east. The
-AXI, clock, reset and scan pins lie in the upper half of the west edge,
-because the Hough banks block M4 along its lower half. The readout
-registers are kept in strips along the north edge (stage 1) and the south
-edge (stage 2) over the bus span.
+stream pins lie on the north edge over the intake channel between the radius
+table and hit buffer A. The readout bus enters on the north edge and leaves
+on the south edge over x 10 to 110 um of a 163 um wide die, scaled to the
+real width, bit k at the same x on both edges, on M5. The track record pins
+lie on the south edge, centre-east. The AXI, clock, reset and scan pins lie
+in the upper half of the west edge, because the Hough banks block M4 along
+its lower half. The readout registers are kept in strips along the north
+edge (stage 1) and the south edge (stage 2) over the bus span.
 
 15.4 Power grid
 ---------------
@@ -970,6 +981,74 @@ estimate.
 
 Synthesis maps to RVT, LVT and SLVT cells, with flops and clock buffers in
 RVT. SLVT is limited to 28% of cells, and the first synthesis used 5.3%.
-Each candidate-file entry has its own clock gate (an ICG cell behind the
-``clock_gate`` wrapper), so 97.9% of the file's flops are gated, against
-the target of 90%. The state flags of the entries run on the ungated clock.
+
+Every clock gate is the kit's integrated clock-gating cell behind the
+``clock_gate`` wrapper, and gates by the rules of section 2.4. A gate drives
+at least 8 flops. The exceptions are the straw directory's slot gates, which
+drive one slot of 6 flops each, and the gates of the SRAM macros, which
+drive a macro's clock pin alone. At least 90% of the candidate file's flops
+must be gated. Each entry of the file has its own gate and each read port's
+data register another, while the entries' state flags run on the ungated
+clock. A gate is placed among the flops it drives, and the clock tree is
+built through it. The enables are timed as a path group of their own at SS
+and FF. The gates must bring the workload's power at TT to at most 30.0 mW.
+
+16 Release history
+==================
+
+Each release is built from its own commit and signed off by its own run.
+
+16.1 Release 1.0
+----------------
+
+Release 1.0 is commit c42aa3f, signed off by run r11. It placed every seed
+at its own peak (a, j), the top-left corner of a track's saturated
+plateau. Its peak scan issued a step every cycle from cycle P and passed
+the peaks to the seed queue through a peak FIFO of four entries, so D was
+21 and B 18 when no step decided more than one peak and row 31 held none,
+and more otherwise. Its track output sent the record of every DONE entry,
+so X was 0. The outline was 170.640 x 121.770 um (52.8%), from 8,946.4 um2
+of cells as scan flops and 1,872.6 um2 of macros, and 97.9% of the
+candidate file's flops were gated. The specification of that commit gives
+its rules in full.
+
+16.2 Release 1.1
+----------------
+
+Release 1.1 is commit 5df3f98, signed off by run r27. It is an ECO of
+release 1.0 on its routed database, with release 1.0's outline and pins.
+It seeds each plateau's first peak at the middle of the rows and runs that
+its tracker followed (section 8.1), and it sends each record of an event
+once (section 12.1). Its peak scan takes a fixed number of cycles.
+
+16.3 Release 2.0
+----------------
+
+Release 2.0 is in progress. It keeps release 1.1's function and ports, and
+adds clock gates to cut the workload's power (section 2.4), on a new
+outline sized from its own netlist (section 15.2).
+
+16.4 Figures
+------------
+
+The key figures of the released versions are compared in the following
+table. The efficiency figures are the reference model's on the sample of
+section 8.1, the interval and power are measured by each release's run,
+and the latencies are those of the example of section 13.1. The power
+rests on typical-only SRAM views and is an estimate.
+
+=====================================  ===========  ===========
+Figure                                 1.0          1.1
+=====================================  ===========  ===========
+Single tracks converged                72.1%        85.8%
+Both tracks of a pair converged        37.0%        48.0%
+Duplicate events, every DONE entry     73           96
+Duplicate events sent                  73           0
+Event interval, cycles                 802          812
+Peak scan length D, cycles             21           37
+Bank release B, cycles                 18           33
+Record filter cycles X                 0            0 to 170
+Fit start F0 in the example            883          899
+First record R in the example          1,335        1,351
+Workload power at TT                   35.74 mW     35.80 mW
+=====================================  ===========  ===========
