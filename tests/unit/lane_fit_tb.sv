@@ -1,6 +1,6 @@
 // ======================================================================
 // lane_fit_tb.sv
-// Random fits through the barrel against the model
+// Random and directed fits through the barrel against the model
 // ======================================================================
 
 module lane_fit_tb;
@@ -9,8 +9,12 @@ module lane_fit_tb;
 
   localparam int MAX_WORDS = 1 << 20;
 
+  // Minimum length of the registered reset, as the reset port's
+  localparam int RESET_CYCLES = 24;
+
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic scan_en = 1'b0;
 
   always #0.52 clk = !clk;
 
@@ -80,7 +84,7 @@ module lane_fit_tb;
   kalman_lane #(.E(E)) u_lane (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .fit_start     (fit_start),
     .fit_done      (fit_done),
     .lane_idle     (lane_idle),
@@ -130,12 +134,15 @@ module lane_fit_tb;
   // ====================================================================
 
   logic [127:0] words [MAX_WORDS];
+  logic         directed;
   int           position;
   int           cycle;
   int           errors;
   int           steps_compared;
   int           forks_compared;
   int           entries_compared;
+  int           resets_applied;
+  int           scan_cycles_applied;
 
   always @(negedge clk) begin
     cycle <= cycle + 1;
@@ -151,6 +158,39 @@ module lane_fit_tb;
     if (errors <= 20) begin
       $display("MISMATCH cycle %0d %s: got %h want %h", cycle, what, got, want);
     end
+  endtask
+
+  // ====================================================================
+  // Resets and scan enable
+  // ====================================================================
+
+  // action word flags
+  localparam int RESET_BEFORE = 0;
+  localparam int RESET_DURING = 1;
+  localparam int SCAN_DURING  = 2;
+  localparam int SCAN_BEFORE  = 3;
+
+  // Every strobe is a reset flop, so each is low from the first edge of
+  // the reset on.
+  task automatic apply_reset();
+    reset = 1'b1;
+    for (int c = 0; c < RESET_CYCLES; c++) begin
+      @(negedge clk);
+      if ({wr0_en, fork_we, cnt_fork_drop, cnt_killed, lane_hb_re, rd0_en, fit_done} !== '0 || !lane_idle) begin
+        mismatch("strobe or busy flag during reset", '0, '0);
+      end
+    end
+    reset = 1'b0;
+    resets_applied++;
+  endtask
+
+  // Every gate of the lane is shut when no step is in flight and port 0
+  // does not read.
+  task automatic reset_with_gates_shut();
+    if (u_lane.valid_q !== '0 || rd0_en !== 1'b0) begin
+      mismatch("a lane gate open before the reset", 128'({u_lane.valid_q, rd0_en}), '0);
+    end
+    apply_reset();
   endtask
 
   // ====================================================================
@@ -171,6 +211,14 @@ module lane_fit_tb;
     int           dropped_seen;
     int           killed_seen;
     int           timeout;
+    logic [127:0] action;
+    logic         aborted;
+
+    action  = '0;
+    aborted = 1'b0;
+    if (directed) begin
+      action = next_word();
+    end
 
     header        = next_word();
     step_count    = int'(header[63:48]);
@@ -200,6 +248,17 @@ module lane_fit_tb;
       hit_memory[a] = word[31:0];
     end
 
+    // actions ahead of the fit
+    if (action[SCAN_BEFORE]) begin
+      scan_en = 1'b1;
+      repeat (int'(action[79:64])) @(negedge clk);
+      scan_en = 1'b0;
+      scan_cycles_applied += int'(action[79:64]);
+    end
+    if (action[RESET_BEFORE]) begin
+      reset_with_gates_shut();
+    end
+
     // file load
     @(negedge clk);
     clear = 1'b1;
@@ -224,6 +283,13 @@ module lane_fit_tb;
     killed_seen  = 0;
     timeout      = 0;
     while (!fit_done && timeout < 100000) begin
+      if (action[RESET_DURING] && cycle == start_cycle + int'(action[31:16])) begin
+        aborted = 1'b1;
+        break;
+      end
+      scan_en = action[SCAN_DURING] && cycle >= start_cycle + int'(action[47:32])
+                && cycle < start_cycle + int'(action[47:32]) + int'(action[63:48]);
+      scan_cycles_applied += int'(scan_en);
       if ($isunknown({fit_done, lane_idle, wr0_en, fork_we, cnt_fork_drop, cnt_killed, lane_hb_re, rd0_en})) begin
         mismatch("unknown control output", '0, '0);
       end
@@ -276,6 +342,16 @@ module lane_fit_tb;
       @(negedge clk);
     end
 
+    scan_en = 1'b0;
+
+    // A reset in mid-fit ends the comparison: the steps after it and the
+    // final file are skipped.
+    if (aborted) begin
+      apply_reset();
+      position += 2 * (step_count - step) + E;
+      return;
+    end
+
     if (step != step_count) begin
       mismatch("step count", 128'(step), 128'(step_count));
       position += 2 * (step_count - step);
@@ -317,23 +393,26 @@ module lane_fit_tb;
     logic [127:0] header;
     int           fits;
 
-    errors           = 0;
-    steps_compared   = 0;
-    forks_compared   = 0;
-    entries_compared = 0;
-    cycle            = 0;
-    position         = 0;
-    clear            = 1'b0;
-    fit_start        = 1'b0;
-    seed_we          = 1'b0;
-    rd1_en           = 1'b0;
-    rd1_addr         = '0;
+    errors              = 0;
+    steps_compared      = 0;
+    forks_compared      = 0;
+    entries_compared    = 0;
+    resets_applied      = 0;
+    scan_cycles_applied = 0;
+    cycle               = 0;
+    position            = 0;
+    clear               = 1'b0;
+    fit_start           = 1'b0;
+    seed_we             = 1'b0;
+    rd1_en              = 1'b0;
+    rd1_addr            = '0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "lane_fit_tb: +vectors=FILE is required");
     end
     $readmemh(path, words);
-    header = next_word();
-    fits   = int'(header[31:16]);
+    header   = next_word();
+    fits     = int'(header[31:16]);
+    directed = header[32];
     if (int'(header[15:0]) != E || fits == 0) begin
       $fatal(1, "lane_fit_tb: vectors are for E = %0d, fits %0d", header[15:0], fits);
     end
@@ -351,6 +430,9 @@ module lane_fit_tb;
 
     $display("lane_fit_tb: E %0d, fits %0d, steps %0d, forks %0d, entries %0d, mismatches %0d",
              E, fits, steps_compared, forks_compared, entries_compared, errors);
+    if (directed) begin
+      $display("lane_fit_tb: directed, resets %0d, scan enable cycles %0d", resets_applied, scan_cycles_applied);
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -138,6 +138,83 @@ def random_fit(rng, entries):
 
 
 # ----------------------------------------------------------------------
+# Directed fits
+# ----------------------------------------------------------------------
+
+# Action word ahead of each directed fit. Offsets count fit cycles from
+# the first, as the write-back cycles of the vectors do.
+RESET_BEFORE = 1 << 0
+RESET_DURING = 1 << 1
+SCAN_DURING  = 1 << 2
+SCAN_BEFORE  = 1 << 3
+
+
+def action_word(flags, reset_at=0, scan_at=0, scan_cycles=0, idle_scan_cycles=0):
+    return idle_scan_cycles << 64 | scan_cycles << 48 | scan_at << 32 | reset_at << 16 | flags
+
+
+def lone_fit(rng, entries, index, others, wide_gate):
+    """One ACTIVE entry among FREE, DONE or DEAD ones."""
+    config = layer_table(rng, "tracks")
+    if wide_gate:
+        for layer in config.layers:
+            layer.gate = 4095
+    track = (rng.randint(2000, 14000), rng.randint(-200, 200))
+    directory, hit_buffer = event_hits(rng, config, [track], False)
+    file = [random_entry(rng, others) for _ in range(entries)]
+    file[index] = model.Entry(x=track[0], t=track[1], cxx=rng.randint(300, 12000), cxt=0,
+                              ctt=rng.randint(4, 600), chi=0, layer=0, miss=0, state=model.ACTIVE)
+    return config, directory, hit_buffer, file
+
+
+def spaced_fit(rng, entries, indices, wide_gate):
+    """ACTIVE entries at the given indices, FREE ones between them."""
+    config = layer_table(rng, "tracks")
+    if wide_gate:
+        for layer in config.layers:
+            layer.gate = 4095
+    tracks = [(rng.randint(2000, 14000), rng.randint(-200, 200)) for _ in indices]
+    directory, hit_buffer = event_hits(rng, config, tracks, False)
+    file = [random_entry(rng, model.FREE) for _ in range(entries)]
+    for index, (x0, slope) in zip(indices, tracks):
+        file[index] = model.Entry(x=x0, t=slope, cxx=rng.randint(300, 12000), cxt=0,
+                                  ctt=rng.randint(4, 600), chi=0, layer=0, miss=0, state=model.ACTIVE)
+    return config, directory, hit_buffer, file
+
+
+def directed_fits(rng, entries):
+    """(name, action, fit) in run order."""
+    last = entries - 1
+    return [
+        ("lone entry 0, forks dropped", action_word(0),
+         lone_fit(rng, entries, 0, model.DONE, True)),
+        (f"lone entry {last}", action_word(0),
+         lone_fit(rng, entries, last, model.FREE, False)),
+        (f"lone entry {last}, forks dropped", action_word(0),
+         lone_fit(rng, entries, last, model.DEAD, True)),
+        ("lone entry 9, forks taken", action_word(0),
+         lone_fit(rng, entries, 9, model.FREE, True)),
+        ("bubbles between steps", action_word(0),
+         spaced_fit(rng, entries, [0, 5, 11], False)),
+        ("pair and gap", action_word(0),
+         spaced_fit(rng, entries, [3, 4, last], False)),
+        ("forks into free entries", action_word(0),
+         spaced_fit(rng, entries, [1, 8], True)),
+        (f"reset with every gate shut, then lone entry {last}", action_word(RESET_BEFORE),
+         lone_fit(rng, entries, last, model.FREE, True)),
+        ("reset during a crowded fit", action_word(RESET_DURING, reset_at=95),
+         random_fit(rng, entries)),
+        (f"lone entry {last} after that reset", action_word(0),
+         lone_fit(rng, entries, last, model.DONE, False)),
+        ("scan enable during a fit", action_word(SCAN_DURING, scan_at=40, scan_cycles=37),
+         spaced_fit(rng, entries, [2, 7, 13], True)),
+        ("scan shift, reset, then lone entry 0",
+         action_word(SCAN_BEFORE | RESET_BEFORE, idle_scan_cycles=64),
+         lone_fit(rng, entries, 0, model.FREE, True)),
+    ]
+
+
+# ----------------------------------------------------------------------
 # Vector words
 # ----------------------------------------------------------------------
 
@@ -186,6 +263,8 @@ def main():
     parser.add_argument("--entries", type=int, default=model.ENTRIES)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tables", action="store_true", help="write the table vectors instead")
+    parser.add_argument("--directed", action="store_true",
+                        help="write the directed fits, each after its action word")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -194,6 +273,20 @@ def main():
         return
 
     rng = random.Random(arguments.seed)
+    if arguments.directed:
+        fits = directed_fits(rng, arguments.entries)
+        words = [1 << 32 | len(fits) << 16 | arguments.entries]
+        for number, (name, action, (config, directory, hit_buffer, file)) in enumerate(fits):
+            result = model.fit(file, directory, hit_buffer, config, arguments.entries)
+            words.append(action)
+            words.extend(words_of_fit(config, directory, hit_buffer, file, result))
+            active = sum(entry.state == model.ACTIVE for entry in file)
+            forks = sum(step.fork is not None for step in result.steps)
+            print(f"fit {number:2d}: {name}: active {active}, steps {len(result.steps)}, "
+                  f"forks {forks}, dropped {result.forks_dropped}, cycles {result.cycles}")
+        pathlib.Path(arguments.output).write_text("".join(f"{word:032x}\n" for word in words))
+        return
+
     words = [arguments.fits << 16 | arguments.entries]
     totals = dict(steps=0, forks=0, dropped=0, killed=0, done=0, misses=0)
     for _ in range(arguments.fits):

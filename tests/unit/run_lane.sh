@@ -8,6 +8,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/unit}
+lane=${2:-$root/rtl/kalman_lane.sv}
+parts=${PARTS:-tables steps fits directed}
 fits=${FITS:-300}
 mkdir -p "$work"
 
@@ -20,7 +22,7 @@ sources=(
   "$root/rtl/lane_reciprocal.sv"
   "$root/rtl/nearest_slot.sv"
   "$root/rtl/candidate_file.sv"
-  "$root/rtl/kalman_lane.sv"
+  "$lane"
 )
 
 verilate() {
@@ -45,21 +47,45 @@ check() {
   fi
 }
 
-# tables
-python3 "$root/tests/unit/lane_vectors.py" --tables "$work/tables.hex"
-verilate lane_tables_tb "$work/tables"
-check "$work/tables.log" "$work/tables/Vlane_tables_tb" "+vectors=$work/tables.hex"
+for part in $parts; do
+  case $part in
 
-# single steps of the model's cases
-verilate lane_steps_tb "$work/steps"
-check "$work/steps.log" "$work/steps/Vlane_steps_tb" "+steps=$root/tests/cases/lane_steps"
+    # tables
+    tables)
+      python3 "$root/tests/unit/lane_vectors.py" --tables "$work/tables.hex"
+      verilate lane_tables_tb "$work/tables"
+      check "$work/tables.log" "$work/tables/Vlane_tables_tb" "+vectors=$work/tables.hex"
+      ;;
 
-# fits at the smallest and largest entry counts
-for entries in 18 24; do
-  python3 "$root/tests/unit/lane_vectors.py" --fits "$fits" --entries "$entries" --seed "$entries" \
-    "$work/fits_$entries.hex"
-  verilate lane_fit_tb "$work/fits_$entries" "-GE=$entries"
-  check "$work/fits_$entries.log" "$work/fits_$entries/Vlane_fit_tb" "+vectors=$work/fits_$entries.hex"
+    # single steps of the model's cases
+    steps)
+      verilate lane_steps_tb "$work/steps"
+      check "$work/steps.log" "$work/steps/Vlane_steps_tb" "+steps=$root/tests/cases/lane_steps"
+      ;;
+
+    # fits at the smallest and largest entry counts
+    fits)
+      for entries in 18 24; do
+        python3 "$root/tests/unit/lane_vectors.py" --fits "$fits" --entries "$entries" --seed "$entries" \
+          "$work/fits_$entries.hex"
+        verilate lane_fit_tb "$work/fits_$entries" "-GE=$entries"
+        check "$work/fits_$entries.log" "$work/fits_$entries/Vlane_fit_tb" "+vectors=$work/fits_$entries.hex"
+      done
+      ;;
+
+    # bubbles, lone entries, forks, resets and scan enable
+    directed)
+      python3 "$root/tests/unit/lane_vectors.py" --directed --entries 18 --seed 7 "$work/directed.hex" \
+        > "$work/directed.txt"
+      verilate lane_fit_tb "$work/directed" "-GE=18"
+      check "$work/directed.log" "$work/directed/Vlane_fit_tb" "+vectors=$work/directed.hex"
+      ;;
+
+    *)
+      echo "FAIL: unknown part $part"
+      exit 1
+      ;;
+  esac
 done
 
 echo "PASS"
