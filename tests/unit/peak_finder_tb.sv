@@ -32,11 +32,12 @@ module peak_finder_tb;
   logic [3:0]  seed_bin;
   logic        cnt_peak_drop;
   logic [3:0]  thresh;
+  logic        scan_en = 1'b0;
 
   peak_finder u_peak_finder (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .thresh        (thresh),
     .scan_start    (scan_start),
     .banks_free    (banks_free),
@@ -54,6 +55,56 @@ module peak_finder_tb;
     .seed_bin      (seed_bin),
     .cnt_peak_drop (cnt_peak_drop)
   );
+
+  // Twin with every gate held open, so that its registers clock on every
+  // edge as without gates. Its outputs must equal the design's in every
+  // cycle after the first reset.
+  logic        open_banks_free;
+  logic        open_scan_done;
+  logic        open_finder_idle;
+  logic        open_scan_read;
+  logic [3:0]  open_scan_addr;
+  logic [4:0]  open_seed_count;
+  logic [4:0]  open_seed_angle;
+  logic [3:0]  open_seed_bin;
+  logic        open_cnt_peak_drop;
+  bit          twin_on = 1'b0;
+  int          twin_errors = 0;
+
+  peak_finder u_open_twin (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (1'b1),
+    .thresh        (thresh),
+    .scan_start    (scan_start),
+    .banks_free    (open_banks_free),
+    .scan_done     (open_scan_done),
+    .finder_idle   (open_finder_idle),
+    .scan_read     (open_scan_read),
+    .scan_addr     (open_scan_addr),
+    .bank0_rdata   (bank0_rdata),
+    .bank1_rdata   (bank1_rdata),
+    .touched0      (touched0),
+    .touched1      (touched1),
+    .seed_count    (open_seed_count),
+    .seed_index    (seed_index),
+    .seed_angle    (open_seed_angle),
+    .seed_bin      (open_seed_bin),
+    .cnt_peak_drop (open_cnt_peak_drop)
+  );
+
+  always @(posedge clk) begin
+    if (twin_on && !reset
+        && ({open_banks_free, open_scan_done, open_finder_idle, open_scan_read, open_seed_count,
+             open_seed_angle, open_seed_bin, open_cnt_peak_drop}
+            !== {banks_free, scan_done, finder_idle, scan_read, seed_count, seed_angle, seed_bin, cnt_peak_drop}
+            || (scan_read && open_scan_addr !== scan_addr))) begin
+      if (twin_errors < 10)
+        $display("ERROR outputs differ from the open-gate twin at %0t: seeds %0d/%0d entry %0d,%0d/%0d,%0d",
+                 $time, seed_count, open_seed_count, seed_angle, seed_bin, open_seed_angle, open_seed_bin);
+      twin_errors++;
+    end
+  end
 
   // A read gives its word two cycles later and holds it until the next.
   logic [63:0] bank [2][16];
@@ -145,6 +196,13 @@ module peak_finder_tb;
   int drops;
   int longest;
   int scans;
+  bit start_now = 1'b0;
+  int scan_pct = 0;
+
+  // test enable pulsed at random while scan_pct is set
+  always @(negedge clk) begin
+    if (scan_pct > 0) scan_en = $urandom_range(99) < scan_pct;
+  end
 
   always @(posedge clk) begin
     if (cnt_peak_drop) drops <= drops + 1;
@@ -172,7 +230,7 @@ module peak_finder_tb;
     name = case_name[c];
     drops = 0;
     load_case(c);
-    @(negedge clk);
+    if (!start_now) @(negedge clk);
     for (int k = 0; k < 16; k++) begin
       seed_index = 4'(k);
       #0.001;
@@ -278,6 +336,7 @@ module peak_finder_tb;
     int    seed;
     int    busy;
     int    clean;
+    int    reset_lengths [2] = '{24, 1};
     if (!$value$plusargs("vectors=%s", path)) path = "build/unit_front/peak_vectors_1.txt";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -292,13 +351,43 @@ module peak_finder_tb;
     read_vectors(path, $test$plusargs("release_1_0"));
     repeat (4) @(negedge clk);
     reset = 1'b0;
+    twin_on = 1'b1;
     @(negedge clk);
 
+    // Clock gates: a reset of the minimum length (24 cycles) and of one
+    // cycle with every gate shut, then a scan started in the first cycle
+    // after it; scan shift with the gates shut, then a scan in the first
+    // functional cycle; the test enable pulsed during scans.
+    busy = find_case("dense_start");
+    foreach (reset_lengths[i]) begin
+      scan(busy);
+      repeat (6) @(negedge clk);
+      reset = 1'b1;
+      repeat (reset_lengths[i]) @(negedge clk);
+      reset = 1'b0;
+      start_now = 1'b1;
+      scan(i == 0 ? busy : int'($urandom_range(cases - 1)));
+      start_now = 1'b0;
+    end
+    repeat (6) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (64) @(negedge clk);
+    scan_en = 1'b0;
+    start_now = 1'b1;
+    scan(busy);
+    start_now = 1'b0;
+    scan_pct = 30;
+    for (int r = 0; r < 8; r++) begin
+      scan(int'($urandom_range(cases - 1)));
+    end
+    scan_pct = 0;
+    scan_en = 1'b0;
+
     // every case in order, then again in a shuffled order
-    for (int c = 0; c < cases; c++) begin
+    for (int c = 0; c < cases && !$test$plusargs("only=gates"); c++) begin
       scan(c);
     end
-    for (int r = 0; r < cases; r++) begin
+    for (int r = 0; r < cases && !$test$plusargs("only=gates"); r++) begin
       scan(int'($urandom_range(cases - 1)));
     end
 
@@ -306,7 +395,7 @@ module peak_finder_tb;
     // it is done, then a clean scan of another histogram.
     busy  = find_case("dense_start");
     clean = find_case("u_shape_right");
-    for (int offset = 0; offset <= SCAN_CYCLES + 2; offset++) begin
+    for (int offset = 0; offset <= SCAN_CYCLES + 2 && !$test$plusargs("only=gates"); offset++) begin
       load_case(busy);
       @(negedge clk);
       scan_start = 1'b1;
@@ -323,9 +412,9 @@ module peak_finder_tb;
       scan(offset % 2 == 0 ? clean : int'($urandom_range(cases - 1)));
     end
 
-    $display("peak_finder: %0d scans, longest %0d cycles", scans, longest);
-    if (errors == 0) $display("PASS");
-    else $display("FAIL: %0d errors", errors);
+    $display("peak_finder: %0d scans, longest %0d cycles, %0d twin mismatches", scans, longest, twin_errors);
+    if (errors == 0 && twin_errors == 0) $display("PASS");
+    else $display("FAIL: %0d errors, %0d twin mismatches", errors, twin_errors);
     $finish;
   end
 
