@@ -993,6 +993,31 @@ clock. A gate is placed among the flops it drives, and the clock tree is
 built through it. The enables are timed as a path group of their own at SS
 and FF. The gates must bring the workload's power at TT to at most 30.0 mW.
 
+The gates of each unit in release 2.0's synthesized netlist are listed in
+the following table (run r30). A unit's share counts its flops whose clock
+passes a gate.
+
+================  =====  ====================================================  ======  ======  =====
+Unit              Gates  Enable                                                Flops   Gated   Share
+================  =====  ====================================================  ======  ======  =====
+kalman_lane       38     stage k: ``valid_q[k-1]``; stage 1: port 0 read       4,597   4,563   99.3%
+                         enable
+candidate_file    20     write select of the entry; read enable of the port    2,046   2,004   97.9%
+config_regs       52     AXI write of the fit parameter or layer table word    1,693   1,552   91.7%
+hit_buffers       194    directory write of the slot; SRAM access              1,449   1,152   79.5%
+hough_seeder      6      hit fetch arrival; hit load; bank access              913     100     11.0%
+track_output      9      filter in flight; push window or stored record;       652     594     91.1%
+                         push window and write slot
+peak_finder       3      row scan active; scan start; scan done                564     510     90.4%
+axi_core          4      request, decode and commit handshakes in flight       231     222     96.1%
+intake            6      previous stage's valid flag; radius table access      207     125     60.4%
+event_control     3      scan finish; seed load; seed fire                     173     136     78.6%
+readout_pipe      0      none                                                  530     0       0.0%
+axi_slave         0      none                                                  88      0       0.0%
+top               0      none                                                  2       0       0.0%
+Total             335                                                          13,145  10,958  83.4%
+================  =====  ====================================================  ======  ======  =====
+
 16 Release history
 ==================
 
