@@ -153,3 +153,29 @@ E12   low       The margin aim could not be repaired with every   Margins are ju
                 reads release 1.0 8 ps below sign-off.            resized as named frozen exceptions.             0.1 ps, README)
 ====  ========  ================================================  ==============================================  ==============================
 
+
+6 Release 2.0 plan
+==================
+
+The release 2.0 plan, which adds clock gates for power, was reviewed in
+one round against the requirements, the architecture, the plan, release
+1.1's tree and the instance powers of release 1.0's sign-off (P1 to P4).
+The findings are listed in the following table, with the test or run that
+covers each and its state.
+
+====  ========  ================================================  ==============================================  ==============================
+Id    Severity  Failing case                                      Fix                                             Covered by
+====  ========  ================================================  ==============================================  ==============================
+P1    high      Release 1.1's outline at the release flow's 53%   The outline is sized from release 2.0's         trial synthesis (r30: 9,493.1
+                start gives 55.4%, outside the floorplan check;   netlist at 53% and 1.4 : 1; the die goal is     um2, 0.2% over, missed);
+                its function at 53% needs 21,771 um2.             21,780 um2; the gated netlist may not be        floorplan check (CI, 52.9%);
+                                                                  larger at scan-flop size.                       die goal in sign-off (r30)
+P2    medium    A register-for-register proof against release     The comparison covers registers that release    not yet run; the locked bench
+                1.1 fails by construction on the lane, which      1.1 already loads under a condition; the        (r30) and the lane's unit
+                loads a bubble's data where release 2.0 holds.    lane's stage registers are named as unproved.   bench stand in
+P3    medium    Gating stage k by ``valid_q[k]`` shuts the gate   Stage k by ``valid_q[k-1]``, stage 1 by port    locked bench (r30); lane,
+                one cycle late; stage 1's exact condition         0's read enable; wider conditions from flops    track output and front end
+                decodes read data.                                with the register's own condition inside.       unit benches (``make unit``)
+P4    low       Status counters gated by AXI writes would         Only the fit parameters and the layer table     locked bench counter checks
+                freeze.                                           are gated by writes.                            (r30); register unit bench
+====  ========  ================================================  ==============================================  ==============================
