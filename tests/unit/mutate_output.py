@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ======================================================================
 # mutate_output.py
-# Mutants of the track output's record filter
+# Mutants of the track output's record filter and clock gates
 # ======================================================================
 
 import argparse
+import concurrent.futures
 import os
 import subprocess
 import sys
@@ -63,6 +64,59 @@ MUTANTS = [
     ("lost reset of the decision",
      "      decide_q      <= 1'b0;\n      readout_done  <= 1'b0;\n",
      "      readout_done  <= 1'b0;\n"),
+
+    # clock gate enables, each term lost or inverted
+    ("slot gates shut outside reset",
+     "(reset || (push_window && write_q == 3'(i)))",
+     "(reset)"),
+    ("slot gate of the wrong slot",
+     "(reset || (push_window && write_q == 3'(i)))",
+     "(reset || (push_window && write_q != 3'(i)))"),
+    ("push window without the read in flight",
+     "assign push_window = inflight_q || decide_q;",
+     "assign push_window = decide_q;"),
+    ("push window without the decision",
+     "assign push_window = inflight_q || decide_q;",
+     "assign push_window = inflight_q;"),
+    ("head gate without the stored records",
+     "(reset || push_window || !stored_empty)",
+     "(reset || push_window)"),
+    ("head gate without the push window",
+     "(reset || push_window || !stored_empty)",
+     "(reset || !stored_empty)"),
+    ("head gate on an empty store",
+     "(reset || push_window || !stored_empty)",
+     "(reset || push_window || stored_empty)"),
+    ("filter gate without the read in flight",
+     "(reset || inflight_q || checking_q)",
+     "(reset || checking_q)"),
+    ("filter gate without the compare",
+     "(reset || inflight_q || checking_q)",
+     "(reset || inflight_q)"),
+]
+
+# Mutants that only waste power: the gated registers have no reset, so the
+# reset term changes nothing they hold, and an enable stuck at 1 clocks
+# them on every edge. The unit test must pass on each.
+POWER_ONLY = [
+    ("slot gates always open",
+     "(reset || (push_window && write_q == 3'(i)))",
+     "(1'b1)"),
+    ("slot gates without reset",
+     "(reset || (push_window && write_q == 3'(i)))",
+     "((push_window && write_q == 3'(i)))"),
+    ("head gate always open",
+     "(reset || push_window || !stored_empty)",
+     "(1'b1)"),
+    ("head gate without reset",
+     "(reset || push_window || !stored_empty)",
+     "(push_window || !stored_empty)"),
+    ("filter gate always open",
+     "(reset || inflight_q || checking_q)",
+     "(1'b1)"),
+    ("filter gate without reset",
+     "(reset || inflight_q || checking_q)",
+     "(inflight_q || checking_q)"),
 ]
 
 
@@ -72,10 +126,14 @@ def run(folder, source):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Mutants of the record filter against the unit test")
+    parser = argparse.ArgumentParser(description="Mutants of the record filter and clock gates against the unit test")
     parser.add_argument("work", help="scratch folder for the mutants' builds")
+    parser.add_argument("--first", type=int, default=0, help="number of the first mutant to run")
+    parser.add_argument("--parallel", type=int, default=1, help="mutants run side by side, one thread each")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
+    if arguments.parallel > 1:
+        os.environ["JOBS"] = "1"
     with open(SOURCE) as handle:
         original = handle.read()
 
@@ -85,22 +143,36 @@ def main():
         return 1
     print("original: passes")
 
-    survivors = 0
-    for number, (name, text, replacement) in enumerate(MUTANTS):
+    chosen = list(enumerate(MUTANTS + POWER_ONLY))[arguments.first:]
+    sources = {}
+    for number, (name, text, replacement) in chosen:
         if original.count(text) != 1:
             print(f"FAIL: mutant {number} ({name}) does not match the source once")
             return 1
         folder = os.path.join(arguments.work, f"mutant_{number:02d}")
         os.makedirs(folder, exist_ok=True)
-        source = os.path.join(folder, "track_output.sv")
-        with open(source, "w") as handle:
+        sources[number] = (folder, os.path.join(folder, "track_output.sv"))
+        with open(sources[number][1], "w") as handle:
             handle.write(original.replace(text, replacement))
-        caught = not run(folder, source)
-        survivors += not caught
-        print(f"mutant {number:2d} {'caught  ' if caught else 'SURVIVED'} {name}")
 
-    print(f"{len(MUTANTS) - survivors} of {len(MUTANTS)} mutants caught")
-    return 1 if survivors else 0
+    with concurrent.futures.ThreadPoolExecutor(arguments.parallel) as pool:
+        passed = dict(zip(sources, pool.map(lambda number: run(*sources[number]), sources)))
+
+    survivors = 0
+    wrong = 0
+    for number, (name, text, replacement) in chosen:
+        caught = not passed[number]
+        if number < len(MUTANTS):
+            survivors += not caught
+            print(f"mutant {number:2d} {'caught  ' if caught else 'SURVIVED'} {name}")
+        else:
+            wrong += caught
+            print(f"mutant {number:2d} {'FAILED  ' if caught else 'passes  '} {name} (power only)")
+
+    functional = sum(number < len(MUTANTS) for number, _ in chosen)
+    print(f"{functional - survivors} of {functional} mutants caught, "
+          f"{len(chosen) - functional - wrong} of {len(chosen) - functional} power-only mutants pass")
+    return 1 if survivors or wrong else 0
 
 
 if __name__ == "__main__":

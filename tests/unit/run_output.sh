@@ -11,7 +11,7 @@ work=${1:-$root/build/unit_output}
 source=${2:-$root/rtl/track_output.sv}
 mkdir -p "$work"
 
-verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -j 4 \
+verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -j "${JOBS:-4}" \
   -Mdir "$work/track_output" --top-module track_output_tb \
   "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$root/rtl/clock_gate.sv" "$source" "$root/tests/unit/track_output_tb.sv" \
   > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }

@@ -32,10 +32,12 @@ module track_output_tb;
   logic [63:0]  trk_data;
   logic         trk_ready;
   logic         cnt_track;
+  logic         scan_en;
 
   track_output #(.E(E)) dut (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .readout_start     (readout_start),
     .readout_event     (readout_event),
     .readout_done      (readout_done),
@@ -51,6 +53,43 @@ module track_output_tb;
     .trk_data          (trk_data),
     .trk_ready         (trk_ready),
     .cnt_track         (cnt_track)
+  );
+
+  // ====================================================================
+  // Twin with every gate held open
+  // ====================================================================
+
+  // The twin's registers clock on every edge, as without gates, so its
+  // outputs must equal the design's in every cycle.
+  logic         open_readout_done;
+  logic         open_output_idle;
+  logic         open_rd1_en;
+  logic [4:0]   open_rd1_addr;
+  logic         open_cand_read_ack;
+  logic [101:0] open_cand_read_data;
+  logic         open_trk_valid;
+  logic [63:0]  open_trk_data;
+  logic         open_cnt_track;
+
+  track_output #(.E(E)) open_dut (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (1'b1),
+    .readout_start     (readout_start),
+    .readout_event     (readout_event),
+    .readout_done      (open_readout_done),
+    .output_idle       (open_output_idle),
+    .rd1_en            (open_rd1_en),
+    .rd1_addr          (open_rd1_addr),
+    .rd1_data          (rd1_data),
+    .cand_read_request (cand_read_request),
+    .cand_read_entry   (cand_read_entry),
+    .cand_read_ack     (open_cand_read_ack),
+    .cand_read_data    (open_cand_read_data),
+    .trk_valid         (open_trk_valid),
+    .trk_data          (open_trk_data),
+    .trk_ready         (trk_ready),
+    .cnt_track         (open_cnt_track)
   );
 
   // ====================================================================
@@ -74,6 +113,12 @@ module track_output_tb;
   int           debug_reads;
   int           debug_served;
   int           port_reads;
+  bit           twin_on;
+  int           twin_errors;
+  bit           start_now;
+  longint       hold_from;
+  longint       hold_to;
+  int           scan_pct;
 
   task automatic fail(input string message);
     errors++;
@@ -95,6 +140,23 @@ module track_output_tb;
     $display("FAIL watchdog at cycle %0d", cycle);
     $display("FAIL");
     $finish;
+  end
+
+  // Compared from the first edge after the first reset, and after the
+  // twin has seen a reset of its own.
+  always @(negedge clk) begin : twin_compare
+    if (twin_on && !reset) begin
+      if ({open_readout_done, open_output_idle, open_rd1_en, open_cand_read_ack, open_trk_valid, open_cnt_track}
+          !== {readout_done, output_idle, rd1_en, cand_read_ack, trk_valid, cnt_track}
+          || (rd1_en && open_rd1_addr !== rd1_addr)
+          || (trk_valid && open_trk_data !== trk_data)
+          || (cand_read_ack && open_cand_read_data !== cand_read_data)) begin
+        twin_errors++;
+        fail($sformatf("outputs differ from the open-gate twin: valid %b/%b data %h/%h rd1 %b %0d/%b %0d",
+                       trk_valid, open_trk_valid, trk_data, open_trk_data, rd1_en, rd1_addr, open_rd1_en,
+                       open_rd1_addr));
+      end
+    end
   end
 
   // ====================================================================
@@ -143,7 +205,9 @@ module track_output_tb;
   // Ready is drawn first, so the values seen here are those that the next
   // edge takes.
   always @(negedge clk) begin : track_monitor
-    trk_ready = $urandom_range(99) < ready_pct;
+    trk_ready = $urandom_range(99) < ready_pct && !(cycle >= hold_from && cycle < hold_to);
+    if (scan_pct > 0)
+      scan_en = $urandom_range(99) < scan_pct;
     if (monitor_on && !reset) begin
       if (held_valid && (trk_valid !== 1'b1 || trk_data !== held_data))
         fail("held record changed or fell without a transfer");
@@ -258,7 +322,8 @@ module track_output_tb;
     done_count = 0;
     first_valid_edge = -1;
 
-    @(negedge clk);
+    if (!start_now)
+      @(negedge clk);
     readout_start = 1'b1;
     readout_event = event_number;
     monitor_on = 1'b1;
@@ -473,6 +538,85 @@ module track_output_tb;
   endtask
 
   // ====================================================================
+  // Clock gates
+  // ====================================================================
+
+  // Distinct DONE entries, so that every entry sends a record and the
+  // store fills while the port is held
+  task automatic distinct_fill();
+    for (int e = 0; e < E; e++)
+      file[e] = entry(DONE, 3'(e), 12'(e * 37 + 1), 16'($urandom), 16'($urandom));
+  endtask
+
+  task automatic gate_runs();
+    // A reset of the minimum length (24 cycles) and of one cycle, both
+    // with every gate shut, then a read-out in the first cycle after it.
+    int lengths [2] = '{24, 1};
+    foreach (lengths[i]) begin
+      int length = lengths[i];
+      repeat (5) @(negedge clk);
+      if (output_idle !== 1'b1)
+        fail("unit not idle before the reset");
+      apply_reset(length);
+      distinct_fill();
+      start_now = 1'b1;
+      read_out($sformatf("first read-out after a reset of %0d, gates shut", length), 1'b1);
+      start_now = 1'b0;
+    end
+
+    // Scan shift with every gate shut, then a read-out in the first
+    // functional cycle
+    repeat (5) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (64) @(negedge clk);
+    scan_en = 1'b0;
+    for (int e = 0; e < E; e++)
+      file[e] = random_entry(3);
+    start_now = 1'b1;
+    read_out("first read-out after scan shift", 1'b1);
+    start_now = 1'b0;
+
+    // Test enable pulsed during read-outs, and a reset right after shift
+    scan_pct = 30;
+    for (int run = 0; run < 4; run++) begin
+      for (int e = 0; e < E; e++)
+        file[e] = random_entry(3);
+      read_out($sformatf("test enable during read-out %0d", run), 1'b1);
+    end
+    scan_pct = 0;
+    scan_en = 1'b1;
+    repeat (16) @(negedge clk);
+    scan_en = 1'b0;
+    apply_reset(24);
+    distinct_fill();
+    start_now = 1'b1;
+    read_out("first read-out after shift and reset", 1'b1);
+    start_now = 1'b0;
+
+    // The port held from a cycle after the start, so that each slot in
+    // turn is written while the head waits, then released. The held
+    // record and every later one are compared bit for bit.
+    for (int offset = 0; offset < 2 * (E + 8); offset++) begin
+      distinct_fill();
+      if (offset % 3 == 1)
+        file[offset % E] = copy_of(file[(offset + 5) % E], DONE);
+      hold_from = cycle + 2 + offset;
+      hold_to = hold_from + 1 + offset % 17;
+      read_out($sformatf("port held from %0d for %0d", offset, hold_to - hold_from), 1'b0);
+    end
+    hold_from = 0;
+    hold_to = 0;
+
+    // Ready low in single cycles, a slot written in each of them
+    ready_pct = 50;
+    for (int run = 0; run < 8; run++) begin
+      distinct_fill();
+      read_out($sformatf("ready toggling %0d", run), 1'b0);
+    end
+    ready_pct = 100;
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
@@ -496,6 +640,13 @@ module track_output_tb;
     debug_reads = 0;
     debug_served = 0;
     port_reads = 0;
+    twin_on = 1'b0;
+    twin_errors = 0;
+    start_now = 1'b0;
+    hold_from = 0;
+    hold_to = 0;
+    scan_pct = 0;
+    scan_en = 1'b0;
     readout_start = 1'b0;
     readout_event = '0;
     cand_read_request = 1'b0;
@@ -504,16 +655,23 @@ module track_output_tb;
     reset = 1'b1;
     repeat (3) @(negedge clk);
     reset = 1'b0;
+    twin_on = 1'b1;
 
-    equal_runs();
-    bit_runs();
-    full_runs();
-    debug_runs();
-    reset_runs();
-    random_runs(runs);
+    // +only=gates runs the clock gate cases alone
+    if ($test$plusargs("only=gates")) begin
+      gate_runs();
+    end else begin
+      gate_runs();
+      equal_runs();
+      bit_runs();
+      full_runs();
+      debug_runs();
+      reset_runs();
+      random_runs(runs);
+    end
 
-    $display("track_output: %0d read-outs, %0d records, %0d debug reads, %0d errors", checks, sent_total,
-             debug_served, errors);
+    $display("track_output: %0d read-outs, %0d records, %0d debug reads, %0d twin mismatches, %0d errors", checks,
+             sent_total, debug_served, twin_errors, errors);
     if (errors == 0)
       $display("PASS");
     else
