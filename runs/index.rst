@@ -63,6 +63,10 @@ r27    5df3f98   release      65,285         +25.2   0      +4.9   0         0  
                                                                                               1.1 release run PASS
 r28    4bd6258   sign-off     65,285         +25.2   0      +4.9   0         0     10,214.0   ``r27_release_1v1.rst``, clean
                                                                                               checkout: 1.0 and 1.1 PASS
+r29    7ce8d46   power        65,285         --      --     --     --        --    10,214.0   ``r29_power_record.rst``, 1.1's
+                                                                                              power by unit, busy fractions
+r30    7436207+  sign-off     66,928         +41.7   0      +5.2   0         0     10,488.0   ``r30_gated_synthesis_layout``,
+                                                                                              gated layout, 26.78 mW
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

@@ -33,8 +33,20 @@ ports. Release 1.1's sources were folded into the tree from its patch, so
 the peak finder seeds at the middle of a plateau's rows and runs
 (specification, section 8.1) and the track output sends each record of an
 event once (section 12.1). The bench and its cases are release 1.1's.
-Release 2.0 is not signed off yet; its state is given under known
-weaknesses.
+
+Release 2.0's clock gates are in the RTL: 335 gates hold 10,958 of the
+13,145 flops (83.4%, release 1.1: 25.6%), by unit as the specification's
+section 15.6 lists them. The locked bench passes on the gated RTL with
+release 1.1's figures (812 cycles, 85.8% converged, 48% of pairs, no
+duplicate event), and so does every unit bench, with directed cases of the
+gates. A first layout was built with release 1.1's flow unchanged (run
+r30, [runs/r30_gated_synthesis_layout.rst](runs/r30_gated_synthesis_layout.rst)),
+and its sign-off run is recorded there. Release 2.0 is not signed off:
+the flow's work on the gated tree, the clean-checkout sign-off, the
+release run and the read-back of its views are open, and
+`signoff/pending` lists each open item with its figure. The power record
+of release 1.1 before gating is run r29
+([runs/r29_power_record.rst](runs/r29_power_record.rst)).
 
 Releases 1.0 and 1.1 are built from their own commits. `git checkout
 c42aa3f && make signoff THREADS=8` rebuilds and signs off release 1.0
@@ -236,8 +248,8 @@ just built.
 | SPEF | `build/views/tubeworm_kf.spef` | no |
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
 
-The committed views are release 1.0's until release 2.0's are built and
-signed off. Release 1.1's LEF and timing models are committed at 5df3f98
+The committed views are those of release 2.0's first layout (run r30),
+which is not signed off. Release 1.1's LEF and timing models are committed at 5df3f98
 as `views/tubeworm_kf_1v1.lef`, `views/tubeworm_kf_1v1_SS.lib` and
 `views/tubeworm_kf_1v1_FF.lib`.
 
