@@ -404,7 +404,7 @@ include scripts/supply_trial/trial.mk
 # ----------------------------------------------------------------------
 # Each unit bench builds and runs in a folder of its own.
 UNIT_DIR     := $(abspath $(BUILD_DIR))/unit
-UNIT_BENCHES := axi front lane output
+UNIT_BENCHES := axi front lane output seeder
 
 .PHONY: unit unit-mutants
 unit:
