@@ -57,6 +57,24 @@ are in [doc/release.rst](doc/release.rst). The ECO stage of release 1.1
 stays in the flow (`make eco`), with the routed database of the main
 line as its base; no ECO of release 2.0 exists yet.
 
+The following table gives the targets of release 2.0 against the figures
+of its first gated layout, from the sign-off run of the work tree at
+7436207 (run r30). It is not a clean-checkout sign-off. Power and drop
+are estimates.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 26.78 mW (1.1: 35.80) | 7436207, r30 |
+| Flops behind clock gates | share by unit in the specification, 15.6 | 10,958 of 13,145 (83.4%), 335 gates | 7436207, r30 |
+| Candidate-file flops gated | at least 90% | 97.9% | 7436207, r30 |
+| Locked bench | release 1.1's figures | 812 cycles, 85.8%, 48%, 0 duplicates | 7436207, r30 |
+| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +41.7 ps | 7436207, r30 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +5.2 ps | 7436207, r30 |
+| Outline | at most 21,780 um2, 1.4 : 1, 53% | 174.528 x 124.740 um (21,771 um2), 52.9% | 7436207, r30 |
+| Area at scan-flop size | not above 1.1's 9,474 um2 | 9,493.1 um2, **missed** by 0.2% | 7436207, r30 |
+| Static IR drop | 2% a rail | VDD 1.53%, VSS 1.59% | 7436207, r30 |
+| DRC, LVS, routing | clean | pass | 7436207, r30 |
+
 Release 1.1 is commit 5df3f98, and it is signed off on the committed
 tree. From a clean checkout of that commit (run r27,
 [runs/r27_release_1v1.rst](runs/r27_release_1v1.rst)), `make signoff`
@@ -187,6 +205,17 @@ the earlier runs, passed.
 
 Known weaknesses:
 
+- Release 2.0 is not signed off. Its first gated layout (r30) was judged
+  by one sign-off run of the work tree; the clean-checkout sign-off with
+  the own checks, the release run, the renewed record and the read-back
+  of its views were not made. The flow does not yet place each gate
+  among its flops, time the enables as a path group of their own, or
+  balance gated against free branches, and hold buffers rose from 1,575
+  to 4,343. The gated netlist is 0.2% larger at scan-flop size than
+  release 1.1's, against the rule that it must not be. The comparison of
+  release 2.0's RTL with release 1.1's register for register was not
+  run. The straw directory's gates drive 6 flops each, under the rule of
+  8. Each item is a row of `signoff/pending`.
 - Release 1.1 has 4.9 ps of hold at FF, 0.1 ps under the amendment's aim
   of 5 ps and under release 1.0's 5.5 ps. The path is a scan link with no
   cell between, from `QN` of `u_kalman_lane.s15_chi[11]` to `SI` of
