@@ -124,3 +124,21 @@ falls from 6.94 to 3.20 mW and the configuration registers from 1.96 to
 0.16 mW, and the leaf buffers of ``clk`` fall from 431 to 182 cells. The
 gates themselves draw 0.44 mW. The worst hold path at FF starts at the AXI
 input ``s_axi_wstrb[2]``; the worst setup path was not read.
+
+The run ended ``SIGNOFF FAIL`` with 29 checks passed and one failed,
+``record``, which is listed as pending: ``runs/signoff.csv`` still holds
+release 1.1's figures, and the run with ``--record`` was not made. The
+goals passed (``power_mw`` 26.778 at most 30.0, 85.8% converged, no
+duplicate event), and so did gatesim on the synthesized and final
+netlists, equiv, rtl, coverage and mutants. ``frozen``, ``antenna``,
+``levels`` and ``faults`` did not apply.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2157 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       8 of 15 items passed, 0 s
+   figures: ... synth_cells=56892 die_area_um2=21771 cell_area_um2=10488
+            wire_length_um=4.1886e+05 power_mw=26.778 setup_slack_ns=0.041683
+            hold_slack_ns=0.005246
+   SIGNOFF FAIL tubeworm_kf (not signed off): 29 passed; failed: record

@@ -41,7 +41,7 @@ release 1.1's figures (812 cycles, 85.8% converged, 48% of pairs, no
 duplicate event), and so does every unit bench, with directed cases of the
 gates. A first layout was built with release 1.1's flow unchanged (run
 r30, [runs/r30_gated_synthesis_layout.rst](runs/r30_gated_synthesis_layout.rst)),
-and its sign-off run is recorded there. Release 2.0 is not signed off:
+and its sign-off run of the work tree passed 29 checks, the goal `power_mw` included, and failed only `record`, whose figures are release 1.1's and were not renewed. Release 2.0 is not signed off:
 the flow's work on the gated tree, the clean-checkout sign-off, the
 release run and the read-back of its views are open, and
 `signoff/pending` lists each open item with its figure. The power record
