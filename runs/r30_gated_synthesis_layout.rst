@@ -23,25 +23,25 @@ unit bench passed (``make unit``).
 The following table compares release 2.0's synthesized netlist with
 release 1.1's (clean-checkout synthesis of 5df3f98, run r27), by unit.
 
-================  ======  ======  =====  ======  ======  =====  ======
-Unit              Cells   Cells   Flops  Gated   Gated   Gates  Gates
-                  1.1     2.0            1.1     2.0     1.1    2.0
-================  ======  ======  =====  ======  ======  =====  ======
-kalman_lane       22,829  22,863  4,597  0       4,563   0      38
-candidate_file    6,757   6,730   2,046  2,004   2,004   20     20
-config_regs       5,402   5,337   1,693  0       1,552   0      52
-hit_buffers       3,063   2,981   1,449  1,152   1,152   194    194
-hough_seeder      5,251   5,182   913    0       100     4      6
-peak_finder       6,452   6,373   564    213     510     1      3
-track_output      2,394   2,403   652    0       594     0      9
-axi_core          1,472   1,510   231    0       222     0      4
-intake            795     821     207    0       125     1      6
-event_control     486     474     173    0       136     0      3
-readout_pipe      795     795     530    0       0       0      0
-axi_slave         238     230     88     0       0       0      0
-top               1,076   1,193   2      0       0       0      0
-Total             57,010  56,892  13,145 3,369   10,958  220    335
-================  ======  ======  =====  ======  ======  =====  ======
+================  ======  ======  ======  ======  ======  =====  ======
+Unit              Cells   Cells   Flops   Gated   Gated   Gates  Gates
+                  1.1     2.0             1.1     2.0     1.1    2.0
+================  ======  ======  ======  ======  ======  =====  ======
+kalman_lane       22,829  22,863  4,597   0       4,563   0      38
+candidate_file    6,757   6,730   2,046   2,004   2,004   20     20
+config_regs       5,402   5,337   1,693   0       1,552   0      52
+hit_buffers       3,063   2,981   1,449   1,152   1,152   194    194
+hough_seeder      5,251   5,182   913     0       100     4      6
+peak_finder       6,452   6,373   564     213     510     1      3
+track_output      2,394   2,403   652     0       594     0      9
+axi_core          1,472   1,510   231     0       222     0      4
+intake            795     821     207     0       125     1      6
+event_control     486     474     173     0       136     0      3
+readout_pipe      795     795     530     0       0       0      0
+axi_slave         238     230     88      0       0       0      0
+top               1,076   1,193   2       0       0       0      0
+Total             57,010  56,892  13,145  3,369   10,958  220    335
+================  ======  ======  ======  ======  ======  =====  ======
 
 The share of flops behind a gate rises from 25.6% to 83.4%. The
 synthesized area is 8,534.8 um2 against 8,516 um2, and 9,493.1 um2 at

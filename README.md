@@ -43,8 +43,9 @@ gates. A first layout was built with release 1.1's flow unchanged (run
 r30, [runs/r30_gated_synthesis_layout.rst](runs/r30_gated_synthesis_layout.rst)),
 and its sign-off run of the work tree passed 29 checks, the goal `power_mw` included, and failed only `record`, whose figures are release 1.1's and were not renewed. Release 2.0 is not signed off:
 the flow's work on the gated tree, the clean-checkout sign-off, the
-release run and the read-back of its views are open, and
-`signoff/pending` lists each open item with its figure. The power record
+release run and the read-back of its views are open. The stale record
+is a row of `signoff/pending`; the other open items, which name no check
+of the sign-off command, are listed under known weaknesses. The power record
 of release 1.1 before gating is run r29
 ([runs/r29_power_record.rst](runs/r29_power_record.rst)).
 
@@ -215,7 +216,8 @@ Known weaknesses:
   release 1.1's, against the rule that it must not be. The comparison of
   release 2.0's RTL with release 1.1's register for register was not
   run. The straw directory's gates drive 6 flops each, under the rule of
-  8. Each item is a row of `signoff/pending`.
+  8. The stale record is the one row of `signoff/pending`, since the
+  sign-off command takes only its own checks as pending rows.
 - Release 1.1 has 4.9 ps of hold at FF, 0.1 ps under the amendment's aim
   of 5 ps and under release 1.0's 5.5 ps. The path is a scan link with no
   cell between, from `QN` of `u_kalman_lane.s15_chi[11]` to `SI` of
