@@ -11,6 +11,7 @@ work=${1:-$root/build/unit}
 lane=${2:-$root/rtl/kalman_lane.sv}
 parts=${PARTS:-tables steps fits directed}
 fits=${FITS:-300}
+jobs=${JOBS:-4}
 mkdir -p "$work"
 
 sources=(
@@ -29,7 +30,7 @@ verilate() {
   local top=$1
   local folder=$2
   shift 2
-  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -j 4 \
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -j "$jobs" \
     -Mdir "$folder" --top-module "$top" "$@" "${sources[@]}" "$root/tests/unit/$top.sv" \
     > "$folder.build.log" 2>&1 || { cat "$folder.build.log"; exit 1; }
 }
