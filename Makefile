@@ -113,6 +113,14 @@ $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESI
 	VIEW_CORNER=$(if $(filter SS,$*),slow,fast) STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/liberty.tcl \
 	    > $(VIEWS_DIR)/liberty_$*_log.txt 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_$*_log.txt; exit 1; }
 
+# Clock tree figures of the final layout, one corner a session, on the
+# hand-off parasitics.
+CLOCK_REPORTS := $(addprefix $(BUILD_DIR)/final/clock_,slow.txt fast.txt)
+
+$(CLOCK_REPORTS): $(BUILD_DIR)/final/clock_%.txt: $(FINAL_DB) $(SPEF) flow/clock_report.tcl $(FLOW_COMMON)
+	VIEW_CORNER=$* REPORT_STAGE=final REPORT_SPEF=$(SPEF) STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/clock_report.tcl \
+	    > $(BUILD_DIR)/final/clock_$*_log.txt 2>&1 || { tail -20 $(BUILD_DIR)/final/clock_$*_log.txt; exit 1; }
+
 # The README shows the units picture and runs/ keeps the routed one. The
 # viewer's PNG is redrawn with one palette of 256 colours, which keeps the
 # units picture near a quarter of its size.
@@ -132,8 +140,9 @@ $(PICTURES): $(FINAL_DB) flow/picture.tcl
 	$(PALETTE_CMD) $@ -dither None -colors 256 PNG8:$@
 	@test -s $@
 
-.PHONY: final gds views committed-views final-picture
+.PHONY: final gds views committed-views final-picture clock-report
 final:         $(FINAL_DB)
+clock-report:  $(CLOCK_REPORTS)
 gds:           $(GDS)
 views:         $(GDS) $(VIEW_FILES) $(SPEF) $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
 final-picture: $(PICTURES)

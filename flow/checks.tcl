@@ -23,6 +23,63 @@ proc flow_macros {{master_name *}} {
 }
 
 # ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+# Register clock gates, with the cells that each clocks, found through the
+# buffers and inverters of the tree below it. SRAM clock gates, which clock
+# a macro, are left out.
+proc flow_register_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set sinks {}
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock]} { set sinks {}; set nets {}; break }
+                if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                    lappend nets [[$load findITerm Y] getNet]
+                } else {
+                    lappend sinks $load
+                }
+            }
+        }
+        if {[llength $sinks]} { lappend gates $inst $sinks }
+    }
+    return $gates
+}
+
+proc flow_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean and largest distance, in um, from each register clock gate to the
+# centroid of the cells that it clocks.
+proc flow_gate_spread {} {
+    set distances {}
+    foreach {gate sinks} [flow_register_gates] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $sinks {
+            lassign [flow_centre $sink] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lassign [flow_centre $gate] x y
+        set count [llength $sinks]
+        lappend distances [to_um [expr {abs($x - $sum_x / $count) + abs($y - $sum_y / $count)}]]
+    }
+    if {![llength $distances]} { return {0 0.0 0.0} }
+    set mean [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]
+    return [list [llength $distances] $mean [tcl::mathfunc::max {*}$distances]]
+}
+
+# ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
 # Every endpoint is timed and every port has its delay.

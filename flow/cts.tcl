@@ -187,6 +187,12 @@ proc enable_tree {net} {
     return [list $buffers $fanout]
 }
 lassign [enable_tree [[$block findBTerm scan_en] getNet]] enable_buffers enable_fanout
+lassign [flow_gate_spread] gate_count gate_mean gate_max
+puts [format "clock gates: %d, %.1f um from their registers on average, %.1f at most" $gate_count $gate_mean $gate_max]
+foreach scene [flow_scenes] {
+    puts [format "gate enables %s: setup %s ps, hold %s ps" $scene \
+        [flow_group_slack gate_enable -max $scene] [flow_group_slack gate_enable -min $scene]]
+}
 flow_write_checkpoint $build_dir/cts [dict create \
     wns_ps       [format %.1f [flow_worst_slack -max]] \
     tns_ps       [format %.1f [sta::total_negative_slack -max]] \
@@ -194,5 +200,8 @@ flow_write_checkpoint $build_dir/cts [dict create \
     hold_buffers $hold_buffers \
     scan_en_buffers $enable_buffers \
     scan_en_fanout  $enable_fanout \
+    enable_setup_ps [flow_group_slack gate_enable -max func_slow] \
+    enable_hold_ps  [flow_group_slack gate_enable -min func_fast] \
+    gate_to_registers_um [format %.1f $gate_mean] \
     clk_mean_ps  [format %.1f [mean_clock_arrival clk func_slow]] \
     axi_mean_ps  [format %.1f [mean_clock_arrival axi_clk func_slow]]]

@@ -23,7 +23,8 @@ global_placement -density $place_density
 # Each flop's clock port is found through the clock gates before it, so no
 # chain mixes clocks. The clk flops are cut into columns of equal count,
 # one chain each, and every column is walked in bands from south to north,
-# turning at each band. The chains invert at every flop.
+# turning at each band, one clock branch after another. The chains invert
+# at every flop.
 proc clock_port {net} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     foreach iterm [$net getITerms] {
@@ -62,16 +63,35 @@ foreach chain $shared_chains {
     set shared [lrange $shared $per_chain end]
 }
 
+# Within a column the flops are taken branch by branch: those behind one
+# clock gate, or on the free tree, follow one another, and the branches
+# come in the order of their middle flop along the walk. A shift path
+# between two flops of one branch shares that branch's clock path, so it
+# needs few hold buffers; one between branches meets the skew between them.
+proc walk_key {x y band} {
+    set row [expr {$y / $band}]
+    return [list [expr {$row % 2 ? -$x : $x}] $row]
+}
+
 set band [to_dbu $scan_band]
 set stitched 0
 dict for {chain members} $chains {
-    set ordered {}
+    set branches {}
     foreach member $members {
         lassign $member inst x y
-        set row [expr {$y / $band}]
-        lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+        set clock_net [[[$inst findITerm CLK] getNet] getName]
+        dict lappend branches $clock_net [list $inst {*}[walk_key $x $y $band]]
     }
-    set ordered [lsort -integer -index 2 [lsort -integer -index 1 $ordered]]
+    set walked {}
+    dict for {clock_net flops} $branches {
+        set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+        set middle [lindex $flops [expr {[llength $flops] / 2}]]
+        lappend walked [list $flops [lindex $middle 1] [lindex $middle 2]]
+    }
+    set ordered {}
+    foreach branch [lsort -integer -index 2 [lsort -integer -index 1 $walked]] {
+        lappend ordered {*}[lindex $branch 0]
+    }
 
     set scan_in  [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]

@@ -46,6 +46,7 @@ proc kit_cell_libs {corner} {
 set slow_libs  [kit_cell_libs SS]
 set slow_supply 0.63
 set fast_libs  [kit_cell_libs FF]
+set typical_libs [kit_cell_libs TT]
 set macro_libs [lmap m $macro_masters { string cat $lib_dir/$m.lib }]
 
 # ----------------------------------------------------------------------

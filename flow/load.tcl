@@ -52,6 +52,7 @@ proc flow_read_constraints {} {
     global flow_corners
     if {![info exists flow_corners]} {
         foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
+        flow_group_gate_enables
         return
     }
     foreach sdc $::env(FLOW_SDC)  { read_sdc -mode func $sdc }
@@ -61,8 +62,22 @@ proc flow_read_constraints {} {
         foreach corner $flow_corners {
             define_scene ${mode}_$corner -mode $mode -liberty [concat [set ::${corner}_libs] $::macro_libs]
         }
+        set_mode $mode
+        flow_group_gate_enables
     }
     set_mode func
+}
+
+# Paths into the enables of the clock gates form a group of their own, so
+# that repair works them as a group and the reports show them apart. A
+# gate's clock runs ahead of its registers' by the tree below it, so these
+# paths get less than a period. The group is no timing exception and lives
+# only in the flow: every requirement stays as the constraints give it,
+# and the hand-off views leave it out.
+proc flow_group_gate_enables {} {
+    if {[info exists ::flow_hand_off]} return
+    set enables [get_pins -quiet -hierarchical */ENA]
+    if {[llength $enables]} { group_path -name gate_enable -to $enables }
 }
 
 # ----------------------------------------------------------------------
@@ -101,6 +116,15 @@ proc flow_propagate_clocks {} {
 
 proc flow_scenes {} {
     return [lmap scene [sta::scenes] { $scene name }]
+}
+
+# Worst slack of one path group in one scene, as the reports give it.
+proc flow_group_slack {group side scene} {
+    set delay [dict get {-max max -min min} $side]
+    with_output_to_variable text [list report_checks -path_group $group -path_delay $delay -scenes $scene \
+        -format end -group_path_count 1 -digits 1]
+    if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { return "" }
+    return $slack
 }
 
 # Worst setup or hold slack over every scene.

@@ -9,11 +9,38 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ----------------------------------------------------------------------
+# Clock gates among their registers
+# ----------------------------------------------------------------------
+# Global placement left some gates up to 95 um from the middle of their
+# registers. Each register clock gate moves to the median of its
+# registers, so that the tree below it starts among them, and the enable
+# paths are repaired from there.
+lassign [flow_gate_spread] gate_count placed_mean placed_max
+foreach {gate sinks} [flow_register_gates] {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [flow_centre $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [expr {[llength $sinks] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
+lassign [flow_gate_spread] gate_count gate_mean gate_max
+puts [format "clock gates: %d, %.1f um from their registers on average (%.1f at most), %.1f (%.1f) as placed" \
+    $gate_count $gate_mean $gate_max $placed_mean $placed_max]
 
 # ----------------------------------------------------------------------
 # Setup repair
@@ -45,4 +72,6 @@ foreach inst [$block getInsts] {
 flow_write_checkpoint $build_dir/place [dict create \
     wns_ps     [format %.1f [sta::worst_slack -max]] \
     tns_ps     [format %.1f [sta::total_negative_slack -max]] \
-    slvt_pct   [format %.1f [expr {100.0 * $slvt / $cells}]]]
+    slvt_pct   [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    gates      $gate_count \
+    gate_to_registers_um [format %.1f $gate_mean]]

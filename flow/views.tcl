@@ -4,6 +4,7 @@
 # ======================================================================
 
 set flow_corners {slow}
+set flow_hand_off 1
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
