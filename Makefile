@@ -358,20 +358,24 @@ test-own-checks:
 # ----------------------------------------------------------------------
 # View read-back
 # ----------------------------------------------------------------------
-# The LEF and GDS against the pin plan, and both timing models in a chip
-# of the block alone against the sign-off run that passed on the same
-# GDS. The test strips the track record arcs from copies of the models
-# and must see the timing rows of that interface fail.
+# The LEF and GDS against the outline rule and the pin plan, and both
+# timing models in a chip of the block alone against a sign-off run whose
+# timing passed on the same layout. The outline comes from the floorplan's
+# areas, and the tables of the integration notes must match the views. The
+# test strips the track record arcs from copies of the models, widens a copy
+# of the abstract with two pins moved and swaps two scan inputs in a copy of
+# the netlist, and must see the rows of each fail.
 READBACK_DIR      ?= $(BUILD_DIR)/readback
 READBACK_TEST_DIR := $(READBACK_DIR)/test
 READBACK_REFUSAL  := ^FAIL +timing +track records out (setup|hold) (SS|FF) .* ports have no arc
+READBACK_SPOILED  := size,hit stream,west pins,obstructions,gds outline,gds pins,gds labels,pin table
 
 define readback
 BUILD_DIR=$(BUILD_DIR) DESIGN=$(DESIGN) THREADS=$(THREADS) OPENROAD_CMD="$(OPENROAD_CMD)" \
     KLAYOUT_CMD="$(KLAYOUT_CMD)" python3 scripts/readback_views.py $(1)
 endef
 
-.PHONY: readback test-readback
+.PHONY: readback test-readback handoff-tables
 readback:
 	READBACK_WORK=$(READBACK_DIR)/work $(call readback,$(READBACK_DIR)/results.txt $(READBACK_DIR)/tables.rst)
 
@@ -392,6 +396,37 @@ test-readback:
 	    echo "the read-back did not refuse the missing track record arcs at both corners"; exit 1; \
 	fi
 	@echo "the read-back refused the models without track record arcs, as it must"
+	python3 scripts/readback_spoil_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(READBACK_TEST_DIR)/$(DESIGN).lef
+	@if READBACK_WORK=$(READBACK_TEST_DIR)/layout_work READBACK_PARTS=layout READBACK_LEF=$(READBACK_TEST_DIR)/$(DESIGN).lef \
+	    $(call readback,$(READBACK_TEST_DIR)/layout_results.txt $(READBACK_TEST_DIR)/layout_tables.rst) \
+	    > $(READBACK_TEST_DIR)/layout_readback.txt 2>&1; then \
+	    cat $(READBACK_TEST_DIR)/layout_readback.txt; echo "the read-back passed a spoiled abstract"; exit 1; \
+	fi
+	@grep '^FAIL' $(READBACK_TEST_DIR)/layout_results.txt
+	@failed=$$(awk '$$1 == "FAIL" { sub(/^FAIL +layout +/, ""); sub(/  .*/, ""); print }' \
+	    $(READBACK_TEST_DIR)/layout_results.txt | paste -sd, -); \
+	if [ "$$failed" != "$(READBACK_SPOILED)" ]; then \
+	    echo "the read-back refused the spoiled abstract on $$failed, not on $(READBACK_SPOILED)"; exit 1; \
+	fi
+	@echo "the read-back refused the spoiled abstract, as it must"
+	python3 scripts/swap_scan_inputs.py $(VIEWS_DIR)/$(DESIGN).v $(READBACK_TEST_DIR)/$(DESIGN).v
+	@if READBACK_WORK=$(READBACK_TEST_DIR)/netlist_work READBACK_PARTS=layout READBACK_NETLIST=$(READBACK_TEST_DIR)/$(DESIGN).v \
+	    $(call readback,$(READBACK_TEST_DIR)/netlist_results.txt $(READBACK_TEST_DIR)/netlist_tables.rst) \
+	    > $(READBACK_TEST_DIR)/netlist_readback.txt 2>&1; then \
+	    cat $(READBACK_TEST_DIR)/netlist_readback.txt; echo "the read-back passed a netlist with swapped scan inputs"; exit 1; \
+	fi
+	@grep '^FAIL' $(READBACK_TEST_DIR)/netlist_results.txt
+	@if [ "$$(grep '^FAIL' $(READBACK_TEST_DIR)/netlist_results.txt | grep -vc 'chain table')" -ne 0 ] \
+	    || ! grep -q '^FAIL .*chain table' $(READBACK_TEST_DIR)/netlist_results.txt; then \
+	    echo "the read-back did not refuse the swapped scan inputs on the chain table alone"; exit 1; \
+	fi
+	@echo "the read-back refused the swapped scan inputs, as it must"
+
+# The pin, strap and chain tables of the integration notes are written
+# from the views, and each chain's order goes to the read-back folder.
+handoff-tables:
+	python3 scripts/pin_table.py views/$(DESIGN).lef doc/integration.rst
+	python3 scripts/chain_table.py --order $(READBACK_DIR)/chains $(VIEWS_DIR)/$(DESIGN).v doc/integration.rst
 
 # ----------------------------------------------------------------------
 # Four-state run

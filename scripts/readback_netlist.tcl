@@ -60,3 +60,21 @@ foreach {clock pin} $reference_pins {
     set late  [get_property $register arrival_max_rise]
     puts [join [list reference $clock $early $late] "\t"]
 }
+
+# ----------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------
+# The constraints drive each clock pin from the chip's leaf cell. The
+# arrival at the first cell behind the pin holds that cell's delay and the
+# short wire to it.
+foreach {clock period} $clock_periods {
+    set port [get_ports $clock]
+    set slews [list [get_property $port slew_min_rise] [get_property $port slew_max_rise]]
+    set arrivals {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $clock]] {
+        if {[get_property $pin direction] ne "input"} continue
+        lappend arrivals [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [join [concat clock_pin $clock $slews [lindex $arrivals 0] [lindex $arrivals end]] "\t"]
+}

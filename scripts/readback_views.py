@@ -6,12 +6,14 @@
 """Usage: readback_views.py RESULTS [TABLES]
 
 Writes one line an item to RESULTS and the tables as reStructuredText to
-TABLES. READBACK_LIBS ("SS=file FF=file") replaces the Liberty views, and
-READBACK_PARTS ("layout", "timing") limits the run to some of its parts."""
+TABLES. READBACK_LIBS ("SS=file FF=file") replaces the Liberty views,
+READBACK_LEF the abstract, READBACK_NETLIST the netlist, and READBACK_PARTS
+("layout", "timing") limits the run to some of its parts."""
 
 import fnmatch
 import hashlib
 import json
+import math
 import os
 import re
 import shlex
@@ -30,9 +32,11 @@ KLAYOUT = shlex.split(os.environ.get("KLAYOUT_CMD", "klayout -zz"))
 PARTS = os.environ.get("READBACK_PARTS", "layout timing").split()
 
 VIEWS = BUILD / "views"
-LEF = VIEWS / f"{DESIGN}.lef"
+LEF = Path(os.environ.get("READBACK_LEF", VIEWS / f"{DESIGN}.lef"))
 GDS = BUILD / "final" / f"{DESIGN}.gds"
-NETLIST = VIEWS / f"{DESIGN}.v"
+DEF = BUILD / "final" / f"{DESIGN}.def"
+NETLIST = Path(os.environ.get("READBACK_NETLIST", VIEWS / f"{DESIGN}.v"))
+NOTES = ROOT / "doc" / "integration.rst"
 SPEF = VIEWS / f"{DESIGN}.spef"
 SDC = VIEWS / f"{DESIGN}_func.sdc"
 CORNERS = ("SS", "FF")
@@ -43,21 +47,104 @@ LIBS.update({key: Path(value) for key, value in
 # ----------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------
-# Tubeworm-KF engine specification, sections 15.2 to 15.4, and Tubeworm-KF
-# integration, section 1, in um. The readout bus keeps the plan's 10 to
-# 110 um of a 163 um wide outline, scaled to the die.
-DIE = (170.640, 121.770)
-HIT_SPAN = (146.8, 161.8)
-READOUT_SPAN = tuple(x * DIE[0] / 163.0 for x in (10.0, 110.0))
-EDGE_LAYERS = {"north": "M5", "south": "M5", "west": "M4"}
-SUPPLY_LAYER = "M9"
-SUPPLY_WIDTH = 1.6
-SUPPLY_PITCH = 8.0
-BLOCKED_LAYERS = [f"M{number}" for number in range(1, 10)]
+# The outline rule and pin placement of the Tubeworm-KF engine
+# specification, sections 15.2 to 15.4, with the figures of the floorplan
+# settings and the macro abstracts, and the die ceiling of the locked
+# limits. Lengths are in um.
+def flow_settings():
+    script = ("source flow/kit.tcl; source flow/settings.tcl; "
+              "foreach name [lsort [info globals]] { if {[array exists ::$name]} continue; "
+              "catch { puts \"$name\\t[join [set ::$name]]\" } }")
+    done = subprocess.run(["tclsh"], input=script, cwd=ROOT, capture_output=True, text=True)
+    if done.returncode:
+        sys.exit(f"the floorplan settings could not be read: {done.stderr.strip()}")
+    return dict(line.split("\t", 1) for line in done.stdout.splitlines() if "\t" in line)
+
+
+def macro_size(lef_dir, master):
+    found = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", (Path(lef_dir) / f"{master}.lef").read_text(), re.M)
+    return float(found[1]), float(found[2])
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def included_limits():
+    """The files that the sign-off configuration includes, which hold the locked limits."""
+    config = tomllib.loads((ROOT / "signoff" / f"{DESIGN}.toml").read_text())
+    include = config.get("include", [])
+    return [tomllib.loads((ROOT / name).read_text()) for name in ([include] if isinstance(include, str) else include)]
+
+
+def die_ceiling():
+    return next((goal["max"] for limits in included_limits() for goal in limits.get("goal", [])
+                 if goal.get("figure") == "die_area_um2"), None)
+
+
+def floorplan_areas():
+    """Cells as scan flops and macros, in um2, as the floorplan stage counted them."""
+    figures = BUILD / "floorplan" / "figures.txt"
+    if not figures.is_file():
+        return None
+    values = dict(line.split()[:2] for line in figures.read_text().splitlines() if len(line.split()) >= 2)
+    return float(values["cell_area_um2"]), float(values["macro_area_um2"])
+
+
+def planned_outline(settings, areas):
+    """Die width and height of the outline rule, from the floorplan's areas."""
+    ratio = float(settings["aspect_ratio"])
+    margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
+    core_area = sum(areas) / float(settings["target_utilization"])
+    b = 2.0 * ratio * margin_y + 2.0 * margin_x
+    c = 4.0 * margin_x * margin_y - core_area
+    height = (b + math.sqrt(b * b - 4.0 * ratio * c)) / (2.0 * ratio)
+    return (snap_up(height * ratio, float(settings["outline_step_x"])),
+            snap_up(height, float(settings["outline_step_y"])))
+
+
+def planned_spans(settings, die):
+    """Pin spans on the given die, as the floorplan settings place them."""
+    width, height = die
+    margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
+    halo = float(settings["macro_halo"])
+    edge_margin = float(settings["pin_edge_margin"])
+    grid_y = float(settings["macro_grid_y"])
+    buffer_width = macro_size(settings["lef_dir"], "fakeram7_256x32")[0]
+    bank_height = macro_size(settings["lef_dir"], "fakeregfile_64x64")[1]
+
+    # Hit buffers A and B stand flush east, the radius table across the intake channel
+    east_x = width - margin_x - buffer_width
+    hit = (east_x - float(settings["intake_channel"]) + halo, east_x - halo)
+
+    scale = width / float(settings["plan_width"])
+    readout = tuple(float(value) * scale for value in settings["readout_span"].split())
+    track = (readout[1] + edge_margin, east_x - halo - edge_margin)
+
+    # West pins above the two stacked Hough banks and the middle of the edge
+    bank_0_y = snap_up(margin_y, grid_y)
+    bank_1_top = snap_up(bank_0_y + bank_height + float(settings["bank_gap"]), grid_y) + bank_height
+    west = (max(height / 2, bank_1_top + halo) + edge_margin, height - edge_margin)
+    return {"hit": hit, "readout": readout, "track": track, "west": west}
+
+
+SETTINGS = flow_settings()
+EDGE_LAYERS = {"north": SETTINGS["pin_layer_vertical"], "south": SETTINGS["pin_layer_vertical"],
+               "west": SETTINGS["pin_layer_horizontal"]}
+SUPPLY_LAYER = SETTINGS["grid_pin_layer"]
+SUPPLY_STRAP = SETTINGS["grid_straps"].split()
+SUPPLY_STRAP = SUPPLY_STRAP[SUPPLY_STRAP.index(SUPPLY_LAYER):][:5]
+SUPPLY_WIDTH = float(SUPPLY_STRAP[1])
+SUPPLY_PITCH = float(SUPPLY_STRAP[3])
+BLOCKED_LAYERS = [f"M{number}" for number in range(1, int(SUPPLY_LAYER[1:]) + 1)]
 GRID = 0.0005
 
-# Model and sign-off must agree within this many ps.
+# Model and sign-off must agree within this many ps. The sign-off run must
+# have passed the checks that give its figures, and the reference register
+# of the hand-off constraints must arrive within a ps of sign-off's own.
 TOLERANCE = 5.0
+REFERENCE_TOLERANCE = 1.0
+SIGNOFF_CHECKS = ("slack", "clocks")
 
 ROWS = [
     ("hit stream", r"hit_.*"),
@@ -103,6 +190,10 @@ def span(values):
     return f"{min(values):.3f} to {max(values):.3f}" if values else "none"
 
 
+def span_ps(values):
+    return f"{min(values):.1f} to {max(values):.1f}" if values else "-"
+
+
 def diff(a, b):
     return None if a is None or b is None else a - b
 
@@ -145,10 +236,10 @@ def budget_entries():
     """Port entries of the sign-off configuration and its limits, in the order read, and the inputs that
     the configuration lets go unread."""
     config = tomllib.loads((ROOT / "signoff" / f"{DESIGN}.toml").read_text())
-    limits = tomllib.loads((ROOT / config["include"]).read_text())
     unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input"
               for name in entry.get("names", [])}
-    return config["timing"]["port"] + limits["timing"]["port"], unread
+    return config["timing"]["port"] + [entry for limits in included_limits()
+                                       for entry in limits.get("timing", {}).get("port", [])], unread
 
 
 def first_entry(entries, port, key):
@@ -183,16 +274,20 @@ def handoff_constraints():
 # ----------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------
-def edge_of(x, y):
+def edge_of(x, y, width, height):
     if x < 0.5:
         return "west"
-    if x > DIE[0] - 0.5:
+    if x > width - 0.5:
         return "east"
     if y < 0.5:
         return "south"
-    if y > DIE[1] - 0.5:
+    if y > height - 0.5:
         return "north"
     return "inside"
+
+
+def within(values, limits):
+    return bool(values) and min(values) >= limits[0] - GRID and max(values) <= limits[1] + GRID
 
 
 def check_lef(plan):
@@ -203,9 +298,20 @@ def check_lef(plan):
     if status or len(sizes) != 1:
         return None
     width, height, kind = float(sizes[0][0]), float(sizes[0][1]), sizes[0][2]
-    verdict("layout", "size", same(width, DIE[0]) and same(height, DIE[1]) and kind == "BLOCK",
-            f"{width:.3f} x {height:.3f} um, class {kind}; plan {DIE[0]:.3f} x {DIE[1]:.3f} um",
-            (f"{width:.3f} x {height:.3f} um, {kind}", f"{DIE[0]:.3f} x {DIE[1]:.3f} um"))
+
+    # Outline rule on the floorplan's own areas, and the die ceiling
+    areas = floorplan_areas()
+    ceiling = die_ceiling()
+    die = planned_outline(SETTINGS, areas) if areas else None
+    passed = (die is not None and same(width, die[0]) and same(height, die[1]) and kind == "BLOCK"
+              and ceiling is not None and width * height <= ceiling)
+    plan_text = (f"{die[0]:.3f} x {die[1]:.3f} um" if die else "no floorplan figures") + f", at most {ceiling} um2"
+    source = (f"{areas[0]:.1f} um2 of cells as scan flops and {areas[1]:.1f} um2 of macros" if areas
+              else f"no {BUILD / 'floorplan' / 'figures.txt'}")
+    verdict("layout", "size", passed,
+            f"{width:.3f} x {height:.3f} um ({width * height:.0f} um2), class {kind}; plan {plan_text}, from {source}",
+            (f"{width:.3f} x {height:.3f} um, {kind}", plan_text))
+    spans = planned_spans(SETTINGS, die or (width, height))
 
     signals, supplies = {}, {}
     for name, direction, use, layer, *box in records(text, "pin"):
@@ -217,7 +323,7 @@ def check_lef(plan):
     pins = {}
     for name, ((layer, box, direction), *rest) in signals.items():
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        pins[name] = {"layer": layer, "x": x, "y": y, "edge": edge_of(x, y), "direction": direction.lower()[:2]}
+        pins[name] = {"layer": layer, "x": x, "y": y, "edge": edge_of(x, y, width, height), "direction": direction.lower()[:2]}
 
     # Ports, edges and layers
     missing = sorted(set(plan) - set(pins))
@@ -236,37 +342,37 @@ def check_lef(plan):
             off_plan.append(f"{name} on {pin['edge']} {pin['layer']}")
     found = ", ".join(f"{edge} {layer} {count}" for (edge, layer), count in sorted(counts.items()))
     verdict("layout", "edges and layers", not off_plan,
-            f"{found}; plan north and south M5, west M4, east none; {len(off_plan)} off plan {off_plan[:3]}",
-            (found, "north, south M5; west M4"))
+            f"{found}; plan north and south {EDGE_LAYERS['north']}, west {EDGE_LAYERS['west']}, east none; "
+            f"{len(off_plan)} off plan {off_plan[:3]}",
+            (found, f"north, south {EDGE_LAYERS['north']}; west {EDGE_LAYERS['west']}"))
 
     def xs(pattern):
         return [pin["x"] for name, pin in pins.items() if re.fullmatch(pattern, name)]
 
     hit = xs(r"hit_.*")
-    verdict("layout", "hit stream", bool(hit) and min(hit) >= HIT_SPAN[0] and max(hit) <= HIT_SPAN[1],
-            f"x {span(hit)} um; plan {HIT_SPAN[0]} to {HIT_SPAN[1]} um",
-            (f"x {span(hit)} um", f"x {HIT_SPAN[0]} to {HIT_SPAN[1]} um"))
+    verdict("layout", "hit stream", within(hit, spans["hit"]),
+            f"x {span(hit)} um; plan {span(spans['hit'])} um, the intake channel",
+            (f"x {span(hit)} um", f"x {span(spans['hit'])} um"))
 
     pairs = [(name, name.replace("rdo_in_", "rdo_out_")) for name in plan if name.startswith("rdo_in_")]
     apart = [f"{a} at {pins[a]['x']:.3f}, {b} at {pins[b]['x']:.3f}" for a, b in pairs
              if a not in pins or b not in pins or not same(pins[a]["x"], pins[b]["x"])]
     readout = xs(r"rdo_.*")
-    verdict("layout", "readout bus", bool(pairs) and not apart and min(readout) >= READOUT_SPAN[0]
-            and max(readout) <= READOUT_SPAN[1],
-            f"{len(pairs)} bits, x {span(readout)} um, plan {span(READOUT_SPAN)} um; "
+    verdict("layout", "readout bus", bool(pairs) and not apart and within(readout, spans["readout"]),
+            f"{len(pairs)} bits, x {span(readout)} um, plan {span(spans['readout'])} um; "
             f"{len(apart)} bits not at one x on both edges {apart[:2]}",
             (f"x {span(readout)} um, {len(pairs) - len(apart)} of {len(pairs)} bits at one x",
-             f"x {span(READOUT_SPAN)} um, bit k at one x"))
+             f"x {span(spans['readout'])} um, bit k at one x"))
 
     track = xs(r"trk_.*")
-    verdict("layout", "track records", bool(track) and min(track) > READOUT_SPAN[1],
-            f"x {span(track)} um, east of the readout bus",
-            (f"x {span(track)} um", "east of the readout bus"))
+    verdict("layout", "track records", within(track, spans["track"]),
+            f"x {span(track)} um; plan {span(spans['track'])} um, between the readout bus and hit buffer B",
+            (f"x {span(track)} um", f"x {span(spans['track'])} um"))
 
     west = [pin["y"] for name, pin in pins.items() if plan.get(name, ("", ""))[1] == "west"]
-    verdict("layout", "west pins", bool(west) and min(west) >= DIE[1] / 2,
-            f"{len(west)} pins at y {span(west)} um; plan the upper half, from y {DIE[1] / 2:.3f} um",
-            (f"y {span(west)} um", f"y from {DIE[1] / 2:.3f} um"))
+    verdict("layout", "west pins", within(west, spans["west"]),
+            f"{len(west)} pins at y {span(west)} um; plan {span(spans['west'])} um, the upper half above the Hough banks",
+            (f"y {span(west)} um", f"y {span(spans['west'])} um"))
 
     # Supply straps
     straps, faults = {}, []
@@ -295,9 +401,9 @@ def check_lef(plan):
                    key=lambda name: (not name.startswith("M"), name))
     metals = [layer for layer in whole if layer in BLOCKED_LAYERS]
     verdict("layout", "obstructions", metals == BLOCKED_LAYERS,
-            f"whole die on {', '.join(whole)}; plan M1 to M9",
+            f"whole die on {', '.join(whole)}; plan {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}",
             (f"whole die, {metals[0]} to {metals[-1]}" + (" and implant layers" if len(whole) > len(metals) else "")
-             if metals else "none", "M1 to M9"))
+             if metals else "none", f"{BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}"))
     return {"size": (width, height), "signals": signals, "supplies": supplies}
 
 
@@ -349,10 +455,34 @@ def check_gds(lef):
 
 
 # ----------------------------------------------------------------------
+# Tables of the integration notes
+# ----------------------------------------------------------------------
+# The pin, strap and chain tables are written from the views, and must be
+# written again when the views change.
+def check_tables():
+    WORK.mkdir(parents=True, exist_ok=True)
+    text, status = run([sys.executable, "scripts/pin_table.py", "--check", str(LEF), str(NOTES)], WORK / "pin_table.log")
+    last = text.strip().splitlines()[-1] if text.strip() else f"exit {status}"
+    verdict("layout", "pin table", status == 0, last,
+            ("up to date" if status == 0 else "differs", "as the integration notes"))
+
+    text, status = run([sys.executable, "scripts/chain_table.py", "--check", str(NETLIST), str(NOTES)],
+                       WORK / "chain_table.log")
+    chains = re.findall(r"^chain \d+: (\S+), (\d+) flops", text, re.M)
+    faults = [line for line in text.splitlines() if line.startswith("FAIL")]
+    last = text.strip().splitlines()[-1] if text.strip() else f"exit {status}"
+    found = f"{len(chains)} chains, {sum(int(count) for clock, count in chains):,} flops"
+    verdict("layout", "chain table", status == 0, f"{found} in {NETLIST.name}; {faults[:2] or last}",
+            (found + ("" if status == 0 else ", differs"), "as the integration notes"))
+
+
+# ----------------------------------------------------------------------
 # Sign-off figures
 # ----------------------------------------------------------------------
 def signoff_run():
-    """The latest sign-off run that passed on this very GDS."""
+    """The latest sign-off run whose timing checks passed on this very layout, whole or partial. A run
+    that failed elsewhere still serves, since only its timing figures are compared."""
+    layout = digest(DEF) if DEF.is_file() else None
     gds = digest(GDS) if GDS.is_file() else None
     chosen = os.environ.get("READBACK_SIGNOFF")
     folders = [Path(chosen)] if chosen else sorted((BUILD / "signoff").glob("*/"), key=lambda path: path.stat().st_mtime)
@@ -361,9 +491,25 @@ def signoff_run():
             report = json.loads((folder / "report.json").read_text())
         except (OSError, ValueError):
             continue
-        if report.get("verdict") == "PASS" and gds in report.get("inputs", {}).values():
+        inputs = report.get("inputs", {})
+        checks = report.get("checks", {})
+        stream = [value for name, value in inputs.items() if name.endswith(".gds")]
+        if (layout in inputs.values() and all(value == gds for value in stream)
+                and all(checks.get(name, {}).get("status") == "pass" for name in SIGNOFF_CHECKS)):
             return folder, report
     return None, {}
+
+
+def signoff_references(folder, corner):
+    """Sign-off's reference register of each clock with its arrival, and every register's arrival, in ps."""
+    chosen, sinks = {}, {}
+    for line in open(folder / "timing" / "func" / corner / "sta.tsv"):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "reference" and len(fields) >= 4:
+            chosen[fields[1]] = (fields[2], float(fields[3]) * 1000)
+        elif fields[0] == "sink" and len(fields) >= 4:
+            sinks[fields[2]] = float(fields[3]) * 1000
+    return chosen, sinks
 
 
 def signoff_worst(folder, corner, rows_of):
@@ -434,10 +580,23 @@ def check_timing(plan):
 
     folder, report = signoff_run()
     verdict("timing", "sign-off run", folder is not None,
-            f"{folder.name if folder else 'none'}, the latest run that passed on {GDS.name} as it stands")
+            f"{folder.name if folder else 'none'} ({report.get('verdict', '-')}), the latest run that passed "
+            f"{' and '.join(SIGNOFF_CHECKS)} on {DEF.name} as it stands")
 
-    table, insertions = {}, []
+    table, insertions, clock_pins = {}, [], []
     for corner in CORNERS:
+        # The wrapper's neighbours are clocked at sign-off's own reference registers, and the hand-off
+        # constraints must name registers that sign-off times at the same arrival.
+        chosen, sinks = signoff_references(folder, corner) if folder else ({}, {})
+        offsets = {clock: diff(sinks.get(pin), chosen[clock][1]) if clock in chosen else None
+                   for clock, pin in references.items()}
+        verdict("timing", f"reference pins {corner}",
+                bool(offsets) and all(value is not None and abs(value) <= REFERENCE_TOLERANCE
+                                      for value in offsets.values()),
+                "; ".join(f"{clock}: hand-off {pin}, sign-off {chosen.get(clock, ('none',))[0]}, "
+                          f"{fmt(offsets[clock], True)} ps in sign-off's timing" for clock, pin in references.items()))
+        pins = {clock: chosen[clock][0] if clock in chosen else pin for clock, pin in references.items()}
+
         settings = WORK / f"settings_{corner}.tcl"
         settings.write_text(
             f"set corner {corner}\n"
@@ -447,7 +606,7 @@ def check_timing(plan):
             f"set derate_early {derate.get('early')}\n"
             f"set derate_late {derate.get('late')}\n"
             f"set held_low {{{' '.join(held)}}}\n"
-            f"set reference_pins {{{tcl_dict(references.items())}}}\n")
+            f"set reference_pins {{{tcl_dict(pins.items())}}}\n")
         environment = {"READBACK_SETTINGS": str(settings), "READBACK_PORTS": str(WORK / "ports.tsv")}
 
         # Netlist and parasitics: the reference registers, and a figure of their own
@@ -455,6 +614,10 @@ def check_timing(plan):
                            dict(environment, READBACK_NETLIST=str(NETLIST), READBACK_SPEF=str(SPEF),
                                 READBACK_SDC=str(SDC)))
         reference = {clock: (float(early), float(late)) for clock, early, late in records(text, "reference")}
+        for clock, *figures in records(text, "clock_pin"):
+            slews, arrivals = ([float(value) for value in pair if value not in ("none", "")]
+                               for pair in (figures[:2], figures[2:]))
+            clock_pins.append((clock, corner, span_ps(slews), span_ps(arrivals)))
         netlist = {fields[0]: (fields[1:4], fields[4:7]) for fields in records(text, "row")}
         verdict("timing", f"netlist {corner}", status == 0 and set(reference) == set(periods),
                 f"{NETLIST.name} with {SPEF.name} and {SDC.name} (exit {status}); reference registers "
@@ -519,7 +682,7 @@ def check_timing(plan):
                 if silent:
                     text += f"; {len(silent)} unread inputs have none, as the configuration allows"
                 verdict("timing", f"{row} {side} {corner}", passed, text)
-    return rows, table, insertions
+    return rows, table, insertions, clock_pins
 
 
 # ----------------------------------------------------------------------
@@ -535,11 +698,12 @@ def rst_table(headers, lines):
 def main(results_file, tables_file):
     results_file.unlink(missing_ok=True)
     plan = planned_ports()
-    rows, table, insertions = [], {}, []
+    rows, table, insertions, clock_pins = [], {}, [], []
     if "layout" in PARTS:
         check_gds(check_lef(plan))
+        check_tables()
     if "timing" in PARTS:
-        rows, table, insertions = check_timing(plan)
+        rows, table, insertions, clock_pins = check_timing(plan)
 
     results_file.parent.mkdir(parents=True, exist_ok=True)
     with open(results_file, "w") as stream:
@@ -564,6 +728,9 @@ def main(results_file, tables_file):
         if insertions:
             stream.write(rst_table(["Clock", "Corner", "Model ps", "Middle", "Sign-off mean", "Diff", "Result"],
                                    insertions) + "\n")
+        if clock_pins:
+            stream.write(rst_table(["Clock", "Corner", "Slew at the pin ps", "Arrival at the first cell ps"],
+                                   clock_pins) + "\n")
         if timing_lines:
             stream.write(rst_table(["Interface", "Check", "SS model", "SS sign-off", "SS diff",
                                     "FF model", "FF sign-off", "FF diff", "Result"], timing_lines))
