@@ -67,6 +67,8 @@ r29    7ce8d46   power        65,285         --      --     --     --        -- 
                                                                                               power by unit, busy fractions
 r30    7436207+  sign-off     66,928         +41.7   0      +5.2   0         0     10,488.0   ``r30_gated_synthesis_layout``,
                                                                                               gated layout, 26.78 mW
+r32    39a8059   read-back    66,928         --      --     --     --        --    10,488.0   ``r32_views_readback.rst``,
+                                                                                              71 of 74, r30's views
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following
