@@ -202,26 +202,29 @@ with the sources at the strap ends.
 
 The static drop inside the block is budgeted at 2% of the supply on each
 rail, counted from the feed points (*Tubeworm-KF engine specification*,
-section 15.4). The figures were taken at TT, 0.70 V, with the activity of
-the sustained workload and ideal supplies at the 80 feed points of each
-rail, as the following table shows.
+section 15.4). The sign-off figure was taken at TT, 0.70 V, with the
+activity of the sustained workload and ideal supplies at the 80 feed points
+of each rail. It is given in the following table with the layout flow's
+own estimate.
 
-===============================  ===============  ================  ====================================
-SRAM power                       VDD              VSS               Source
-===============================  ===============  ================  ====================================
-Workload, plus 1.5 mW a macro    1.53% (10.7 mV)  1.595% (11.2 mV)  sign-off run of r30
-Liberty, every macro             2.91%            2.51%             flow estimate of r30, centred bumps
-===============================  ===============  ================  ====================================
+===================================  ===============  ================  ====================================
+Power                                VDD              VSS               Source
+===================================  ===============  ================  ====================================
+Workload, plus 1.5 mW an SRAM macro  1.53% (10.7 mV)  1.595% (11.2 mV)  sign-off run of r30, at 0.70 V
+Liberty at default activity          2.91%            2.51%             flow estimate of r30, at 0.63 V
+===================================  ===============  ================  ====================================
 
 Both figures are estimates. The worst points of the sign-off figure lie at
 the Hough banks on the west edge (bank 1 for VDD, bank 0 for VSS). In the
 first row each macro draws its Liberty power at the workload's activity
 plus the 1.5 mW that the specification books for it. The second row is the
-layout flow's own estimate, with every macro at its Liberty power and the
-bumps centred as section 3.2 states. It exceeds the 2% budget on both
-rails. The project's own drop check, which gave 1.91% and 1.87% in release
-1.0 with the Liberty power of the macros, was not run on r30. Release 1.0
-gave 1.60% and 1.67% in the first row.
+layout flow's own estimate, with every cell and macro at its Liberty power
+at the timer's default activity, the slow corner's 0.63 V supply and the
+bumps centred as section 3.2 states. It exceeds 2% on both rails, but the
+budget applies to the workload case of the first row. The
+project's own drop check, which gave 1.91% and 1.87% in release 1.0 with
+the SRAMs at their Liberty power at 960 MHz, was not run on r30. Release
+1.0 gave 1.60% and 1.67% in the first row.
 
 All drop ahead of the feed points belongs to the chip, which includes the
 package, the bumps, the pads and the V9 vias. The chip must keep the drop
@@ -628,8 +631,7 @@ Total          6.69 mW            7.50 mW   14.19 mW
 =============  =================  ========  ========
 
 At 960 MHz with a free clock the fake SRAMs' Liberty power is 18.8 mW for
-the five macros (release 1.0's own checks). The second drop figure of
-section 3.4 takes every macro at its Liberty power.
+the five macros (release 1.0's own checks).
 
 The clock gates must never be forced open outside scan shift, since the
 figures above rest on them.
