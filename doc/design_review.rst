@@ -169,13 +169,14 @@ Id    Severity  Failing case                                      Fix           
 P1    high      Release 1.1's outline at the release flow's 53%   The outline is sized from release 2.0's         trial synthesis (r30: 9,493.1
                 start gives 55.4%, outside the floorplan check;   netlist at 53% and 1.4 : 1; the die goal is     um2, 0.2% over, missed);
                 its function at 53% needs 21,771 um2.             21,780 um2; the gated netlist may not be        floorplan check (CI, 52.9%);
-                                                                  larger at scan-flop size.                       die goal in sign-off (r30)
+                                                                  larger at scan-flop size.                       die goal in sign-off (r33)
 P2    medium    A register-for-register proof against release     The comparison covers registers that release    not yet run; the locked bench
                 1.1 fails by construction on the lane, which      1.1 already loads under a condition; the        (r30) and the lane's unit
                 loads a bubble's data where release 2.0 holds.    lane's stage registers are named as unproved.   bench stand in
-P3    medium    Gating stage k by ``valid_q[k]`` shuts the gate   Stage k by ``valid_q[k-1]``, stage 1 by port    locked bench (r30); lane,
+P3    medium    Gating stage k by ``valid_q[k]`` shuts the gate   Stage k by ``valid_q[k-1]``, stage 1 by port    locked bench (r33); lane,
                 one cycle late; stage 1's exact condition         0's read enable; wider conditions from flops    track output and front end
-                decodes read data.                                with the register's own condition inside.       unit benches (``make unit``)
+                decodes read data.                                with the register's own condition inside.       unit benches (``make unit``);
+                                                                                                                  gate-level runs (r33)
 P4    low       Status counters gated by AXI writes would         Only the fit parameters and the layer table     locked bench counter checks
-                freeze.                                           are gated by writes.                            (r30); register unit bench
+                freeze.                                           are gated by writes.                            (r33); register unit bench
 ====  ========  ================================================  ==============================================  ==============================

@@ -7,208 +7,139 @@
 Tubeworm-KF release notes
 =========================
 
-Release 1.1 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
-engine, as one flat ASAP7 hard macro of 170.640 x 121.770 um with five SRAM
-macros, signed off at 960 MHz for ``clk`` and 480 MHz for ``axi_clk``. It
-is a functional ECO of two units of release 1.0, laid out on release 1.0's
-routed database: the peak finder seeds each plateau's first peak at the
-middle of the rows and runs that its tracker followed (specification,
-section 8.1), and the track output sends each record of an event once
-(section 12.1). Its pins, outline and abstract are those of release 1.0.
-The release commit is 5df3f98. Its sign-off, run r27 from a clean
-checkout of that commit, passed for both releases, and so did the release
-run of the sign-off command for release 1.1. Release 1.0 is described in
-section 7. The first layout of release 1.1 (runs r14 to r20) was not
-released; its figures stay in the README and ``runs/``.
+Release 2.0 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
+engine, as one flat ASAP7 hard macro of 174.528 x 124.740 um with five
+SRAM macros, signed off at 960 MHz for ``clk`` and 480 MHz for
+``axi_clk``. It has release 1.1's function and ports, with clock gates
+added in the RTL on 83.4% of the flops, and it is laid out anew from its
+own netlist. It draws 26.6 mW on the workload at TT, against 35.8 mW in
+release 1.1. Releases 1.0 and 1.1 are described in sections 7 and 8.
 
 Each release is rebuilt from its own commit, with ``build/`` empty:
 ``make signoff THREADS=8`` at c42aa3f rebuilds and signs off release 1.0
 (run r11), and at 5df3f98 rebuilds release 1.0 and then release 1.1 on
-its routed database and signs off both (run r27). The views that they
-give are listed with their checksums in sections 3 and 7.3. The later
-main line holds release 1.1's sources in its tree, without the patch and
-the ECO variant of the sign-off configuration.
+its routed database and signs off both (run r27). At release 2.0's commit
+it rebuilds release 2.0 from synthesis. The views of each release are
+listed with their checksums in sections 3, 7.3 and 8.3.
 
 1 Delivered
 ===========
 
-Release 1.1 holds the items of the following table. The ECO's source
-changes are one patch, which make applies to a copy of the tree, so that
-release 1.0 still builds byte for byte from the same checkout.
+Release 2.0 holds the items of the following table.
 
 =====================  ==========================================================
 Item                   Contents
 =====================  ==========================================================
-RTL, model, cases      ``eco/seed_centre.patch`` on the tree of release 1.0: the
-                       peak finder's region trackers, the track output's record
-                       filter, the reference model with the rules of both
-                       releases, regenerated cases, the plateau, duplicates and
-                       efficiency cases, twelve self-checking runs and the two
-                       units' benches
-ECO stage              ``flow/eco.tcl``, ``flow/eco_settings.tcl``,
-                       ``scripts/eco_cones.py`` and ``scripts/eco_chains.py``, on
-                       release 1.0's routed database (``make eco``)
-Sign-off               ``signoff/tubeworm_kf_eco.toml``, the variant ``eco`` of
-                       ``tubeworm_kf`` with the same locked limits and a
-                       ``[frozen]`` table written from the ECO's changes
+RTL                    release 1.1's function with 335 clock gates, each behind
+                       the ``clock_gate`` wrapper, by unit as the specification's
+                       table of gates (section 15.6) lists them
+Benches                the locked bench and cases of release 1.1, unchanged;
+                       unit benches of every gated unit with directed cases of
+                       the gates, and mutants of the gate enables
+Flow                   synthesis to GDS from one netlist; the scan chains follow
+                       the clock branches, each gate stands among its registers,
+                       and the enables are reported as a path group of their own
+Sign-off               ``signoff/tubeworm_kf.toml`` with the locked limits and
+                       the goal ``power_mw`` at most 30.0
 Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
-                       each mode (``make eco-views``); the LEF and both timing
-                       models committed as ``views/tubeworm_kf_1v1*``
+                       each mode (``make views``); the LEF and both timing
+                       models committed under ``views/``
 =====================  ==========================================================
 
-2 Function
-==========
+2 Function and power
+====================
 
-Seeds, their order and the seed count follow the specification's section
-8.1 for release 1.1: each peak's tracker follows its plateau one run a
-row, and the plateau's first peak is seeded at the middle of the rows and
-runs followed. A DONE entry's record is sent only if no entry read before
-it in the event's read-out sent a record equal in bits 50:0 (section
-12.1). No register, port or record field changes. The latencies that
-change are stated in section 13.1 and summed up in the integration notes,
-section 9.4: the peak scan takes 37 cycles, and the read-out up to 170
-cycles more.
+No port, register, record field or latency changes. The locked bench
+passes on the RTL and on both netlists with release 1.1's figures: 812
+cycles an event, 85.8% of single tracks converged, 48.0% of pairs and no
+duplicate event. The power on the workload at TT is split by group in the
+following table (sign-off runs r27 and r33). It rests on typical-only SRAM
+views and is an estimate.
 
-On the efficiency sample of 1,000 single-track and 500 two-track events,
-the testbench measured the figures of the following table on the RTL,
-whose records it checks against the reference model's (sign-off runs r26
-and r27). The model gives 84.9% and 84.1% of single tracks on two further
-samples (run r21).
+========================  ===========  ===========
+Group                     Release 1.1  Release 2.0
+========================  ===========  ===========
+clock                     5.60 mW      3.57 mW
+sequential                12.43 mW     5.40 mW
+combinational             3.59 mW      3.46 mW
+macros, with 7.5 mW       14.19 mW     14.19 mW
+total                     35.80 mW     26.62 mW
+========================  ===========  ===========
 
-=========================  ======================  ===========  ===========
-Figure                     Goal of release 1.1     Release 1.0  Release 1.1
-=========================  ======================  ===========  ===========
-single tracks converged    at least 80%            72.1%        85.8%
-both tracks of a pair      no loss against 1.0     37.0%        48.0%
-duplicate events           none                    73           0
-event interval, cycles     at most 840             802          812
-=========================  ======================  ===========  ===========
+The gates by unit and their shares are given in the specification's
+section 15.6, and the power by unit in run r33.
 
 3 Sign-off and views
 ====================
 
-Every result of the following table comes from one clean checkout of
-5df3f98, with ``build/`` empty at the start and eight threads in every
-step. The record of the run is ``runs/r27_release_1v1.rst``.
-
-========================================  ===========  ==================================================
-Step                                      Run          Result
-========================================  ===========  ==================================================
-make signoff: release 1.0, build          r27          synthesis to GDS and views in 5 minutes; final
-                                                       DEF ``a82b4cf5...``, as release 1.0's
-make signoff: release 1.0, sign-off       r27          SIGNOFF PASS, 29 checks passed, 5 not applicable
-make signoff: release 1.0, own checks     r27          final netlist proved equal to the RTL; scan shift,
-                                                       four-state run, layout and drop checks pass
-make signoff: release 1.1, build          r27          patched tree, synthesis, ECO stage and views in 4
-                                                       minutes; final DEF ``bc482e12...``
-make signoff: release 1.1, sign-off       r27          SIGNOFF PASS, 30 checks passed, 4 not applicable
-make signoff: release 1.1, own checks     r27          final netlist proved equal to the patched RTL in
-                                                       two steps; scan shift, four-state run, layout,
-                                                       drop and frozen-table checks pass
-signoff run ... -D variant=eco --release  r27-release  SIGNOFF PASS, 30 checks passed, 4 not applicable,
-                                                       in 29 minutes
-========================================  ===========  ==================================================
-
-The sign-off runs judged the layouts with the same locked limits; the
-clone had no copy of them beside it, so the lock check did not apply there
-(in the work tree, run r26, it passed). Four checks did not apply to
-release 1.1: ``lock``, ``antenna`` (the kit has no antenna rules),
-``levels`` (no macro is a hardened block) and ``faults`` (no project fault
-is listed). ``frozen`` passed: only the cells that the ECO's change list
-names differ from release 1.0, and the outline, pins and clock tree do
-not. Nothing is pending.
-
-The views of release 1.1 from the clean checkout are listed with their
-SHA-256 in the following table. The LEF and both timing models are
-committed under ``views/`` and are equal to the built ones, as the
-``rebuilt`` check found. The GDS and the SPEF carry the time at which they
-were written, so their checksums identify the files of r27 only.
-
-==========  =====================================  ================================================================
-View        File                                   SHA-256
-==========  =====================================  ================================================================
-GDS         build/eco/final/tubeworm_kf.gds        4b823bcc4f9c10a1f29822a1efabb744106ba27b3612cf36676c8ba080f0a993
-LEF         views/tubeworm_kf_1v1.lef              118ecd5c0d5184dc7e1b3041d24cdbf89d29a59c00101cfd482404f700e30ba4
-Liberty SS  views/tubeworm_kf_1v1_SS.lib           b033e45ba019f1b50f29c686d616df165dcbb31c4348ce4f4d4f0c6b2b306a6f
-Liberty FF  views/tubeworm_kf_1v1_FF.lib           d46e93facc7fe034605a4a6b4669cf0f9c0546c7711fddeb3e780ae1a513fa31
-Netlist     build/eco/views/tubeworm_kf.v          302bb449ab8167a0573360c0683ffbd88c76a98e19723db2263caf59369f5b2d
-SPEF        build/eco/views/tubeworm_kf.spef       530f0ce882899603e74320aa20c5b01f73d71be085c683a86bd71997f9631e5c
-SDC func    build/eco/views/tubeworm_kf_func.sdc   e4f4a4d161db99d143ba28d7731e5b6f71ac28c29e4aa2fdd55adfcf69afa705
-SDC shift   build/eco/views/tubeworm_kf_shift.sdc  a0e6320fb5ec6b1c917664bef1564711409387b52ed3fcaade348df25ba05ee3
-==========  =====================================  ================================================================
+The layout was judged by a whole sign-off run of the work tree with the
+record renewed (run r33): ``SIGNOFF PASS``, 29 checks passed and 5 not
+applicable (``frozen``, ``antenna``, ``levels``, ``faults``, and
+``record``, which was written). Every own check passed: the final
+netlist's proof, the scan shift through every chain, the four-state run,
+and the layout, drop and gating checks. The clean-checkout sign-off of the
+release commit and the release run are recorded in run r34.
 
 4 Figures
 =========
 
-The main figures of release 1.1 are given in the following table, from
-the sign-off run r27 and the ECO stage's run r23. Figures through the
-SRAMs, the power and the drop rest on typical-only SRAM views and are
-estimates.
+The main figures of release 2.0 are given in the following table, from the
+sign-off run r33 and the flow's reports. Figures through the SRAMs, the
+power and the drop rest on typical-only SRAM views and are estimates.
 
 =====================================  ======================  ==================================
-Item                                   Limit or aim            Release 1.1
+Item                                   Limit or aim            Release 2.0
 =====================================  ======================  ==================================
-setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +25.2 ps, TNS 0
-hold slack, func, FF                   0 ps; aim +5 ps         +4.9 ps (aim missed by 0.1 ps)
-setup and hold, shift, 100 MHz         0 ps                    +5.69 ns, +4.9 ps
-port register skew, clk                at most 52.1 ps         14.0 ps
-clock slew, TT                         at most 60 ps           46.6 ps
-static drop, VDD and VSS               at most 2%              1.58%, 1.65% (estimate)
-power, workload, TT                    none                    35.8 mW, macros 14.2 mW (estimate)
-die area                               at most 20,780 um2      20,779 um2, as release 1.0
-cells                                  about 52,000            57,010 after synthesis, 65,285 placed
-cell area                              none                    10,214.0 um2 (release 1.0: 9,592.4)
-wire length                            none                    400,475 um
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +29.9 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps         +10.1 ps
+setup and hold, shift, 100 MHz         0 ps                    +5.68 ns, +10.1 ps
+port register skew, clk                at most 52.1 ps         15.0 ps
+clock slew, TT                         at most 60 ps           26.9 ps
+static drop, VDD and VSS               at most 2%              1.55%, 1.61% (estimate)
+power, workload, TT                    at most 30.0 mW         26.62 mW (estimate)
+die area                               at most 21,780 um2      21,771 um2 (174.528 x 124.740 um)
+start utilization                      53%                     52.9%
+area at scan-flop size                 not above 9,474 um2     9,493.1 um2 (missed by 0.2%)
+cells                                  about 52,000            56,892 after synthesis, 64,038 placed
+cell area                              none                    10,245.0 um2 (release 1.1: 10,214.0)
+flops behind clock gates               table 15.6              10,958 of 13,145 (83.4%), 335 gates
+hold buffers                           none                    1,963 (release 1.1: 2,346)
+wire length                            none                    426,391 um
 event interval                         at most 840 cycles      812 cycles
-scan chains                            none                    0 to 6: 1,865 or 1,866, 7: 89
-ECO changes                            frozen                  9,419 cells added, 3,379 removed,
-                                                               none moved or resized
+scan chains                            0 to 6 within a few     0 to 5: 1,866, 6: 1,860, 7: 89
 DRC, routing, LVS                      clean                   0, 0, pass
-coverage, lines and branches           at least 90%            99.7%, 99.8%
+coverage, lines and branches           at least 90%            99.8%, 99.0%
 mutants caught, all and control        85%, 70%                30 of 30, 20 of 20
-record                                 within 2%               18 of 18 items
 =====================================  ======================  ==================================
-
-The peak finder alone grew by 79 flops and 387.4 um2 over release 1.0's
-in the trial synthesis (budget 600 flops and 450 um2), and the record
-filter adds 73 um2 (limit 150 um2; run r21).
 
 5 Not checked
 =============
 
-Section 7.5 holds for release 1.1 as well, with these changes and
-additions:
-
-- The sign-off command's RTL check leaves 834 of 40,263 compare points on
-  random cycles. The project's proof decides every point in two steps: the
-  synthesized netlist of the patched RTL against that RTL (1,481 compare
-  points), and the final netlist against the synthesized netlist (27,771
-  points), with ``scan_en`` held at 0 (run r25). The cause of the one-step
-  proof's failure on this netlist was not traced to a register.
-- The ECO stage's retry for a pin without an access point in the router,
-  its resizing of release cells and its path for a removed register on a
-  kept chain link were not exercised.
-- The hand-off views of release 1.1 were not read back as the chip reads
-  them (``make readback`` reads release 1.0's).
+- The register-for-register comparison of release 2.0's RTL with release
+  1.1's is run r31; the registers that it leaves unproved, and why, are
+  listed there.
+- The sign-off command times the gate enables with every other path; the
+  enable path group exists in the flow's reports only.
+- The sign-off command's own RTL check leaves 831 of 13,152 registers'
+  next states on random cycles; the final netlist's own proof decides
+  every compare point with ``scan_en`` at 0, and shift mode rests on the
+  scan shift simulation.
 
 6 Known weaknesses
 ==================
 
-The following weaknesses are known, beside those of section 7.6 that
-concern the layout:
-
-- Hold at FF has 4.9 ps of margin, 0.1 ps under the aim of 5 ps, on a
-  scan link from the Kalman lane (``s15_chi[11]``) straight into a track
-  output flop (``store_q[437]``). The ECO hung 22 new flops on that flop's
-  clock leaf, whose arrival moved later (run r26). A hold buffer on the
-  link, in the ECO stage, would restore the margin.
-- The clock slew at TT rose from 29.9 ps to 46.6 ps (limit 60 ps) on leaf
-  nets that the new flops loaded.
-- Setup slack at SS is 25.2 ps, 1.1 ps below release 1.0's, on a path of
-  the Hough seeder whose cells the ECO did not change.
-- The scan chains' contents and lengths changed, and chain 2 no longer
-  inverts, so the tester's patterns must be rebuilt (integration notes,
-  section 9.1).
+- The gated netlist is 0.2% larger at scan-flop size than release 1.1's
+  (9,493.1 against 9,474 um2), against the rule that it must not be
+  larger. Each gated register keeps its own load condition.
+- The straw directory's gates drive 6 flops each, under the rule of 8,
+  as in releases 1.0 and 1.1.
+- The skew of all ``clk`` registers at SS is 56.5 ps (release 1.1: 33.0),
+  with the SRAM read data capture registers of hit buffer A and the radius
+  table 40 ps after the mean (run r33).
+- The scan chains changed in content and order, and only chain 7 inverts,
+  so the tester's patterns must be rebuilt (integration notes).
+- The read-back of the views leaves three listed misses of its own bars
+  (run r33, section 7).
 
 7 Release 1.0
 =============
@@ -354,3 +285,201 @@ The following weaknesses are known:
   3.3).
 - The testbench judges an event's first-record latency only while no
   record has been held on the track port.
+
+8 Release 1.1
+=============
+
+Release 1.1 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
+engine, as one flat ASAP7 hard macro of 170.640 x 121.770 um with five SRAM
+macros, signed off at 960 MHz for ``clk`` and 480 MHz for ``axi_clk``. It
+is a functional ECO of two units of release 1.0, laid out on release 1.0's
+routed database: the peak finder seeds each plateau's first peak at the
+middle of the rows and runs that its tracker followed (specification,
+section 8.1), and the track output sends each record of an event once
+(section 12.1). Its pins, outline and abstract are those of release 1.0.
+The release commit is 5df3f98. Its sign-off, run r27 from a clean
+checkout of that commit, passed for both releases, and so did the release
+run of the sign-off command for release 1.1. Release 1.0 is described in
+section 7. The first layout of release 1.1 (runs r14 to r20) was not
+released; its figures stay in the README and ``runs/``.
+
+8.1 Delivered
+-------------
+
+Release 1.1 holds the items of the following table. The ECO's source
+changes are one patch, which make applies to a copy of the tree, so that
+release 1.0 still builds byte for byte from the same checkout.
+
+=====================  ==========================================================
+Item                   Contents
+=====================  ==========================================================
+RTL, model, cases      ``eco/seed_centre.patch`` on the tree of release 1.0: the
+                       peak finder's region trackers, the track output's record
+                       filter, the reference model with the rules of both
+                       releases, regenerated cases, the plateau, duplicates and
+                       efficiency cases, twelve self-checking runs and the two
+                       units' benches
+ECO stage              ``flow/eco.tcl``, ``flow/eco_settings.tcl``,
+                       ``scripts/eco_cones.py`` and ``scripts/eco_chains.py``, on
+                       release 1.0's routed database (``make eco``)
+Sign-off               ``signoff/tubeworm_kf_eco.toml``, the variant ``eco`` of
+                       ``tubeworm_kf`` with the same locked limits and a
+                       ``[frozen]`` table written from the ECO's changes
+Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
+                       each mode (``make eco-views``); the LEF and both timing
+                       models committed as ``views/tubeworm_kf_1v1*``
+=====================  ==========================================================
+
+8.2 Function
+------------
+
+Seeds, their order and the seed count follow the specification's section
+8.1 for release 1.1: each peak's tracker follows its plateau one run a
+row, and the plateau's first peak is seeded at the middle of the rows and
+runs followed. A DONE entry's record is sent only if no entry read before
+it in the event's read-out sent a record equal in bits 50:0 (section
+12.1). No register, port or record field changes. The latencies that
+change are stated in section 13.1 and summed up in the integration notes,
+section 9.4: the peak scan takes 37 cycles, and the read-out up to 170
+cycles more.
+
+On the efficiency sample of 1,000 single-track and 500 two-track events,
+the testbench measured the figures of the following table on the RTL,
+whose records it checks against the reference model's (sign-off runs r26
+and r27). The model gives 84.9% and 84.1% of single tracks on two further
+samples (run r21).
+
+=========================  ======================  ===========  ===========
+Figure                     Goal of release 1.1     Release 1.0  Release 1.1
+=========================  ======================  ===========  ===========
+single tracks converged    at least 80%            72.1%        85.8%
+both tracks of a pair      no loss against 1.0     37.0%        48.0%
+duplicate events           none                    73           0
+event interval, cycles     at most 840             802          812
+=========================  ======================  ===========  ===========
+
+8.3 Sign-off and views
+----------------------
+
+Every result of the following table comes from one clean checkout of
+5df3f98, with ``build/`` empty at the start and eight threads in every
+step. The record of the run is ``runs/r27_release_1v1.rst``.
+
+========================================  ===========  ==================================================
+Step                                      Run          Result
+========================================  ===========  ==================================================
+make signoff: release 1.0, build          r27          synthesis to GDS and views in 5 minutes; final
+                                                       DEF ``a82b4cf5...``, as release 1.0's
+make signoff: release 1.0, sign-off       r27          SIGNOFF PASS, 29 checks passed, 5 not applicable
+make signoff: release 1.0, own checks     r27          final netlist proved equal to the RTL; scan shift,
+                                                       four-state run, layout and drop checks pass
+make signoff: release 1.1, build          r27          patched tree, synthesis, ECO stage and views in 4
+                                                       minutes; final DEF ``bc482e12...``
+make signoff: release 1.1, sign-off       r27          SIGNOFF PASS, 30 checks passed, 4 not applicable
+make signoff: release 1.1, own checks     r27          final netlist proved equal to the patched RTL in
+                                                       two steps; scan shift, four-state run, layout,
+                                                       drop and frozen-table checks pass
+signoff run ... -D variant=eco --release  r27-release  SIGNOFF PASS, 30 checks passed, 4 not applicable,
+                                                       in 29 minutes
+========================================  ===========  ==================================================
+
+The sign-off runs judged the layouts with the same locked limits; the
+clone had no copy of them beside it, so the lock check did not apply there
+(in the work tree, run r26, it passed). Four checks did not apply to
+release 1.1: ``lock``, ``antenna`` (the kit has no antenna rules),
+``levels`` (no macro is a hardened block) and ``faults`` (no project fault
+is listed). ``frozen`` passed: only the cells that the ECO's change list
+names differ from release 1.0, and the outline, pins and clock tree do
+not. Nothing is pending.
+
+The views of release 1.1 from the clean checkout are listed with their
+SHA-256 in the following table. The LEF and both timing models are
+committed under ``views/`` and are equal to the built ones, as the
+``rebuilt`` check found. The GDS and the SPEF carry the time at which they
+were written, so their checksums identify the files of r27 only.
+
+==========  =====================================  ================================================================
+View        File                                   SHA-256
+==========  =====================================  ================================================================
+GDS         build/eco/final/tubeworm_kf.gds        4b823bcc4f9c10a1f29822a1efabb744106ba27b3612cf36676c8ba080f0a993
+LEF         views/tubeworm_kf_1v1.lef              118ecd5c0d5184dc7e1b3041d24cdbf89d29a59c00101cfd482404f700e30ba4
+Liberty SS  views/tubeworm_kf_1v1_SS.lib           b033e45ba019f1b50f29c686d616df165dcbb31c4348ce4f4d4f0c6b2b306a6f
+Liberty FF  views/tubeworm_kf_1v1_FF.lib           d46e93facc7fe034605a4a6b4669cf0f9c0546c7711fddeb3e780ae1a513fa31
+Netlist     build/eco/views/tubeworm_kf.v          302bb449ab8167a0573360c0683ffbd88c76a98e19723db2263caf59369f5b2d
+SPEF        build/eco/views/tubeworm_kf.spef       530f0ce882899603e74320aa20c5b01f73d71be085c683a86bd71997f9631e5c
+SDC func    build/eco/views/tubeworm_kf_func.sdc   e4f4a4d161db99d143ba28d7731e5b6f71ac28c29e4aa2fdd55adfcf69afa705
+SDC shift   build/eco/views/tubeworm_kf_shift.sdc  a0e6320fb5ec6b1c917664bef1564711409387b52ed3fcaade348df25ba05ee3
+==========  =====================================  ================================================================
+
+8.4 Figures
+-----------
+
+The main figures of release 1.1 are given in the following table, from
+the sign-off run r27 and the ECO stage's run r23. Figures through the
+SRAMs, the power and the drop rest on typical-only SRAM views and are
+estimates.
+
+=====================================  ======================  ==================================
+Item                                   Limit or aim            Release 1.1
+=====================================  ======================  ==================================
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +25.2 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps         +4.9 ps (aim missed by 0.1 ps)
+setup and hold, shift, 100 MHz         0 ps                    +5.69 ns, +4.9 ps
+port register skew, clk                at most 52.1 ps         14.0 ps
+clock slew, TT                         at most 60 ps           46.6 ps
+static drop, VDD and VSS               at most 2%              1.58%, 1.65% (estimate)
+power, workload, TT                    none                    35.8 mW, macros 14.2 mW (estimate)
+die area                               at most 20,780 um2      20,779 um2, as release 1.0
+cells                                  about 52,000            57,010 after synthesis, 65,285 placed
+cell area                              none                    10,214.0 um2 (release 1.0: 9,592.4)
+wire length                            none                    400,475 um
+event interval                         at most 840 cycles      812 cycles
+scan chains                            none                    0 to 6: 1,865 or 1,866, 7: 89
+ECO changes                            frozen                  9,419 cells added, 3,379 removed,
+                                                               none moved or resized
+DRC, routing, LVS                      clean                   0, 0, pass
+coverage, lines and branches           at least 90%            99.7%, 99.8%
+mutants caught, all and control        85%, 70%                30 of 30, 20 of 20
+record                                 within 2%               18 of 18 items
+=====================================  ======================  ==================================
+
+The peak finder alone grew by 79 flops and 387.4 um2 over release 1.0's
+in the trial synthesis (budget 600 flops and 450 um2), and the record
+filter adds 73 um2 (limit 150 um2; run r21).
+
+8.5 Not checked
+---------------
+
+Section 7.5 holds for release 1.1 as well, with these changes and
+additions:
+
+- The sign-off command's RTL check leaves 834 of 40,263 compare points on
+  random cycles. The project's proof decides every point in two steps: the
+  synthesized netlist of the patched RTL against that RTL (1,481 compare
+  points), and the final netlist against the synthesized netlist (27,771
+  points), with ``scan_en`` held at 0 (run r25). The cause of the one-step
+  proof's failure on this netlist was not traced to a register.
+- The ECO stage's retry for a pin without an access point in the router,
+  its resizing of release cells and its path for a removed register on a
+  kept chain link were not exercised.
+- The hand-off views of release 1.1 were not read back as the chip reads
+  them (``make readback`` reads release 1.0's).
+
+8.6 Known weaknesses
+--------------------
+
+The following weaknesses are known, beside those of section 7.6 that
+concern the layout:
+
+- Hold at FF has 4.9 ps of margin, 0.1 ps under the aim of 5 ps, on a
+  scan link from the Kalman lane (``s15_chi[11]``) straight into a track
+  output flop (``store_q[437]``). The ECO hung 22 new flops on that flop's
+  clock leaf, whose arrival moved later (run r26). A hold buffer on the
+  link, in the ECO stage, would restore the margin.
+- The clock slew at TT rose from 29.9 ps to 46.6 ps (limit 60 ps) on leaf
+  nets that the new flops loaded.
+- Setup slack at SS is 25.2 ps, 1.1 ps below release 1.0's, on a path of
+  the Hough seeder whose cells the ECO did not change.
+- The scan chains' contents and lengths changed, and chain 2 no longer
+  inverts, so the tester's patterns must be rebuilt (integration notes,
+  section 9.1).

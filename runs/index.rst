@@ -69,6 +69,9 @@ r30    7436207+  sign-off     66,928         +41.7   0      +5.2   0         0  
                                                                                               gated layout, 26.78 mW
 r32    39a8059   read-back    66,928         --      --     --     --        --    10,488.0   ``r32_views_readback.rst``,
                                                                                               71 of 74, r30's views
+r33    d3f4eb2+  sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r33_gated_tree_layout.rst``,
+                                                                                              PASS, record renewed,
+                                                                                              26.62 mW, own checks pass
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

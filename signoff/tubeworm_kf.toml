@@ -143,174 +143,176 @@ load_ff = 10
 # ======================================================================
 
 # The bench's sustained workload gives the activity: the command takes the
-# run named for it. The supplies are
-# fed at the bumps: a checkerboard of 35 um pitch, each rail's bumps about
-# 50 um apart, feeding the M9 straps of their rail under a 16 um pad at
-# points 4 um apart.
+# run named for it. The supplies are fed at the bumps: a checkerboard of
+# 35 um pitch centred on the die, each rail's bumps about 50 um apart,
+# feeding the M9 straps of their rail under a 16 um pad at points 4 um
+# apart. The source points below are the final stage's output
+# (build/final/power_sources.toml, written by flow/final.tcl), copied in
+# for release 2.0's outline.
 [power]
 sources.VDD = [
-    ["M9", 20.032, 2.385],
-    ["M9", 20.032, 6.385],
-    ["M9", 20.032, 10.385],
-    ["M9", 20.032, 14.385],
-    ["M9", 12.032, 2.385],
-    ["M9", 12.032, 6.385],
-    ["M9", 12.032, 10.385],
-    ["M9", 12.032, 14.385],
-    ["M9", 92.032, 2.385],
-    ["M9", 92.032, 6.385],
-    ["M9", 92.032, 10.385],
-    ["M9", 92.032, 14.385],
-    ["M9", 84.032, 2.385],
-    ["M9", 84.032, 6.385],
-    ["M9", 84.032, 10.385],
-    ["M9", 84.032, 14.385],
-    ["M9", 156.032, 2.385],
-    ["M9", 156.032, 6.385],
-    ["M9", 156.032, 10.385],
-    ["M9", 156.032, 14.385],
-    ["M9", 148.032, 2.385],
-    ["M9", 148.032, 6.385],
-    ["M9", 148.032, 10.385],
-    ["M9", 148.032, 14.385],
-    ["M9", 52.032, 37.385],
-    ["M9", 52.032, 41.385],
-    ["M9", 52.032, 45.385],
-    ["M9", 52.032, 49.385],
-    ["M9", 44.032, 37.385],
-    ["M9", 44.032, 41.385],
-    ["M9", 44.032, 45.385],
-    ["M9", 44.032, 49.385],
-    ["M9", 124.032, 37.385],
-    ["M9", 124.032, 41.385],
-    ["M9", 124.032, 45.385],
-    ["M9", 124.032, 49.385],
-    ["M9", 116.032, 37.385],
-    ["M9", 116.032, 41.385],
-    ["M9", 116.032, 45.385],
-    ["M9", 116.032, 49.385],
-    ["M9", 20.032, 72.385],
-    ["M9", 20.032, 76.385],
-    ["M9", 20.032, 80.385],
-    ["M9", 20.032, 84.385],
-    ["M9", 12.032, 72.385],
-    ["M9", 12.032, 76.385],
-    ["M9", 12.032, 80.385],
-    ["M9", 12.032, 84.385],
-    ["M9", 92.032, 72.385],
-    ["M9", 92.032, 76.385],
-    ["M9", 92.032, 80.385],
-    ["M9", 92.032, 84.385],
-    ["M9", 84.032, 72.385],
-    ["M9", 84.032, 76.385],
-    ["M9", 84.032, 80.385],
-    ["M9", 84.032, 84.385],
-    ["M9", 156.032, 72.385],
-    ["M9", 156.032, 76.385],
-    ["M9", 156.032, 80.385],
-    ["M9", 156.032, 84.385],
-    ["M9", 148.032, 72.385],
-    ["M9", 148.032, 76.385],
-    ["M9", 148.032, 80.385],
-    ["M9", 148.032, 84.385],
-    ["M9", 52.032, 107.385],
-    ["M9", 52.032, 111.385],
-    ["M9", 52.032, 115.385],
-    ["M9", 52.032, 119.385],
-    ["M9", 44.032, 107.385],
-    ["M9", 44.032, 111.385],
-    ["M9", 44.032, 115.385],
-    ["M9", 44.032, 119.385],
-    ["M9", 124.032, 107.385],
-    ["M9", 124.032, 111.385],
-    ["M9", 124.032, 115.385],
-    ["M9", 124.032, 119.385],
-    ["M9", 116.032, 107.385],
-    ["M9", 116.032, 111.385],
-    ["M9", 116.032, 115.385],
-    ["M9", 116.032, 119.385],
+    ["M9", 20.032, 3.870],
+    ["M9", 20.032, 7.870],
+    ["M9", 20.032, 11.870],
+    ["M9", 20.032, 15.870],
+    ["M9", 12.032, 3.870],
+    ["M9", 12.032, 7.870],
+    ["M9", 12.032, 11.870],
+    ["M9", 12.032, 15.870],
+    ["M9", 92.032, 3.870],
+    ["M9", 92.032, 7.870],
+    ["M9", 92.032, 11.870],
+    ["M9", 92.032, 15.870],
+    ["M9", 84.032, 3.870],
+    ["M9", 84.032, 7.870],
+    ["M9", 84.032, 11.870],
+    ["M9", 84.032, 15.870],
+    ["M9", 164.032, 3.870],
+    ["M9", 164.032, 7.870],
+    ["M9", 164.032, 11.870],
+    ["M9", 164.032, 15.870],
+    ["M9", 156.032, 3.870],
+    ["M9", 156.032, 7.870],
+    ["M9", 156.032, 11.870],
+    ["M9", 156.032, 15.870],
+    ["M9", 60.032, 38.870],
+    ["M9", 60.032, 42.870],
+    ["M9", 60.032, 46.870],
+    ["M9", 60.032, 50.870],
+    ["M9", 52.032, 38.870],
+    ["M9", 52.032, 42.870],
+    ["M9", 52.032, 46.870],
+    ["M9", 52.032, 50.870],
+    ["M9", 124.032, 38.870],
+    ["M9", 124.032, 42.870],
+    ["M9", 124.032, 46.870],
+    ["M9", 124.032, 50.870],
+    ["M9", 116.032, 38.870],
+    ["M9", 116.032, 42.870],
+    ["M9", 116.032, 46.870],
+    ["M9", 116.032, 50.870],
+    ["M9", 20.032, 73.870],
+    ["M9", 20.032, 77.870],
+    ["M9", 20.032, 81.870],
+    ["M9", 20.032, 85.870],
+    ["M9", 12.032, 73.870],
+    ["M9", 12.032, 77.870],
+    ["M9", 12.032, 81.870],
+    ["M9", 12.032, 85.870],
+    ["M9", 92.032, 73.870],
+    ["M9", 92.032, 77.870],
+    ["M9", 92.032, 81.870],
+    ["M9", 92.032, 85.870],
+    ["M9", 84.032, 73.870],
+    ["M9", 84.032, 77.870],
+    ["M9", 84.032, 81.870],
+    ["M9", 84.032, 85.870],
+    ["M9", 164.032, 73.870],
+    ["M9", 164.032, 77.870],
+    ["M9", 164.032, 81.870],
+    ["M9", 164.032, 85.870],
+    ["M9", 156.032, 73.870],
+    ["M9", 156.032, 77.870],
+    ["M9", 156.032, 81.870],
+    ["M9", 156.032, 85.870],
+    ["M9", 60.032, 108.870],
+    ["M9", 60.032, 112.870],
+    ["M9", 60.032, 116.870],
+    ["M9", 60.032, 120.870],
+    ["M9", 52.032, 108.870],
+    ["M9", 52.032, 112.870],
+    ["M9", 52.032, 116.870],
+    ["M9", 52.032, 120.870],
+    ["M9", 124.032, 108.870],
+    ["M9", 124.032, 112.870],
+    ["M9", 124.032, 116.870],
+    ["M9", 124.032, 120.870],
+    ["M9", 116.032, 108.870],
+    ["M9", 116.032, 112.870],
+    ["M9", 116.032, 116.870],
+    ["M9", 116.032, 120.870],
 ]
 sources.VSS = [
-    ["M9", 57.432, 2.385],
-    ["M9", 57.432, 6.385],
-    ["M9", 57.432, 10.385],
-    ["M9", 57.432, 14.385],
-    ["M9", 49.432, 2.385],
-    ["M9", 49.432, 6.385],
-    ["M9", 49.432, 10.385],
-    ["M9", 49.432, 14.385],
-    ["M9", 121.432, 2.385],
-    ["M9", 121.432, 6.385],
-    ["M9", 121.432, 10.385],
-    ["M9", 121.432, 14.385],
-    ["M9", 113.432, 2.385],
-    ["M9", 113.432, 6.385],
-    ["M9", 113.432, 10.385],
-    ["M9", 113.432, 14.385],
-    ["M9", 17.432, 37.385],
-    ["M9", 17.432, 41.385],
-    ["M9", 17.432, 45.385],
-    ["M9", 17.432, 49.385],
-    ["M9", 9.432, 37.385],
-    ["M9", 9.432, 41.385],
-    ["M9", 9.432, 45.385],
-    ["M9", 9.432, 49.385],
-    ["M9", 89.432, 37.385],
-    ["M9", 89.432, 41.385],
-    ["M9", 89.432, 45.385],
-    ["M9", 89.432, 49.385],
-    ["M9", 81.432, 37.385],
-    ["M9", 81.432, 41.385],
-    ["M9", 81.432, 45.385],
-    ["M9", 81.432, 49.385],
-    ["M9", 161.432, 37.385],
-    ["M9", 161.432, 41.385],
-    ["M9", 161.432, 45.385],
-    ["M9", 161.432, 49.385],
-    ["M9", 153.432, 37.385],
-    ["M9", 153.432, 41.385],
-    ["M9", 153.432, 45.385],
-    ["M9", 153.432, 49.385],
-    ["M9", 57.432, 72.385],
-    ["M9", 57.432, 76.385],
-    ["M9", 57.432, 80.385],
-    ["M9", 57.432, 84.385],
-    ["M9", 49.432, 72.385],
-    ["M9", 49.432, 76.385],
-    ["M9", 49.432, 80.385],
-    ["M9", 49.432, 84.385],
-    ["M9", 121.432, 72.385],
-    ["M9", 121.432, 76.385],
-    ["M9", 121.432, 80.385],
-    ["M9", 121.432, 84.385],
-    ["M9", 113.432, 72.385],
-    ["M9", 113.432, 76.385],
-    ["M9", 113.432, 80.385],
-    ["M9", 113.432, 84.385],
-    ["M9", 17.432, 107.385],
-    ["M9", 17.432, 111.385],
-    ["M9", 17.432, 115.385],
-    ["M9", 17.432, 119.385],
-    ["M9", 9.432, 107.385],
-    ["M9", 9.432, 111.385],
-    ["M9", 9.432, 115.385],
-    ["M9", 9.432, 119.385],
-    ["M9", 89.432, 107.385],
-    ["M9", 89.432, 111.385],
-    ["M9", 89.432, 115.385],
-    ["M9", 89.432, 119.385],
-    ["M9", 81.432, 107.385],
-    ["M9", 81.432, 111.385],
-    ["M9", 81.432, 115.385],
-    ["M9", 81.432, 119.385],
-    ["M9", 161.432, 107.385],
-    ["M9", 161.432, 111.385],
-    ["M9", 161.432, 115.385],
-    ["M9", 161.432, 119.385],
-    ["M9", 153.432, 107.385],
-    ["M9", 153.432, 111.385],
-    ["M9", 153.432, 115.385],
-    ["M9", 153.432, 119.385],
+    ["M9", 57.432, 3.870],
+    ["M9", 57.432, 7.870],
+    ["M9", 57.432, 11.870],
+    ["M9", 57.432, 15.870],
+    ["M9", 49.432, 3.870],
+    ["M9", 49.432, 7.870],
+    ["M9", 49.432, 11.870],
+    ["M9", 49.432, 15.870],
+    ["M9", 129.432, 3.870],
+    ["M9", 129.432, 7.870],
+    ["M9", 129.432, 11.870],
+    ["M9", 129.432, 15.870],
+    ["M9", 121.432, 3.870],
+    ["M9", 121.432, 7.870],
+    ["M9", 121.432, 11.870],
+    ["M9", 121.432, 15.870],
+    ["M9", 17.432, 38.870],
+    ["M9", 17.432, 42.870],
+    ["M9", 17.432, 46.870],
+    ["M9", 17.432, 50.870],
+    ["M9", 9.432, 38.870],
+    ["M9", 9.432, 42.870],
+    ["M9", 9.432, 46.870],
+    ["M9", 9.432, 50.870],
+    ["M9", 89.432, 38.870],
+    ["M9", 89.432, 42.870],
+    ["M9", 89.432, 46.870],
+    ["M9", 89.432, 50.870],
+    ["M9", 81.432, 38.870],
+    ["M9", 81.432, 42.870],
+    ["M9", 81.432, 46.870],
+    ["M9", 81.432, 50.870],
+    ["M9", 161.432, 38.870],
+    ["M9", 161.432, 42.870],
+    ["M9", 161.432, 46.870],
+    ["M9", 161.432, 50.870],
+    ["M9", 153.432, 38.870],
+    ["M9", 153.432, 42.870],
+    ["M9", 153.432, 46.870],
+    ["M9", 153.432, 50.870],
+    ["M9", 57.432, 73.870],
+    ["M9", 57.432, 77.870],
+    ["M9", 57.432, 81.870],
+    ["M9", 57.432, 85.870],
+    ["M9", 49.432, 73.870],
+    ["M9", 49.432, 77.870],
+    ["M9", 49.432, 81.870],
+    ["M9", 49.432, 85.870],
+    ["M9", 129.432, 73.870],
+    ["M9", 129.432, 77.870],
+    ["M9", 129.432, 81.870],
+    ["M9", 129.432, 85.870],
+    ["M9", 121.432, 73.870],
+    ["M9", 121.432, 77.870],
+    ["M9", 121.432, 81.870],
+    ["M9", 121.432, 85.870],
+    ["M9", 17.432, 108.870],
+    ["M9", 17.432, 112.870],
+    ["M9", 17.432, 116.870],
+    ["M9", 17.432, 120.870],
+    ["M9", 9.432, 108.870],
+    ["M9", 9.432, 112.870],
+    ["M9", 9.432, 116.870],
+    ["M9", 9.432, 120.870],
+    ["M9", 89.432, 108.870],
+    ["M9", 89.432, 112.870],
+    ["M9", 89.432, 116.870],
+    ["M9", 89.432, 120.870],
+    ["M9", 81.432, 108.870],
+    ["M9", 81.432, 112.870],
+    ["M9", 81.432, 116.870],
+    ["M9", 81.432, 120.870],
+    ["M9", 161.432, 108.870],
+    ["M9", 161.432, 112.870],
+    ["M9", 161.432, 116.870],
+    ["M9", 161.432, 120.870],
+    ["M9", 153.432, 108.870],
+    ["M9", 153.432, 112.870],
+    ["M9", 153.432, 116.870],
+    ["M9", 153.432, 120.870],
 ]
 
 # ======================================================================

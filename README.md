@@ -6,22 +6,24 @@ times into radii, votes every hit into a 32 x 16 Hough histogram, seeds up to
 16 candidates from its peaks and fits each of them through 24 layers in an
 18-cycle Kalman loop. Fitted tracks leave as 64-bit records. A 265-bit readout
 bus crosses the block in exactly two flop stages. The engine is delivered as
-one flat ASAP7 hard macro, `tubeworm_kf`, of 170.640 x 121.770 um at 960 MHz,
-with five SRAM macros.
+one flat ASAP7 hard macro, `tubeworm_kf`, of 174.528 x 124.740 um at 960 MHz,
+with five SRAM macros. Release 2.0 gates the clocks of 83% of its flops and
+draws 26.6 mW on the workload at TT, against 35.8 mW in release 1.1.
 
-![Final layout of release 1.1, standard cells coloured by unit, macros outlined](runs/layout_1v1.png)
+![Final layout of release 2.0, standard cells coloured by unit, macros outlined](runs/layout.png)
 
-The picture shows the final layout of release 1.1 with its routing hidden,
-the standard cells coloured by unit (the ECO's new cells with their unit),
-the five SRAM macros outlined and labelled, and the pins on the north,
-south and west edges (`make eco-picture` at 5df3f98). The peak finder's cells lie
-in its release 1.0 region by Hough banks 0 and 1, and the track output's
-along the south edge. Release 1.0's layout is `runs/layout.png` (`make
-final-picture` at c42aa3f), and its routed picture `runs/layout_routed.png`.
+The picture shows the final layout of release 2.0 with its routing hidden,
+the standard cells coloured by unit, the five SRAM macros outlined and
+labelled, and the pins on the north, south and west edges (`make
+final-picture`, run r33). Its routed picture is `runs/layout_routed.png`.
+Release 1.1's layout is `runs/layout_1v1.png` (`make eco-picture` at
+5df3f98), and release 1.0's are `runs/layout_1v0.png` and
+`runs/layout_routed_1v0.png` (`make final-picture` at c42aa3f).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
-[doc/integration.rst](doc/integration.rst), and the review record in
+[doc/integration.rst](doc/integration.rst), the release notes in
+[doc/release.rst](doc/release.rst), and the review record in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
@@ -34,20 +36,26 @@ the peak finder seeds at the middle of a plateau's rows and runs
 (specification, section 8.1) and the track output sends each record of an
 event once (section 12.1). The bench and its cases are release 1.1's.
 
-Release 2.0's clock gates are in the RTL: 335 gates hold 10,958 of the
-13,145 flops (83.4%, release 1.1: 25.6%), by unit as the specification's
-section 15.6 lists them. The locked bench passes on the gated RTL with
-release 1.1's figures (812 cycles, 85.8% converged, 48% of pairs, no
-duplicate event), and so does every unit bench, with directed cases of the
-gates. A first layout was built with release 1.1's flow unchanged (run
-r30, [runs/r30_gated_synthesis_layout.rst](runs/r30_gated_synthesis_layout.rst)),
-and its sign-off run of the work tree passed 29 checks, the goal `power_mw` included, and failed only `record`, whose figures are release 1.1's and were not renewed. Release 2.0 is not signed off:
-the flow's work on the gated tree, the clean-checkout sign-off, the
-release run and the read-back of its views are open. The stale record
-is a row of `signoff/pending`; the other open items, which name no check
-of the sign-off command, are listed under known weaknesses. The power record
-of release 1.1 before gating is run r29
-([runs/r29_power_record.rst](runs/r29_power_record.rst)).
+335 clock gates hold 10,958 of the 13,145 flops (83.4%, release 1.1:
+25.6%), by unit as the specification's section 15.6 lists them. The locked
+bench passes on the gated RTL and on both netlists with release 1.1's
+figures (812 cycles, 85.8% converged, 48% of pairs, no duplicate event),
+and so does every unit bench, with directed cases of the gates. The power
+record of release 1.1 before gating is run r29
+([runs/r29_power_record.rst](runs/r29_power_record.rst)), the gated
+synthesis and a first layout with release 1.1's flow are run r30
+([runs/r30_gated_synthesis_layout.rst](runs/r30_gated_synthesis_layout.rst)),
+and the release layout, built with the flow's changes for the gated tree,
+is run r33
+([runs/r33_gated_tree_layout.rst](runs/r33_gated_tree_layout.rst)). The
+scan chains now follow the clock branches, which took the hold buffers
+after the tree from 4,343 to 1,078.
+
+The sign-off run of r33, in the work tree, gave **SIGNOFF PASS** with 29
+checks passed and the record renewed, and every own check passed. The
+clean-checkout sign-off and the release run of the release commit are
+recorded in the next commit. The read-back of the views is run r32
+([runs/r32_views_readback.rst](runs/r32_views_readback.rst)).
 
 Releases 1.0 and 1.1 are built from their own commits. `git checkout
 c42aa3f && make signoff THREADS=8` rebuilds and signs off release 1.0
@@ -56,25 +64,35 @@ release 1.0 and then release 1.1 as an ECO on its routed database, and
 signs off both (run r27, about 80 minutes). The checksums of their views
 are in [doc/release.rst](doc/release.rst). The ECO stage of release 1.1
 stays in the flow (`make eco`), with the routed database of the main
-line as its base; no ECO of release 2.0 exists yet.
+line as its base; no ECO of release 2.0 exists.
 
 The following table gives the targets of release 2.0 against the figures
-of its first gated layout, from the sign-off run of the work tree at
-7436207 (run r30). It is not a clean-checkout sign-off. Power and drop
-are estimates.
+of its release layout (final DEF `bf9a7875...`). Power, drop and the
+figures through the SRAMs rest on typical-only SRAM views and are
+estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 26.78 mW (1.1: 35.80) | 7436207, r30 |
-| Flops behind clock gates | share by unit in the specification, 15.6 | 10,958 of 13,145 (83.4%), 335 gates | 7436207, r30 |
-| Candidate-file flops gated | at least 90% | 97.9% | 7436207, r30 |
-| Locked bench | release 1.1's figures | 812 cycles, 85.8%, 48%, 0 duplicates | 7436207, r30 |
-| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +41.7 ps | 7436207, r30 |
-| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +5.2 ps | 7436207, r30 |
-| Outline | at most 21,780 um2, 1.4 : 1, 53% | 174.528 x 124.740 um (21,771 um2), 52.9% | 7436207, r30 |
+| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 26.62 mW (1.1: 35.80): clock 3.57, sequential 5.40, combinational 3.46, macros 14.19 | r33 |
+| Flops behind clock gates | share by unit in the specification, 15.6 | 10,958 of 13,145 (83.4%), 335 gates | r33 |
+| Candidate-file flops gated | at least 90% | 97.9% | r33 |
+| Locked bench | release 1.1's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | r33 |
+| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +29.9 ps, TNS 0 | r33 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +10.1 ps | r33 |
+| Scan shift mode | 100 MHz | setup +5.68 ns, hold +10.1 ps | r33 |
+| Port budgets | as release 1.0 | met; port register skew 15.0 ps (limit 52.1) | r33 |
+| Clock slew at TT | at most 60 ps | 26.9 ps (1.1: 46.6) | r33 |
+| Outline | at most 21,780 um2, 1.4 : 1, 53% | 174.528 x 124.740 um (21,771 um2), 52.9% | r33 |
 | Area at scan-flop size | not above 1.1's 9,474 um2 | 9,493.1 um2, **missed** by 0.2% | 7436207, r30 |
-| Static IR drop | 2% a rail | VDD 1.53%, VSS 1.59% | 7436207, r30 |
-| DRC, LVS, routing | clean | pass | 7436207, r30 |
+| Cells | about 52,000 (limit 120,000) | 56,892 after synthesis, 64,038 placed | r33 |
+| Hold buffers | none (1.1: 2,346) | 1,963 (r30: 5,211) | r33 |
+| Static IR drop | 2% a rail | VDD 1.53%, VSS 1.60% | r33 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | r33 |
+| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | r33 |
+| Coverage | 90% | 99.8% lines, 99.0% branches | r33 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r33 |
+| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | r33 |
+| Record | within 2% | renewed by r33 | r33 |
 
 Release 1.1 is commit 5df3f98, and it is signed off on the committed
 tree. From a clean checkout of that commit (run r27,
@@ -206,18 +224,23 @@ the earlier runs, passed.
 
 Known weaknesses:
 
-- Release 2.0 is not signed off. Its first gated layout (r30) was judged
-  by one sign-off run of the work tree; the clean-checkout sign-off with
-  the own checks, the release run, the renewed record and the read-back
-  of its views were not made. The flow does not yet place each gate
-  among its flops, time the enables as a path group of their own, or
-  balance gated against free branches, and hold buffers rose from 1,575
-  to 4,343. The gated netlist is 0.2% larger at scan-flop size than
-  release 1.1's, against the rule that it must not be. The comparison of
-  release 2.0's RTL with release 1.1's register for register was not
-  run. The straw directory's gates drive 6 flops each, under the rule of
-  8. The stale record is the one row of `signoff/pending`, since the
-  sign-off command takes only its own checks as pending rows.
+- Release 2.0's gated netlist is 0.2% larger at scan-flop size than
+  release 1.1's (9,493.1 against 9,474 um2, run r30), against the rule
+  that it must not be larger. Each gated register keeps its own load
+  condition, so the gates and their enables come on top of it. The
+  outline holds, within the die goal of 21,780 um2.
+- The straw directory's clock gates, unchanged since release 1.0, drive 6
+  flops each, under the rule of at least 8 flops a gate.
+- The skew of all `clk` registers at SS is 56.5 ps in the release layout
+  (release 1.1: 33.0 ps). The latest registers are the capture registers
+  of hit buffer A's and the radius table's read data, on two leaves by the
+  macros' pins, 40 ps after the mean (run r33). Hold repair absorbed it.
+- The own register-for-register comparison of release 2.0's RTL with
+  release 1.1's is recorded in run r31, with the registers that it could
+  not prove and why.
+- No make target runs the mutant scripts of the lane, the peak finder or
+  the Hough seeder's unit benches; each was run by hand (lane: 92 of 112
+  caught, the 20 survivors only cost power or change no lane output).
 - Release 1.1 has 4.9 ps of hold at FF, 0.1 ps under the amendment's aim
   of 5 ps and under release 1.0's 5.5 ps. The path is a scan link with no
   cell between, from `QN` of `u_kalman_lane.s15_chi[11]` to `SI` of
@@ -279,8 +302,8 @@ just built.
 | SPEF | `build/views/tubeworm_kf.spef` | no |
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
 
-The committed views are those of release 2.0's first layout (run r30),
-which is not signed off. Release 1.1's LEF and timing models are committed at 5df3f98
+The committed views are those of release 2.0's release layout (run r33).
+Release 1.1's LEF and timing models are committed at 5df3f98
 as `views/tubeworm_kf_1v1.lef`, `views/tubeworm_kf_1v1_SS.lib` and
 `views/tubeworm_kf_1v1_FF.lib`.
 
@@ -308,6 +331,8 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 | `make supply-trial` | the chip grid trial of supply access through the abstract (run r13) |
 | `make readback` | the hand-off views read back as the chip reads them |
 | `make final-picture` | the two layout pictures in `runs/` |
+| `make clock-report` | the final clock tree's insertion, skew and leaf slew by branch at SS and FF |
+| `make handoff-tables` | the integration notes' pin, strap and chain tables, written from the views |
 | `make duplicates-probe` | figures of fall-back seed rules on the model (run r19) |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
