@@ -8,17 +8,15 @@ Tubeworm-KF integration
 =======================
 
 The engine is delivered as one flat ASAP7 hard macro, ``tubeworm_kf``, of
-174.528 x 124.740 um. Release 2.0 holds 66,928 placed cells and five SRAM
+174.528 x 124.740 um. Release 2.0 holds 64,038 placed cells and five SRAM
 macros, runs ``clk`` at 960 MHz and ``axi_clk`` at 480 MHz, and has release
 1.1's function and ports with clock gates added to cut its power. The
-figures of these notes come from release 2.0's first gated layout (run
-r30), from its sign-off run and from the read-back of its views (run r32),
-and each names its source. The release layout of 2.0 keeps this floorplan
-and its pins, and changes the clock tree and the scan order, so its runs
-will replace these figures. The sign-off run of r30 passed every check of
-the design and failed only its record of figures, so release 2.0 is not yet
-signed off. Figures through the SRAMs, and all power and drop figures, are
-estimates, because the SRAM views are typical only.
+figures of these notes come from release 2.0's release layout (run r33,
+final DEF ``bf9a7875...``), from its sign-off run and from the read-back of
+its views, and each names its source. The sign-off run of r33 passed every
+check of the design with the record renewed. It was run in the work tree,
+not from a clean checkout. Figures through the SRAMs, and all power and
+drop figures, rest on the typical-only SRAM views and are estimates.
 
 1 Views
 =======
@@ -81,28 +79,28 @@ The items that the chip sees change as the following table shows. Releases
 1.0 and 1.1 share one layout, apart from the cells of the 1.1 ECO.
 
 ==============================  ========================  ========================  ==============================
-Item                            Release 1.0               Release 1.1               Release 2.0 (r30)
+Item                            Release 1.0               Release 1.1               Release 2.0
 ==============================  ========================  ========================  ==============================
 Outline                         170.640 x 121.770 um      as 1.0                    174.528 x 124.740 um
 Die area                        20,779 um2                as 1.0                    21,771 um2
-Placed cells                    59,245                    65,285                    66,928
+Placed cells                    59,245                    65,285                    64,038
 Readout bus pins, x             10.476 to 115.116 um      as 1.0                    10.716 to 117.756 um
 Hit stream pins, x              147.948 to 160.764 um     as 1.0                    152.316 to 164.652 um
 Track record pins, x            117.180 to 158.748 um     as 1.0                    119.916 to 162.540 um
 West pins, y                    62.892 to 119.724 um      as 1.0                    64.380 to 122.700 um
 M9 supply straps, VDD and VSS   21 and 22                 as 1.0                    22 and 22
-``clk`` mean arrival, SS        288.8 ps                  not recorded              304.5 ps
-``axi_clk`` mean arrival, SS    291.9 ps                  not recorded              336.9 ps
+``clk`` mean arrival, SS        288.8 ps                  not recorded              293.5 ps
+``axi_clk`` mean arrival, SS    291.9 ps                  not recorded              301.9 ps
 Scan chain lengths              1,837 to 1,839, and 89    1,865 to 1,866, and 89    1,860 to 1,866, and 89
-Workload power at TT            35.74 mW                  35.80 mW                  26.78 mW
-Static drop, VDD and VSS        1.60% and 1.67%           1.58% and 1.65%           1.53% and 1.595%
+Workload power at TT            35.74 mW                  35.80 mW                  26.62 mW
+Static drop, VDD and VSS        1.60% and 1.67%           1.58% and 1.65%           1.55% and 1.61%
 ==============================  ========================  ========================  ==============================
 
-The mean arrivals of the two clocks in r30 lie 32.4 ps apart at SS,
-against 3.1 ps in release 1.0, although the specification balances the two
-trees to each other (section 15.5). The cause was not traced. The chip's
-clock tree must therefore deliver each clock's own latency (section 4.4).
-The release layout rebuilds the tree, and its figures will replace these.
+The mean arrivals of the two clocks lie 8.4 ps apart at SS, against 3.1 ps
+in release 1.0, although the specification balances the two trees to each
+other (section 15.5). The cause of the difference was not traced. The
+chip's clock tree must therefore deliver each clock's own latency (section
+4.4).
 
 3 Supply
 ========
@@ -139,46 +137,43 @@ one VDD strap at x = 172.032 um.
 The drop figures assume bumps over the block on a checkerboard of 35 um
 pitch with 16 um pads, VDD and VSS alternating, so that the nearest bumps of
 one rail are 49.5 um apart on the diagonal. The checkerboard has five
-columns and four rows. Bump centres lie at x = 15.320 + 35i (i = 0 to 4)
-and y = 8.385 + 35j (j = 0 to 3) from the block's origin, with VDD where
-i + j is even. Each bump feeds the two M9 straps of its rail that lie under
-its pad, at points 2 um and 6 um above and below its centre, so each rail
-is fed at 80 points. These points are the power sources of the sign-off
-configuration, from which the bump centres in the following table are
-derived.
+columns and four rows and is centred on the outline. Bump centres lie at
+x = 17.264 + 35i (i = 0 to 4) and y = 9.870 + 35j (j = 0 to 3) from the
+block's origin, with VDD where i + j is even. Each bump feeds the two M9
+straps of its rail nearest its centre, at points 2 um and 6 um above and
+below its centre, so each rail is fed at 80 points. The final stage of the
+layout flow writes these points, and they are the power sources of the
+sign-off configuration. The bump centres are given in the following table.
 
 =====  ========  ========  ==========================
 Rail   x (um)    y (um)    M9 straps fed, x (um)
 =====  ========  ========  ==========================
-VDD    15.320    8.385     12.032 and 20.032
-VDD    85.320    8.385     84.032 and 92.032
-VDD    155.320   8.385     148.032 and 156.032
-VDD    50.320    43.385    44.032 and 52.032
-VDD    120.320   43.385    116.032 and 124.032
-VDD    15.320    78.385    12.032 and 20.032
-VDD    85.320    78.385    84.032 and 92.032
-VDD    155.320   78.385    148.032 and 156.032
-VDD    50.320    113.385   44.032 and 52.032
-VDD    120.320   113.385   116.032 and 124.032
-VSS    50.320    8.385     49.432 and 57.432
-VSS    120.320   8.385     113.432 and 121.432
-VSS    15.320    43.385    9.432 and 17.432
-VSS    85.320    43.385    81.432 and 89.432
-VSS    155.320   43.385    153.432 and 161.432
-VSS    50.320    78.385    49.432 and 57.432
-VSS    120.320   78.385    113.432 and 121.432
-VSS    15.320    113.385   9.432 and 17.432
-VSS    85.320    113.385   81.432 and 89.432
-VSS    155.320   113.385   153.432 and 161.432
+VDD    17.264    9.870     12.032 and 20.032
+VDD    87.264    9.870     84.032 and 92.032
+VDD    157.264   9.870     156.032 and 164.032
+VDD    52.264    44.870    52.032 and 60.032
+VDD    122.264   44.870    116.032 and 124.032
+VDD    17.264    79.870    12.032 and 20.032
+VDD    87.264    79.870    84.032 and 92.032
+VDD    157.264   79.870    156.032 and 164.032
+VDD    52.264    114.870   52.032 and 60.032
+VDD    122.264   114.870   116.032 and 124.032
+VSS    52.264    9.870     49.432 and 57.432
+VSS    122.264   9.870     121.432 and 129.432
+VSS    17.264    44.870    9.432 and 17.432
+VSS    87.264    44.870    81.432 and 89.432
+VSS    157.264   44.870    153.432 and 161.432
+VSS    52.264    79.870    49.432 and 57.432
+VSS    122.264   79.870    121.432 and 129.432
+VSS    17.264    114.870   9.432 and 17.432
+VSS    87.264    114.870   81.432 and 89.432
+VSS    157.264   114.870   153.432 and 161.432
 =====  ========  ========  ==========================
 
-This is release 1.0's checkerboard, which was centred on the 1.0 outline.
-On the 2.0 outline it lies 1.944 um west and 1.485 um south of the centre,
-and every pad still lies over the block. The flow's own drop estimate
-centres the checkerboard on the 2.0 outline instead (x = 17.264 + 35i and
-y = 9.870 + 35j). The release run will state which of the two the chip
-must build, and until then the table above is the one that the sign-off
-figures rest on.
+The chip must build this checkerboard. Release 1.0's checkerboard, which
+was centred on the 1.0 outline (x = 15.320 + 35i and y = 8.385 + 35j), lies
+1.944 um further west and 1.485 um further south, and the configuration no
+longer uses it.
 
 3.3 Connection to the straps
 ----------------------------
@@ -204,27 +199,34 @@ The static drop inside the block is budgeted at 2% of the supply on each
 rail, counted from the feed points (*Tubeworm-KF engine specification*,
 section 15.4). The sign-off figure was taken at TT, 0.70 V, with the
 activity of the sustained workload and ideal supplies at the 80 feed points
-of each rail. It is given in the following table with the layout flow's
+of each rail of section 3.2, in a sign-off run of the drop check alone on
+r33's layout. It is given in the following table with the layout flow's
 own estimate.
 
 ===================================  ===============  ================  ====================================
 Power                                VDD              VSS               Source
 ===================================  ===============  ================  ====================================
-Workload, plus 1.5 mW an SRAM macro  1.53% (10.7 mV)  1.595% (11.2 mV)  sign-off run of r30, at 0.70 V
-Liberty at default activity          2.91%            2.51%             flow estimate of r30, at 0.63 V
+Workload, plus 1.5 mW an SRAM macro  1.55% (10.9 mV)  1.61% (11.3 mV)   sign-off run of r33, at 0.70 V
+Liberty at default activity          3.01%            2.54%             flow estimate of r33, at 0.63 V
 ===================================  ===============  ================  ====================================
 
 Both figures are estimates. The worst points of the sign-off figure lie at
 the Hough banks on the west edge (bank 1 for VDD, bank 0 for VSS). In the
 first row each macro draws its Liberty power at the workload's activity
-plus the 1.5 mW that the specification books for it. The second row is the
-layout flow's own estimate, with every cell and macro at its Liberty power
-at the timer's default activity, the slow corner's 0.63 V supply and the
-bumps centred as section 3.2 states. It exceeds 2% on both rails, but the
-budget applies to the workload case of the first row. The
-project's own drop check, which gave 1.91% and 1.87% in release 1.0 with
-the SRAMs at their Liberty power at 960 MHz, was not run on r30. Release
-1.0 gave 1.60% and 1.67% in the first row.
+plus the 1.5 mW that the specification books for it. The whole sign-off
+run of r33 gave 1.53% and 1.60% in this case, with release 1.0's bump
+points, which the configuration no longer uses. Release 1.0 gave 1.60% and
+1.67%.
+
+The second row is the layout flow's own estimate, with every cell and macro
+at its Liberty power at the timer's default activity, the slow corner's
+0.63 V supply and the bumps of section 3.2. It exceeds 2% on both rails,
+but the budget applies to the workload case of the first row.
+
+The project's own drop check gave 1.87% on each rail of r33, with the SRAMs
+at their Liberty power at 960 MHz (18.8 mW) and release 1.0's bump points
+(release 1.0: 1.91% and 1.87%). It was not run with the bumps of section
+3.2.
 
 All drop ahead of the feed points belongs to the chip, which includes the
 package, the bumps, the pads and the V9 vias. The chip must keep the drop
@@ -239,7 +241,7 @@ measured figures are estimates.
 -------------------
 
 Both clock trees start at their west pins. The mean clock arrival at the
-registers is given in the following table (sign-off run of r30, the same in
+registers is given in the following table (sign-off run of r33, the same in
 the functional and shift modes). It is counted from the input of the BUFx8
 cell that the constraints put on each clock pin as the chip's leaf, so it
 includes that cell's delay.
@@ -247,44 +249,45 @@ includes that cell's delay.
 =========  ========  ========  ========
 Clock      SS        TT        FF
 =========  ========  ========  ========
-clk        304.5 ps  214.4 ps  163.5 ps
-axi_clk    336.9 ps  234.0 ps  175.3 ps
+clk        293.5 ps  206.2 ps  156.9 ps
+axi_clk    301.9 ps  209.9 ps  157.6 ps
 =========  ========  ========  ========
 
-The two means differ by 32.4 ps at SS, 19.6 ps at TT and 11.8 ps at FF,
-where release 1.0's agreed within 3.2 ps (288.8 and 291.9 ps at SS). Every
-path between the two clocks inside the block is timed and met. The port
-registers lie within 9.7 ps of the mean for ``clk`` and within 1.8 ps for
-``axi_clk`` at all three corners (sign-off run of r30).
+The two means differ by 8.4 ps at SS, 3.8 ps at TT and 0.7 ps at FF, where
+release 1.0's agreed within 3.1 ps (288.8 and 291.9 ps at SS). Every path
+between the two clocks inside the block is timed and met. The port
+registers lie within 15.0 ps of the mean for ``clk`` at SS (11.6 ps at TT
+and 11.1 ps at FF) and within 1.0 ps for ``axi_clk`` at all three corners
+(sign-off run of r33).
 
 The Liberty models give the least and greatest clock arrival inside the
 block, counted from each clock pin, against the slew at the pin. They are
 read at 10 ps and 40 ps for the rising edge in the following table (Liberty
-views of r30).
+views of r33).
 
 =========  =====  ================  ================
 Clock      Model  At 10 ps slew     At 40 ps slew
 =========  =====  ================  ================
-clk        SS     256.9 to 305.1    267.9 to 316.1
-axi_clk    SS     328.0 to 337.4    339.4 to 348.8
-clk        FF     135.8 to 165.1    142.7 to 171.9
-axi_clk    FF     170.7 to 176.2    179.4 to 184.8
+clk        SS     232.1 to 318.5    243.3 to 329.6
+axi_clk    SS     293.6 to 302.6    305.0 to 314.0
+clk        FF     123.3 to 166.2    130.4 to 173.2
+axi_clk    FF     153.6 to 158.6    162.2 to 167.2
 =========  =====  ================  ================
 
 4.2 Clock pins
 --------------
 
 In sign-off each clock pin is driven by a BUFx8 cell at the pin. The ``clk``
-pin loads it with 11.0 fF and the ``axi_clk`` pin with 0.62 fF (SS model,
+pin loads it with 10.3 fF and the ``axi_clk`` pin with 0.63 fF (SS model,
 release 1.0: 13.1 fF and 0.64 fF). The slews at the pins and the delays of
 the two leaf cells are given in the following table (hand-off netlist and
-SPEF of r30, timed by the read-back of run r32).
+SPEF of r33, timed by the read-back of r33's views).
 
 ======  ================  ==================  ===============  ==================
 Corner  clk slew          clk leaf delay      axi_clk slew     axi_clk leaf delay
 ======  ================  ==================  ===============  ==================
-SS      32.0 to 32.3 ps   14.4 to 16.4 ps     11.9 to 12.1 ps  0.5 to 0.7 ps
-FF      14.7 to 14.8 ps   8.5 to 9.7 ps       5.9 to 6.0 ps    0.3 to 0.4 ps
+SS      31.1 to 31.8 ps   12.9 to 14.7 ps     11.9 to 12.2 ps  0.5 to 0.7 ps
+FF      15.3 to 15.7 ps   7.5 to 8.5 ps       5.9 to 6.1 ps    0.3 to 0.4 ps
 ======  ================  ==================  ===============  ==================
 
 The delays are the arrivals at the first cell behind each pin, so they
@@ -297,11 +300,11 @@ read-back. Release 1.0's figures are given in section 10.2.
 ``axi_clk`` is ``clk`` divided by two in the chip. Its rising edges must
 coincide with every second rising edge of ``clk`` at the inputs of the two
 leaf cells, where the constraints put both edges at time zero. Because the
-``clk`` pin has the larger load, this puts ``clk`` about 14 to 16 ps behind
-``axi_clk`` at the pins at SS, and 8 to 9 ps at FF (release 1.0: 18 to 20
+``clk`` pin has the larger load, this puts ``clk`` about 12 to 14 ps behind
+``axi_clk`` at the pins at SS, and 7 to 8 ps at FF (release 1.0: 18 to 20
 ps and 11 to 12 ps). A chip that aligns the edges at the pins instead moves
 ``clk`` that much earlier against ``axi_clk`` than sign-off assumed, which
-is more than the 8 ps hold uncertainty covers.
+at SS is more than the 8 ps hold uncertainty covers.
 
 The timing models hide the paths between the two clocks inside the block,
 so the chip's timer cannot check this alignment. Any remaining misalignment,
@@ -317,7 +320,7 @@ The chip's clock tree must deliver the following:
   registers, so the chip's registers at the other end of each port must be
   clocked at that instant. Each clock must reach the input of its leaf
   earlier than the chip's port registers by the mean arrival of section
-  4.1 (304.5 ps for ``clk`` and 336.9 ps for ``axi_clk`` at SS). The two
+  4.1 (293.5 ps for ``clk`` and 301.9 ps for ``axi_clk`` at SS). The two
   clocks need latencies of their own, since their means differ. With a
   leaf other than BUFx8 the chip's timer derives the same from the Liberty
   models.
@@ -357,7 +360,7 @@ Others, shift       all other ports                  as above     420 ps
 Inputs are driven by a BUFx4 cell, and each output drives 10 fF (a BUFx4
 input and about 50 um of wire). ``scan_en`` is held at 0 in the functional
 mode and at 1 in the shift mode. All budgets were met in the sign-off run
-of r30.
+of r33.
 
 5 Pins
 ======
@@ -545,11 +548,15 @@ Total           13,145
 
 .. generated scan chains end
 
-Chains 0 to 6 take the ``clk`` flops, balanced by count to within 6 flops
-and stitched by location, and chain 7 takes the ``axi_clk`` flops. The release layout
-stitches the chains again, so their order changes while their lengths stay
-the same. The project's scan shift simulation passed on all eight chains
-of the r30 layout (run r32).
+Chains 0 to 6 take the ``clk`` flops, balanced by count to within 6 flops,
+and chain 7 takes the ``axi_clk`` flops. Within each chain's column the
+flops are stitched one clock branch after another, so all flops behind one
+clock gate, or on the free tree, follow one another, and the branches
+follow in the order of their middle flop. A shift path then seldom runs
+between two branches, which keeps the hold buffers of the scan paths few.
+The read-back of r33 found the table up to date, and the project's scan
+shift simulation of r33 passed on all eight chains, each chain returning
+its pattern after exactly its length.
 
 6.4 Tester patterns
 -------------------
@@ -561,7 +568,7 @@ flops are clocked in every shift cycle. The tester needs the following:
 - Shift. With ``scan_en`` at 1, both clock pins run at 100 MHz from one
   source with aligned edges, and all eight chains shift together. A full
   load takes as many cycles as the longest chain, 1,866 cycles (18.7 us)
-  in r30, against 1,866 in release 1.1 and 1,839 in release 1.0. The
+  in release 2.0, as in release 1.1, against 1,839 in release 1.0. The
   shorter chains take that many bits too, with their padding bits shifted
   in first.
 - Timing. The tester gets 4 ns, 40% of the 10 ns period, on each side,
@@ -569,14 +576,14 @@ flops are clocked in every shift cycle. The tester needs the following:
   change up to 4 ns after a rising edge, and ``scan_out`` is valid at most
   6 ns after a rising edge, so the tester strobes it in the last 4 ns of
   the period. The shift mode passed at SS, TT and FF in the sign-off run of
-  r30.
+  r33.
 - Inversion. The kit's scan flop has only a QN output, so every flop
   passes the complement of its state to the next flop's scan input. The
   state of the flop at position p of a chain, counting from 1 at
   ``scan_in``, is the bit shifted in inverted p - 1 times, and a chain of
-  odd length returns every bit inverted at ``scan_out``. No inverter lies
-  on any chain of r30, so chains 0 to 6 return their bits as shifted in
-  and chain 7 returns them inverted.
+  odd length returns every bit inverted at ``scan_out``. In release 2.0
+  chains 0 to 6 return their bits as shifted in and chain 7 returns them
+  inverted, as the chain table of section 6.3 states.
 - Capture. ``scan_en`` at 0 for the capture cycles returns every gate to
   its own enable, so a gated flop captures only where the state loaded by
   the shift sets its enable or asserts its domain's registered reset. The
@@ -586,37 +593,36 @@ flops are clocked in every shift cycle. The tester needs the following:
 - Order. The order of the flops in each chain comes from the netlist of the
   release that is tested. ``scripts/chain_table.py --order DIR`` writes
   each chain's flops in shift order, the one next to ``scan_out`` first.
-  Patterns built for release 1.0, 1.1 or the r30 layout do not fit the
-  release layout of 2.0.
+  Release 2.0 stitches its chains by clock branch, so patterns built for
+  release 1.0 or 1.1 do not fit it.
 
 7 Power
 =======
 
 The power of the sustained workload (the testbench's workload run, 20.0 us
 at 960 MHz) at TT, 0.70 V, is given by group in the following table, with
-releases 1.0 and 1.1 beside it (sign-off runs ``full2``, r26 and r30).
+releases 1.0 and 1.1 beside it (sign-off runs ``full2``, r26 and r33).
 
 ===================  ==========  ==========  ===========
-Group                1.0         1.1         2.0 (r30)
+Group                1.0         1.1         2.0
 ===================  ==========  ==========  ===========
-Clock network        5.58 mW     5.60 mW     3.65 mW
-Sequential cells     12.43 mW    12.43 mW    5.45 mW
-Combinational cells  3.46 mW     3.59 mW     3.49 mW
+Clock network        5.58 mW     5.60 mW     3.57 mW
+Sequential cells     12.43 mW    12.43 mW    5.40 mW
+Combinational cells  3.46 mW     3.59 mW     3.46 mW
 SRAM macros          14.28 mW    14.19 mW    14.19 mW
-Total                35.74 mW    35.80 mW    26.78 mW
+Total                35.74 mW    35.80 mW    26.62 mW
 ===================  ==========  ==========  ===========
 
-Release 2.0 draws 9.02 mW (25%) less than release 1.1, within its goal of
-30.0 mW, and the eight engines of the trigger processor save about 72 mW
+Release 2.0 draws 9.18 mW (26%) less than release 1.1, within its goal of
+30.0 mW, and the eight engines of the trigger processor save about 73 mW
 together. The clock gates account for the fall of the clock and sequential
 groups. The activity comes from a simulation without cell delays, so
-glitch power is left out, and the figures of the release layout will
-replace those of r30.
+glitch power is left out.
 
 The SRAM figure is an estimate. For each macro it holds the macro's Liberty
 power at the workload's activity and the 1.5 mW that the specification
 books for the drop budget, as the following table shows (instance powers of
-the sign-off run of r30). The first drop figure of section 3.4 uses these
+the sign-off run of r33). The first drop figure of section 3.4 uses these
 powers.
 
 =============  =================  ========  ========
@@ -631,7 +637,7 @@ Total          6.69 mW            7.50 mW   14.19 mW
 =============  =================  ========  ========
 
 At 960 MHz with a free clock the fake SRAMs' Liberty power is 18.8 mW for
-the five macros (release 1.0's own checks).
+the five macros (own checks of releases 1.0 and 2.0).
 
 The clock gates must never be forced open outside scan shift, since the
 figures above rest on them.
@@ -657,7 +663,9 @@ timer then reads each timing model in place of the block, in a chip that
 holds the block alone with its ports straight through, and compares each
 interface's worst setup and hold slack with a sign-off run whose timing
 passed on the same layout and with the flat hand-off netlist and SPEF. The
-figures below are run r32's, on the views of r30.
+figures below are those of the read-back of r33's views against the whole
+sign-off run of r33, in which 71 of 74 items passed. The three misses are
+the read-back's own bars and stay listed (sections 9.2 and 9.3).
 
 9.1 Abstract and GDS
 --------------------
@@ -699,13 +707,13 @@ table, in ps.
 =======  ======  ==============  ======  =============  ====  ======
 Clock    Corner  Model ps        Middle  Sign-off mean  Diff  Result
 =======  ======  ==============  ======  =============  ====  ======
-clk      SS      274.8 to 324.6  299.7   304.5          -4.8  PASS
-axi_clk  SS      329.1 to 338.9  334.0   336.9          -2.9  PASS
-clk      FF      141.8 to 171.8  156.8   163.5          -6.8  FAIL
-axi_clk  FF      169.8 to 175.3  172.5   175.3          -2.8  PASS
+clk      SS      248.9 to 336.8  292.9   293.5          -0.6  PASS
+axi_clk  SS      294.8 to 304.1  299.4   301.9          -2.5  PASS
+clk      FF      128.8 to 172.4  150.6   156.9          -6.3  FAIL
+axi_clk  FF      152.6 to 157.7  155.2   157.6          -2.4  PASS
 =======  ======  ==============  ======  =============  ====  ======
 
-At FF the middle of the ``clk`` range lies 6.8 ps below the sign-off mean,
+At FF the middle of the ``clk`` range lies 6.3 ps below the sign-off mean,
 over the 5 ps bar of the read-back, as it lay 5.9 ps below in release 1.0.
 The mean lies inside the range, and the middle of a range is not a mean, so
 this miss is listed but not taken as a fault of the model. The chip takes
@@ -733,47 +741,47 @@ following table, in ps. A result passes within 5 ps.
 =================  =====  ========  ===========  =======  ========  ===========  =======  ======
 Interface          Check  SS model  SS sign-off  SS diff  FF model  FF sign-off  FF diff  Result
 =================  =====  ========  ===========  =======  ========  ===========  =======  ======
-hit stream in      setup  153.4     150.8        +2.7     367.0     364.2        +2.9     PASS
-hit stream in      hold   28.4      31.5         -3.1     12.1      13.9         -1.8     PASS
-hit stream out     setup  343.0     342.0        +1.0     472.7     471.8        +0.9     PASS
-hit stream out     hold   197.5     199.1        -1.6     94.8      96.5         -1.7     PASS
-track records in   setup  65.9      71.9         -6.1     239.3     240.1        -0.8     FAIL
-track records in   hold   45.7      47.4         -1.7     21.4      23.0         -1.7     PASS
-track records out  setup  186.5     187.5        -1.1     322.7     323.5        -0.8     PASS
-track records out  hold   165.0     165.3        -0.3     79.2      79.5         -0.4     PASS
-readout bus in     setup  318.4     316.8        +1.6     434.1     432.6        +1.5     PASS
-readout bus in     hold   39.7      41.9         -2.2     9.3       10.3         -1.0     PASS
-readout bus out    setup  327.8     330.5        -2.7     443.7     445.2        -1.5     PASS
-readout bus out    hold   134.2     133.2        +0.9     57.2      56.4         +0.8     PASS
-AXI in             setup  640.8     639.4        +1.3     821.2     819.3        +1.9     PASS
-AXI in             hold   25.8      25.4         +0.5     5.9       5.4          +0.5     PASS
-AXI out            setup  709.0     707.8        +1.2     876.0     874.6        +1.4     PASS
-AXI out            hold   138.2     138.6        -0.4     61.4      61.9         -0.4     PASS
-resets             setup  328.8     324.7        +4.0     407.1     404.0        +3.1     PASS
-resets             hold   30.5      32.7         -2.1     10.4      9.8          +0.7     PASS
-scan in            setup  220.3     215.8        +4.6     360.8     357.9        +2.9     PASS
-scan in            hold   37.2      36.5         +0.7     10.4      9.7          +0.7     PASS
-scan out           setup  199.6     200.2        -0.6     342.6     343.0        -0.3     PASS
-scan out           hold   195.2     194.2        +1.0     88.3      87.9         +0.4     PASS
+hit stream in      setup  168.4     164.2        +4.2     382.0     379.0        +3.0     PASS
+hit stream in      hold   83.7      85.7         -1.9     35.0      35.5         -0.6     PASS
+hit stream out     setup  319.3     319.3        -0.0     465.1     464.1        +1.0     PASS
+hit stream out     hold   215.1     215.2        -0.1     98.7      99.6         -0.9     PASS
+track records in   setup  55.9      59.5         -3.5     238.6     241.5        -2.9     PASS
+track records in   hold   81.3      82.1         -0.8     36.6      36.5         +0.1     PASS
+track records out  setup  176.8     177.8        -1.0     317.3     316.8        +0.6     PASS
+track records out  hold   163.1     162.8        +0.3     79.8      80.3         -0.5     PASS
+readout bus in     setup  289.1     285.7        +3.4     423.8     421.5        +2.2     PASS
+readout bus in     hold   48.2      51.3         -3.1     17.7      17.5         +0.2     PASS
+readout bus out    setup  310.9     311.0        -0.2     438.9     437.9        +1.0     PASS
+readout bus out    hold   118.8     118.8        +0.0     51.2      51.7         -0.5     PASS
+AXI in             setup  631.4     629.6        +1.7     818.3     816.9        +1.4     PASS
+AXI in             hold   37.4      37.4         -0.0     10.7      10.1         +0.6     PASS
+AXI out            setup  687.7     687.3        +0.3     866.4     864.6        +1.8     PASS
+AXI out            hold   136.3     136.6        -0.3     59.9      60.4         -0.5     PASS
+resets             setup  251.9     249.3        +2.6     377.8     376.1        +1.7     PASS
+resets             hold   40.2      39.6         +0.7     12.3      11.5         +0.8     PASS
+scan in            setup  203.3     198.8        +4.5     355.9     352.0        +3.9     PASS
+scan in            hold   46.9      46.2         +0.7     12.4      11.8         +0.6     PASS
+scan out           setup  203.2     203.5        -0.3     335.4     334.8        +0.6     PASS
+scan out           hold   181.4     181.2        +0.2     86.2      87.5         -1.3     PASS
 =================  =====  ========  ===========  =======  ========  ===========  =======  ======
 
-Every row but one agrees within 4.6 ps. The setup of ``trk_ready`` at SS
-reads 6.1 ps below sign-off, which is on the safe side for the chip. Its
-worst path ends at a stored-record flag of the track output, which is
-clocked through one of the track output's gates. This was not traced
-further. The chip should keep 5 ps of setup margin at the block's inputs
-at SS over what the models show, or time the block flat with the hand-off
-netlist and SPEF under the chip's own constraints.
+Every row agrees within 4.5 ps. The input setups at SS read up to 4.5 ps
+more slack in the models than in sign-off (scan inputs 4.5 ps, hit stream
+4.2 ps), which is on the unsafe side for the chip. The chip should
+therefore keep 5 ps of setup margin at the block's inputs at SS over what
+the models show, or time the block flat with the hand-off netlist and SPEF
+under the chip's own constraints.
 
 The hand-off constraints name their own reference register for each clock,
 which the layout tool chose as the register nearest the mean by its own
-timing. For ``clk`` at SS it is ``u_kalman_lane.s13_k0[2]``, which sign-off
-times 5.0 ps before its own reference ``u_kalman_lane.s2_gate[5]``. A chip
-that times the block flat with the hand-off constraints therefore counts
-the ``clk`` port budgets from 5 ps earlier at SS than sign-off did, which
-moves those figures by about 5 ps, optimistic on input setup and output
-hold. The ``axi_clk`` registers agree within 0.2 ps, and both clocks agree
-within 0.2 ps at FF.
+timing. For ``clk`` it is ``u_candidate_file.g_entry[11].body_q[40]``,
+which sign-off times 1.8 ps at SS and 2.1 ps at FF before its own reference
+(``u_candidate_file.g_entry[11].body_q[80]`` at SS,
+``u_kalman_lane.s2_straw[35]`` at FF). A chip that times the block flat
+with the hand-off constraints therefore counts the ``clk`` port budgets
+from about 2 ps earlier than sign-off did, optimistic on input setup and
+output hold. The ``axi_clk`` registers agree within 0.4 ps. The two ``clk``
+offsets exceed the read-back's bar of 1 ps and are listed as misses.
 
 Shift mode is not read back, since the models hold the functional mode
 only. Routing access to the M9 supply pins under the abstract's M9
