@@ -324,8 +324,9 @@ test-scan-sim: scan-sim
 # Own checks
 # ----------------------------------------------------------------------
 # Targets that the sign-off command leaves out, on the floorplan and the
-# latest layout. The test spoils a copy of both and of the SRAM views, and
-# must see every check fail.
+# latest layout, and the gated flops by unit against the specification. The
+# test spoils a copy of the floorplan, the layout, the SRAM views and the
+# table of gates, and must see every check fail.
 OWN_CHECKS_DIR := $(BUILD_DIR)/own-checks
 OWN_TEST_DIR   := $(OWN_CHECKS_DIR)/test
 LATEST_DEF      = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,$(addsuffix /$(DESIGN).def,final route place))))
@@ -345,12 +346,15 @@ test-own-checks:
 	SPOIL_DEF=$(LATEST_DEF) SPOIL_OUT=$(OWN_TEST_DIR)/layout.def SPOIL_LIB_DIR=$(OWN_TEST_DIR)/lib \
 	    $(OPENROAD_CMD) scripts/spoil_layout.tcl > $(OWN_TEST_DIR)/spoil_layout.log 2>&1
 	@grep -h '^spoil:' $(OWN_TEST_DIR)/spoil_floorplan.log $(OWN_TEST_DIR)/spoil_layout.log
+	sed 's/^\(peak_finder .*\)  510  /\1  511  /' doc/spec.rst > $(OWN_TEST_DIR)/spec.rst
+	@! cmp -s doc/spec.rst $(OWN_TEST_DIR)/spec.rst || { echo "the table of gates by unit was not spoiled"; exit 1; }
 	@if OWN_WORK=$(OWN_TEST_DIR)/work OWN_FLOORPLAN_DEF=$(OWN_TEST_DIR)/floorplan.def OWN_LAYOUT_DEF=$(OWN_TEST_DIR)/layout.def \
-	    OWN_MACRO_LIBS="$$(echo $(OWN_TEST_DIR)/lib/*.lib)" $(call own_checks,$(OWN_TEST_DIR)/results.txt) > $(OWN_TEST_DIR)/checks.txt 2>&1; then \
+	    OWN_MACRO_LIBS="$$(echo $(OWN_TEST_DIR)/lib/*.lib)" OWN_SPEC=$(OWN_TEST_DIR)/spec.rst \
+	    $(call own_checks,$(OWN_TEST_DIR)/results.txt) > $(OWN_TEST_DIR)/checks.txt 2>&1; then \
 	    cat $(OWN_TEST_DIR)/checks.txt; echo "the own checks passed a spoiled layout"; exit 1; \
 	fi
 	@cat $(OWN_TEST_DIR)/results.txt
-	@if grep -q ' PASS ' $(OWN_TEST_DIR)/results.txt || [ $$(grep -c ' FAIL ' $(OWN_TEST_DIR)/results.txt) -ne 7 ]; then \
+	@if grep -q ' PASS ' $(OWN_TEST_DIR)/results.txt || [ $$(grep -c ' FAIL ' $(OWN_TEST_DIR)/results.txt) -ne 8 ]; then \
 	    echo "some own check passed the spoiled layout"; exit 1; \
 	fi
 	@echo "every own check refused the spoiled inputs, as it must"
@@ -456,10 +460,18 @@ unit:
 	    echo "unit bench $$bench"; bash tests/unit/run_$$bench.sh $(UNIT_DIR)/$$bench || exit 1; \
 	done
 
-# The mutants of the record filter take about 5 minutes and run outside
-# the landing check.
+# The mutants of the record filter and of the gate enables of the
+# configuration, AXI core, front end, lane and peak finder run outside the
+# landing check. Each set runs even when one before it failed.
+UNIT_MUTANTS := output gates lane peak
+
 unit-mutants:
-	python3 tests/unit/mutate_output.py $(UNIT_DIR)/mutants
+	@status=0; \
+	for set in $(UNIT_MUTANTS); do \
+	    echo "unit mutants $$set"; \
+	    python3 tests/unit/mutate_$$set.py $(UNIT_DIR)/mutants_$$set || { echo "unit mutants $$set: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # Not a check: figures of fall-back seed rules on the model, on three
 # efficiency samples (run r19). About 5 minutes on 6 workers.

@@ -8,7 +8,7 @@
 Runs the floorplan, layout and drop checks on the latest layout and writes
 one line a check to RESULTS (build/own-checks/results.txt). These variables
 replace the inputs, which is how each check is seen to fail:
-OWN_FLOORPLAN_DEF, OWN_LAYOUT_DEF, OWN_MACRO_LIBS."""
+OWN_FLOORPLAN_DEF, OWN_LAYOUT_DEF, OWN_MACRO_LIBS, OWN_SPEC."""
 
 import hashlib
 import json
@@ -26,6 +26,7 @@ THREADS = os.environ.get("THREADS", "4")
 OPENROAD = shlex.split(os.environ.get("OPENROAD_CMD", f"openroad -no_init -no_splash -threads {THREADS} -exit"))
 
 SIGNOFF_CONFIG = ROOT / "signoff" / "tubeworm_kf.toml"
+SPEC = Path(os.environ.get("OWN_SPEC", ROOT / "doc" / "spec.rst"))
 
 # The power session writes the loads that the drop session reads.
 EXPECTED = {
@@ -88,6 +89,42 @@ def write_feeds():
             feeds.write_text("".join(f"{layer} {x} {y}\n" for layer, x, y in sources[net]))
 
 
+def spec_gating():
+    """Flops and gated flops by unit from the specification's table of gates by unit."""
+    lines = SPEC.read_text().splitlines() if SPEC.is_file() else []
+    header = next((index for index, line in enumerate(lines)
+                   if line.split()[:2] == ["Unit", "Gates"] and line.split()[-3:] == ["Flops", "Gated", "Share"]), None)
+    if header is None:
+        return {}
+    units = {}
+    for line in lines[header + 2:]:
+        if line.startswith("="):
+            break
+        fields = line.split()
+        if not fields or line[0].isspace():
+            continue
+        units[fields[0]] = (int(fields[-3].replace(",", "")), int(fields[-2].replace(",", "")))
+    return units
+
+
+def gating_share(rows):
+    """The layout's gated flops by unit against the specification's table."""
+    table = spec_gating()
+    if not table or "Total" not in table:
+        return "-", "table 15.6", "FAIL", f"no table of gates by unit in {SPEC}"
+    if not rows:
+        return "-", "table 15.6", "FAIL", "no gated flops by unit from the layout"
+    layout = {unit.removeprefix("u_"): (int(flops), int(gated)) for unit, gated, flops, _ in rows}
+    layout["Total"] = tuple(sum(values) for values in zip(*layout.values()))
+    wrong = [f"{unit} {layout.get(unit, (0, 0))[1]} of {layout.get(unit, (0, 0))[0]}, table {gated} of {flops}"
+             for unit, (flops, gated) in table.items() if layout.get(unit) != (flops, gated)]
+    wrong += [f"{unit} not in the table" for unit in layout if unit not in table]
+    flops, gated = layout["Total"]
+    figure = f"{100.0 * gated / flops:.1f}%" if flops else "-"
+    detail = f"{gated} of {flops} flops gated; " + ("every unit as the table" if not wrong else "; ".join(wrong))
+    return figure, "table 15.6, by unit", "FAIL" if wrong else "PASS", detail
+
+
 def run(script, environment, log):
     with open(log, "w") as stream:
         done = subprocess.run(OPENROAD + [str(ROOT / "scripts" / script)], cwd=ROOT, env=environment,
@@ -144,21 +181,23 @@ def main(results):
                 figure, limit, verdict, detail = "-", "-", "FAIL", f"did not run (exit {status}), log {log}"
             lines.append((name, figure, limit, verdict, detail))
 
-    results.parent.mkdir(parents=True, exist_ok=True)
-    with open(results, "w") as stream:
-        for line in lines:
-            stream.write("{:<22} {:<10} {:<28} {:<5} {}\n".format(*line))
-    print(results.read_text(), end="")
-
-    # Gated share by unit, for the record
+    # Gated share by unit, against the specification
     layout_log = WORK / "own_layout.log"
     gating = [line.split("\t")[1:] for line in layout_log.read_text().splitlines()
               if line.startswith("gating\t")] if layout_log.is_file() else []
+    lines.append(("gating_share", *gating_share(gating)))
+
+    results.parent.mkdir(parents=True, exist_ok=True)
     with open(results.parent / "gating_by_unit.txt", "w") as stream:
         stream.write("{:<20} {:>7} {:>7} {:>7}\n".format("unit", "gated", "flops", "share"))
         for row in gating:
             stream.write("{:<20} {:>7} {:>7} {:>7}\n".format(*row))
     print(f"gated flops by unit: {results.parent / 'gating_by_unit.txt'}")
+
+    with open(results, "w") as stream:
+        for line in lines:
+            stream.write("{:<22} {:<10} {:<28} {:<5} {}\n".format(*line))
+    print(results.read_text(), end="")
 
     failed = sum(line[3] != "PASS" for line in lines)
     print(f"own checks: {len(lines) - failed} passed, {failed} failed")
