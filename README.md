@@ -54,7 +54,9 @@ after the tree from 4,343 to 1,078.
 The sign-off run of r33, in the work tree, gave **SIGNOFF PASS** with 29
 checks passed and the record renewed, and every own check passed. The
 clean-checkout sign-off and the release run of the release commit are
-recorded in the next commit. The read-back of the views is run r32
+recorded in the next commit. The read-back of the release views is part
+of run r33 (71 of 74 items, three listed misses of its own bars); the
+read-back's changes for release 2.0 are run r32
 ([runs/r32_views_readback.rst](runs/r32_views_readback.rst)).
 
 Releases 1.0 and 1.1 are built from their own commits. `git checkout
@@ -86,7 +88,7 @@ estimates.
 | Area at scan-flop size | not above 1.1's 9,474 um2 | 9,493.1 um2, **missed** by 0.2% | 7436207, r30 |
 | Cells | about 52,000 (limit 120,000) | 56,892 after synthesis, 64,038 placed | r33 |
 | Hold buffers | none (1.1: 2,346) | 1,963 (r30: 5,211) | r33 |
-| Static IR drop | 2% a rail | VDD 1.53%, VSS 1.60% | r33 |
+| Static IR drop | 2% a rail | VDD 1.55%, VSS 1.61% on the bumps centred on the die (whole run: 1.53%, 1.60% on release 1.0's bump points) | r33 |
 | DRC, LVS, routing | clean | 0 violations, LVS pass | r33 |
 | Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | r33 |
 | Coverage | 90% | 99.8% lines, 99.0% branches | r33 |
