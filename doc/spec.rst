@@ -1049,31 +1049,33 @@ once (section 12.1). Its peak scan takes a fixed number of cycles.
 16.3 Release 2.0
 ----------------
 
-Release 2.0 is in progress. It keeps release 1.1's function and ports, and
-adds clock gates to cut the workload's power (section 2.4), on a new
-outline sized from its own netlist (section 15.2).
+Release 2.0 keeps release 1.1's function and ports, and adds clock gates
+to cut the workload's power (section 2.4), on a new outline of 174.528 x
+124.740 um (52.9%) sized from its own netlist (section 15.2). Its scan
+chains follow the clock branches, and its release layout is run r33.
 
 16.4 Figures
 ------------
 
-The key figures of the released versions are compared in the following
+The key figures of the releases are compared in the following
 table. The efficiency figures are the reference model's on the sample of
 section 8.1, the interval and power are measured by each release's run,
 and the latencies are those of the example of section 13.1. The power
 rests on typical-only SRAM views and is an estimate.
 
-=====================================  ===========  ===========
-Figure                                 1.0          1.1
-=====================================  ===========  ===========
-Single tracks converged                72.1%        85.8%
-Both tracks of a pair converged        37.0%        48.0%
-Duplicate events, every DONE entry     73           96
-Duplicate events sent                  73           0
-Event interval, cycles                 802          812
-Peak scan length D, cycles             21           37
-Bank release B, cycles                 18           33
-Record filter cycles X                 0            0 to 170
-Fit start F0 in the example            883          899
-First record R in the example          1,335        1,351
-Workload power at TT                   35.74 mW     35.80 mW
-=====================================  ===========  ===========
+=====================================  ===========  ===========  ===========
+Figure                                 1.0          1.1          2.0
+=====================================  ===========  ===========  ===========
+Single tracks converged                72.1%        85.8%        85.8%
+Both tracks of a pair converged        37.0%        48.0%        48.0%
+Duplicate events, every DONE entry     73           96           96
+Duplicate events sent                  73           0            0
+Event interval, cycles                 802          812          812
+Peak scan length D, cycles             21           37           37
+Bank release B, cycles                 18           33           33
+Record filter cycles X                 0            0 to 170     0 to 170
+Fit start F0 in the example            883          899          899
+First record R in the example          1,335        1,351        1,351
+Flops behind clock gates               --           25.6%        83.4%
+Workload power at TT                   35.74 mW     35.80 mW     26.62 mW
+=====================================  ===========  ===========  ===========
