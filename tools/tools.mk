@@ -23,6 +23,11 @@ VIEW_CMD      = QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD)
 KLAYOUT_CMD   = klayout -zz
 
 # ----------------------------------------------------------------------
+# Register comparison of two releases
+# ----------------------------------------------------------------------
+COMPARE_CMD   = tools/compare_1v1.sh
+
+# ----------------------------------------------------------------------
 # Log checks
 # ----------------------------------------------------------------------
 LOG_CHECK     = tools/check_log.sh
