@@ -165,6 +165,55 @@ $(BUILD_DIR)/global_place/$(DESIGN).v: $(BUILD_DIR)/global_place/$(DESIGN).odb s
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------
+# Register comparison with release 1.1
+# ----------------------------------------------------------------------
+# Each unit is compared with release 1.1's, register for register, with
+# every clock gate read as a load enable. Release 1.1's sources are taken
+# from the history, so the target needs a clone with its history. The
+# registers that this comparison cannot prove are listed with their
+# cause in tests/compare_1v1/unproved.tsv.
+COMPARE_DIR     := $(BUILD_DIR)/compare_1v1
+COMPARE_RELEASE := 562535c
+COMPARE_RTL     := $(COMPARE_DIR)/rtl_1v1
+COMPARE_UNITS   := kalman_lane config_regs track_output peak_finder hough_seeder axi_core \
+                   intake event_control hit_buffers candidate_file readout_pipe axi_slave
+COMPARE_JUDGE   := python3 tests/compare_1v1/judge.py
+
+.PHONY: compare-1v1-sources compare-1v1 test-compare-1v1
+compare-1v1-sources:
+	@rm -rf $(COMPARE_RTL) && mkdir -p $(COMPARE_RTL)
+	git show $(COMPARE_RELEASE):design.json > $(COMPARE_RTL)/design.json
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(COMPARE_RTL)/design.json > $(COMPARE_RTL)/files.txt
+	@test -s $(COMPARE_RTL)/files.txt
+	@while read -r source; do \
+	    git show $(COMPARE_RELEASE):$$source > $(COMPARE_RTL)/$$(basename $$source) || exit 1; \
+	done < $(COMPARE_RTL)/files.txt
+	@echo "release 1.1 sources: $$(wc -l < $(COMPARE_RTL)/files.txt) files of $(COMPARE_RELEASE)"
+
+compare-1v1: compare-1v1-sources
+	@for unit in $(COMPARE_UNITS); do \
+	    echo "unit $$unit"; \
+	    $(COMPARE_CMD) $(COMPARE_DIR)/$$unit $$unit $(COMPARE_RTL) rtl || exit 1; \
+	done
+	@$(COMPARE_JUDGE) $(COMPARE_DIR) tests/compare_1v1/unproved.tsv $(COMPARE_UNITS) > $(COMPARE_DIR)/table.txt; \
+	    status=$$?; cat $(COMPARE_DIR)/table.txt; exit $$status
+
+# The comparison must fail on a copy of the configuration unit in which
+# the gate of one fit parameter has its enable inverted.
+COMPARE_SPOILED := $(COMPARE_DIR)/spoiled
+
+test-compare-1v1: compare-1v1-sources
+	$(COMPARE_CMD) $(COMPARE_SPOILED)/config_regs config_regs $(COMPARE_RTL) rtl u_gate_qxx.u_icg
+	@if $(COMPARE_JUDGE) $(COMPARE_SPOILED) tests/compare_1v1/unproved.tsv config_regs \
+	        > $(COMPARE_SPOILED)/table.txt; then \
+	    cat $(COMPARE_SPOILED)/table.txt; echo "the comparison passed an inverted gate enable"; exit 1; \
+	fi
+	@grep -E '^FAIL config_regs: qxx differs' $(COMPARE_SPOILED)/table.txt \
+	    || { cat $(COMPARE_SPOILED)/table.txt; echo "the comparison did not name qxx"; exit 1; }
+	@echo "the comparison refused the inverted gate enable, as it must"
+
+# ----------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------
 $(BUILD_DIR)/place/layout.png: $(BUILD_DIR)/place/$(DESIGN).odb flow/picture.tcl
