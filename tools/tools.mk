@@ -26,6 +26,7 @@ KLAYOUT_CMD   = klayout -zz
 # Register comparison of two releases
 # ----------------------------------------------------------------------
 COMPARE_CMD   = tools/compare_1v1.sh
+LOCKSTEP_SIM  = poppy sim --timescale 1ns/1ps --seed 1 --top tubeworm_kf_tb
 
 # ----------------------------------------------------------------------
 # Log checks
