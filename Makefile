@@ -213,6 +213,39 @@ test-compare-1v1: compare-1v1-sources
 	    || { cat $(COMPARE_SPOILED)/table.txt; echo "the comparison did not name qxx"; exit 1; }
 	@echo "the comparison refused the inverted gate enable, as it must"
 
+# Release 1.1 runs beside release 2.0 on the bench's runs, and a bound
+# checker gives the first cycle in which each register differs. Every
+# proved register and every output must agree in every cycle.
+LOCKSTEP_DIR   := $(COMPARE_DIR)/lockstep
+LOCKSTEP_JUDGE := python3 tests/compare_1v1/lockstep_judge.py tests/compare_1v1/unproved.tsv
+
+.PHONY: compare-1v1-lockstep test-compare-1v1-lockstep
+compare-1v1-lockstep: compare-1v1
+	python3 tests/compare_1v1/lockstep.py $(COMPARE_RTL) $(COMPARE_DIR) $(LOCKSTEP_DIR) $(COMPARE_UNITS)
+	LOCKSTEP_SIM="$(LOCKSTEP_SIM)" JOBS=$(THREADS) tests/compare_1v1/lockstep_run.sh $(LOCKSTEP_DIR)
+	@$(LOCKSTEP_JUDGE) $(LOCKSTEP_DIR)/run_*.log > $(LOCKSTEP_DIR)/verdict.txt; \
+	    status=$$?; cat $(LOCKSTEP_DIR)/verdict.txt; exit $$status
+
+# The lockstep check must fail on a copy of release 2.0 in which the gate
+# of the qxx fit parameter has its enable inverted.
+LOCKSTEP_SPOILED := $(LOCKSTEP_DIR)/spoiled
+
+test-compare-1v1-lockstep: compare-1v1
+	@rm -rf $(LOCKSTEP_SPOILED) && mkdir -p $(LOCKSTEP_SPOILED)/rtl
+	cp rtl/*.sv $(LOCKSTEP_SPOILED)/rtl/
+	sed -i 's/\.enable      (write_qxx || reset)/.enable      (!(write_qxx || reset))/' \
+	    $(LOCKSTEP_SPOILED)/rtl/config_regs.sv
+	@! cmp -s rtl/config_regs.sv $(LOCKSTEP_SPOILED)/rtl/config_regs.sv
+	python3 tests/compare_1v1/lockstep.py --rtl $(LOCKSTEP_SPOILED)/rtl $(COMPARE_RTL) $(COMPARE_DIR) \
+	    $(LOCKSTEP_SPOILED) $(COMPARE_UNITS)
+	LOCKSTEP_SIM="$(LOCKSTEP_SIM)" JOBS=$(THREADS) tests/compare_1v1/lockstep_run.sh $(LOCKSTEP_SPOILED) workload
+	@if $(LOCKSTEP_JUDGE) $(LOCKSTEP_SPOILED)/run_*.log > $(LOCKSTEP_SPOILED)/verdict.txt; then \
+	    cat $(LOCKSTEP_SPOILED)/verdict.txt; echo "the lockstep check passed an inverted gate enable"; exit 1; \
+	fi
+	@grep -E '^FAIL u_config_regs\.qxx was proved and differs' $(LOCKSTEP_SPOILED)/verdict.txt \
+	    || { cat $(LOCKSTEP_SPOILED)/verdict.txt; echo "the lockstep check did not name qxx"; exit 1; }
+	@echo "the lockstep check refused the inverted gate enable, as it must"
+
 # ----------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------
