@@ -53,6 +53,32 @@ for side in golden candidate; do
 done
 
 # ----------------------------------------------------------------------
+# Each netlist against its own RTL
+# ----------------------------------------------------------------------
+# The register comparison stands on the two netlists, so each is first
+# proved equal to the RTL it came from, with its own clocks.
+unit_ports() { sed -n '/^module /,/;/p' "$1"; }
+has_port() { grep -qE "[(, ]$2[,)]" <<< "$1"; }
+
+for side in golden candidate; do
+    netlist=$work_dir/synth_$side/$unit.v
+    ports=$(unit_ports "$netlist")
+    clock_list=""
+    for clock in clk axi_clk; do
+        has_port "$ports" "$clock" && clock_list+="${clock_list:+, }{\"port\": \"$clock\"}"
+    done
+    echo "{\"clocks\": [$clock_list]}" > "$work_dir/synth_$side/clocks.json"
+    hold=""
+    has_port "$ports" scan_en && hold="scan_en=0"
+    mapfile -t side_sources < "$work_dir/synth_$side/files.f"
+    DESIGN=$unit DESIGN_JSON=$work_dir/synth_$side/clocks.json EQCHECK_HOLD=$hold EQCHECK_CUT="" \
+    EQCHECK_BUDGET=$budget THREADS=$threads \
+        tools/eqcheck.sh "$work_dir/rtl_proof_$side" "$netlist" "$work_dir/synth_$side/stages" "${side_sources[@]}" \
+        | sed "s/^/$side netlist against its RTL: /" \
+        || { echo "compare_1v1: the $side netlist of $unit is not proved equal to its RTL" >&2; exit 1; }
+done
+
+# ----------------------------------------------------------------------
 # Load-enable models
 # ----------------------------------------------------------------------
 python3 tests/compare_1v1/golden_copy.py "$work_dir/synth_golden/$unit.v" "$work_dir/synth_candidate/$unit.v" \
@@ -67,14 +93,14 @@ python3 tests/compare_1v1/load_enables.py "$work_dir/synth_candidate/$unit.v" "$
 # ----------------------------------------------------------------------
 # Clocks and the scan enable are taken where the unit has them; scan
 # shift is held off.
-ports=$(sed -n '/^module /,/;/p' "$work_dir/in/candidate.v")
+ports=$(unit_ports "$work_dir/in/candidate.v")
 clocks=()
 for clock in clk axi_clk; do
-    grep -qE "[(, ]$clock[,)]" <<< "$ports" && clocks+=("$clock")
+    has_port "$ports" "$clock" && clocks+=("$clock")
 done
 [ ${#clocks[@]} -gt 0 ] || { echo "compare_1v1: $unit has no clock port" >&2; exit 1; }
 constants=""
-grep -qE '[(, ]scan_en[,)]' <<< "$ports" && constants="scan_en: 0"
+has_port "$ports" scan_en && constants="scan_en: 0"
 
 sed -e "s|@TOP@|$unit|g" \
     -e "s|@LIBERTY@|$(quoted "${libraries[@]}")|" \
