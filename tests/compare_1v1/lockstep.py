@@ -4,9 +4,10 @@
 # Lockstep simulation sources of release 1.1 beside release 2.0
 # ======================================================================
 """Write the sources of a simulation in which release 1.1's engine runs
-beside release 2.0's on the same inputs and a bound checker reports the
-first cycle in which each register that the comparison could not prove
-differs between them, and any cycle in which an output differs.
+beside release 2.0's on the same inputs and a bound checker reports, for
+every register that both releases name alike, the first cycle in which
+it differs between them and the number of cycles in which it does, and
+the number of cycles in which an output differs.
 
 usage: lockstep.py [--rtl DIR] RTL_1V1_DIR COMPARE_DIR OUT_DIR UNIT...
 
@@ -94,19 +95,24 @@ def checker(ports, groups):
     lines += [f"  localparam int GROUPS = {len(groups)};",
               "  longint cycle;",
               "  longint first [GROUPS];",
+              "  longint cycles [GROUPS];",
               "  longint output_cycles;",
               "",
               "  initial begin",
               "    cycle = 0;",
               "    output_cycles = 0;",
-              "    for (int g = 0; g < GROUPS; g++) first[g] = -1;",
+              "    for (int g = 0; g < GROUPS; g++) begin",
+              "      first[g] = -1;",
+              "      cycles[g] = 0;",
+              "    end",
               "  end",
               "",
               "  always @(posedge clk) begin",
               "    cycle <= cycle + 1;"]
     for index, (group, _) in enumerate(groups):
-        lines += [f"    if (first[{index}] < 0 && tubeworm_kf_tb.dut.{group} !== u_release_1v1.{group}) begin",
-                  f"      first[{index}] = cycle;",
+        lines += [f"    if (tubeworm_kf_tb.dut.{group} !== u_release_1v1.{group}) begin",
+                  f"      if (first[{index}] < 0) first[{index}] = cycle;",
+                  f"      cycles[{index}] = cycles[{index}] + 1;",
                   "    end"]
     outputs = [name for kind, _, name in inputs if kind == "output" and not name.startswith("scan")]
     lines += ["    if (" + "\n        || ".join(f"{name} !== {name}_1v1" for name in outputs) + ") begin",
@@ -117,7 +123,7 @@ def checker(ports, groups):
               "  final begin"]
     for index, (group, unproved) in enumerate(groups):
         kind = "unproved" if unproved else "proved"
-        lines += [f'    $display("lockstep: {kind} {group} %0d", first[{index}]);']
+        lines += [f'    $display("lockstep: {kind} {group} %0d %0d", first[{index}], cycles[{index}]);']
     lines += ['    $display("lockstep: outputs differ in %0d cycles of %0d", output_cycles, cycle);',
               "  end", "", "endmodule", "", "bind tubeworm_kf lockstep_check u_lockstep (.*);", ""]
     return "\n".join(lines)

@@ -10,15 +10,15 @@ usage: lockstep_judge.py UNPROVED_TSV LOG...
 
 The verdict fails when a run did not end with the bench's pass line, when
 an output differs in any cycle, or when a register that the comparison
-proved differs in any run. An unproved register is counted as seen to
-differ or not.
+proved differs in any run. For each unproved register the first cycle
+and the number of cycles in which it differs are given.
 """
 
 import fnmatch
 import re
 import sys
 
-LINE = re.compile(r"^lockstep: (proved|unproved) (u_(\w+?)\.(\S+)) (-?\d+)$")
+LINE = re.compile(r"^lockstep: (proved|unproved) (u_(\w+?)\.(\S+)) (-?\d+) (\d+)$")
 OUTPUTS = re.compile(r"^lockstep: outputs differ in (\d+) cycles of (\d+)$")
 
 
@@ -31,6 +31,8 @@ def main(expected_path, logs):
     failures = []
     first = {}
     kinds = {}
+    counts = {}
+    total_cycles = 0
     for log in logs:
         text = open(log).read()
         if "BENCH PASS" not in text:
@@ -38,11 +40,14 @@ def main(expected_path, logs):
         outputs = OUTPUTS.search(text, re.M) or re.search(OUTPUTS.pattern, text, re.M)
         if not outputs:
             failures.append(f"{log}: no lockstep summary")
-        elif int(outputs.group(1)):
-            failures.append(f"{log}: outputs differ in {outputs.group(1)} cycles")
+        else:
+            total_cycles += int(outputs.group(2))
+            if int(outputs.group(1)):
+                failures.append(f"{log}: outputs differ in {outputs.group(1)} cycles")
         for match in re.finditer(LINE.pattern, text, re.M):
             kind, name, cycle = match.group(1), match.group(2), int(match.group(5))
             kinds[name] = (kind, match.group(3), match.group(4))
+            counts[name] = counts.get(name, 0) + int(match.group(6))
             if cycle >= 0 and (name not in first or cycle < first[name][0]):
                 first[name] = (cycle, log)
 
@@ -63,15 +68,15 @@ def main(expected_path, logs):
         print(f"{unit:<16} {row['proved']:>7} {row['proved_seen']:>7} {row['unproved']:>9} "
               f"{row['unproved_seen']:>7} {row['unproved'] - row['unproved_seen']:>7}")
     print()
-    print(f"{'unproved register':<44} {'cause':<10} first difference")
+    print(f"{'unproved register':<44} {'cause':<10} {'first':>8} {'cycles':>9}  of {total_cycles}")
     print(rule)
     for name in sorted(kinds):
         kind, unit, group = kinds[name]
         if kind != "unproved":
             continue
         cause = next((c for u, p, c in causes if u == unit and fnmatch.fnmatchcase(group, p)), "?")
-        seen = f"cycle {first[name][0]}" if name in first else "never"
-        print(f"{name:<44} {cause:<10} {seen}")
+        seen = str(first[name][0]) if name in first else "never"
+        print(f"{name:<44} {cause:<10} {seen:>8} {counts[name]:>9}")
     print()
     for failure in failures:
         print(f"FAIL {failure}")
