@@ -10,8 +10,9 @@ the table by unit.
 usage: judge.py COMPARE_DIR EXPECTED_TSV UNIT...
 
 A unit fails when its comparison left points undecided or listed fewer
-points than it counted, or when a register outside the expected list
-differs. An expected register that is now proved is reported, not failed.
+points than it counted, when the second job lists other points, or when
+a register outside the expected list differs. An expected register that
+is now proved is reported, not failed.
 """
 
 import fnmatch
