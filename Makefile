@@ -246,6 +246,26 @@ test-compare-1v1-lockstep: compare-1v1
 	    || { cat $(LOCKSTEP_SPOILED)/verdict.txt; echo "the lockstep check did not name qxx"; exit 1; }
 	@echo "the lockstep check refused the inverted gate enable, as it must"
 
+# Units whose unproved registers can still be held equal from reset: both
+# releases of each are proved by induction to keep every register but the
+# free loaders, and every output, equal in every cycle, the free loaders'
+# outputs in the cycles in which they are written.
+INDUCTION_DIR   := $(COMPARE_DIR)/induction
+INDUCTION_UNITS := track_output:8 event_control:8 intake:8
+
+.PHONY: compare-1v1-induction test-compare-1v1-induction
+compare-1v1-induction: compare-1v1
+	JOBS=$(THREADS) tests/compare_1v1/induction_run.sh $(COMPARE_DIR) $(INDUCTION_DIR) $(INDUCTION_UNITS)
+
+# The induction must fail on the track output with its filter gate's
+# enable inverted.
+test-compare-1v1-induction: compare-1v1
+	@if JOBS=$(THREADS) tests/compare_1v1/induction_run.sh $(COMPARE_DIR) $(INDUCTION_DIR)/spoiled \
+	        track_output:8 -- u_filter_gate.u_icg; then \
+	    echo "the induction passed an inverted gate enable"; exit 1; \
+	fi
+	@echo "the induction refused the inverted gate enable, as it must"
+
 # ----------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------
