@@ -67,9 +67,10 @@ r29    7ce8d46   power        65,285         --      --     --     --        -- 
                                                                                               power by unit, busy fractions
 r30    7436207+  sign-off     66,928         +41.7   0      +5.2   0         0     10,488.0   ``r30_gated_synthesis_layout``,
                                                                                               gated layout, 26.78 mW
-r31    3811353   comparison   --             --      --     --     --        --    --         ``r31_rtl_comparison.rst``, 2.0
+r31    3811353+  comparison   --             --      --     --     --        --    --         ``r31_rtl_comparison.rst``, 2.0
                                                                                               against 1.1 by register: 7,894 of
-                                                                                              13,163 flops proved
+                                                                                              13,163 flops proved, 14 more from
+                                                                                              reset
 r32    39a8059   read-back    66,928         --      --     --     --        --    10,488.0   ``r32_views_readback.rst``,
                                                                                               71 of 74, r30's views
 r33    d3f4eb2+  sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r33_gated_tree_layout.rst``,

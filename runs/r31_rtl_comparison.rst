@@ -14,9 +14,10 @@ the next state of release 2.0 (``enable ? d2 : q``) was compared with the
 next state of release 1.1 (``d1``), with the present states of both
 designs taken as equal. The comparison is inductive and matched by name.
 It is not a sequential comparison from reset. The runs were made at
-3811353 with four threads: ``make compare-1v1`` (3 min),
-``make test-compare-1v1``, ``make compare-1v1-lockstep`` (2 min) and
-``make test-compare-1v1-lockstep``.
+3811353 and above with four threads: ``make compare-1v1`` (3 min),
+``make compare-1v1-lockstep`` (2 min), ``make compare-1v1-induction``
+(1 min) and the three refusal targets ``make test-compare-1v1``,
+``make test-compare-1v1-lockstep`` and ``make test-compare-1v1-induction``.
 
 1 Method
 ========
@@ -187,13 +188,9 @@ every state that the comparison admits:
   fourth encoding, and release 2.0 only in ``SCAN_FINISH``. The fourth
   encoding is never entered.
 
-None of these registers differs in any lockstep run. They were not
-proved: an induction that carries these invariants was not completed. A
-first attempt with SymbiYosys, on the track output's two load-enable
-netlists with equal states and a reset in the first cycle, failed its
-base case at the second step on ``trk_data``, which the register
-comparison proves, so the set-up itself was in doubt and was not traced
-further.
+None of these registers differs in any lockstep run. Section 5 proves
+the track output's and the event control's from reset. The peak finder's
+and the AXI core's were not proved.
 
 4 Lockstep runs
 ===============
@@ -221,7 +218,52 @@ other six units   333     0       0         0       0
 No output differs in any cycle, and no proved register ever differs. All
 14 unreached registers never differ, and 314 of the 328 free loaders do.
 
-5 Refusals
+5 Induction from reset
+======================
+
+The register comparison takes any present state, so it cannot use what
+reset excludes. For the units whose differences are unreached or whose
+free loaders are read only under a flag, both releases were also
+proved equal from reset with SymbiYosys (``make compare-1v1-induction``).
+Both load-enable netlists power up in equal states, the reset is
+asserted in the first cycle, and k-induction of depth 8 proves that from
+then on every register except the free loaders, and every output, is
+equal in the two designs in every cycle. An output driven by a free
+loader is compared in the cycles in which its reader takes it. The
+radius table's read data is an input that both intake netlists share,
+and its address, write data and enables are compared as outputs. The
+following table gives the results.
+
+================  ==========  ================================================  ======
+Unit              Flops       Outputs compared under a flag                     Result
+                  claimed
+================  ==========  ================================================  ======
+track_output      652 of 652  none                                              proved
+event_control     66 of 173   ``seed_data``, ``seed_entry`` when ``seed_we``    proved
+intake            95 of 207   ``fill_*`` when ``fill_write``; ``count_buffer``  proved
+                              and ``count_layer`` when ``count_inc``
+================  ==========  ================================================  ======
+
+The event control's proof carries one invariant, that ``scan_state`` never
+takes its fourth encoding, which is proved with the claim in both
+designs. So ``first_q``, ``equal_q`` and ``scan_event`` (14 flops) are
+equal in every cycle after reset, and the seed word and entry, which
+register matching cannot prove, are equal in every cycle in which the
+candidate file takes them. The intake's stage data reach its outputs
+equal in every cycle in which the hit buffer or the layer counters take
+them.
+
+The peak finder was not proved. Its k-induction failed on
+``land_touched1`` from a state in which ``active`` had fallen with steps
+still in flight. Seven invariants on the step pipeline and the step
+counter, with the assumption that ``scan_start`` never comes while the
+scan is active, were tried and were not inductive at depth 4, so they
+were dropped. The AXI core was not tried, because its request fields and
+``reg_rdata`` are free inputs of the unit alone, and its response
+registers agree only with the AXI slave and the configuration unit
+beside it. The lane was not tried.
+
+6 Refusals
 ==========
 
 Each check was seen to fail on a spoiled input. ``make test-compare-1v1``
@@ -245,11 +287,24 @@ passed. The same spoiled gate in the RTL made the workload time out
 the lockstep run. The lane's enables therefore rest on the locked bench,
 the lane's unit bench and the lockstep runs, not on this comparison.
 
-6 Not checked
+``make test-compare-1v1-induction`` inverts the track output's filter
+gate, and the induction fails in its base case on ``reread_entry_q``.
+Spoiling the event control's ``u_gate_finish`` and the intake's
+``u_gate_s3`` the same way also failed their base cases, on
+``scan_event`` and on ``fill_close``.
+
+7 Not checked
 =============
 
-- The 344 unreached flops of section 3.3 are not proved. The invariants
-  are named, and an induction with them was not completed.
+- The peak finder's 297 unreached flops and the AXI core's 33 are not
+  proved (section 5).
+- In the lane, the AXI core, the intake and the event control, a proved
+  register is proved only as a next state from equal present states.
+  Their free loaders part in reachable states, so that alone does not
+  make the proved registers equal in every cycle. The induction closes
+  this for the intake and the event control. For the lane and the AXI
+  core it rests on the lockstep runs, in which no proved register ever
+  differs.
 - The second job gave no list for the lane, because under the checker's
   own reading of gates 1,900 of the lane's registers found no partner, so
   the lane's list rests on the load-enable model alone.
@@ -258,7 +313,10 @@ the lane's unit bench and the lockstep runs, not on this comparison.
   synthesis rests on the synthesis script's register policy and is not
   itself proved.
 - Units were compared alone, with their inputs free. No constraint of
-  the top level was used.
+  the top level was used, and the induction takes the radius table's
+  read data as free.
 - The lockstep runs start both designs from unknown values, so a
   register that differs only after a concrete power-up is not seen
   there (section 3.2).
+- The lock check of the sign-off command could not be run in this
+  clone, which has no locked copy beside it. No locked file was changed.
