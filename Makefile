@@ -245,6 +245,29 @@ test-compare-1v1-lockstep: compare-1v1
 	@grep -E '^FAIL u_config_regs\.qxx was proved and differs' $(LOCKSTEP_SPOILED)/verdict.txt \
 	    || { cat $(LOCKSTEP_SPOILED)/verdict.txt; echo "the lockstep check did not name qxx"; exit 1; }
 	@echo "the lockstep check refused the inverted gate enable, as it must"
+	$(MAKE) test-compare-1v1-lockstep-lane
+
+# The register comparison cannot see a lane gate, whose registers it
+# leaves unproved, so the lockstep check must fail on a copy in which the
+# gate of lane stage 5 has its enable inverted.
+LOCKSTEP_LANE := $(LOCKSTEP_DIR)/spoiled_lane
+
+.PHONY: test-compare-1v1-lockstep-lane
+test-compare-1v1-lockstep-lane: compare-1v1-sources
+	@rm -rf $(LOCKSTEP_LANE) && mkdir -p $(LOCKSTEP_LANE)/rtl
+	cp rtl/*.sv $(LOCKSTEP_LANE)/rtl/
+	sed -i 's/      \.enable      (stage_enable\[k\]),/      .enable      (k == 5 ? !stage_enable[k] : stage_enable[k]),/' \
+	    $(LOCKSTEP_LANE)/rtl/kalman_lane.sv
+	@! cmp -s rtl/kalman_lane.sv $(LOCKSTEP_LANE)/rtl/kalman_lane.sv
+	python3 tests/compare_1v1/lockstep.py --rtl $(LOCKSTEP_LANE)/rtl $(COMPARE_RTL) $(COMPARE_DIR) \
+	    $(LOCKSTEP_LANE) $(COMPARE_UNITS)
+	LOCKSTEP_SIM="$(LOCKSTEP_SIM)" JOBS=$(THREADS) tests/compare_1v1/lockstep_run.sh $(LOCKSTEP_LANE) workload
+	@if $(LOCKSTEP_JUDGE) $(LOCKSTEP_LANE)/run_*.log > $(LOCKSTEP_LANE)/verdict.txt; then \
+	    cat $(LOCKSTEP_LANE)/verdict.txt; echo "the lockstep check passed an inverted lane gate"; exit 1; \
+	fi
+	@grep -E '^FAIL .*outputs differ' $(LOCKSTEP_LANE)/verdict.txt \
+	    || { cat $(LOCKSTEP_LANE)/verdict.txt; echo "the lockstep check saw no output differ"; exit 1; }
+	@echo "the lockstep check refused the inverted lane gate, as it must"
 
 # Units whose unproved registers can still be held equal from reset: both
 # releases of each are proved by induction to keep every register but the

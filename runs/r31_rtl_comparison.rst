@@ -41,7 +41,7 @@ The scan enable that release 2.0 adds to a newly gated unit is added to
 release 1.1's unit as an unread input.
 
 Every clock gate that drives only flops was then replaced in both
-netlists by its load enable: its flops take the gate's own clock, and
+netlists by its load enable: its flops take the clock at the gate's input, and
 their data input becomes ``(enable | test_enable) ? d : q``. The gates of
 the SRAM macros stay gates in both designs. The model read 3,369 gated
 flops in release 1.1 and 10,958 in release 2.0, the counts that synthesis
@@ -284,7 +284,7 @@ Inverting the enable of ``g_stage[5].u_gate`` in the lane's model left
 the same 4,563 points differing, all of them expected, so the comparison
 passed. The same spoiled gate in the RTL made the workload time out
 (96 of 576 hit words taken) and the outputs differ in 119,126 cycles of
-the lockstep run. The lane's enables therefore rest on the locked bench,
+the lockstep run, which ``make test-compare-1v1-lockstep`` now requires. The lane's enables therefore rest on the locked bench,
 the lane's unit bench and the lockstep runs, not on this comparison.
 
 ``make test-compare-1v1-induction`` inverts the track output's filter
