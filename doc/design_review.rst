@@ -170,9 +170,10 @@ P1    high      Release 1.1's outline at the release flow's 53%   The outline is
                 start gives 55.4%, outside the floorplan check;   netlist at 53% and 1.4 : 1; the die goal is     um2, 0.2% over, missed);
                 its function at 53% needs 21,771 um2.             21,780 um2; the gated netlist may not be        floorplan check (CI, 52.9%);
                                                                   larger at scan-flop size.                       die goal in sign-off (r33)
-P2    medium    A register-for-register proof against release     The comparison covers registers that release    not yet run; the locked bench
-                1.1 fails by construction on the lane, which      1.1 already loads under a condition; the        (r30) and the lane's unit
-                loads a bubble's data where release 2.0 holds.    lane's stage registers are named as unproved.   bench stand in
+P2    medium    A register-for-register proof against release     The comparison covers registers that release    register comparison (r31:
+                1.1 fails by construction on the lane, which      1.1 already loads under a condition; the        7,894 of 13,163 proved, the
+                loads a bubble's data where release 2.0 holds.    lane's stage registers are named as unproved.   lane's 4,563 named); lockstep
+                                                                                                                  runs (r31); locked bench (r33)
 P3    medium    Gating stage k by ``valid_q[k]`` shuts the gate   Stage k by ``valid_q[k-1]``, stage 1 by port    locked bench (r33); lane,
                 one cycle late; stage 1's exact condition         0's read enable; wider conditions from flops    track output and front end
                 decodes read data.                                with the register's own condition inside.       unit benches (``make unit``);

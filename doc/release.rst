@@ -116,8 +116,12 @@ mutants caught, all and control        85%, 70%                30 of 30, 20 of 2
 =============
 
 - The register-for-register comparison of release 2.0's RTL with release
-  1.1's is run r31; the registers that it leaves unproved, and why, are
-  listed there.
+  1.1's (run r31) proves 7,894 of 13,163 flops. The 4,925 flops that
+  release 1.1 loads on every edge cannot be proved that way, and 330
+  flops of the peak finder and the AXI core that differ only in states
+  that reset does not reach are not proved. A wrong enable of a lane gate
+  is not seen by the comparison; the lockstep runs of both releases and
+  the benches cover the lane.
 - The sign-off command times the gate enables with every other path; the
   enable path group exists in the flow's reports only.
 - The sign-off command's own RTL check leaves 831 of 13,152 registers'

@@ -237,9 +237,18 @@ Known weaknesses:
   (release 1.1: 33.0 ps). The latest registers are the capture registers
   of hit buffer A's and the radius table's read data, on two leaves by the
   macros' pins, 40 ps after the mean (run r33). Hold repair absorbed it.
-- The own register-for-register comparison of release 2.0's RTL with
-  release 1.1's is recorded in run r31, with the registers that it could
-  not prove and why.
+- The comparison of release 2.0's RTL with release 1.1's register for
+  register (run r31) proves 7,894 of 13,163 flops. The 4,925 flops that
+  release 1.1 loads on every edge (the lane's stage registers, the AXI
+  core's request, decode and table registers, the event control's seed
+  word and entry, and the intake's stages 2 to 4) cannot be proved that
+  way, because release 2.0 holds them through bubbles. Of the 344 flops
+  that differ only in states that reset does not reach, the track
+  output's and the event control's 14 are proved from reset, and the peak
+  finder's 297 and the AXI core's 33 are not. A wrong enable of a lane
+  gate is not seen by the comparison; the lane's gates rest on the
+  benches and on the lockstep runs of both releases, in which no output
+  ever differed.
 - No make target runs the mutant scripts of the lane, the peak finder or
   the Hough seeder's unit benches; each was run by hand (lane: 92 of 112
   caught, the 20 survivors only cost power or change no lane output).
@@ -327,8 +336,9 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make views` | the whole flow to GDS and the hand-off views |
 | `make signoff` | the views, the whole sign-off run, and then the own checks: final netlist equivalence, scan shift, four-state run, layout and drop |
-| `make unit` | the unit benches (`make unit-mutants`: the record filter's mutants) |
+| `make unit` | the unit benches (`make unit-mutants`: the mutants of the record filter and of the gate enables) |
 | `make test-equivalence-final` | the final proof must refuse a netlist with one changed gate |
+| `make compare-1v1` | release 2.0's RTL against release 1.1's, register for register (`compare-1v1-lockstep`: both on the bench's runs; `compare-1v1-induction`: from reset; each with a `test-` target that must fail) |
 | `make eco ECO_NETLIST=... ECO_UNITS=...` | a functional ECO of the named units on the routed database |
 | `make supply-trial` | the chip grid trial of supply access through the abstract (run r13) |
 | `make readback` | the hand-off views read back as the chip reads them |
