@@ -76,6 +76,8 @@ r32    39a8059   read-back    66,928         --      --     --     --        -- 
 r33    d3f4eb2+  sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r33_gated_tree_layout.rst``,
                                                                                               PASS, record renewed,
                                                                                               26.62 mW, own checks pass
+r34    9f1843a   sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r34_release_2v0.rst``, PASS,
+                                                                                              clean checkout, own checks pass
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

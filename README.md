@@ -52,7 +52,11 @@ scan chains now follow the clock branches, which took the hold buffers
 after the tree from 4,343 to 1,078.
 
 The sign-off run of r33, in the work tree, gave **SIGNOFF PASS** with 29
-checks passed and the record renewed, and every own check passed. The
+checks passed and the record renewed, and every own check passed. A
+clean-checkout `make signoff` of 9f1843a, beside the locked copy, then
+rebuilt the same final DEF and gave **SIGNOFF PASS** with 30 checks
+passed, the lock and the record among them, and every own check passing
+(run r34, [runs/r34_release_2v0.rst](runs/r34_release_2v0.rst)). The
 clean-checkout sign-off and the release run of the release commit are
 recorded in the next commit. The read-back of the release views is part
 of run r33 (71 of 74 items, three listed misses of its own bars); the
@@ -88,13 +92,13 @@ estimates.
 | Area at scan-flop size | not above 1.1's 9,474 um2 | 9,493.1 um2, **missed** by 0.2% | 7436207, r30 |
 | Cells | about 52,000 (limit 120,000) | 56,892 after synthesis, 64,038 placed | r33 |
 | Hold buffers | none (1.1: 2,346) | 1,963 (r30: 5,211) | r33 |
-| Static IR drop | 2% a rail | VDD 1.55%, VSS 1.61% on the bumps centred on the die (whole run: 1.53%, 1.60% on release 1.0's bump points) | r33 |
+| Static IR drop | 2% a rail | VDD 1.55%, VSS 1.61% on the bumps centred on the die (r33's whole run: 1.53%, 1.60% on release 1.0's bump points) | 9f1843a, r34 |
 | DRC, LVS, routing | clean | 0 violations, LVS pass | r33 |
 | Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | r33 |
 | Coverage | 90% | 99.8% lines, 99.0% branches | r33 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r33 |
 | Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | r33 |
-| Record | within 2% | renewed by r33 | r33 |
+| Record | within 2% | renewed by r33; 18 of 18 items equal in r34 | r33; 9f1843a, r34 |
 
 Release 1.1 is commit 5df3f98, and it is signed off on the committed
 tree. From a clean checkout of that commit (run r27,
