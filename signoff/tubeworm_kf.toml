@@ -7,6 +7,12 @@ include = ["signoff/tubeworm_kf.limits.toml"]
 name    = "tubeworm_kf"
 design  = "design.json"
 
+# The bench's efficiency test on the final netlist takes about 19.5
+# minutes of one core on the sign-off machine (run r36), just under the
+# command's 20-minute limit of a run, and three of its four starts ran out
+# of time. Each tool's time-out is doubled for this design's size.
+patience = 2
+
 # The AXI clock is divided from clk outside the block, edge-aligned
 related_clocks = [["clk", "axi_clk"]]
 
