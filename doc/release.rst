@@ -72,20 +72,51 @@ section 15.6, and the power by unit in run r33.
 3 Sign-off and views
 ====================
 
-The layout was judged by a whole sign-off run of the work tree with the
-record renewed (run r33): ``SIGNOFF PASS``, 29 checks passed and 5 not
-applicable (``frozen``, ``antenna``, ``levels``, ``faults``, and
-``record``, which was written). Every own check passed: the final
-netlist's proof, the scan shift through every chain, the four-state run,
-and the layout, drop and gating checks. The clean-checkout sign-off of the
-release commit and the release run are recorded in run r34.
+The release commit is 7882571. From a clean checkout of it, beside the
+locked copy and with ``build/`` empty, ``make signoff THREADS=8`` rebuilt
+the design from synthesis to the GDS and the views and gave ``SIGNOFF
+PASS``, 30 checks passed, the lock and the record among them, and 4 not
+applicable (``frozen``, ``antenna``, ``levels``, ``faults``). Every own
+check passed: the final netlist's proof, the scan shift through every
+chain, the four-state run, and the layout, drop and gating checks. The
+release run of the sign-off command (``--release``) on the same build
+then passed with nothing open (run r37). The layout was first judged by a
+whole sign-off run of the work tree with the record renewed (run r33),
+and the final DEF of run r37 is the same file. The release commit differs
+from the one before it only in the sign-off configuration's doubled
+time-outs, after the bench's efficiency test on the final netlist ran
+past the command's 20-minute limit in three of four starts on the
+sign-off machine (run r36).
+
+The views of run r37 are listed with their SHA-256 in the following
+table. The LEF and both timing models are committed under ``views/`` and
+are equal, byte for byte, to the ones built in the run, as its
+``rebuilt`` check also found. The GDS, netlist, SPEF and SDC are rebuilt
+by ``make views`` and are not committed. The netlist and the SDC were the
+same in runs r34, r36 and r37; the GDS and the SPEF carry the time at
+which they were written, so their checksums identify the files of run
+r37 only.
+
+==========  =================================  ================================================================
+View        File                               SHA-256
+==========  =================================  ================================================================
+GDS         build/final/tubeworm_kf.gds        be19c7a878ef0e3c21006e96ce4e7b5af8513211ac163efa0740919c37b14236
+LEF         views/tubeworm_kf.lef              412ad8c088a6e55523c0186e700bb92b08ddf39f034b7ccb0f8eb25ef1c973f7
+Liberty SS  views/tubeworm_kf_SS.lib           f713973a9770593882496df77c6cb8173f9c13e8fe673c14595c0459f5b1f5ed
+Liberty FF  views/tubeworm_kf_FF.lib           c574ad9096179bd25944037d98ca9e3a30890d6024c07ef3173feab2e72e6726
+Netlist     build/views/tubeworm_kf.v          51dd35639fd0fe80a4b5fac8ce3a6df5e9c16c1d62abe67ffb0c935ecac8d1fd
+SPEF        build/views/tubeworm_kf.spef       1f02f6642ac603fbed8fac1317244c02874d9585e5bb2c27285fd0e567305ca8
+SDC func    build/views/tubeworm_kf_func.sdc   1f91eb5dc441205637fc04dde006dedc93b2a9c71236a6ba00c56b333c0db784
+SDC shift   build/views/tubeworm_kf_shift.sdc  d14b9e7df71d3aa9be51ae8d02a366f904f6860a13d1f3e5eeb10b39c311e47e
+==========  =================================  ================================================================
 
 4 Figures
 =========
 
 The main figures of release 2.0 are given in the following table, from the
-sign-off run r33 and the flow's reports. Figures through the SRAMs, the
-power and the drop rest on typical-only SRAM views and are estimates.
+sign-off runs r33 and r37 (the same layout) and the flow's reports.
+Figures through the SRAMs, the power and the drop rest on typical-only
+SRAM views and are estimates.
 
 =====================================  ======================  ==================================
 Item                                   Limit or aim            Release 2.0
@@ -144,6 +175,13 @@ mutants caught, all and control        85%, 70%                30 of 30, 20 of 2
   so the tester's patterns must be rebuilt (integration notes).
 - The read-back of the views leaves three listed misses of its own bars
   (run r33, section 7).
+- The bench's efficiency test on the final netlist takes about 19.5
+  minutes of one core a start on the sign-off machine, near the sign-off
+  command's 20-minute limit of a run, which the release configuration
+  doubles (run r36).
+- The area rule at scan-flop size has no check in the sign-off command,
+  and a pending row that names no check of it is refused, so that miss
+  is listed here and in the README only.
 
 7 Release 1.0
 =============

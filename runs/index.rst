@@ -78,6 +78,13 @@ r33    d3f4eb2+  sign-off     64,038         +29.9   0      +10.1  0         0  
                                                                                               26.62 mW, own checks pass
 r34    9f1843a   sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r34_release_2v0.rst``, PASS,
                                                                                               clean checkout, own checks pass
+r35    f24b335   sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r34_release_2v0.rst``, PASS,
+                                                                                              own checks cut off; not counted
+r36    f24b335   sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r34_release_2v0.rst``, FAIL:
+                                                                                              gatesim time-out, efficiency test
+r37    7882571   sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r34_release_2v0.rst``, PASS,
+                                                                                              clean checkout, own checks pass,
+                                                                                              release run PASS
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

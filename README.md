@@ -56,11 +56,18 @@ checks passed and the record renewed, and every own check passed. A
 clean-checkout `make signoff` of 9f1843a, beside the locked copy, then
 rebuilt the same final DEF and gave **SIGNOFF PASS** with 30 checks
 passed, the lock and the record among them, and every own check passing
-(run r34, [runs/r34_release_2v0.rst](runs/r34_release_2v0.rst)). The
-clean-checkout sign-off and the release run of the release commit are
-recorded in the next commit. The read-back of the release views is part
-of run r33 (71 of 74 items, three listed misses of its own bars); the
-read-back's changes for release 2.0 are run r32
+(run r34). On the replacement machine, a clean checkout of f24b335 failed
+only `gatesim` (run r36): the bench's efficiency test on the final netlist
+takes about 19.5 minutes a start there, and three of its four starts ran
+past the command's 20-minute limit. The release commit, 7882571, doubles
+the command's time-outs (`patience = 2`) and changes nothing else. Its
+clean-checkout `make signoff` gave **SIGNOFF PASS** with 30 checks passed
+and every own check passing, on the same final DEF, and the release run
+of the sign-off command (`--release`) passed with nothing open (run r37;
+runs r34 to r37 in
+[runs/r34_release_2v0.rst](runs/r34_release_2v0.rst)). The read-back of
+the release views is part of run r33 (71 of 74 items, three listed misses
+of its own bars); the read-back's changes for release 2.0 are run r32
 ([runs/r32_views_readback.rst](runs/r32_views_readback.rst)).
 
 Releases 1.0 and 1.1 are built from their own commits. `git checkout
@@ -79,26 +86,26 @@ estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 26.62 mW (1.1: 35.80): clock 3.57, sequential 5.40, combinational 3.46, macros 14.19 | r33 |
-| Flops behind clock gates | share by unit in the specification, 15.6 | 10,958 of 13,145 (83.4%), 335 gates | r33 |
-| Candidate-file flops gated | at least 90% | 97.9% | r33 |
-| Locked bench | release 1.1's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | r33 |
-| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +29.9 ps, TNS 0 | r33 |
-| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +10.1 ps | r33 |
-| Scan shift mode | 100 MHz | setup +5.68 ns, hold +10.1 ps | r33 |
-| Port budgets | as release 1.0 | met; port register skew 15.0 ps (limit 52.1) | r33 |
-| Clock slew at TT | at most 60 ps | 26.9 ps (1.1: 46.6) | r33 |
-| Outline | at most 21,780 um2, 1.4 : 1, 53% | 174.528 x 124.740 um (21,771 um2), 52.9% | r33 |
+| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 26.62 mW (1.1: 35.80): clock 3.57, sequential 5.40, combinational 3.46, macros 14.19 | 7882571, r37 |
+| Flops behind clock gates | share by unit in the specification, 15.6 | 10,958 of 13,145 (83.4%), 335 gates | 7882571, r37 |
+| Candidate-file flops gated | at least 90% | 97.9% | 7882571, r37 |
+| Locked bench | release 1.1's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | 7882571, r37 |
+| Core clock, setup at SS | 960 MHz; aim +20 ps | WNS +29.9 ps, TNS 0 | 7882571, r37 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +10.1 ps | 7882571, r37 |
+| Scan shift mode | 100 MHz | setup +5.68 ns, hold +10.1 ps | 7882571, r37 |
+| Port budgets | as release 1.0 | met; port register skew 15.0 ps (limit 52.1) | 7882571, r37 |
+| Clock slew at TT | at most 60 ps | 26.9 ps (1.1: 46.6) | 7882571, r37 |
+| Outline | at most 21,780 um2, 1.4 : 1, 53% | 174.528 x 124.740 um (21,771 um2), 52.9% | 7882571, r37 |
 | Area at scan-flop size | not above 1.1's 9,474 um2 | 9,493.1 um2, **missed** by 0.2% | 7436207, r30 |
-| Cells | about 52,000 (limit 120,000) | 56,892 after synthesis, 64,038 placed | r33 |
-| Hold buffers | none (1.1: 2,346) | 1,963 (r30: 5,211) | r33 |
-| Static IR drop | 2% a rail | VDD 1.55%, VSS 1.61% on the bumps centred on the die (r33's whole run: 1.53%, 1.60% on release 1.0's bump points) | 9f1843a, r34 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | r33 |
-| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | r33 |
-| Coverage | 90% | 99.8% lines, 99.0% branches | r33 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r33 |
-| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | r33 |
-| Record | within 2% | renewed by r33; 18 of 18 items equal in r34 | r33; 9f1843a, r34 |
+| Cells | about 52,000 (limit 120,000) | 56,892 after synthesis, 64,038 placed | 7882571, r37 |
+| Hold buffers | none (1.1: 2,346) | 1,963 (r30: 5,211) | r33 (same final DEF in 7882571, r37) |
+| Static IR drop | 2% a rail | VDD 1.55%, VSS 1.61% on the bumps centred on the die (r33's whole run: 1.53%, 1.60% on release 1.0's bump points) | 7882571, r37 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 7882571, r37 |
+| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | 7882571, r37 |
+| Coverage | 90% | 99.8% lines, 99.0% branches | 7882571, r37 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 7882571, r37 |
+| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | 7882571, r37 |
+| Record | within 2% | renewed by r33; 18 of 18 items equal in r34 and r37 | r33; 7882571, r37 |
 
 Release 1.1 is commit 5df3f98, and it is signed off on the committed
 tree. From a clean checkout of that commit (run r27,
@@ -253,9 +260,33 @@ Known weaknesses:
   gate is not seen by the comparison; the lane's gates rest on the
   benches and on the lockstep runs of both releases, in which no output
   ever differed.
-- No make target runs the mutant scripts of the lane, the peak finder or
-  the Hough seeder's unit benches; each was run by hand (lane: 92 of 112
-  caught, the 20 survivors only cost power or change no lane output).
+- `make unit-mutants` runs the unit benches' four mutant sets one after
+  another, one simulator build at a time, which takes hours. Run beside
+  runs r36 and r37 (the unit benches and mutant scripts are the same at
+  f24b335 and 7882571), it gave the record filter's and the track output
+  gates' set, 25 of 25 caught and the 6 power-only mutants passing, and
+  the gate set of the configuration, AXI core, event control and intake,
+  32 of 32 functional mutants caught, and 7 dropped reset terms unseen,
+  counted apart (the gated registers have no reset, or, for the AXI
+  response gate, load only inside an open access); the lane's
+  and the peak finder's sets had not finished at this commit. When they
+  were written, the lane's set gave 92 of 112 caught (the 20 survivors
+  only cost power or change no lane output) and the peak finder's 4 of 4,
+  with the 4 power-only mutants passing, each run on its own. The Hough
+  seeder's new gate enables are in no committed mutant set; its unit test
+  failed on two hand-made mutants of them (the held-hit gate without
+  back-to-back loads, the next-hit gate a cycle early) when it was
+  written.
+- The bench's efficiency test on the final netlist takes about 19.5
+  minutes of one core a start on the sign-off machine, just under the
+  sign-off command's 20-minute limit of a run; three of its four starts
+  ran past it in run r36. The sign-off configuration doubles the
+  command's time-outs (`patience = 2`).
+- The area rule at scan-flop size (above) is the project's, and the
+  sign-off command has no check of it: a `signoff/pending` row that names
+  no check of the configuration is refused by the lock check, so that
+  miss stands in this list and in the release notes, and no
+  `signoff/pending` file stands.
 - Release 1.1 has 4.9 ps of hold at FF, 0.1 ps under the amendment's aim
   of 5 ps and under release 1.0's 5.5 ps. The path is a scan link with no
   cell between, from `QN` of `u_kalman_lane.s15_chi[11]` to `SI` of
