@@ -95,4 +95,5 @@ Run    Commit    Checks                                         Result
 =====  ========  =============================================  ======================================
 fn1    7da4a81   lock, design, bench, coverage, mutants         all pass; 5 mutant survivors noted
 fn2    6ee932d   bench, coverage, mutants                       all pass; 30 of 30 and 20 of 20 caught
+fn3    f24b335   unit mutants (``make unit-mutants``)           four sets, none failed; see README
 =====  ========  =============================================  ======================================

@@ -261,22 +261,21 @@ Known weaknesses:
   benches and on the lockstep runs of both releases, in which no output
   ever differed.
 - `make unit-mutants` runs the unit benches' four mutant sets one after
-  another, one simulator build at a time, which takes hours. Run beside
-  runs r36 and r37 (the unit benches and mutant scripts are the same at
-  f24b335 and 7882571), it gave the record filter's and the track output
-  gates' set, 25 of 25 caught and the 6 power-only mutants passing, and
-  the gate set of the configuration, AXI core, event control and intake,
-  32 of 32 functional mutants caught, and 7 dropped reset terms unseen,
-  counted apart (the gated registers have no reset, or, for the AXI
-  response gate, load only inside an open access); the lane's
-  and the peak finder's sets had not finished at this commit. When they
-  were written, the lane's set gave 92 of 112 caught (the 20 survivors
-  only cost power or change no lane output) and the peak finder's 4 of 4,
-  with the 4 power-only mutants passing, each run on its own. The Hough
-  seeder's new gate enables are in no committed mutant set; its unit test
-  failed on two hand-made mutants of them (the held-hit gate without
-  back-to-back loads, the next-hit gate a cycle early) when it was
-  written.
+  another, one simulator build at a time, and takes about four hours. Its
+  whole run (fn3, at f24b335, whose unit benches and mutant scripts are
+  those of 7882571, beside runs r36 and r37) gave: the record filter and
+  the track output's gates, 25 of 25 caught and the 6 power-only mutants
+  passing; the gates of the configuration, AXI core, event control and
+  intake, 32 of 32 functional mutants caught, and 7 dropped reset terms
+  unseen, counted apart (the gated registers have no reset, or, for the
+  AXI response gate, load only inside an open access); the lane, 92 of
+  112 caught, the 20 survivors marked equivalent (they only cost power or
+  change no lane output); the peak finder, 4 of 4 caught and the 4
+  power-only mutants passing. Every set printed its summary and no
+  failure; the exit status of make was not kept. The Hough seeder's new
+  gate enables are in no committed mutant set; its unit test failed on
+  two hand-made mutants of them (the held-hit gate without back-to-back
+  loads, the next-hit gate a cycle early) when it was written.
 - The bench's efficiency test on the final netlist takes about 19.5
   minutes of one core a start on the sign-off machine, just under the
   sign-off command's 20-minute limit of a run; three of its four starts
