@@ -93,7 +93,7 @@ table. The LEF and both timing models are committed under ``views/`` and
 are equal, byte for byte, to the ones built in the run, as its
 ``rebuilt`` check also found. The GDS, netlist, SPEF and SDC are rebuilt
 by ``make views`` and are not committed. The netlist and the SDC were the
-same in runs r34, r36 and r37; the GDS and the SPEF carry the time at
+same in runs r35, r36 and r37; the GDS and the SPEF carry the time at
 which they were written, so their checksums identify the files of run
 r37 only.
 

@@ -106,8 +106,9 @@ doubles each tool's time-out; no limit or check changes.
 
 ``make signoff`` rebuilt the design from synthesis to the GDS and the
 views in 9 minutes, with the same synthesized netlist, final DEF
-(``bf9a7875...``), hand-off netlist, SDC, LEF and timing models as runs
-r34 and r36, byte for byte. The sign-off command's run took 53 minutes
+(``bf9a7875...``), hand-off netlist, SDC, LEF and timing models as run
+r36, byte for byte, and the same final DEF, LEF and timing models as run
+r34 (whose ``rebuilt`` check held the last two to the committed ones). The sign-off command's run took 53 minutes
 and the own checks 16 more.
 
 .. code-block:: text
