@@ -29,13 +29,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0417,
-      "target_ns": 1.0417
+      "period_ns": 0.947,
+      "target_ns": 0.947
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.0833,
-      "target_ns": 2.0833
+      "period_ns": 1.894,
+      "target_ns": 1.894
     }
   ],
   "reset": {

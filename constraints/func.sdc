@@ -6,7 +6,10 @@
 # ----------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------
-create_clock -name clk -period 1041.6 [get_ports clk]
+# Release 3.0 runs the core at 1,056 MHz and the AXI clock at half that.
+set core_period 947.0
+set axi_period  1894.0
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -15,7 +18,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ----------------------------------------------------------------------
 # The chip divides axi_clk from clk, so both edges line up at the ports and
 # every path between the two is timed, with no clock groups.
-create_clock -name axi_clk -period 2083.2 [get_ports axi_clk]
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks axi_clk]
 set_clock_uncertainty -hold  8  [get_clocks axi_clk]
 
@@ -46,12 +49,24 @@ set core_edge [at_mean_arrival clk]
 set axi_edge  [at_mean_arrival axi_clk]
 
 # Chains 0 to 6 hold clk flops and chain 7 the axi_clk flops. Their ports
-# carry nothing in this mode and get half a period each way.
-set_input_delay  {*}$core_edge -max 520.8  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay  {*}$core_edge -min 0      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_edge -max 520.8  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_edge -min 0      [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$axi_edge  -max 1041.6 [get_ports {scan_in[7]}]
-set_input_delay  {*}$axi_edge  -min 0      [get_ports {scan_in[7]}]
-set_output_delay {*}$axi_edge  -max 1041.6 [get_ports {scan_out[7]}]
-set_output_delay {*}$axi_edge  -min 0      [get_ports {scan_out[7]}]
+# carry nothing in this mode and get half a period of their clock each way.
+set core_half [expr {$core_period / 2.0}]
+set axi_half  [expr {$axi_period / 2.0}]
+set_input_delay  {*}$core_edge -max $core_half [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay  {*}$core_edge -min 0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_edge -max $core_half [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_edge -min 0          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$axi_edge  -max $axi_half [get_ports {scan_in[7]}]
+set_input_delay  {*}$axi_edge  -min 0         [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_edge  -max $axi_half [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_edge  -min 0         [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+# Each reset is a registered signal of its own clock at chip level and is
+# registered once inside, so it gets half its clock's period.
+set_input_delay  {*}$core_edge -max $core_half [get_ports rst_n]
+set_input_delay  {*}$core_edge -min 0          [get_ports rst_n]
+set_input_delay  {*}$axi_edge  -max $axi_half  [get_ports axi_rst_n]
+set_input_delay  {*}$axi_edge  -min 0          [get_ports axi_rst_n]

@@ -48,3 +48,13 @@ set_input_delay  {*}$axi_edge  -max 4000 [get_ports {scan_in[7]}]
 set_input_delay  {*}$axi_edge  -min 0    [get_ports {scan_in[7]}]
 set_output_delay {*}$axi_edge  -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_edge  -min 0    [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+# The resets keep their functional budgets, half of the functional periods
+# of 947.0 and 1894.0 ps.
+set_input_delay  {*}$core_edge -max 473.5 [get_ports rst_n]
+set_input_delay  {*}$core_edge -min 0     [get_ports rst_n]
+set_input_delay  {*}$axi_edge  -max 947.0 [get_ports axi_rst_n]
+set_input_delay  {*}$axi_edge  -min 0     [get_ports axi_rst_n]

@@ -48,16 +48,6 @@ set_output_delay {*}$axi_edge -max 1040 $axi_outputs
 set_output_delay {*}$axi_edge -min 0    $axi_outputs
 
 # ----------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------
-# Each reset is a registered signal of its own clock at chip level and is
-# registered once inside, so it gets half its clock's period.
-set_input_delay {*}$core_edge -max 520.8  [get_ports rst_n]
-set_input_delay {*}$core_edge -min 0      [get_ports rst_n]
-set_input_delay {*}$axi_edge  -max 1041.6 [get_ports axi_rst_n]
-set_input_delay {*}$axi_edge  -min 0      [get_ports axi_rst_n]
-
-# ----------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -79,8 +79,9 @@ proc power_of {instances file} {
 # ----------------------------------------------------------------------
 # SRAM power
 # ----------------------------------------------------------------------
-# Every SRAM clock pin toggles at the full 960 MHz rate, as if its gate
-# were always open, so each macro draws its Liberty power in full.
+# Every SRAM clock pin toggles at the full rate of the functional clock,
+# as if its gate were always open, so each macro draws its Liberty power
+# in full.
 set_power_activity -pins [get_pins -of_objects $macros -filter "is_clock"] -activity 2 -duty 0.5
 set macro_watts [power_of $macros $work/sram_power.txt]
 if {[dict size $macro_watts] != [llength $macros]} { error "no Liberty power for every SRAM: $macro_watts" }
@@ -112,8 +113,9 @@ if {[dict size $cell_watts] != [llength $logic]} {
 set channel [open $work/instance_power.tsv w]
 dict for {name watts} [dict merge $cell_watts $macro_watts] { puts $channel "[dict get $layout_name $name]\t$watts" }
 close $channel
-set summary [format "SRAMs %.1f mW from Liberty at 960 MHz, cells %.1f mW by %s" \
-    [expr {1e3 * [tcl::mathop::+ {*}[dict values $macro_watts]]}] \
+set clock_mhz [expr {1e6 / [get_property [get_clocks clk] period]}]
+set summary [format "SRAMs %.1f mW from Liberty at %.0f MHz, cells %.1f mW by %s" \
+    [expr {1e3 * [tcl::mathop::+ {*}[dict values $macro_watts]]}] $clock_mhz \
     [expr {1e3 * [tcl::mathop::+ {*}[dict values $cell_watts]]}] $cell_source]
 set channel [open $work/power_source.txt w]
 puts $channel $summary

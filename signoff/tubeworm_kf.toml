@@ -95,31 +95,32 @@ name   = "axi_clk"
 driver = "BUFx8_ASAP7_75t_R"
 
 # Each reset is a registered signal of its own clock at chip level and is
-# registered once inside, so it gets half its clock's period.
+# registered once inside, so it gets half its clock's period, stated as a
+# share of the period so that it follows the clock.
 [[timing.port]]
-name     = "rst_n"
-modes    = ["func"]
-input_ns = [0.0, 0.5208]
+name      = "rst_n"
+modes     = ["func"]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
-name     = "axi_rst_n"
-modes    = ["func"]
-input_ns = [0.0, 1.0416]
+name      = "axi_rst_n"
+modes     = ["func"]
+input_pct = [0.0, 50.0]
 
 # Scan ports carry nothing in functional mode and get half a period of
 # their chain's clock: chain 7 holds the axi_clk flops, 0 to 6 the clk
 # flops.
 [[timing.port]]
-name      = "scan_*[7]"
-modes     = ["func"]
-input_ns  = [0.0, 1.0416]
-output_ns = [0.0, 1.0416]
+name       = "scan_*[7]"
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.5208]
-output_ns = [0.0, 0.5208]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 # The tester drives and strobes the chains at 40% of the 10 ns shift
 # period.
@@ -354,8 +355,19 @@ min    = 80
 figure = "bench_duplicate_events"
 max    = 0
 
-# Workload power at TT, with the clock gates of release 2.0 (release 1.1:
-# 35.80 mW)
+# Workload power at TT, within release 2.0's budget at the faster clock
+# (release 2.0: 26.62 mW at 960 MHz)
 [[goal]]
 figure = "power_mw"
 max    = 30.0
+
+# Release 3.0 is the 1,056 MHz speed grade: the core clock at 0.947 ns
+# and the AXI clock at 1.894 ns, inside the specification's longest
+# periods.
+[[goal]]
+figure = "period_ns"
+max    = 0.947
+
+[[goal]]
+figure = "period_axi_clk_ns"
+max    = 1.894
