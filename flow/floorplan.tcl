@@ -43,18 +43,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# The die is 1.4 times as wide as it is high, and the core inside its margin
-# holds the cells and macros at the target utilization.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set a [expr {$aspect_ratio}]
-set b [expr {2.0 * $aspect_ratio * $core_margin_y + 2.0 * $core_margin_x}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_width  [snap_up [expr {$die_height * $aspect_ratio}] $outline_step_x]
-set die_height [snap_up $die_height $outline_step_y]
+# The die is the fixed setting, and the core lies inside its margin. The
+# starting utilization on that core is reported here and judged by the
+# floorplan check.
+lassign $die_size die_width die_height
 set core   [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 lassign $core core_x0 core_y0 core_x1 core_y1
-puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, starting utilization %.3f" \
+    $cell_area $macro_area $die_width $die_height [expr {($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl

@@ -6,15 +6,18 @@
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
-# The core is sized from the synthesized cells, counted as scan flops, and
-# the five macros. The narrow margin keeps the outer rails' vias inside the
-# die, and is a whole number of rows and of M1 pitches.
+# The die is release 2.0's, held fixed so that the chip takes release 3.0
+# in its place with the same outline and pins. It was sized for 53%
+# starting utilization at 1.4 : 1 from release 2.0's cells, counted as scan
+# flops, and the five macros; the floorplan check holds the starting
+# utilization on it to that target. The narrow margin keeps the outer
+# rails' vias inside the die, and is a whole number of rows and of M1
+# pitches.
+set die_size           {174.528 124.740}
 set target_utilization 0.53
 set aspect_ratio       1.4
 set core_margin_x      0.432
 set core_margin_y      0.540
-set outline_step_x     0.432
-set outline_step_y     0.270
 
 # ----------------------------------------------------------------------
 # Macros

@@ -10,8 +10,10 @@ source $root/flow/settings.tcl
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
+set target_die               {174.528 124.740}
 set target_utilization_value 0.53
 set utilization_tolerance    0.01
+set utilization_aim          0.535
 set target_aspect            1.4
 set aspect_tolerance         0.01
 set top_signal_layer         M7
@@ -43,6 +45,9 @@ proc layer_number {name} {
 # ----------------------------------------------------------------------
 verdict settings:utilization [expr {abs($target_utilization - $target_utilization_value) < 1e-6}] \
     "the floorplan aims at $target_utilization"
+verdict settings:die [expr {[llength $die_size] == 2 && abs([lindex $die_size 0] - [lindex $target_die 0]) < 1e-6
+                            && abs([lindex $die_size 1] - [lindex $target_die 1]) < 1e-6}] \
+    "the floorplan sets a die of $die_size um"
 verdict settings:aspect [expr {abs($aspect_ratio - $target_aspect) < 1e-6}] "the floorplan aims at $aspect_ratio"
 lassign $signal_layers low_layer high_layer
 verdict settings:signal_layers \
@@ -83,8 +88,9 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-verdict outline [expr {abs($die_width / $die_height - $target_aspect) <= $aspect_tolerance}] \
-    [format "%.3f x %.3f um is %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+verdict outline [expr {abs($die_width / $die_height - $target_aspect) <= $aspect_tolerance
+                       && abs($die_width - [lindex $target_die 0]) < 1e-6 && abs($die_height - [lindex $target_die 1]) < 1e-6}] \
+    [format "%.3f x %.3f um is %.3f:1, against %.3f x %.3f um" $die_width $die_height [expr {$die_width / $die_height}] {*}$target_die]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # ----------------------------------------------------------------------
@@ -121,6 +127,8 @@ foreach line [split [def_section $::env(CHECK_START_DEF) COMPONENTS] "\n"] {
 set start_utilization [expr {[used_area $start_components] / $core_area}]
 verdict utilization [expr {abs($start_utilization - $target_utilization_value) <= $utilization_tolerance}] \
     [format "%.3f after the scan swap" $start_utilization]
+puts [format "figure start_utilization %.4f (aim at most %.3f: %s)" $start_utilization $utilization_aim \
+    [expr {$start_utilization <= $utilization_aim ? "met" : "missed"}]]
 
 set placed_components {}
 foreach inst [$block getInsts] { lappend placed_components [$inst getName] [[$inst getMaster] getName] }

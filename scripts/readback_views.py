@@ -92,15 +92,11 @@ def floorplan_areas():
 
 
 def planned_outline(settings, areas):
-    """Die width and height of the outline rule, from the floorplan's areas."""
-    ratio = float(settings["aspect_ratio"])
-    margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
-    core_area = sum(areas) / float(settings["target_utilization"])
-    b = 2.0 * ratio * margin_y + 2.0 * margin_x
-    c = 4.0 * margin_x * margin_y - core_area
-    height = (b + math.sqrt(b * b - 4.0 * ratio * c)) / (2.0 * ratio)
-    return (snap_up(height * ratio, float(settings["outline_step_x"])),
-            snap_up(height, float(settings["outline_step_y"])))
+    """Die width and height of the outline rule: the floorplan's fixed die,
+    which was sized at the target utilization and aspect ratio from release
+    2.0's areas. The areas of this floorplan are reported beside it."""
+    width, height = (float(value) for value in settings["die_size"].split())
+    return width, height
 
 
 def planned_spans(settings, die):
