@@ -379,6 +379,7 @@ ci-function:
 	$(call signoff_partial,ci-function,--only $(FUNCTION_CHECKS) -j $(THREADS))
 
 ci:
+	$(MAKE) test-compare-lef
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) ci-early
@@ -394,7 +395,7 @@ ci:
 # target. The run stands on a line of its own, so that make -n does not
 # start it.
 SIGNOFF_FLAGS      ?= --out $(SIGNOFF_DIR)/full
-OWN_SIGNOFF_CHECKS ?= equivalence-final scan-sim fourstate own-checks
+OWN_SIGNOFF_CHECKS ?= equivalence-final scan-sim fourstate own-checks compare-lef
 
 .PHONY: signoff own-signoff-checks
 signoff: views
@@ -556,6 +557,55 @@ test-readback:
 handoff-tables:
 	python3 scripts/pin_table.py views/$(DESIGN).lef doc/integration.rst
 	python3 scripts/chain_table.py --order $(READBACK_DIR)/chains $(VIEWS_DIR)/$(DESIGN).v doc/integration.rst
+
+# ----------------------------------------------------------------------
+# Setup slack by path class
+# ----------------------------------------------------------------------
+# Worst slack, negative slack and endpoints under the +20 ps aim at SS,
+# by path class and by unit, with the SLVT share of each unit, on the
+# database of one stage.
+CLASS_STAGE ?= route
+
+.PHONY: timing-classes
+timing-classes: $(BUILD_DIR)/$(CLASS_STAGE)/$(DESIGN).odb scripts/timing_classes.tcl
+	REPORT_STAGE=$(CLASS_STAGE) REPORT_FILE=$(BUILD_DIR)/$(CLASS_STAGE)/timing_classes.txt STAGE_INPUT_DB=$< \
+	    $(PNR_CMD) scripts/timing_classes.tcl > $(BUILD_DIR)/$(CLASS_STAGE)/timing_classes_log.txt 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(CLASS_STAGE)/timing_classes_log.txt; exit 1; }
+	@cat $(BUILD_DIR)/$(CLASS_STAGE)/timing_classes.txt
+
+# ----------------------------------------------------------------------
+# Abstract against release 2.0
+# ----------------------------------------------------------------------
+# Release 3.0 must fit release 2.0's slot, so the abstract's outline,
+# signal pins and supply pins must equal those of release 2.0's LEF. The
+# test runs on the committed abstracts: the committed LEF must pass, and
+# copies with a wider outline and moved pins, and with a shortened supply
+# strap, must fail on those items.
+REFERENCE_LEF := views/$(DESIGN)_2v0.lef
+LEF_TEST_DIR  := $(BUILD_DIR)/compare-lef
+
+.PHONY: compare-lef test-compare-lef
+compare-lef:
+	python3 scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(REFERENCE_LEF)
+
+test-compare-lef:
+	@mkdir -p $(LEF_TEST_DIR)
+	python3 scripts/compare_lef.py views/$(DESIGN).lef $(REFERENCE_LEF)
+	python3 scripts/readback_spoil_lef.py $(REFERENCE_LEF) $(LEF_TEST_DIR)/moved.lef
+	@if python3 scripts/compare_lef.py $(LEF_TEST_DIR)/moved.lef $(REFERENCE_LEF) > $(LEF_TEST_DIR)/moved.txt; then \
+	    cat $(LEF_TEST_DIR)/moved.txt; echo "the comparison passed a wider abstract with moved pins"; exit 1; \
+	fi
+	@grep -q '^FAIL outline' $(LEF_TEST_DIR)/moved.txt && grep -q '^FAIL signal pins: clk, hit_valid differ' $(LEF_TEST_DIR)/moved.txt \
+	    || { cat $(LEF_TEST_DIR)/moved.txt; echo "the comparison did not name the outline and both moved pins"; exit 1; }
+	awk '/^  PIN VDD/ { supply = 1 } supply && /^ *RECT / && !done { sub(/[0-9.]+ ;$$/, "100 ;"); done = 1 } { print }' \
+	    $(REFERENCE_LEF) > $(LEF_TEST_DIR)/strap.lef
+	@! cmp -s $(REFERENCE_LEF) $(LEF_TEST_DIR)/strap.lef || { echo "the supply strap was not shortened"; exit 1; }
+	@if python3 scripts/compare_lef.py $(LEF_TEST_DIR)/strap.lef $(REFERENCE_LEF) > $(LEF_TEST_DIR)/strap.txt; then \
+	    cat $(LEF_TEST_DIR)/strap.txt; echo "the comparison passed a shortened supply strap"; exit 1; \
+	fi
+	@grep -q '^FAIL supply pins: VDD differ' $(LEF_TEST_DIR)/strap.txt \
+	    || { cat $(LEF_TEST_DIR)/strap.txt; echo "the comparison did not name VDD"; exit 1; }
+	@echo "the comparison refused every changed abstract, as it must"
 
 # ----------------------------------------------------------------------
 # Four-state run
