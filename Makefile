@@ -636,16 +636,29 @@ unit:
 	done
 
 # The mutants of the record filter and of the gate enables of the
-# configuration, AXI core, front end, lane and peak finder run outside the
-# landing check. Each set runs even when one before it failed.
-UNIT_MUTANTS := output gates lane peak
+# configuration, AXI core, front end, lane, peak finder and Hough seeder
+# run outside the landing check. Each set runs even when one before it
+# failed, and each set's exit status is kept beside its folder, with the
+# whole run's in mutants.status. Old statuses are removed first, so that
+# an interrupted run leaves none behind.
+UNIT_MUTANTS  := output gates lane peak seeder
+MUTANT_STATUS := $(UNIT_DIR)/mutants.status
 
 unit-mutants:
-	@status=0; \
+	@mkdir -p $(UNIT_DIR)
+	@rm -f $(MUTANT_STATUS) $(UNIT_DIR)/mutants_*.status
+	@failed=; \
 	for set in $(UNIT_MUTANTS); do \
 	    echo "unit mutants $$set"; \
-	    python3 tests/unit/mutate_$$set.py $(UNIT_DIR)/mutants_$$set || { echo "unit mutants $$set: FAIL"; status=1; }; \
+	    python3 tests/unit/mutate_$$set.py $(UNIT_DIR)/mutants_$$set; \
+	    status=$$?; \
+	    echo $$status > $(UNIT_DIR)/mutants_$$set.status; \
+	    [ $$status = 0 ] || { echo "unit mutants $$set: FAIL"; failed="$$failed $$set"; }; \
 	done; \
+	status=0; \
+	[ -z "$$failed" ] || status=1; \
+	echo $$status > $(MUTANT_STATUS); \
+	echo "unit mutants failed:$${failed:- none}"; \
 	exit $$status
 
 # Not a check: figures of fall-back seed rules on the model, on three
