@@ -114,6 +114,24 @@ proc flow_propagate_clocks {} {
     }
 }
 
+# Case analysis holds scan_en in both modes, which hides the slews of its
+# buffer tree from repair, while sign-off checks every net. Repair runs
+# with scan_en free, and the case analysis comes back after it.
+proc flow_repair_design {} {
+    global flow_corners slew_margin cap_margin
+    set modes [expr {[info exists flow_corners] ? {func shift} : {func}}]
+    foreach mode $modes {
+        if {[info exists flow_corners]} { set_mode $mode }
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    foreach mode $modes {
+        if {[info exists flow_corners]} { set_mode $mode }
+        set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+    }
+    if {[info exists flow_corners]} { set_mode func }
+}
+
 proc flow_scenes {} {
     return [lmap scene [sta::scenes] { $scene name }]
 }

@@ -36,7 +36,7 @@ foreach {gate sinks} [flow_register_gates] {
 # Electrical repair
 # ----------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+flow_repair_design
 detailed_placement
 lassign [flow_gate_spread] gate_count gate_mean gate_max
 puts [format "clock gates: %d, %.1f um from their registers on average (%.1f at most), %.1f (%.1f) as placed" \

@@ -84,7 +84,7 @@ puts [format "readout bus: %d nets, %d free M7 tracks over x %.1f to %.1f um, M7
 # a route without it.
 global_route -congestion_report_file $build_dir/route/congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+flow_repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
