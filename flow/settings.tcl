@@ -60,6 +60,8 @@ set readout_strip_min  2.16
 # Power grid
 # ----------------------------------------------------------------------
 # Layer, width, spacing, pitch and offset of each pair of straps, in um.
+# M7 runs at twice release 2.0's density: with the SRAMs at their Liberty
+# power at 1,056 MHz the drop at the Hough banks was 2.06% at 10.8 um.
 set grid_rails {
     M1 0.018 0.54
     M2 0.018 0.54
@@ -67,7 +69,7 @@ set grid_rails {
 set grid_straps {
     M5 0.120 0.072  5.40 0.300
     M6 0.288 0.096  5.40 0.513
-    M7 0.288 0.128 10.80 1.000
+    M7 0.288 0.128  5.40 1.000
     M8 1.600 1.000  8.00 1.000
     M9 1.600 1.000  8.00 1.000
 }
