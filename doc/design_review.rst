@@ -181,3 +181,51 @@ P3    medium    Gating stage k by ``valid_q[k]`` shuts the gate   Stage k by ``v
 P4    low       Status counters gated by AXI writes would         Only the fit parameters and the layer table     locked bench counter checks
                 freeze.                                           are gated by writes.                            (r33); register unit bench
 ====  ========  ================================================  ==============================================  ==============================
+
+7 Release 3.0 plan
+==================
+
+The release 3.0 plan, which closes release 2.0's function, ports, outline
+and pins at a core clock of 1,056 MHz, was reviewed in one round against
+the requirements, the architecture, the plan, release 2.0's tree
+(constraints, sign-off configuration, floorplan settings, specification,
+integration notes, run records) and the timing reports of release 2.0's
+clean-checkout sign-off (S1 to S5 of this section). The findings are listed
+in the following table, with the test or run that is to cover each. Run
+r38 is the trial at the new period before any change of the RTL, r39 the
+closure with its sign-off in the work tree, and r40 the sign-off from a
+clean checkout with the release run.
+
+====  ========  ================================================  ==============================================  ==============================
+Id    Severity  Failing case                                      Fix                                             Covered by
+====  ========  ================================================  ==============================================  ==============================
+S1    high      Release 2.0's cells lie 9 um2 below the next      Release 2.0's die of 174.528 x 124.740 um is a  trial record (r38: 9,575.2
+                0.432 um width step, so the flow's sizing would   fixed setting. The start on it is held to 53%   um2, start 53.3%); floorplan
+                widen the die for 0.1% more cells to 174.960 x    +- 1 point (at most 9,724 um2 of cells at       check (CI); ``make
+                124.740 um, over the 21,780 um2 goal, and move    scan-flop size), aim 53.5%. The abstract's      compare-lef`` in sign-off and
+                every pin.                                        outline, pins and supply pins equal release     ``make test-compare-lef`` in
+                                                                  2.0's.                                          CI; die goal in sign-off
+S2    high      The own drop estimate, with the SRAMs at their    The M8 and M9 straps and the supply pins stay   own drop check and sign-off
+                Liberty power at the clock rate, gave 1.87% a     release 2.0's, and the straps below M8 may be   ``ir`` in the release run
+                rail at 960 MHz and scales to about 2.06% at      strengthened where the drop needs it.           (r40)
+                1,056 MHz, over 2%, while the plan froze the
+                grid.
+S3    medium    The plan's table of path classes left out the     Classes and counts corrected. Parallel-prefix   trial record by class (r38);
+                full-width sums after ten multipliers, the gain,  adders, from synthesis or in the RTL, in the    closure record by class,
+                the reciprocal and the peak finder, and counted   multiplier halves and in the sums after them.   before and after (r39)
+                the uncertainty twice (297 endpoints fail, not    Useful skew only at registers whose other
+                560). Useful skew cannot close a multiplier       stage has slack to give (``offset_q2``,
+                register, whose stages in and out hold 72 to      ``s11_half_unit``, ``sec_low``).
+                172 ps together against the 189 ps that the
+                shorter period takes from the pair.
+S4    medium    The sign-off configuration held the reset and     These budgets are stated as 50% of the period   sign-off ``sdc`` and port
+                functional-mode scan budgets as fixed ns (0.5208  in the sign-off configuration, and the          budget items at the new
+                and 1.0416 ns), so constraints at 473.5 ps fail   integration notes give the new outside delays.  period (r39, r40); integration
+                its check, and their outside delays change at                                                     notes, table of outside
+                the pins.                                                                                         delays (section 4.5)
+S5    low       The power fallback named the Hough seeder's       Power is recovered first by removing repair     power by group and unit in
+                gates, which save at most about 0.6 mW and are    cells and SLVT swaps that timing no longer      the trial and release records
+                an RTL change that the plan's timing-only rule    needs. Seeder gates only as a stated RTL and    (r38, r40)
+                for the RTL did not allow.                        specification change, with the gating table
+                                                                  and its check.
+====  ========  ================================================  ==============================================  ==============================

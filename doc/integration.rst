@@ -8,12 +8,18 @@ Tubeworm-KF integration
 =======================
 
 The engine is delivered as one flat ASAP7 hard macro, ``tubeworm_kf``, of
-174.528 x 124.740 um. Release 2.0 holds 64,038 placed cells and five SRAM
-macros, runs ``clk`` at 960 MHz and ``axi_clk`` at 480 MHz, and has release
-1.1's function and ports with clock gates added to cut its power. The
-figures of these notes come from release 2.0's release layout (run r33,
-final DEF ``bf9a7875...``), from its sign-off run and from the read-back of
-its views, and each names its source. The sign-off run of r33 passed every
+174.528 x 124.740 um with five SRAM macros. Release 3.0 runs ``clk`` at
+1,056 MHz (947.0 ps) and ``axi_clk`` at 528 MHz (1,894.0 ps). It is the
+speed grade of release 2.0, which ran at 960 MHz and 480 MHz, and keeps
+release 2.0's function, ports, outline, pins and supply pins, so the chip
+can take it in release 2.0's place (section 2.1). Release 2.0 holds 64,038
+placed cells and has release 1.1's function and ports with clock gates
+added to cut its power.
+
+Unless they name another release, the figures of a layout in these notes
+are release 2.0's. They come from its release layout (run r33, final DEF
+``bf9a7875...``), from its sign-off run and from the read-back of its
+views, and each names its source. The sign-off run of r33 passed every
 check of the design with the record renewed. It was run in the work tree,
 not from a clean checkout. Figures through the SRAMs, and all power and
 drop figures, rest on the typical-only SRAM views and are estimates.
@@ -59,12 +65,47 @@ The five SRAMs are the kit's fake memories. They have no layout of their
 own, so the GDS holds them as empty cells. Their timing views are typical
 only, so any figure through them is an estimate.
 
-The views of releases 1.0 and 1.1 are built from their own commits
-(c42aa3f and 5df3f98), and the views of one release must never be mixed
-with those of another.
+The views of releases 1.0, 1.1 and 2.0 are built from their own commits
+(c42aa3f, 5df3f98 and 7882571), and the views of one release must never be
+mixed with those of another. Release 2.0's LEF, the file of its release
+run (r37), is also kept as ``views/tubeworm_kf_2v0.lef``. ``make
+compare-lef`` holds the abstract's outline, signal pins and supply pins to
+it.
 
-2 Changes in release 2.0
-========================
+2 Changes between releases
+==========================
+
+2.1 Release 3.0
+---------------
+
+Release 3.0 changes the clocks. Every port keeps its name, width,
+direction, edge, layer and position, and the outline, the M9 supply pins,
+the records, latencies, cycle counts, register map, resets and modes are
+release 2.0's. The die is release 2.0's as a fixed setting of the
+floorplan (*Tubeworm-KF engine specification*, section 15.2), and the
+abstract is compared with release 2.0's (section 1). The layout inside the
+outline is new and the timing models describe the faster block, so the
+chip must still take the new abstract, timing models, GDS and netlist
+together.
+
+The items that the chip sees change as the following table shows.
+
+==================================  ========================  ========================
+Item                                Release 2.0               Release 3.0
+==================================  ========================  ========================
+``clk``                             1,041.6 ps (960 MHz)      947.0 ps (1,056 MHz)
+``axi_clk``                         2,083.2 ps (480 MHz)      1,894.0 ps (528 MHz)
+Event interval, 812 cycles          846 ns                    769 ns
+Workload power budget at TT         30.0 mW at 960 MHz        30.0 mW at 1,056 MHz
+==================================  ========================  ========================
+
+The port budgets of the data interfaces are unchanged in ps. The resets
+and the scan ports in the functional mode get half a period of their
+clock, so their outside delays shrink with the period (section 4.5), and
+the chip must drive ``rst_n`` and ``axi_rst_n`` within the shorter budgets.
+
+2.2 Release 2.0
+---------------
 
 Nothing changes at the ports. Every port keeps its name, width, direction,
 edge, layer and order along its edge, the readout bus keeps bit k at one x
@@ -128,8 +169,8 @@ VSS  M9     22      1.6         1.432 + 8k, k = 0 to 21  8 um
 
 Inside the block the straps join an M8 mesh of the same width and pitch,
 which feeds the straps on M7, M6 and M5 and the M1 and M2 rails
-(*Tubeworm-KF engine specification*, section 15.4). The wider outline adds
-one VDD strap at x = 172.032 um.
+(*Tubeworm-KF engine specification*, section 15.4). Release 2.0's wider
+outline added one VDD strap at x = 172.032 um to release 1.0's.
 
 3.2 Bumps
 ---------
@@ -338,8 +379,9 @@ The chip's clock tree must deliver the following:
 Each port is timed against the mean arrival of its clock, with the outside
 delay of the following table for inputs and outputs alike (*Tubeworm-KF
 engine specification*, section 15.5, and the constraints of each mode).
-The minimum outside delay is 0 ps for all ports. The budgets have not
-changed since release 1.0.
+The minimum outside delay is 0 ps for all ports. The resets and the scan
+ports in the functional mode get half a period of their clock, and every
+other budget is fixed in ps.
 
 ==================  ===============================  ===========  =============
 Interface           Ports                            Clock        Outside delay
@@ -348,19 +390,23 @@ Hit stream          ``hit_*``                        clk          420 ps
 Track records       ``trk_*``                        clk          570 ps
 Readout bus         ``rdo_*``                        clk          470 ps
 AXI4-Lite           ``s_axi_*``                      axi_clk      1,040 ps
-Core reset          ``rst_n``                        clk          520.8 ps
-AXI reset           ``axi_rst_n``                    axi_clk      1,041.6 ps
-Scan, functional    ``scan_*[0]`` to ``scan_*[6]``   clk          520.8 ps
-Scan, functional    ``scan_*[7]``                    axi_clk      1,041.6 ps
+Core reset          ``rst_n``                        clk          473.5 ps
+AXI reset           ``axi_rst_n``                    axi_clk      947.0 ps
+Scan, functional    ``scan_*[0]`` to ``scan_*[6]``   clk          473.5 ps
+Scan, functional    ``scan_*[7]``                    axi_clk      947.0 ps
 Scan, shift         ``scan_*[0]`` to ``scan_*[6]``   clk          4,000 ps
 Scan, shift         ``scan_*[7]``                    axi_clk      4,000 ps
-Others, shift       all other ports                  as above     420 ps
+Others, shift       all other ports                  as above     as in func
 ==================  ===============================  ===========  =============
 
-Inputs are driven by a BUFx4 cell, and each output drives 10 fF (a BUFx4
-input and about 50 um of wire). ``scan_en`` is held at 0 in the functional
-mode and at 1 in the shift mode. All budgets were met in the sign-off run
-of r33.
+Against release 2.0, the four half-period budgets are 47.3 ps shorter on
+``clk`` (520.8 ps before) and 94.6 ps shorter on ``axi_clk`` (1,041.6 ps
+before), and the others are unchanged since release 1.0. In the shift
+mode every port but the scan ports keeps its functional budget, the resets
+included. Inputs are driven by a BUFx4 cell, and each output drives 10 fF
+(a BUFx4 input and about 50 um of wire). ``scan_en`` is held at 0 in the
+functional mode and at 1 in the shift mode. Release 2.0 met all budgets at
+its own periods in the sign-off run of r33.
 
 5 Pins
 ======
@@ -671,11 +717,12 @@ the read-back's own bars and stay listed (sections 9.2 and 9.3).
 --------------------
 
 The abstract and the GDS are compared with the plan in the following
-table. The outline is derived by the rule of the specification's section
-15.2 from the floorplan's 9,493.1 um2 of cells as scan flops and 1,872.6
-um2 of macros, and the spans from the floorplan settings on that outline.
-Both views carry the same 889 pin shapes, and each signal pin has its
-label.
+table. For r33's views the plan's outline was derived by release 2.0's
+sizing rule (specification, section 15.2) from the floorplan's 9,493.1 um2
+of cells as scan flops and 1,872.6 um2 of macros, and the spans from the
+floorplan settings on that outline. The read-back of release 3.0 holds the
+abstract to the fixed die of the floorplan settings instead. Both views
+carry the same 889 pin shapes, and each signal pin has its label.
 
 ================  ================================================  =======================================  ======
 Item              Abstract and GDS                                  Plan                                     Result
@@ -722,13 +769,15 @@ the insertion delay from the models' arcs, not from this comparison.
 9.3 Port timing
 ---------------
 
-The chip in which the models are timed runs the block's clocks at
-1,041.6 ps and 2,083.2 ps, propagated and each driven by a BUFx8, with data
-inputs driven by a BUFx4, 10 fF on each output and the block's uncertainty
-of 30 ps for setup and 8 ps for hold. The locked port budgets count from
-the reference register of the block's sign-off run, so the neighbours'
-registers are clocked at that register's late arrival for setup and its
-early arrival for hold, as the flat hand-off netlist and SPEF time it.
+The chip in which the models are timed runs the block's clocks at the
+periods of the hand-off constraints, propagated and each driven by a BUFx8,
+with data inputs driven by a BUFx4, 10 fF on each output and the block's
+uncertainty of 30 ps for setup and 8 ps for hold. The figures below are
+those of release 2.0's views, timed at 1,041.6 ps and 2,083.2 ps. The
+locked port budgets count from the reference register of the block's
+sign-off run, so the neighbours' registers are clocked at that register's
+late arrival for setup and its early arrival for hold, as the flat hand-off
+netlist and SPEF time it.
 
 The models' clock-to-output arcs are nominal, while their setup and hold
 arcs carry the block's 5% derate already. The chip must therefore derate
@@ -801,8 +850,8 @@ each plateau one run a row and seeds its first peak at the middle of the
 rows and runs it followed (*Tubeworm-KF engine specification*, section
 8.1), which raises the share of single tracks that converge from 72.1% to
 85.8% on the efficiency sample. The track output sends each record of an
-event once (section 12.1). Release 2.0 keeps this function, so the
-following holds for it too.
+event once (section 12.1). Releases 2.0 and 3.0 keep this function, so
+the following holds for them too.
 
 - The peak scan takes 37 cycles for every event (D), against 21 at the
   least in release 1.0, and releases the banks in its cycle 33 (B),

@@ -13,11 +13,11 @@ Tubeworm-KF interface
 Every port is listed in the following table. Directions are seen from the
 block. The edge is the side of the macro on which the pin is placed.
 
-==================  =====  ====  =====  =========  ================================================
+==================  =====  ====  =====  =========  ======================================================
 Port                Width  Dir   Edge   Clock      Function
-==================  =====  ====  =====  =========  ================================================
-clk                 1      in    west              core clock, 960 MHz
-axi_clk             1      in    west              AXI clock, clk divided by two, edge-aligned
+==================  =====  ====  =====  =========  ======================================================
+clk                 1      in    west              core clock, 1,056 MHz
+axi_clk             1      in    west              AXI clock, 528 MHz, clk divided by two, edge-aligned
 rst_n               1      in    west   clk        core reset, synchronous, active low
 axi_rst_n           1      in    west   axi_clk    AXI reset, synchronous, active low
 hit_valid           1      in    north  clk        hit word valid
@@ -52,7 +52,7 @@ s_axi_rresp         2      out   west   axi_clk    OKAY (0) or SLVERR (2)
 scan_en             1      in    west              scan shift enable, 0 in functional mode
 scan_in             8      in    west              scan chain inputs
 scan_out            8      out   west              scan chain outputs, 0 in the RTL
-==================  =====  ====  =====  =========  ================================================
+==================  =====  ====  =====  =========  ======================================================
 
 2 Hit stream
 ============

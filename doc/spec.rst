@@ -19,9 +19,10 @@ into track seeds, and a single Kalman lane fits every seed layer by layer
 through 24 layers. Each fitted track leaves as a 64-bit record.
 
 The engine is one flat hard macro, ``tubeworm_kf``, in the ASAP7 kit. It
-runs at 960 MHz in the slow corner (SS, 0.63 V, 100 C). A 265-bit readout bus
-from the concentrator to the DAQ serializer crosses the block in two flop
-stages and has no other relation to the engine.
+runs at 1,056 MHz in the slow corner (SS, 0.63 V, 100 C) in release 3.0, the
+speed grade of release 2.0, which ran at 960 MHz. A 265-bit readout bus from
+the concentrator to the DAQ serializer crosses the block in two flop stages
+and has no other relation to the engine.
 
 The ports, the register map and the outcome of every request that meets
 another on one resource are given in the interface document
@@ -41,14 +42,24 @@ The block has two clock inputs. The AXI clock is divided by two from the
 core clock outside the block, so both are edge-aligned at the ports and all
 paths between them are timed by STA. No path in the block is asynchronous.
 
-The clocks are listed in the following table.
+The core clock runs at 1,056 MHz, 1.1 times the 960 MHz of releases 1.0 to
+2.0. Its period of 947.0 ps is 1/1,056 MHz (946.97 ps) rounded to 0.1 ps,
+and the AXI clock's period is twice that. The clocks are listed in the
+following table.
 
-=========  ===================  ============  =====================================
-Clock      Functional period    Shift period  Drives
-=========  ===================  ============  =====================================
-clk        1041.6 ps (960 MHz)  10 ns         every unit except the AXI slave
-axi_clk    2083.2 ps (480 MHz)  10 ns         AXI slave, its request and response
-=========  ===================  ============  =====================================
+=========  ======================  ============  =====================================
+Clock      Functional period       Shift period  Drives
+=========  ======================  ============  =====================================
+clk        947.0 ps (1,056 MHz)    10 ns         every unit except the AXI slave
+axi_clk    1,894.0 ps (528 MHz)    10 ns         AXI slave, its request and response
+=========  ======================  ============  =====================================
+
+Latencies, intervals and loop lengths are counted in ``clk`` cycles and are
+release 2.0's, so in time they are about 9% shorter. An event of 48 hits,
+16 seeds and 24 layers takes 812 cycles (section 16.5), which last 769 ns
+at 947.0 ps against 846 ns at 960 MHz. The 18-cycle step of a candidate
+(section 11) lasts 17.0 ns, and the readout bus's two cycles (section 14)
+last 1,894 ps.
 
 2.2 Resets
 ----------
@@ -888,9 +899,12 @@ of the candidate file's and the straw directory's gates.
 15.2 Outline
 ------------
 
-The outline is sized from the netlist of the release, for 53% utilization
-of the core by the standard cells after synthesis, counted at the area of
-their scan twins, and the five macros, at 1.4 : 1:
+The die is 174.528 x 124.740 um (21,771 um2), release 2.0's outline, held
+as a fixed floorplan setting so that release 3.0 takes release 2.0's place
+in the chip with the same outline and pins. Release 2.0 sized it from its
+own netlist, for 53% utilization of the core by the standard cells after
+synthesis, counted at the area of their scan twins, and the five macros, at
+1.4 : 1:
 
 .. code-block:: text
 
@@ -900,13 +914,24 @@ their scan twins, and the five macros, at 1.4 : 1:
                   to a multiple of 0.270 um
    core           die less 0.432 um at the sides, 0.540 um at top and bottom
 
-The flow computes these figures from the netlist each time it builds the
-floorplan, and the floorplan check holds the start to 53% +- 1 point and
-1.4 : 1. The die must be at most 21,780 um2, which is release 1.1's
-function at 53% (9,474 um2 of cells as scan flops and 1,873 um2 of
-macros), so the gated netlist must not be larger than release 1.1's at the
-area of its scan flops. The pins keep their edges and their order when the
-outline changes (section 15.3).
+From 9,493.1 um2 of cells as scan flops and 1,872.6 um2 of macros this rule
+gave the die above and a start of 52.9%. Those cells lie about 9 um2 below
+the next width step. By the rule, 0.1% more cells would give a die of
+174.960 x 124.740 um (21,825 um2), and the 9,575.2 um2 of release 3.0's
+trial synthesis one of 175.392 x 125.280 um (21,973 um2), both over the die
+goal below and with every pin moved. Release 3.0 therefore keeps the die,
+and its utilization follows the netlist.
+
+The core of the fixed die is 173.664 x 123.660 um (21,475.3 um2). The
+floorplan check holds the start on it to 53% +- 1 point, so the cells as
+scan flops may take from 9,295 to 9,724 um2 beside the macros, and the
+aim is a start of 53.5% or less (at most 9,616 um2). The trial synthesis at
+947.0 ps gave 9,575.2 um2, a start of 53.3% (run r38). The die must be at
+most 21,780 um2, which is release 1.1's function at 53% (9,474 um2 of
+cells as scan flops and 1,873 um2 of macros). The abstract's outline,
+signal pins and supply pins must equal those of release 2.0's LEF, which
+is kept as ``views/tubeworm_kf_2v0.lef`` and compared by ``make
+compare-lef``.
 
 15.3 Macros and pins
 --------------------
@@ -945,8 +970,13 @@ pins. The macros' supply pins are horizontal M4, which only M5 can join, so
 each macro has its own M5 straps at 2.16 um, which gives at least two pairs
 over every macro. The static drop budget is 2% of the supply on each rail,
 with 1.5 mW booked for each SRAM macro. The fake SRAM Liberty draws 2.6 mW
-(single port) to 5.2 mW (two clocks) at 960 MHz with a free clock, so the
-drop is also reported with Liberty's SRAM power, as an estimate.
+(single port) to 5.2 mW (two clocks) at 960 MHz with a free clock, and 10%
+more at 1,056 MHz, so the drop is also reported with Liberty's SRAM power,
+as an estimate.
+
+Release 3.0 keeps release 2.0's M8 and M9 straps and its supply pins. The
+straps below M8 may be strengthened where the drop at the faster clock
+needs it.
 
 15.5 Clocks and budgets
 -----------------------
@@ -957,17 +987,26 @@ them is timed. The SRAM clock pins hang on the register tree. Port delays
 count from the mean clock arrival at the registers, so the port registers
 are kept near the mean latency.
 
-The port budgets leave the following time inside the block in one
-``clk`` period (1,041.6 ps) after the 30 ps setup uncertainty.
+The port budgets leave the following time inside the block in one period of
+the port's clock (section 2.1) after the 30 ps setup uncertainty. The
+budgets of the data interfaces are fixed in ps and are those of releases
+1.0 to 2.0. The resets and the scan ports in the functional mode get half a
+period of their clock, so their budgets follow the period (520.8 ps and
+1,041.6 ps at 960 MHz).
 
-============  ===========  ==========================================
-Interface     Outside      Inside, for input wire, logic and setup
-============  ===========  ==========================================
-hit stream    420 ps       591.6 ps
-track port    570 ps       441.6 ps from the register to the pin
-readout bus   470 ps       541.6 ps each way, one flop each side
-AXI           1,040 ps     1,013.2 ps of the 2,083.2 ps axi_clk period
-============  ===========  ==========================================
+======================================  ========  ==========  ==========================================
+Interface                               Clock     Outside     Inside, for input wire, logic and setup
+======================================  ========  ==========  ==========================================
+hit stream                              clk       420 ps      497.0 ps
+track port                              clk       570 ps      347.0 ps from the register to the pin
+readout bus                             clk       470 ps      447.0 ps each way, one flop each side
+AXI                                     axi_clk   1,040 ps    824.0 ps
+``rst_n``, scan ports of chains 0 to 6  clk       473.5 ps    443.5 ps
+``axi_rst_n``, scan ports of chain 7    axi_clk   947.0 ps    917.0 ps
+======================================  ========  ==========  ==========================================
+
+In the shift mode the scan ports get 4 ns of the 10 ns period each way,
+and every other port, the resets included, keeps its functional budget.
 
 Inputs are driven by a BUFx4 cell (a neighbouring block's port buffer) and
 the clock ports by a BUFx8 cell (a leaf of the chip's clock tree). Each
@@ -991,7 +1030,8 @@ must be gated. Each entry of the file has its own gate and each read port's
 data register another, while the entries' state flags run on the ungated
 clock. A gate is placed among the flops it drives, and the clock tree is
 built through it. The enables are timed as a path group of their own at SS
-and FF. The gates must bring the workload's power at TT to at most 30.0 mW.
+and FF. The gates must bring the workload's power at TT to at most 30.0 mW,
+a budget that release 3.0 keeps at 1,056 MHz.
 
 The gates of each unit in release 2.0's synthesized netlist are listed in
 the following table (run r30). A unit's share counts its flops whose clock
@@ -1049,15 +1089,28 @@ once (section 12.1). Its peak scan takes a fixed number of cycles.
 16.3 Release 2.0
 ----------------
 
-Release 2.0 keeps release 1.1's function and ports, and adds clock gates
-to cut the workload's power (section 2.4), on a new outline of 174.528 x
-124.740 um (52.9%) sized from its own netlist (section 15.2). Its scan
-chains follow the clock branches, and its release layout is run r33.
+Release 2.0 is commit 7882571, signed off from a clean checkout by run
+r37. It keeps release 1.1's function and ports, and adds clock gates to cut
+the workload's power (section 2.4), on a new outline of 174.528 x 124.740 um
+(52.9%) sized from its own netlist (section 15.2). Its scan chains follow
+the clock branches, and its release layout is run r33. It runs at 960 MHz.
 
-16.4 Figures
+16.4 Release 3.0
+----------------
+
+Release 3.0 is the 1,056 MHz speed grade of release 2.0 (section 2.1). Its
+function, ports, registers and cycle counts are release 2.0's, and it is a
+drop-in replacement for release 2.0 on the same outline, pins and supply
+pins (section 15.2). Only the outside delays of the resets and of the scan
+ports in the functional mode change at the pins, since they are half a
+period (section 15.5). Its power budget is release 2.0's 30.0 mW on the
+workload at TT, now at 1,056 MHz. Its figures are given in the release
+notes (*Tubeworm-KF release notes*).
+
+16.5 Figures
 ------------
 
-The key figures of the releases are compared in the following
+The key figures of releases 1.0 to 2.0 are compared in the following
 table. The efficiency figures are the reference model's on the sample of
 section 8.1, the interval and power are measured by each release's run,
 and the latencies are those of the example of section 13.1. The power
