@@ -151,7 +151,7 @@ foreach clock {clk axi_clk} {
 # ----------------------------------------------------------------------
 # Setup and hold are repaired in both modes at both corners.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -85,7 +85,7 @@ puts [format "readout bus: %d nets, %d free M7 tracks over x %.1f to %.1f um, M7
 global_route -congestion_report_file $build_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 flow_repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -108,6 +108,11 @@ set clock_balance_tolerance 10.0
 set clock_balance_buffers  24
 set hold_margin       5.0
 
+# Setup repair after the tree aims above zero, so that sign-off keeps
+# +20 ps at SS. Before the tree it aims at zero: upsized flops there made
+# the tree builder double its leaf buffers and the clock power.
+set setup_margin      20.0
+
 # ----------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------
