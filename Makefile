@@ -373,7 +373,7 @@ define signoff_partial
 endef
 
 ci-early: global_place
-	$(call signoff_partial,ci-early,--early $(BUILD_DIR)/global_place/$(DESIGN).def)
+	$(call signoff_partial,ci-early,--early $(BUILD_DIR)/global_place/$(DESIGN).def -j $(THREADS))
 
 ci-function:
 	$(call signoff_partial,ci-function,--only $(FUNCTION_CHECKS) -j $(THREADS))
@@ -632,7 +632,7 @@ UNIT_BENCHES := axi front lane output seeder
 .PHONY: unit unit-mutants
 unit:
 	@for bench in $(UNIT_BENCHES); do \
-	    echo "unit bench $$bench"; bash tests/unit/run_$$bench.sh $(UNIT_DIR)/$$bench || exit 1; \
+	    echo "unit bench $$bench"; JOBS=$(THREADS) bash tests/unit/run_$$bench.sh $(UNIT_DIR)/$$bench || exit 1; \
 	done
 
 # The mutants of the record filter and of the gate enables of the
