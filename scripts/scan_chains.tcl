@@ -39,8 +39,8 @@ proc next_stop {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend stops [list flop $inst 0]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-            set inverts [string match INV* $master]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set inverts [regexp {^(INV|CKINV)} $master]
             foreach out [$inst getITerms] {
                 if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
                 foreach stop [next_stop [$out getNet]] {
