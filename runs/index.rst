@@ -85,6 +85,12 @@ r36    f24b335   sign-off     64,038         +29.9   0      +10.1  0         0  
 r37    7882571   sign-off     64,038         +29.9   0      +10.1  0         0     10,245.0   ``r34_release_2v0.rst``, PASS,
                                                                                               clean checkout, own checks pass,
                                                                                               release run PASS
+r38    b96ddd6+  placement    62,208         +63.8   0      --     --        --    10,049.4   ``r38_speed_trial.rst``, trial at
+                                                                                              947 ps before any RTL change
+r38    b96ddd6+  sign-off     65,623         +28.7   0      +6.3   0         0     10,477.1   ``r38_speed_trial.rst``, partial,
+                                                                                              FAIL electrical, 29.18 mW
+r39    330c9d2   sign-off     65,124         +44.6   0      +8.0   0         0     10,349.8   ``r39_speed_closure.rst``, PASS,
+                                                                                              record renewed, 28.78 mW
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following
@@ -96,4 +102,5 @@ Run    Commit    Checks                                         Result
 fn1    7da4a81   lock, design, bench, coverage, mutants         all pass; 5 mutant survivors noted
 fn2    6ee932d   bench, coverage, mutants                       all pass; 30 of 30 and 20 of 20 caught
 fn3    f24b335   unit mutants (``make unit-mutants``)           four sets, none failed; see README
+fn4    5fa7a4d   unit mutants, Hough seeder set                 14 of 14 caught, 7 power-only pass
 =====  ========  =============================================  ======================================
