@@ -104,6 +104,34 @@ and the scan ports in the functional mode get half a period of their
 clock, so their outside delays shrink with the period (section 4.5), and
 the chip must drive ``rst_n`` and ``axi_rst_n`` within the shorter budgets.
 
+The figures of release 3.0's layout that the chip uses are given in the
+following table, from its sign-off run (r39). Power and drop rest on
+typical-only SRAM views and are estimates. The timing models
+(``views/tubeworm_kf_SS.lib`` and ``_FF.lib``) are rebuilt from this
+layout, so the chip must take them with the new abstract and netlist.
+
+=========================================  ========================  ========================
+Figure                                     Release 2.0 (r37)         Release 3.0 (r39)
+=========================================  ========================  ========================
+Workload power at TT                       26.62 mW                  28.78 mW
+Clock, sequential, combinational groups    3.57, 5.40, 3.46 mW       4.07, 6.01, 3.91 mW
+Macros, with 7.5 mW of budget              14.19 mW                  14.79 mW
+Static drop, VDD and VSS, centred bumps    1.55%, 1.61%              1.40%, 1.49%
+Own drop, SRAMs at Liberty power           1.87%, 1.87%              1.74%, 1.77%
+Mean ``clk`` arrival, SS, TT, FF           see section 4.1           340.7, 241.8, 185.2 ps
+Mean ``axi_clk`` arrival, SS, TT, FF       see section 4.1           366.5, 254.6, 190.8 ps
+Port register skew, ``clk``, SS            15.0 ps                   12.9 ps
+=========================================  ========================  ========================
+
+The block's own grid below M8 changed: its M7 straps run at 5.4 um
+instead of 10.8 um. The M8 and M9 straps and the M9 supply pins are
+release 2.0's (section 3.1). In release 3.0 the ``axi_clk`` registers are
+clocked 25.8 ps after the mean of ``clk`` at SS and 5.6 ps at FF, against
+8.4 ps at SS in release 2.0. Sign-off timed every path between the two
+clocks with both edges at time zero at the leaf cells' inputs, so the
+alignment of section 4.3 still holds for the chip, whose timer does not
+see these paths through the timing models.
+
 2.2 Release 2.0
 ---------------
 

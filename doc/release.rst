@@ -7,135 +7,112 @@
 Tubeworm-KF release notes
 =========================
 
-Release 2.0 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
+Release 3.0 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
 engine, as one flat ASAP7 hard macro of 174.528 x 124.740 um with five
-SRAM macros, signed off at 960 MHz for ``clk`` and 480 MHz for
-``axi_clk``. It has release 1.1's function and ports, with clock gates
-added in the RTL on 83.4% of the flops, and it is laid out anew from its
-own netlist. It draws 26.6 mW on the workload at TT, against 35.8 mW in
-release 1.1. Releases 1.0 and 1.1 are described in sections 7 and 8.
+SRAM macros, signed off at 1,056 MHz for ``clk`` and 528 MHz for
+``axi_clk``. It is the speed grade of release 2.0: the same function,
+ports, outline, pins and supply pins, so the chip can take it in release
+2.0's place. It draws 28.8 mW on the workload at TT, within release 2.0's
+budget of 30.0 mW. Releases 1.0, 1.1 and 2.0 are described in sections
+7, 8 and 9.
 
 Each release is rebuilt from its own commit, with ``build/`` empty:
 ``make signoff THREADS=8`` at c42aa3f rebuilds and signs off release 1.0
-(run r11), and at 5df3f98 rebuilds release 1.0 and then release 1.1 on
-its routed database and signs off both (run r27). At release 2.0's commit
-it rebuilds release 2.0 from synthesis. The views of each release are
-listed with their checksums in sections 3, 7.3 and 8.3.
+(run r11), at 5df3f98 rebuilds release 1.0 and then release 1.1 on its
+routed database and signs off both (run r27), and at 7882571 rebuilds and
+signs off release 2.0 (run r37). At release 3.0's commit it rebuilds
+release 3.0 from synthesis. The views of each release are listed with
+their checksums in sections 3, 7.3, 8.3 and 9.3.
 
 1 Delivered
 ===========
 
-Release 2.0 holds the items of the following table.
+Release 3.0 holds the items of the following table.
 
 =====================  ==========================================================
 Item                   Contents
 =====================  ==========================================================
-RTL                    release 1.1's function with 335 clock gates, each behind
-                       the ``clock_gate`` wrapper, by unit as the specification's
-                       table of gates (section 15.6) lists them
-Benches                the locked bench and cases of release 1.1, unchanged;
-                       unit benches of every gated unit with directed cases of
-                       the gates, and mutants of the gate enables
-Flow                   synthesis to GDS from one netlist; the scan chains follow
-                       the clock branches, each gate stands among its registers,
-                       and the enables are reported as a path group of their own
-Sign-off               ``signoff/tubeworm_kf.toml`` with the locked limits and
-                       the goal ``power_mw`` at most 30.0
+RTL                    release 2.0's, unchanged, with its 335 clock gates
+Benches                the locked bench and cases, unchanged; the unit benches
+                       of release 2.0, and a committed mutant set of the Hough
+                       seeder's gate enables
+Constraints            ``clk`` at 947.0 ps and ``axi_clk`` at 1,894.0 ps; the
+                       resets and the scan ports in the functional mode at half
+                       a period (473.5 and 947.0 ps); every other budget in ps
+                       as before
+Flow                   synthesis to GDS from one netlist on release 2.0's die,
+                       held as a fixed setting; ``scan_en`` repaired with its
+                       case analysis lifted; M7 straps at 5.4 um; setup repair
+                       after the tree aiming at +20 ps
+Sign-off               ``signoff/tubeworm_kf.toml`` with the locked limits, the
+                       goals ``period_ns`` at most 0.947, ``period_axi_clk_ns``
+                       at most 1.894 and ``power_mw`` at most 30.0, and the
+                       half-period budgets as 50% of the period
 Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
                        each mode (``make views``); the LEF and both timing
-                       models committed under ``views/``
+                       models committed under ``views/``, with release 2.0's
+                       LEF kept as ``views/tubeworm_kf_2v0.lef``
 =====================  ==========================================================
 
 2 Function and power
 ====================
 
-No port, register, record field or latency changes. The locked bench
-passes on the RTL and on both netlists with release 1.1's figures: 812
-cycles an event, 85.8% of single tracks converged, 48.0% of pairs and no
-duplicate event. The power on the workload at TT is split by group in the
-following table (sign-off runs r27 and r33). It rests on typical-only SRAM
-views and is an estimate.
+No port, register, record field, latency or cycle count changes. The
+locked bench passes on the RTL and on both netlists with release 2.0's
+figures: 812 cycles an event (769 ns), 85.8% of single tracks converged,
+48.0% of pairs and no duplicate event. Only the outside delays of the
+resets and of the scan ports in the functional mode change at the pins
+(integration notes, section 4.5). The power on the workload at TT is
+split by group in the following table (sign-off runs r37 and r39). It
+rests on typical-only SRAM views and is an estimate.
 
 ========================  ===========  ===========
-Group                     Release 1.1  Release 2.0
+Group                     Release 2.0  Release 3.0
 ========================  ===========  ===========
-clock                     5.60 mW      3.57 mW
-sequential                12.43 mW     5.40 mW
-combinational             3.59 mW      3.46 mW
-macros, with 7.5 mW       14.19 mW     14.19 mW
-total                     35.80 mW     26.62 mW
+clock                     3.57 mW      4.07 mW
+sequential                5.40 mW      6.01 mW
+combinational             3.46 mW      3.91 mW
+macros, with 7.5 mW       14.19 mW     14.79 mW
+total                     26.62 mW     28.78 mW
+leakage, in the above     0.69 mW      0.71 mW
 ========================  ===========  ===========
 
-The gates by unit and their shares are given in the specification's
-section 15.6, and the power by unit in run r33.
+The power by unit is given in run r39.
 
 3 Sign-off and views
 ====================
 
-The release commit is 7882571. From a clean checkout of it, beside the
-locked copy and with ``build/`` empty, ``make signoff THREADS=8`` rebuilt
-the design from synthesis to the GDS and the views and gave ``SIGNOFF
-PASS``, 30 checks passed, the lock and the record among them, and 4 not
-applicable (``frozen``, ``antenna``, ``levels``, ``faults``). Every own
-check passed: the final netlist's proof, the scan shift through every
-chain, the four-state run, and the layout, drop and gating checks. The
-release run of the sign-off command (``--release``) on the same build
-then passed with nothing open (run r37). The layout was first judged by a
-whole sign-off run of the work tree with the record renewed (run r33),
-and the final DEF of run r37 is the same file. The release commit differs
-from the one before it only in the sign-off configuration's doubled
-time-outs, after the bench's efficiency test on the final netlist ran
-past the command's 20-minute limit in three of four starts on the
-sign-off machine (run r36).
-
-The views of run r37 are listed with their SHA-256 in the following
-table. The LEF and both timing models are committed under ``views/`` and
-are equal, byte for byte, to the ones built in the run, as its
-``rebuilt`` check also found. The GDS, netlist, SPEF and SDC are rebuilt
-by ``make views`` and are not committed. The netlist and the SDC were the
-same in runs r35, r36 and r37; the GDS and the SPEF carry the time at
-which they were written, so their checksums identify the files of run
-r37 only.
-
-==========  =================================  ================================================================
-View        File                               SHA-256
-==========  =================================  ================================================================
-GDS         build/final/tubeworm_kf.gds        be19c7a878ef0e3c21006e96ce4e7b5af8513211ac163efa0740919c37b14236
-LEF         views/tubeworm_kf.lef              412ad8c088a6e55523c0186e700bb92b08ddf39f034b7ccb0f8eb25ef1c973f7
-Liberty SS  views/tubeworm_kf_SS.lib           f713973a9770593882496df77c6cb8173f9c13e8fe673c14595c0459f5b1f5ed
-Liberty FF  views/tubeworm_kf_FF.lib           c574ad9096179bd25944037d98ca9e3a30890d6024c07ef3173feab2e72e6726
-Netlist     build/views/tubeworm_kf.v          51dd35639fd0fe80a4b5fac8ce3a6df5e9c16c1d62abe67ffb0c935ecac8d1fd
-SPEF        build/views/tubeworm_kf.spef       1f02f6642ac603fbed8fac1317244c02874d9585e5bb2c27285fd0e567305ca8
-SDC func    build/views/tubeworm_kf_func.sdc   1f91eb5dc441205637fc04dde006dedc93b2a9c71236a6ba00c56b333c0db784
-SDC shift   build/views/tubeworm_kf_shift.sdc  d14b9e7df71d3aa9be51ae8d02a366f904f6860a13d1f3e5eeb10b39c311e47e
-==========  =================================  ================================================================
+@@SECTION3@@
 
 4 Figures
 =========
 
-The main figures of release 2.0 are given in the following table, from the
-sign-off runs r33 and r37 (the same layout) and the flow's reports.
-Figures through the SRAMs, the power and the drop rest on typical-only
-SRAM views and are estimates.
+The main figures of release 3.0 are given in the following table, from the
+sign-off run r39 and the flow's reports. Figures through the SRAMs, the
+power and the drop rest on typical-only SRAM views and are estimates.
 
 =====================================  ======================  ==================================
-Item                                   Limit or aim            Release 2.0
+Item                                   Limit or aim            Release 3.0
 =====================================  ======================  ==================================
-setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +29.9 ps, TNS 0
-hold slack, func, FF                   0 ps; aim +5 ps         +10.1 ps
-setup and hold, shift, 100 MHz         0 ps                    +5.68 ns, +10.1 ps
-port register skew, clk                at most 52.1 ps         15.0 ps
-clock slew, TT                         at most 60 ps           26.9 ps
-static drop, VDD and VSS               at most 2%              1.55%, 1.61% (estimate)
-power, workload, TT                    at most 30.0 mW         26.62 mW (estimate)
+periods, ``clk`` and ``axi_clk``       at most 0.947, 1.894 ns 947.0 ps, 1,894.0 ps
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +44.6 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps         +8.0 ps
+setup and hold, shift, 100 MHz         0 ps                    +5.72 ns, +8.0 ps
+port register skew, clk                at most 47.35 ps        12.9 ps
+clock slew, TT                         at most 60 ps           32.2 ps
+static drop, VDD and VSS               at most 2%              1.40%, 1.49% (estimate)
+own drop, SRAMs at Liberty power       at most 2%              1.74%, 1.77% (estimate)
+power, workload, TT                    at most 30.0 mW         28.78 mW (estimate)
+SLVT share                             at most 28%             6.6% of cells
 die area                               at most 21,780 um2      21,771 um2 (174.528 x 124.740 um)
-start utilization                      53%                     52.9%
-area at scan-flop size                 not above 9,474 um2     9,493.1 um2 (missed by 0.2%)
-cells                                  about 52,000            56,892 after synthesis, 64,038 placed
-cell area                              none                    10,245.0 um2 (release 1.1: 10,214.0)
+abstract                               release 2.0's           outline, pins, supply pins equal
+start utilization                      53% +/- 1; aim 53.5%    53.3%
+area at scan-flop size                 at most 9,724 um2       9,575.2 um2
+cells                                  about 52,000            57,900 after synthesis, 65,124 placed
+cell area                              none                    10,349.8 um2 (release 2.0: 10,245.0)
 flops behind clock gates               table 15.6              10,958 of 13,145 (83.4%), 335 gates
-hold buffers                           none                    1,963 (release 1.1: 2,346)
-wire length                            none                    426,391 um
+hold buffers                           none                    2,149 (release 2.0: 1,963)
+wire length                            none                    424,917 um
 event interval                         at most 840 cycles      812 cycles
 scan chains                            0 to 6 within a few     0 to 5: 1,866, 6: 1,860, 7: 89
 DRC, routing, LVS                      clean                   0, 0, pass
@@ -146,42 +123,35 @@ mutants caught, all and control        85%, 70%                30 of 30, 20 of 2
 5 Not checked
 =============
 
-- The register-for-register comparison of release 2.0's RTL with release
-  1.1's (run r31) proves 7,894 of 13,163 flops. The 4,925 flops that
-  release 1.1 loads on every edge cannot be proved that way, and 330
-  flops of the peak finder and the AXI core that differ only in states
-  that reset does not reach are not proved. A wrong enable of a lane gate
-  is not seen by the comparison; the lockstep runs of both releases and
-  the benches cover the lane.
-- The sign-off command times the gate enables with every other path; the
-  enable path group exists in the flow's reports only.
-- The sign-off command's own RTL check leaves 831 of 13,152 registers'
-  next states on random cycles; the final netlist's own proof decides
-  every compare point with ``scan_en`` at 0, and shift mode rests on the
-  scan shift simulation.
+- The RTL is release 2.0's, so release 2.0's register comparison with
+  release 1.1 (run r31) and its unit mutant run (fn3) stand for it
+  unchanged; neither was run again. The new mutant set of the Hough
+  seeder's gate enables was run alone (14 of 14 caught).
+- The sign-off command's own RTL check leaves 839 of 13,152 registers'
+  next states on random cycles (64 runs of 20,000 cycles, no difference);
+  the final netlist's own proof decides every compare point with
+  ``scan_en`` at 0, and shift mode rests on the scan shift simulation.
+- The timing models describe the faster block at SS and FF; no typical
+  model is delivered, as before.
 
 6 Known weaknesses
 ==================
 
-- The gated netlist is 0.2% larger at scan-flop size than release 1.1's
-  (9,493.1 against 9,474 um2), against the rule that it must not be
-  larger. Each gated register keeps its own load condition.
+- The ``axi_clk`` registers are clocked 25.8 ps after the mean of
+  ``clk`` at SS in sign-off (5.6 ps at FF), against 8.4 ps in release
+  2.0, because
+  the tree stage's balancing loop added one delay buffer too many at the
+  root of ``axi_clk`` and has no step back (run r39, section 3). Every
+  path between the clocks meets setup and hold in sign-off.
+- Hold at FF is +8.0 ps (release 2.0: +10.1 ps), and the layout holds
+  2,149 hold buffers (release 2.0: 1,963).
 - The straw directory's gates drive 6 flops each, under the rule of 8,
-  as in releases 1.0 and 1.1.
-- The skew of all ``clk`` registers at SS is 56.5 ps (release 1.1: 33.0),
-  with the SRAM read data capture registers of hit buffer A and the radius
-  table 40 ps after the mean (run r33).
-- The scan chains changed in content and order, and only chain 7 inverts,
-  so the tester's patterns must be rebuilt (integration notes).
-- The read-back of the views leaves three listed misses of its own bars
-  (run r33, section 7).
+  as in every release.
 - The bench's efficiency test on the final netlist takes about 19.5
   minutes of one core a start on the sign-off machine, near the sign-off
-  command's 20-minute limit of a run, which the release configuration
-  doubles (run r36).
-- The area rule at scan-flop size has no check in the sign-off command,
-  and a pending row that names no check of it is refused, so that miss
-  is listed here and in the README only.
+  command's 20-minute limit of a run, which the configuration doubles.
+- The layout stages' stamps hold the thread count, so a make with another
+  count runs the layout again (with the same result, run r39).
 
 7 Release 1.0
 =============
@@ -525,3 +495,176 @@ concern the layout:
 - The scan chains' contents and lengths changed, and chain 2 no longer
   inverts, so the tester's patterns must be rebuilt (integration notes,
   section 9.1).
+9 Release 2.0
+=============
+
+Release 2.0 delivers ``tubeworm_kf`` as one flat ASAP7 hard macro of
+174.528 x 124.740 um with five SRAM macros, signed off at 960 MHz for
+``clk`` and 480 MHz for ``axi_clk``. It has release 1.1's function and
+ports, with clock gates added in the RTL on 83.4% of the flops, and it is
+laid out anew from its own netlist. It draws 26.6 mW on the workload at
+TT, against 35.8 mW in release 1.1. The release commit is 7882571, and
+``make signoff THREADS=8`` at that commit, with ``build/`` empty, rebuilds
+it from synthesis and signs it off (run r37).
+
+9.1 Delivered
+-------------
+
+Release 2.0 holds the items of the following table.
+
+=====================  ==========================================================
+Item                   Contents
+=====================  ==========================================================
+RTL                    release 1.1's function with 335 clock gates, each behind
+                       the ``clock_gate`` wrapper, by unit as the specification's
+                       table of gates (section 15.6) lists them
+Benches                the locked bench and cases of release 1.1, unchanged;
+                       unit benches of every gated unit with directed cases of
+                       the gates, and mutants of the gate enables
+Flow                   synthesis to GDS from one netlist; the scan chains follow
+                       the clock branches, each gate stands among its registers,
+                       and the enables are reported as a path group of their own
+Sign-off               ``signoff/tubeworm_kf.toml`` with the locked limits and
+                       the goal ``power_mw`` at most 30.0
+Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
+                       each mode (``make views``); the LEF and both timing
+                       models committed under ``views/``
+=====================  ==========================================================
+
+9.2 Function and power
+----------------------
+
+No port, register, record field or latency changes. The locked bench
+passes on the RTL and on both netlists with release 1.1's figures: 812
+cycles an event, 85.8% of single tracks converged, 48.0% of pairs and no
+duplicate event. The power on the workload at TT is split by group in the
+following table (sign-off runs r27 and r33). It rests on typical-only SRAM
+views and is an estimate.
+
+========================  ===========  ===========
+Group                     Release 1.1  Release 2.0
+========================  ===========  ===========
+clock                     5.60 mW      3.57 mW
+sequential                12.43 mW     5.40 mW
+combinational             3.59 mW      3.46 mW
+macros, with 7.5 mW       14.19 mW     14.19 mW
+total                     35.80 mW     26.62 mW
+========================  ===========  ===========
+
+The gates by unit and their shares are given in the specification's
+section 15.6, and the power by unit in run r33.
+
+9.3 Sign-off and views
+----------------------
+
+The release commit is 7882571. From a clean checkout of it, beside the
+locked copy and with ``build/`` empty, ``make signoff THREADS=8`` rebuilt
+the design from synthesis to the GDS and the views and gave ``SIGNOFF
+PASS``, 30 checks passed, the lock and the record among them, and 4 not
+applicable (``frozen``, ``antenna``, ``levels``, ``faults``). Every own
+check passed: the final netlist's proof, the scan shift through every
+chain, the four-state run, and the layout, drop and gating checks. The
+release run of the sign-off command (``--release``) on the same build
+then passed with nothing open (run r37). The layout was first judged by a
+whole sign-off run of the work tree with the record renewed (run r33),
+and the final DEF of run r37 is the same file. The release commit differs
+from the one before it only in the sign-off configuration's doubled
+time-outs, after the bench's efficiency test on the final netlist ran
+past the command's 20-minute limit in three of four starts on the
+sign-off machine (run r36).
+
+The views of run r37 are listed with their SHA-256 in the following
+table. The LEF and both timing models are committed under ``views/`` and
+are equal, byte for byte, to the ones built in the run, as its
+``rebuilt`` check also found. The GDS, netlist, SPEF and SDC are rebuilt
+by ``make views`` and are not committed. The netlist and the SDC were the
+same in runs r35, r36 and r37; the GDS and the SPEF carry the time at
+which they were written, so their checksums identify the files of run
+r37 only.
+
+==========  =================================  ================================================================
+View        File                               SHA-256
+==========  =================================  ================================================================
+GDS         build/final/tubeworm_kf.gds        be19c7a878ef0e3c21006e96ce4e7b5af8513211ac163efa0740919c37b14236
+LEF         views/tubeworm_kf.lef              412ad8c088a6e55523c0186e700bb92b08ddf39f034b7ccb0f8eb25ef1c973f7
+Liberty SS  views/tubeworm_kf_SS.lib           f713973a9770593882496df77c6cb8173f9c13e8fe673c14595c0459f5b1f5ed
+Liberty FF  views/tubeworm_kf_FF.lib           c574ad9096179bd25944037d98ca9e3a30890d6024c07ef3173feab2e72e6726
+Netlist     build/views/tubeworm_kf.v          51dd35639fd0fe80a4b5fac8ce3a6df5e9c16c1d62abe67ffb0c935ecac8d1fd
+SPEF        build/views/tubeworm_kf.spef       1f02f6642ac603fbed8fac1317244c02874d9585e5bb2c27285fd0e567305ca8
+SDC func    build/views/tubeworm_kf_func.sdc   1f91eb5dc441205637fc04dde006dedc93b2a9c71236a6ba00c56b333c0db784
+SDC shift   build/views/tubeworm_kf_shift.sdc  d14b9e7df71d3aa9be51ae8d02a366f904f6860a13d1f3e5eeb10b39c311e47e
+==========  =================================  ================================================================
+
+9.4 Figures
+-----------
+
+The main figures of release 2.0 are given in the following table, from the
+sign-off runs r33 and r37 (the same layout) and the flow's reports.
+Figures through the SRAMs, the power and the drop rest on typical-only
+SRAM views and are estimates.
+
+=====================================  ======================  ==================================
+Item                                   Limit or aim            Release 2.0
+=====================================  ======================  ==================================
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +29.9 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps         +10.1 ps
+setup and hold, shift, 100 MHz         0 ps                    +5.68 ns, +10.1 ps
+port register skew, clk                at most 52.1 ps         15.0 ps
+clock slew, TT                         at most 60 ps           26.9 ps
+static drop, VDD and VSS               at most 2%              1.55%, 1.61% (estimate)
+power, workload, TT                    at most 30.0 mW         26.62 mW (estimate)
+die area                               at most 21,780 um2      21,771 um2 (174.528 x 124.740 um)
+start utilization                      53%                     52.9%
+area at scan-flop size                 not above 9,474 um2     9,493.1 um2 (missed by 0.2%)
+cells                                  about 52,000            56,892 after synthesis, 64,038 placed
+cell area                              none                    10,245.0 um2 (release 1.1: 10,214.0)
+flops behind clock gates               table 15.6              10,958 of 13,145 (83.4%), 335 gates
+hold buffers                           none                    1,963 (release 1.1: 2,346)
+wire length                            none                    426,391 um
+event interval                         at most 840 cycles      812 cycles
+scan chains                            0 to 6 within a few     0 to 5: 1,866, 6: 1,860, 7: 89
+DRC, routing, LVS                      clean                   0, 0, pass
+coverage, lines and branches           at least 90%            99.8%, 99.0%
+mutants caught, all and control        85%, 70%                30 of 30, 20 of 20
+=====================================  ======================  ==================================
+
+9.5 Not checked
+---------------
+
+- The register-for-register comparison of release 2.0's RTL with release
+  1.1's (run r31) proves 7,894 of 13,163 flops. The 4,925 flops that
+  release 1.1 loads on every edge cannot be proved that way, and 330
+  flops of the peak finder and the AXI core that differ only in states
+  that reset does not reach are not proved. A wrong enable of a lane gate
+  is not seen by the comparison; the lockstep runs of both releases and
+  the benches cover the lane.
+- The sign-off command times the gate enables with every other path; the
+  enable path group exists in the flow's reports only.
+- The sign-off command's own RTL check leaves 831 of 13,152 registers'
+  next states on random cycles; the final netlist's own proof decides
+  every compare point with ``scan_en`` at 0, and shift mode rests on the
+  scan shift simulation.
+
+9.6 Known weaknesses
+--------------------
+
+- The gated netlist is 0.2% larger at scan-flop size than release 1.1's
+  (9,493.1 against 9,474 um2), against the rule that it must not be
+  larger. Each gated register keeps its own load condition.
+- The straw directory's gates drive 6 flops each, under the rule of 8,
+  as in releases 1.0 and 1.1.
+- The skew of all ``clk`` registers at SS is 56.5 ps (release 1.1: 33.0),
+  with the SRAM read data capture registers of hit buffer A and the radius
+  table 40 ps after the mean (run r33).
+- The scan chains changed in content and order, and only chain 7 inverts,
+  so the tester's patterns must be rebuilt (integration notes).
+- The read-back of the views leaves three listed misses of its own bars
+  (run r33, section 7).
+- The bench's efficiency test on the final netlist takes about 19.5
+  minutes of one core a start on the sign-off machine, near the sign-off
+  command's 20-minute limit of a run, which the release configuration
+  doubles (run r36).
+- The area rule at scan-flop size has no check in the sign-off command,
+  and a pending row that names no check of it is refused, so that miss
+  is listed here and in the README only.
+

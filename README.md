@@ -6,19 +6,22 @@ times into radii, votes every hit into a 32 x 16 Hough histogram, seeds up to
 16 candidates from its peaks and fits each of them through 24 layers in an
 18-cycle Kalman loop. Fitted tracks leave as 64-bit records. A 265-bit readout
 bus crosses the block in exactly two flop stages. The engine is delivered as
-one flat ASAP7 hard macro, `tubeworm_kf`, of 174.528 x 124.740 um at 960 MHz,
-with five SRAM macros. Release 2.0 gates the clocks of 83% of its flops and
-draws 26.6 mW on the workload at TT, against 35.8 mW in release 1.1.
+one flat ASAP7 hard macro, `tubeworm_kf`, of 174.528 x 124.740 um at
+1,056 MHz, with five SRAM macros. Release 3.0 is the 1,056 MHz speed grade
+of release 2.0, on its outline and pins, and draws 28.8 mW on the workload
+at TT within release 2.0's budget of 30.0 mW.
 
-![Final layout of release 2.0, standard cells coloured by unit, macros outlined](runs/layout.png)
+![Final layout of release 3.0, standard cells coloured by unit, macros outlined](runs/layout.png)
 
-The picture shows the final layout of release 2.0 with its routing hidden,
+The picture shows the final layout of release 3.0 with its routing hidden,
 the standard cells coloured by unit, the five SRAM macros outlined and
 labelled, and the pins on the north, south and west edges (`make
-final-picture`, run r33). Its routed picture is `runs/layout_routed.png`.
-Release 1.1's layout is `runs/layout_1v1.png` (`make eco-picture` at
-5df3f98), and release 1.0's are `runs/layout_1v0.png` and
-`runs/layout_routed_1v0.png` (`make final-picture` at c42aa3f).
+final-picture`, run r39). Its routed picture is `runs/layout_routed.png`.
+Release 2.0's pictures are `runs/layout_2v0.png` and
+`runs/layout_routed_2v0.png` (run r33), release 1.1's layout is
+`runs/layout_1v1.png` (`make eco-picture` at 5df3f98), and release 1.0's
+are `runs/layout_1v0.png` and `runs/layout_routed_1v0.png` (`make
+final-picture` at c42aa3f).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
@@ -28,7 +31,71 @@ in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
 
 ## Status
 
-The main line holds release 2.0, which is release 1.1's function with
+The main line holds release 3.0, release 2.0's function, ports, outline
+and pins closed with `clk` at 947.0 ps (1,056 MHz) and `axi_clk` at
+1,894.0 ps (528 MHz). No RTL changed: synthesis at the shorter period
+builds the multipliers' and the sums' carry networks for speed by itself,
+and every path class that failed in release 2.0's layout at 947 ps (394
+endpoints, WNS -72.3 ps) met its timing in the trial at placement (run
+r38, [runs/r38_speed_trial.rst](runs/r38_speed_trial.rst)). The die is
+release 2.0's as a fixed floorplan setting, and the abstract's outline,
+signal pins and supply pins equal release 2.0's (`make compare-lef`). The
+resets and the scan ports in the functional mode keep half a period, so
+their outside delays shrink by 47.3 ps and 94.6 ps (integration notes,
+section 4.5).
+
+The closure changed the flow in three places (run r39,
+[runs/r39_speed_closure.rst](runs/r39_speed_closure.rst)). Repair now sees
+the `scan_en` tree, whose case analysis had hidden 34 slew misses; the M7
+straps run at 5.4 um instead of 10.8 um, which took the own drop estimate
+with the SRAMs at their Liberty power from 2.06% and 2.05% to 1.74% and
+1.77%; and setup repair after the tree aims at +20 ps. The whole sign-off
+run of the work tree on that layout gave **SIGNOFF PASS** with 29 checks
+passed and the record renewed. Every own check passed but the scan shift
+simulation, whose chain tracer stopped at a clock inverter that repair had
+sized in chain 6; with the tracer mended it passed on the same layout (run
+r39). The unit mutants of the Hough seeder's gate enables are now a
+committed set (14 of 14 caught, 7 power-only mutants passing), and `make
+unit-mutants` keeps its exit status.
+
+Release 2.0 stays buildable from its own commit: `git checkout 7882571 &&
+make signoff THREADS=8`, with `build/` empty, rebuilds it from synthesis
+and signs it off (run r37). Its synthesized netlist was rebuilt byte for
+byte from a clean clone of 7882571 for the trial of release 3.0 (run r38).
+
+The following table gives the targets of release 3.0 against the figures
+of its release layout. Power, drop and the figures through the SRAMs rest
+on typical-only SRAM views and are estimates.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Core clock, setup at SS | 1,056 MHz (goal `period_ns` at most 0.947); aim +20 ps | WNS +44.6 ps, TNS 0 | 55a44d3, r39 |
+| AXI clock | 528 MHz (goal `period_axi_clk_ns` at most 1.894) | met | 55a44d3, r39 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +8.0 ps | 55a44d3, r39 |
+| Scan shift mode | 100 MHz | setup +5.72 ns, hold +8.0 ps | 55a44d3, r39 |
+| Port budgets | 420, 570, 470, 1,040 ps; half a period for resets and functional scan ports | met; port register skew 12.9 ps (bar 47.35) | 55a44d3, r39 |
+| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 28.78 mW (2.0: 26.62): clock 4.07, sequential 6.01, combinational 3.91, macros 14.79 | 55a44d3, r39 |
+| SLVT share | at most 28% of cells | 6.6% (own check) | 55a44d3, r39 |
+| Static IR drop | 2% a rail | VDD 1.40%, VSS 1.49%; own estimate with the SRAMs at their Liberty power 1.74%, 1.77% | 55a44d3, r39 |
+| Clock slew at TT | at most 60 ps | 32.2 ps | 55a44d3, r39 |
+| Outline and pins | release 2.0's, at most 21,780 um2 | 174.528 x 124.740 um (21,771 um2); LEF equal to 2.0's | 55a44d3, r39 |
+| Starting utilization | 53% +/- 1 point, aim 53.5% | 53.3% | 55a44d3, r39 |
+| Area at scan-flop size | at most 9,724 um2 (54% on the core) | 9,575.2 um2 (2.0: 9,493.1) | 55a44d3, r38 and r39 |
+| Cells | about 52,000 (limit 120,000) | 57,900 after synthesis, 65,124 placed | 55a44d3, r39 |
+| Event interval | at most 840 cycles | 812 cycles (769 ns) | 55a44d3, r39 |
+| Locked bench | release 2.0's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | 55a44d3, r39 |
+| Flops behind clock gates | table 15.6; candidate file at least 90% | 10,958 of 13,145 (83.4%); 97.9% | 55a44d3, r39 |
+| Hold buffers | none (2.0: 1,963) | 2,149 | 55a44d3, r39 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 55a44d3, r39 |
+| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | 55a44d3, r39 |
+| Coverage | 90% | 99.8% lines, 99.0% branches | 55a44d3, r39 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 55a44d3, r39 |
+| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | 55a44d3, r39 |
+| Record | within 2% | renewed by r39 | 55a44d3, r39 |
+
+### Release 2.0
+
+Release 2.0 is commit 7882571. It is release 1.1's function with
 clock gates added in the RTL to cut the workload's power to at most
 30.0 mW, laid out anew from its own netlist. It changes nothing at the
 ports. Release 1.1's sources were folded into the tree from its patch, so
@@ -77,7 +144,7 @@ release 1.0 and then release 1.1 as an ECO on its routed database, and
 signs off both (run r27, about 80 minutes). The checksums of their views
 are in [doc/release.rst](doc/release.rst). The ECO stage of release 1.1
 stays in the flow (`make eco`), with the routed database of the main
-line as its base; no ECO of release 2.0 exists.
+line as its base; no ECO of release 2.0 or 3.0 exists.
 
 The following table gives the targets of release 2.0 against the figures
 of its release layout (final DEF `bf9a7875...`). Power, drop and the
@@ -237,6 +304,22 @@ the earlier runs, passed.
 
 Known weaknesses:
 
+- In release 3.0 the `axi_clk` registers are clocked 25.8 ps after the
+  mean of `clk` at SS in sign-off (5.6 ps at FF), against 8.4 ps in
+  release 2.0. The tree stage delays the earlier tree at its root until
+  the two means lie within 10 ps; here eight buffers overshot by 16.9 ps,
+  and the loop has no step back (run r39, section 3). Every path between
+  the clocks meets setup and hold in sign-off.
+- Release 3.0's hold at FF is +8.0 ps (release 2.0: +10.1 ps), with 2,149
+  hold buffers (release 2.0: 1,963).
+- The tree builder's buffer count follows the placement closely: with a
+  setup margin in placement as well, the same netlist got 1,555 buffers of
+  `clk` instead of 858 and 30.70 mW of workload power, over the goal (run
+  r39). Placement therefore repairs to zero and only the repair after the
+  tree keeps 20 ps of margin.
+- Each layout stage's stamp holds the thread count of its command, so a
+  make with another `THREADS` runs the layout again. It gave the same
+  final DEF in run r39, but the reports of a run must use its count.
 - Release 2.0's gated netlist is 0.2% larger at scan-flop size than
   release 1.1's (9,493.1 against 9,474 um2, run r30), against the rule
   that it must not be larger. Each gated register keeps its own load
@@ -260,22 +343,25 @@ Known weaknesses:
   gate is not seen by the comparison; the lane's gates rest on the
   benches and on the lockstep runs of both releases, in which no output
   ever differed.
-- `make unit-mutants` runs the unit benches' four mutant sets one after
-  another, one simulator build at a time, and takes about four hours. Its
-  whole run (fn3, at f24b335, whose unit benches and mutant scripts are
-  those of 7882571, beside runs r36 and r37) gave: the record filter and
-  the track output's gates, 25 of 25 caught and the 6 power-only mutants
+- `make unit-mutants` runs the unit benches' five mutant sets one after
+  another, one simulator build at a time, and takes about four hours.
+  The fifth set, of the Hough seeder's gate enables, was added for
+  release 3.0 and run alone: 14 of 14 functional mutants caught and 7
+  power-only mutants passing (fn4); the make target now writes each
+  set's exit status and the whole run's. The whole run of the first four
+  sets (fn3, at f24b335, whose unit benches and mutant scripts are those
+  of 7882571, beside runs r36 and r37) gave: the record filter and the
+  track output's gates, 25 of 25 caught and the 6 power-only mutants
   passing; the gates of the configuration, AXI core, event control and
   intake, 32 of 32 functional mutants caught, and 7 dropped reset terms
   unseen, counted apart (the gated registers have no reset, or, for the
   AXI response gate, load only inside an open access); the lane, 92 of
-  112 caught, the 20 survivors marked equivalent (they only cost power or
-  change no lane output); the peak finder, 4 of 4 caught and the 4
+  112 caught, the 20 survivors marked equivalent (they only cost power
+  or change no lane output); the peak finder, 4 of 4 caught and the 4
   power-only mutants passing. Every set printed its summary and no
-  failure; the exit status of make was not kept. The Hough seeder's new
-  gate enables are in no committed mutant set; its unit test failed on
-  two hand-made mutants of them (the held-hit gate without back-to-back
-  loads, the next-hit gate a cycle early) when it was written.
+  failure; the exit status of make was not kept then. The four sets were
+  not run again for release 3.0, whose RTL and unit benches are release
+  2.0's.
 - The bench's efficiency test on the final netlist takes about 19.5
   minutes of one core a start on the sign-off machine, just under the
   sign-off command's 20-minute limit of a run; three of its four starts
@@ -347,8 +433,10 @@ just built.
 | SPEF | `build/views/tubeworm_kf.spef` | no |
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
 
-The committed views are those of release 2.0's release layout (run r33).
-Release 1.1's LEF and timing models are committed at 5df3f98
+The committed views are those of release 3.0's release layout (run r39).
+Release 2.0's LEF, which release 3.0's equals byte for byte, is also kept
+as `views/tubeworm_kf_2v0.lef`, and its timing models are committed at
+7882571. Release 1.1's LEF and timing models are committed at 5df3f98
 as `views/tubeworm_kf_1v1.lef`, `views/tubeworm_kf_1v1_SS.lib` and
 `views/tubeworm_kf_1v1_FF.lib`.
 
@@ -366,16 +454,18 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its floorplan check, the equivalence proof, early sign-off, the lock, bench, coverage and mutants, and the unit benches |
+| `make ci` | the test command: the abstract comparison's refusal test, the flow through global placement with its floorplan check, the equivalence proof, early sign-off, the lock, bench, coverage and mutants, and the unit benches |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make views` | the whole flow to GDS and the hand-off views |
 | `make signoff` | the views, the whole sign-off run, and then the own checks: final netlist equivalence, scan shift, four-state run, layout and drop |
-| `make unit` | the unit benches (`make unit-mutants`: the mutants of the record filter and of the gate enables) |
+| `make unit` | the unit benches (`make unit-mutants`: the mutants of the record filter and of the gate enables, five sets, with each set's exit status in `build/unit`) |
 | `make test-equivalence-final` | the final proof must refuse a netlist with one changed gate |
 | `make compare-1v1` | release 2.0's RTL against release 1.1's, register for register (`compare-1v1-lockstep`: both on the bench's runs; `compare-1v1-induction`: from reset; each with a `test-` target that must fail) |
 | `make eco ECO_NETLIST=... ECO_UNITS=...` | a functional ECO of the named units on the routed database |
 | `make supply-trial` | the chip grid trial of supply access through the abstract (run r13) |
 | `make readback` | the hand-off views read back as the chip reads them |
+| `make compare-lef` | the built abstract's outline, signal pins and supply pins against release 2.0's (`test-compare-lef`: must refuse changed copies) |
+| `make timing-classes CLASS_STAGE=route` | setup slack at SS by path class and unit, with the SLVT share by unit, on one stage's database |
 | `make final-picture` | the two layout pictures in `runs/` |
 | `make clock-report` | the final clock tree's insertion, skew and leaf slew by branch at SS and FF |
 | `make handoff-tables` | the integration notes' pin, strap and chain tables, written from the views |
