@@ -115,34 +115,34 @@ The main figures of release 3.0 are given in the following table, from the
 sign-off run r39 and the flow's reports. Figures through the SRAMs, the
 power and the drop rest on typical-only SRAM views and are estimates.
 
-=====================================  ======================  ==================================
-Item                                   Limit or aim            Release 3.0
-=====================================  ======================  ==================================
-periods, ``clk`` and ``axi_clk``       at most 0.947, 1.894 ns 947.0 ps, 1,894.0 ps
-setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps        +44.6 ps, TNS 0
-hold slack, func, FF                   0 ps; aim +5 ps         +8.0 ps
-setup and hold, shift, 100 MHz         0 ps                    +5.72 ns, +8.0 ps
-port register skew, clk                at most 47.35 ps        12.9 ps
-clock slew, TT                         at most 60 ps           32.2 ps
-static drop, VDD and VSS               at most 2%              1.40%, 1.49% (estimate)
-own drop, SRAMs at Liberty power       at most 2%              1.74%, 1.77% (estimate)
-power, workload, TT                    at most 30.0 mW         28.78 mW (estimate)
-SLVT share                             at most 28%             6.6% of cells
-die area                               at most 21,780 um2      21,771 um2 (174.528 x 124.740 um)
-abstract                               release 2.0's           outline, pins, supply pins equal
-start utilization                      53% +/- 1; aim 53.5%    53.3%
-area at scan-flop size                 at most 9,724 um2       9,575.2 um2
-cells                                  about 52,000            57,900 after synthesis, 65,124 placed
-cell area                              none                    10,349.8 um2 (release 2.0: 10,245.0)
-flops behind clock gates               table 15.6              10,958 of 13,145 (83.4%), 335 gates
-hold buffers                           none                    2,149 (release 2.0: 1,963)
-wire length                            none                    424,917 um
-event interval                         at most 840 cycles      812 cycles
-scan chains                            0 to 6 within a few     0 to 5: 1,866, 6: 1,860, 7: 89
-DRC, routing, LVS                      clean                   0, 0, pass
-coverage, lines and branches           at least 90%            99.8%, 99.0%
-mutants caught, all and control        85%, 70%                30 of 30, 20 of 20
-=====================================  ======================  ==================================
+=====================================  =======================  ==================================
+Item                                   Limit or aim             Release 3.0
+=====================================  =======================  ==================================
+periods, ``clk`` and ``axi_clk``       at most 0.947, 1.894 ns  947.0 ps, 1,894.0 ps
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps         +44.6 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps          +8.0 ps
+setup and hold, shift, 100 MHz         0 ps                     +5.72 ns, +8.0 ps
+port register skew, clk                at most 47.35 ps         12.9 ps
+clock slew, TT                         at most 60 ps            32.2 ps
+static drop, VDD and VSS               at most 2%               1.40%, 1.49% (estimate)
+own drop, SRAMs at Liberty power       at most 2%               1.74%, 1.77% (estimate)
+power, workload, TT                    at most 30.0 mW          28.78 mW (estimate)
+SLVT share                             at most 28%              6.6% of cells
+die area                               at most 21,780 um2       21,771 um2 (174.528 x 124.740 um)
+abstract                               release 2.0's            outline, pins, supply pins equal
+start utilization                      53% +/- 1; aim 53.5%     53.3%
+area at scan-flop size                 at most 9,724 um2        9,575.2 um2
+cells                                  about 52,000             57,900 after synthesis, 65,124 placed
+cell area                              none                     10,349.8 um2 (release 2.0: 10,245.0)
+flops behind clock gates               table 15.6               10,958 of 13,145 (83.4%), 335 gates
+hold buffers                           none                     2,149 (release 2.0: 1,963)
+wire length                            none                     424,917 um
+event interval                         at most 840 cycles       812 cycles
+scan chains                            0 to 6 within a few      0 to 5: 1,866, 6: 1,860, 7: 89
+DRC, routing, LVS                      clean                    0, 0, pass
+coverage, lines and branches           at least 90%             99.8%, 99.0%
+mutants caught, all and control        85%, 70%                 30 of 30, 20 of 20
+=====================================  =======================  ==================================
 
 5 Not checked
 =============
@@ -519,6 +519,7 @@ concern the layout:
 - The scan chains' contents and lengths changed, and chain 2 no longer
   inverts, so the tester's patterns must be rebuilt (integration notes,
   section 9.1).
+
 9 Release 2.0
 =============
 

@@ -1110,25 +1110,27 @@ notes (*Tubeworm-KF release notes*).
 16.5 Figures
 ------------
 
-The key figures of releases 1.0 to 2.0 are compared in the following
-table. The efficiency figures are the reference model's on the sample of
-section 8.1, the interval and power are measured by each release's run,
-and the latencies are those of the example of section 13.1. The power
-rests on typical-only SRAM views and is an estimate.
+The key figures of the releases are compared in the following table. The
+efficiency figures are the reference model's on the sample of section 8.1,
+the interval and power are measured by each release's run, and the
+latencies are those of the example of section 13.1, in cycles. Release
+3.0's power is run r39's. The power rests on typical-only SRAM views and is
+an estimate.
 
-=====================================  ===========  ===========  ===========
-Figure                                 1.0          1.1          2.0
-=====================================  ===========  ===========  ===========
-Single tracks converged                72.1%        85.8%        85.8%
-Both tracks of a pair converged        37.0%        48.0%        48.0%
-Duplicate events, every DONE entry     73           96           96
-Duplicate events sent                  73           0            0
-Event interval, cycles                 802          812          812
-Peak scan length D, cycles             21           37           37
-Bank release B, cycles                 18           33           33
-Record filter cycles X                 0            0 to 170     0 to 170
-Fit start F0 in the example            883          899          899
-First record R in the example          1,335        1,351        1,351
-Flops behind clock gates               --           25.6%        83.4%
-Workload power at TT                   35.74 mW     35.80 mW     26.62 mW
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 1.0          1.1          2.0          3.0
+=====================================  ===========  ===========  ===========  ===========
+Single tracks converged                72.1%        85.8%        85.8%        85.8%
+Both tracks of a pair converged        37.0%        48.0%        48.0%        48.0%
+Duplicate events, every DONE entry     73           96           96           96
+Duplicate events sent                  73           0            0            0
+Event interval, cycles                 802          812          812          812
+Peak scan length D, cycles             21           37           37           37
+Bank release B, cycles                 18           33           33           33
+Record filter cycles X                 0            0 to 170     0 to 170     0 to 170
+Fit start F0 in the example            883          899          899          899
+First record R in the example          1,335        1,351        1,351        1,351
+Flops behind clock gates               --           25.6%        83.4%        83.4%
+Core clock                             960 MHz      960 MHz      960 MHz      1,056 MHz
+Workload power at TT                   35.74 mW     35.80 mW     26.62 mW     28.78 mW
+=====================================  ===========  ===========  ===========  ===========

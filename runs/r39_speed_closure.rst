@@ -100,21 +100,21 @@ The final tree is compared with release 2.0's in the following table
 (``make clock-report`` on the hand-off parasitics, and the tree stage's
 report).
 
-=====================================  ===========  ===========
-Figure                                 2.0 (r33)    r39
-=====================================  ===========  ===========
-clock buffers, ``clk`` and ``axi_clk``  947          864
-leaf buffers of ``clk``                874          793
-clock gates on registers               328          328
-mean insertion of ``clk``, SS          287.6 ps     333.2 ps
-mean insertion of ``clk``, FF          151.1 ps     177.5 ps
-skew, SS, all registers                56.5 ps      31.5 ps
-skew, SS, gated registers              35.5 ps      31.5 ps
-skew, FF, all registers                25.8 ps      21.2 ps
-largest slew at a register, SS         37.5 ps      44.1 ps
-``axi_clk`` mean insertion, SS         299.5 ps     364.1 ps
-hold buffers, final                    1,963        2,149
-=====================================  ===========  ===========
+=======================================  ===========  ===========
+Figure                                   2.0 (r33)    r39
+=======================================  ===========  ===========
+clock buffers, ``clk`` and ``axi_clk``   947          864
+leaf buffers of ``clk``                  874          793
+clock gates on registers                 328          328
+mean insertion of ``clk``, SS            287.6 ps     333.2 ps
+mean insertion of ``clk``, FF            151.1 ps     177.5 ps
+skew, SS, all registers                  56.5 ps      31.5 ps
+skew, SS, gated registers                35.5 ps      31.5 ps
+skew, FF, all registers                  25.8 ps      21.2 ps
+largest slew at a register, SS           37.5 ps      44.1 ps
+``axi_clk`` mean insertion, SS           299.5 ps     364.1 ps
+hold buffers, final                      1,963        2,149
+=======================================  ===========  ===========
 
 The ``axi_clk`` registers are clocked 30.9 ps after the mean of ``clk``
 at SS by the clock report (10.9 ps at FF), and 25.8 ps by sign-off's mean
