@@ -248,6 +248,23 @@ def first_entry(entries, port, key):
     return None
 
 
+def port_budget(entries, port, direction, clock, periods):
+    """The locked budget of a port in ps, [min, max], from the first functional-mode entry that names it
+    with a budget in ns or as a share of its clock's period."""
+    keys = ("input_ns", "input_pct") if direction == "in" else ("output_ns", "output_pct")
+    literal = port.replace("[", "<").replace("]", ">")
+    for entry in entries:
+        if "func" not in entry.get("modes", ["func"]):
+            continue
+        if not fnmatch.fnmatchcase(literal, entry["name"].replace("[", "<").replace("]", ">")):
+            continue
+        if keys[0] in entry:
+            return [round(value * 1000, 1) for value in entry[keys[0]]]
+        if keys[1] in entry:
+            return [round(value / 100 * periods[clock], 1) for value in entry[keys[1]]] if clock in periods else []
+    return []
+
+
 def handoff_constraints():
     delays, periods, references, uncertainty, derate, held = {}, {}, {}, {}, {}, []
     for line in SDC.read_text().splitlines():
@@ -559,9 +576,8 @@ def check_timing(plan):
         if port in periods or port in held:
             ports.append((port, "clock" if port in periods else "held", "", "", "", "", driver, ""))
             continue
-        budget = [round(value * 1000, 1) for value in
-                  first_entry(entries, port, "input_ns" if direction == "in" else "output_ns") or []]
         found = delays.get(port, {})
+        budget = port_budget(entries, port, direction, found.get("clock", ""), periods)
         if len(budget) != 2 or [found.get("min"), found.get("max")] != budget:
             off_budget.append(f"{port} {found.get('min')}/{found.get('max')} ps against {budget}")
         low, high = budget if len(budget) == 2 else ("", "")
