@@ -132,6 +132,16 @@ clocks with both edges at time zero at the leaf cells' inputs, so the
 alignment of section 4.3 still holds for the chip, whose timer does not
 see these paths through the timing models.
 
+Release 3.0's views were read back as the chip reads them (``make
+readback``, section 9): 59 of 74 items met the read-back's own bars and 15
+did not. The models read the input setups up to 6.2 ps more optimistic
+than sign-off at SS (hit stream) and up to 8.5 ps at FF, and the middle
+of the ``clk`` insertion range of each model lies 6.8 ps (SS) and 7.2 ps
+(FF) below the mean register arrival of sign-off. The chip should
+therefore keep 9 ps of setup margin at the block's inputs over what the
+models show, or time the block flat with the hand-off netlist and SPEF.
+The tables of section 9 are release 2.0's.
+
 2.2 Release 2.0
 ---------------
 

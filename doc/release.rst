@@ -176,6 +176,10 @@ mutants caught, all and control        85%, 70%                 30 of 30, 20 of 
   command's 20-minute limit of a run, which the configuration doubles.
 - The layout stages' stamps hold the thread count, so a make with another
   count runs the layout again (with the same result, run r39).
+- The read-back of the views passed 59 of 74 items: the timing models read
+  input setups up to 6.2 ps more optimistic than sign-off at SS and 8.5 ps
+  at FF, so the chip should keep 9 ps of setup margin at the block's
+  inputs over the models (integration notes, section 2.1).
 
 7 Release 1.0
 =============

@@ -199,7 +199,28 @@ scan-sim`` on the same layout passed: every chain shifted its pattern
 through in exactly its length (0 to 5: 1,866 flops, 6: 1,860, 7: 89; only
 chain 7 inverts).
 
-5 Notes on the run
+5 Read-back
+===========
+
+``make readback`` read this layout's views back against the run's timing
+after the run (59 of 74 items passed). Its first try failed every Liberty
+row: the read-back took the locked budgets in ns only, and the resets and
+functional-mode scan ports now carry theirs as a share of the period
+(fixed in the read-back script). The layout items passed: the abstract's
+size, pins, edges, layers, supply pins and obstructions, the GDS's
+outline, pins and labels, and the pin and chain tables of the integration
+notes. The 15 misses are the read-back's own bars. The models read the
+input setups more optimistic than sign-off by up to 6.2 ps at SS (hit
+stream; the resets 5.4 ps) and 8.5 ps at FF, the hold of the hit stream
+and readout inputs up to 6.8 ps pessimistic at FF, and the middle of the
+``clk`` insertion range of each model lies 6.8 ps (SS) and 7.2 ps (FF)
+below sign-off's mean register arrival. The hand-off constraints'
+reference registers lie 2.1 ps (``clk``, SS) and 1.1 ps (FF) from
+sign-off's, against a bar of 1 ps. Release 2.0 had 3 misses (run r33).
+The integration notes ask the chip for 9 ps of setup margin at the
+block's inputs over the models.
+
+6 Notes on the run
 ==================
 
 The layout stages' stamps hold the thread count of the command, so two
@@ -213,11 +234,10 @@ count. Such reports are now made with the count of the run.
 The layout pictures ``runs/layout.png`` and ``runs/layout_routed.png``
 were drawn from this layout's final DEF (``make final-picture``).
 
-6 Not checked
+7 Not checked
 =============
 
-The read-back of the hand-off views (``make readback``) was not part of
-this run. The whole unit mutant run (``make unit-mutants``) was not run
+The whole unit mutant run (``make unit-mutants``) was not run
 again for release 3.0, whose RTL and unit benches are release 2.0's, but
 for the new set of the Hough seeder's gate enables, run alone (14 of 14
 caught, 7 of 7 power-only mutants passing, 8 minutes).

@@ -317,6 +317,15 @@ Known weaknesses:
   `clk` instead of 858 and 30.70 mW of workload power, over the goal (run
   r39). Placement therefore repairs to zero and only the repair after the
   tree keeps 20 ps of margin.
+- The read-back of release 3.0's views passed 59 of 74 items and missed
+  15 of its own bars (run r39, section 5): the timing models read input
+  setups up to 6.2 ps more optimistic than sign-off at SS and 8.5 ps at
+  FF, and the middle of each model's `clk` insertion range lies about 7
+  ps below the mean register arrival. The integration notes ask the chip
+  for 9 ps of setup margin at the block's inputs (release 2.0: 71 of 74,
+  and 5 ps).
+- The landing check took 21 minutes 55 seconds alone on this machine
+  with eight threads (run on fd2a9dc), over its 20-minute aim.
 - Each layout stage's stamp holds the thread count of its command, so a
   make with another `THREADS` runs the layout again. It gave the same
   final DEF in run r39, but the reports of a run must use its count.
