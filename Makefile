@@ -378,13 +378,14 @@ ci-early: global_place
 ci-function:
 	$(call signoff_partial,ci-function,--only $(FUNCTION_CHECKS) -j $(THREADS))
 
+# The unit benches run beside the early sign-off run, to keep the landing
+# check within its time.
 ci:
 	$(MAKE) test-compare-lef
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
-	$(MAKE) ci-early
+	$(MAKE) -j2 --output-sync=target ci-early unit
 	$(MAKE) ci-function
-	$(MAKE) unit
 
 # ----------------------------------------------------------------------
 # Sign-off
