@@ -82,28 +82,37 @@ The power by unit is given in run r39.
 3 Sign-off and views
 ====================
 
-The layout was judged by a whole sign-off run of the work tree at 330c9d2
-with the record renewed (run r39), which gave ``SIGNOFF PASS`` with 29
-checks passed and 5 not applicable (``frozen``, ``antenna``, ``levels``,
-``faults``, ``record``). The own checks passed, the scan shift simulation
-after its chain tracer was mended (fb8fdc9). The LEF and both timing
-models of that layout are committed under ``views/``; the LEF equals
-release 2.0's byte for byte. The sign-off from a clean checkout of the
-release commit is run r40.
+The release commit is 3e27674. From a clean checkout of it, beside the
+locked copy and with ``build/`` empty, ``make signoff THREADS=8
+SIGNOFF_FLAGS="--out build/signoff/full --release"`` rebuilt the design
+from synthesis to the GDS and the views, ran the sign-off command in
+release mode and gave ``SIGNOFF PASS``, 30 checks passed, the lock and
+the record among them, 4 not applicable (``frozen``, ``antenna``,
+``levels``, ``faults``) and nothing open. Every own check passed: the
+final netlist's proof, the scan shift through every chain, the four-state
+run, the layout, drop and gating checks, and the abstract's comparison
+with release 2.0's (run r40). The layout was first judged by a whole
+sign-off run of the work tree with the record renewed (run r39), and the
+final DEF of run r40 is the same file (``94a0ac00...``).
 
-The views of run r39 are listed with their SHA-256 in the following
-table. The GDS and the SPEF carry the time at which they were written, so
-their checksums identify the files of one run only.
+The views of run r40 are listed with their SHA-256 in the following
+table. The LEF and both timing models are committed under ``views/`` and
+are equal, byte for byte, to the ones built in the run, as its
+``rebuilt`` check also found; the LEF also equals release 2.0's. The GDS,
+netlist, SPEF and SDC are rebuilt by ``make views`` and are not
+committed. The netlist and the SDC were the same in runs r39 and r40; the
+GDS and the SPEF carry the time at which they were written, so their
+checksums identify the files of run r40 only.
 
 ==========  =================================  ================================================================
 View        File                               SHA-256
 ==========  =================================  ================================================================
-GDS         build/final/tubeworm_kf.gds        b1b8f606626d26b81522ce45826453709031f9b242105b1c3626dff632378651
+GDS         build/final/tubeworm_kf.gds        6a51866765ebf7f2cf5a5792ae55ba60df6b7ad3e84527e7289ac8aa8a0eb317
 LEF         views/tubeworm_kf.lef              412ad8c088a6e55523c0186e700bb92b08ddf39f034b7ccb0f8eb25ef1c973f7
 Liberty SS  views/tubeworm_kf_SS.lib           69c1674483a877652b20ffcdd2e94d38b190a0e28bf4b34861984b72269a9817
 Liberty FF  views/tubeworm_kf_FF.lib           01863dba60541ca7820854c252b48f29ff050aeb0d8b61c11e6e304fc6dbf3e1
 Netlist     build/views/tubeworm_kf.v          b7989f810576f9deef638e2c453c3db6fd9d482dfa620069eaf295e64aa084e9
-SPEF        build/views/tubeworm_kf.spef       7d6acdaee430ab7cfca4d81781eb36f45fd693e456f1619f45ef10a76222a4d7
+SPEF        build/views/tubeworm_kf.spef       bc0caf2f2b282887e8272eec5efce55f95c5626c2be5e51cec730879203f8695
 SDC func    build/views/tubeworm_kf_func.sdc   32b986e192e0d5680f65285ebd97cb6f0dc46dc3cb6e0d6963dca94b04290ff5
 SDC shift   build/views/tubeworm_kf_shift.sdc  33cea62342324f60e291adf0916dd1e265249b961a8ee8c74814db9baa5824c5
 ==========  =================================  ================================================================
@@ -112,7 +121,7 @@ SDC shift   build/views/tubeworm_kf_shift.sdc  33cea62342324f60e291adf0916dd1e26
 =========
 
 The main figures of release 3.0 are given in the following table, from the
-sign-off run r39 and the flow's reports. Figures through the SRAMs, the
+sign-off runs r39 and r40 (the same layout) and the flow's reports. Figures through the SRAMs, the
 power and the drop rest on typical-only SRAM views and are estimates.
 
 =====================================  =======================  ==================================

@@ -91,6 +91,9 @@ r38    b96ddd6+  sign-off     65,623         +28.7   0      +6.3   0         0  
                                                                                               FAIL electrical, 29.18 mW
 r39    330c9d2   sign-off     65,124         +44.6   0      +8.0   0         0     10,349.8   ``r39_speed_closure.rst``, PASS,
                                                                                               record renewed, 28.78 mW
+r40    3e27674   sign-off     65,124         +44.6   0      +8.0   0         0     10,349.8   ``r40_release_3v0.rst``, PASS,
+                                                                                              clean checkout, release mode,
+                                                                                              own checks pass
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

@@ -54,9 +54,17 @@ run of the work tree on that layout gave **SIGNOFF PASS** with 29 checks
 passed and the record renewed. Every own check passed but the scan shift
 simulation, whose chain tracer stopped at a clock inverter that repair had
 sized in chain 6; with the tracer mended it passed on the same layout (run
-r39). The unit mutants of the Hough seeder's gate enables are now a
-committed set (14 of 14 caught, 7 power-only mutants passing), and `make
-unit-mutants` keeps its exit status.
+r39). The release commit is 3e27674. From a clean checkout of it, beside
+the locked copy and with `build/` empty, `make signoff THREADS=8
+SIGNOFF_FLAGS="--out build/signoff/full --release"` rebuilt the same
+synthesized netlist, final DEF, netlist, constraints, LEF and timing
+models byte for byte and gave **SIGNOFF PASS** in release mode with 30
+checks passed, the lock and the record among them, and nothing open, and
+every own check passed (run r40,
+[runs/r40_release_3v0.rst](runs/r40_release_3v0.rst)). The unit mutants of
+the Hough seeder's gate enables are now a committed set (14 of 14 caught,
+7 power-only mutants passing), and `make unit-mutants` keeps its exit
+status.
 
 Release 2.0 stays buildable from its own commit: `git checkout 7882571 &&
 make signoff THREADS=8`, with `build/` empty, rebuilds it from synthesis
@@ -64,34 +72,35 @@ and signs it off (run r37). Its synthesized netlist was rebuilt byte for
 byte from a clean clone of 7882571 for the trial of release 3.0 (run r38).
 
 The following table gives the targets of release 3.0 against the figures
-of its release layout. Power, drop and the figures through the SRAMs rest
-on typical-only SRAM views and are estimates.
+of its release layout (final DEF `94a0ac00...`). Power, drop and the
+figures through the SRAMs rest on typical-only SRAM views and are
+estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,056 MHz (goal `period_ns` at most 0.947); aim +20 ps | WNS +44.6 ps, TNS 0 | 55a44d3, r39 |
-| AXI clock | 528 MHz (goal `period_axi_clk_ns` at most 1.894) | met | 55a44d3, r39 |
-| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +8.0 ps | 55a44d3, r39 |
-| Scan shift mode | 100 MHz | setup +5.72 ns, hold +8.0 ps | 55a44d3, r39 |
-| Port budgets | 420, 570, 470, 1,040 ps; half a period for resets and functional scan ports | met; port register skew 12.9 ps (bar 47.35) | 55a44d3, r39 |
-| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 28.78 mW (2.0: 26.62): clock 4.07, sequential 6.01, combinational 3.91, macros 14.79 | 55a44d3, r39 |
-| SLVT share | at most 28% of cells | 6.6% (own check) | 55a44d3, r39 |
-| Static IR drop | 2% a rail | VDD 1.40%, VSS 1.49%; own estimate with the SRAMs at their Liberty power 1.74%, 1.77% | 55a44d3, r39 |
-| Clock slew at TT | at most 60 ps | 32.2 ps | 55a44d3, r39 |
-| Outline and pins | release 2.0's, at most 21,780 um2 | 174.528 x 124.740 um (21,771 um2); LEF equal to 2.0's | 55a44d3, r39 |
-| Starting utilization | 53% +/- 1 point, aim 53.5% | 53.3% | 55a44d3, r39 |
-| Area at scan-flop size | at most 9,724 um2 (54% on the core) | 9,575.2 um2 (2.0: 9,493.1) | 55a44d3, r38 and r39 |
-| Cells | about 52,000 (limit 120,000) | 57,900 after synthesis, 65,124 placed | 55a44d3, r39 |
-| Event interval | at most 840 cycles | 812 cycles (769 ns) | 55a44d3, r39 |
-| Locked bench | release 2.0's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | 55a44d3, r39 |
-| Flops behind clock gates | table 15.6; candidate file at least 90% | 10,958 of 13,145 (83.4%); 97.9% | 55a44d3, r39 |
-| Hold buffers | none (2.0: 1,963) | 2,149 | 55a44d3, r39 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | 55a44d3, r39 |
-| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | 55a44d3, r39 |
-| Coverage | 90% | 99.8% lines, 99.0% branches | 55a44d3, r39 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 55a44d3, r39 |
-| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | 55a44d3, r39 |
-| Record | within 2% | renewed by r39 | 55a44d3, r39 |
+| Core clock, setup at SS | 1,056 MHz (goal `period_ns` at most 0.947); aim +20 ps | WNS +44.6 ps, TNS 0 | 3e27674, r40 |
+| AXI clock | 528 MHz (goal `period_axi_clk_ns` at most 1.894) | met | 3e27674, r40 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +8.0 ps | 3e27674, r40 |
+| Scan shift mode | 100 MHz | setup +5.72 ns, hold +8.0 ps | 3e27674, r40 |
+| Port budgets | 420, 570, 470, 1,040 ps; half a period for resets and functional scan ports | met; port register skew 12.9 ps (bar 47.35) | 3e27674, r40 |
+| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 28.78 mW (2.0: 26.62): clock 4.07, sequential 6.01, combinational 3.91, macros 14.79 | 3e27674, r40 |
+| SLVT share | at most 28% of cells | 6.6% (own check) | 3e27674, r40 |
+| Static IR drop | 2% a rail | VDD 1.40%, VSS 1.49%; own estimate with the SRAMs at their Liberty power 1.74%, 1.77% | 3e27674, r40 |
+| Clock slew at TT | at most 60 ps | 32.2 ps | 3e27674, r40 |
+| Outline and pins | release 2.0's, at most 21,780 um2 | 174.528 x 124.740 um (21,771 um2); LEF equal to 2.0's | 3e27674, r40 |
+| Starting utilization | 53% +/- 1 point, aim 53.5% | 53.3% | 3e27674, r40 |
+| Area at scan-flop size | at most 9,724 um2 (54% on the core) | 9,575.2 um2 (2.0: 9,493.1) | 3e27674, r38 and r40 |
+| Cells | about 52,000 (limit 120,000) | 57,900 after synthesis, 65,124 placed | 3e27674, r40 |
+| Event interval | at most 840 cycles | 812 cycles (769 ns) | 3e27674, r40 |
+| Locked bench | release 2.0's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | 3e27674, r40 |
+| Flops behind clock gates | table 15.6; candidate file at least 90% | 10,958 of 13,145 (83.4%); 97.9% | 3e27674, r40 |
+| Hold buffers | none (2.0: 1,963) | 2,149 | 3e27674, r40 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 3e27674, r40 |
+| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | 3e27674, r40 |
+| Coverage | 90% | 99.8% lines, 99.0% branches | 3e27674, r40 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 3e27674, r40 |
+| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | 3e27674, r40 |
+| Record | within 2% | renewed by r39; 18 of 18 items equal in r40 | r39; 3e27674, r40 |
 
 ### Release 2.0
 
