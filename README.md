@@ -54,13 +54,16 @@ run of the work tree on that layout gave **SIGNOFF PASS** with 29 checks
 passed and the record renewed. Every own check passed but the scan shift
 simulation, whose chain tracer stopped at a clock inverter that repair had
 sized in chain 6; with the tracer mended it passed on the same layout (run
-r39). The release commit is 3e27674. From a clean checkout of it, beside
-the locked copy and with `build/` empty, `make signoff THREADS=8
-SIGNOFF_FLAGS="--out build/signoff/full --release"` rebuilt the same
-synthesized netlist, final DEF, netlist, constraints, LEF and timing
-models byte for byte and gave **SIGNOFF PASS** in release mode with 30
-checks passed, the lock and the record among them, and nothing open, and
-every own check passed (run r40,
+r39). The landing check (`.ci/run` on a clean clone with an empty HOME,
+alone on this machine) took 21 minutes 55 seconds with eight threads at
+fd2a9dc, and 17 minutes 46 seconds at 8c36fd9, which runs the unit benches
+beside the early sign-off run. The release commit is 3e27674. From a clean
+checkout of it, beside the locked copy and with `build/` empty, `make
+signoff THREADS=8 SIGNOFF_FLAGS="--out build/signoff/full --release"`
+rebuilt the same synthesized netlist, final DEF, netlist, constraints, LEF
+and timing models byte for byte and gave **SIGNOFF PASS** in release mode
+with 30 checks passed, the lock and the record among them, and nothing
+open, and every own check passed (run r40,
 [runs/r40_release_3v0.rst](runs/r40_release_3v0.rst)). The unit mutants of
 the Hough seeder's gate enables are now a committed set (14 of 14 caught,
 7 power-only mutants passing), and `make unit-mutants` keeps its exit
@@ -333,8 +336,6 @@ Known weaknesses:
   ps below the mean register arrival. The integration notes ask the chip
   for 9 ps of setup margin at the block's inputs (release 2.0: 71 of 74,
   and 5 ps).
-- The landing check took 21 minutes 55 seconds alone on this machine
-  with eight threads (run on fd2a9dc), over its 20-minute aim.
 - Each layout stage's stamp holds the thread count of its command, so a
   make with another `THREADS` runs the layout again. It gave the same
   final DEF in run r39, but the reports of a run must use its count.
