@@ -346,10 +346,11 @@ Known weaknesses:
   outline holds, within the die goal of 21,780 um2.
 - The straw directory's clock gates, unchanged since release 1.0, drive 6
   flops each, under the rule of at least 8 flops a gate.
-- The skew of all `clk` registers at SS is 56.5 ps in the release layout
-  (release 1.1: 33.0 ps). The latest registers are the capture registers
-  of hit buffer A's and the radius table's read data, on two leaves by the
-  macros' pins, 40 ps after the mean (run r33). Hold repair absorbed it.
+- In release 2.0 the skew of all `clk` registers at SS is 56.5 ps
+  (release 1.1: 33.0 ps; release 3.0: 33.0 ps in sign-off). The latest
+  registers are the capture registers of hit buffer A's and the radius
+  table's read data, on two leaves by the macros' pins, 40 ps after the
+  mean (run r33). Hold repair absorbed it.
 - The comparison of release 2.0's RTL with release 1.1's register for
   register (run r31) proves 7,894 of 13,163 flops. The 4,925 flops that
   release 1.1 loads on every edge (the lane's stage registers, the AXI
