@@ -154,9 +154,10 @@ module axi_slave (
     end
   end
 
-  assign s_axi_awready  = awready_q;
-  assign s_axi_wready   = wready_q;
-  assign s_axi_arready  = arready_q;
+  // The ready registers clear only at the end of the first reset cycle
+  assign s_axi_awready  = awready_q && !axi_reset;
+  assign s_axi_wready   = wready_q && !axi_reset;
+  assign s_axi_arready  = arready_q && !axi_reset;
   assign s_axi_bvalid   = bvalid_q;
   assign s_axi_rvalid   = rvalid_q;
   assign request_toggle = toggle_q;

@@ -57,8 +57,9 @@ module intake (
   logic [1:0] free_now;
   logic       ready_next;
 
-  assign hit_ready = ready_q;
-  assign accept    = hit_valid && ready_q;
+  // ready_q clears only at the end of the first reset cycle
+  assign hit_ready = ready_q && !reset;
+  assign accept    = hit_valid && hit_ready;
 
   // A buffer opened by the word in stage 1 still reads as free this
   // cycle, so it is masked here to keep a one-word event from letting the

@@ -316,6 +316,13 @@ module axi_unit_tb;
     end
   end
 
+  // No ready is high in a cycle of the registered AXI reset
+  always @(posedge axi_clk) begin
+    if (axi_rst_q === 1'b0 && (awready || wready || arready)) begin
+      fail("AXI ready high in a reset cycle");
+    end
+  end
+
   // The reset seen by the core in the cycle of the last acknowledge
   logic reset_seen;
   logic last_commit_in_reset;
@@ -401,7 +408,7 @@ module axi_unit_tb;
     do begin
       @(posedge axi_clk);
       wait_cycles++;
-    end while (!arready && axi_rst_n && wait_cycles < AXI_TIMEOUT);
+    end while (!arready && (axi_rst_n || hold_in_reset) && wait_cycles < AXI_TIMEOUT);
     #0.1;
     arvalid = 1'b0;
     if (!axi_rst_n) return;
@@ -867,6 +874,32 @@ module axi_unit_tb;
     end
   endtask
 
+  // An access offered in the cycle in which the AXI reset is applied, so
+  // that the slave would raise its readies at the edge at which the
+  // registered reset falls. The access is held on the bus and must be
+  // taken once, after the reset.
+  task automatic test_access_at_axi_reset();
+    logic [31:0] value;
+    value = 32'h0000_0060;
+    hold_in_reset = 1'b1;
+    fork
+      axi_reset(AXI_RESET);
+      write_expect(12'h018, value, OKAY);
+    join
+    hold_in_reset = 1'b0;
+    read_expect(12'h018, value, OKAY);
+    if (writes_seen(12'h018, value) != 1) begin
+      fail($sformatf("%0d writes for one access held through the AXI reset", writes_seen(12'h018, value)));
+    end
+
+    hold_in_reset = 1'b1;
+    fork
+      axi_reset(AXI_RESET);
+      read_expect(12'h018, value, OKAY);
+    join
+    hold_in_reset = 1'b0;
+  endtask
+
   // A core reset in each cycle of a radius read and of a candidate read.
   // A read answered OKAY returns the right word.
   task automatic test_core_reset_mid_read();
@@ -1245,6 +1278,7 @@ module axi_unit_tb;
     test_access_in_core_reset();
     test_axi_reset_mid_access();
     test_access_after_reset();
+    test_access_at_axi_reset();
     test_core_reset_end();
     test_core_reset_mid_read();
     test_track_output();

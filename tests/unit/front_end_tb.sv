@@ -281,6 +281,8 @@ module front_end_tb;
   int           seed;
   int           idle_reset;
   int           scan_shift;
+  int           reset_event;
+  int           reset_offset;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -304,6 +306,8 @@ module front_end_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("idle_reset=%d", idle_reset)) idle_reset = 0;
     if (!$value$plusargs("scan_shift=%d", scan_shift)) scan_shift = 0;
+    if (!$value$plusargs("reset_event=%d", reset_event)) reset_event = -1;
+    if (!$value$plusargs("reset_offset=%d", reset_offset)) reset_offset = 0;
     void'($urandom(seed));
   end
 
@@ -507,9 +511,19 @@ module front_end_tb;
     end
   end
 
+  // The bench's reset is the registered one, so a word offered in its
+  // first cycle must not be taken.
+  int reset_transfers;
+
+  always @(posedge clk) begin
+    if (cycle > 1 && reset && hit_ready) begin
+      fail("hit_ready high in a reset cycle");
+      if (hit_valid) reset_transfers++;
+    end
+  end
+
   always @(negedge clk) begin
     if (cycle > 1 && hit_ready) begin
-      if (reset) fail("hit_ready during reset");
       if (!run_q && !in_event) fail("hit_ready with run clear outside an event");
       if (!in_event && !buffer_free[u_intake.target_q]) fail("hit_ready with the target buffer busy");
     end
@@ -672,6 +686,42 @@ module front_end_tb;
       reset = 1'b0;
       fits_started = 0;
       @(negedge clk);
+    end
+
+    // A reset that starts while a word is offered and hit_ready is high,
+    // with the word held on the port to the end of the reset. The word of
+    // event 0 at offset 0 then transfers after the reset as the case's
+    // first word; any other word is withdrawn and the case starts over.
+    if (reset_event >= 0) begin
+      int first;
+      int word;
+      first = 0;
+      for (int e = 0; e < reset_event; e++) begin
+        while (!words[first][31]) first++;
+        first++;
+      end
+      word = first + reset_offset;
+      if (word >= int'(meta[1]) || (reset_offset > 0 && words[word - 1][31])) begin
+        $fatal(1, "no word at offset %0d of event %0d", reset_offset, reset_event);
+      end
+      if (reset_offset == 0) $display("front_end: reset offered word %0d, first of its event", word);
+      else $display("front_end: reset offered word %0d, inside its event", word);
+      reset_transfers = 0;
+      run = 1'b1;
+      feed(word);
+      hit_valid = 1'b1;
+      hit_data  = words[word];
+      while (!hit_ready) @(negedge clk);
+      reset = 1'b1;
+      repeat (24) @(negedge clk);
+      if (word > 0) begin
+        hit_valid = 1'b0;
+        run       = 1'b0;
+        @(negedge clk);
+      end
+      reset = 1'b0;
+      fits_started = 0;
+      if (reset_transfers > 0) fail($sformatf("%0d words taken during the reset", reset_transfers));
     end
 
     // scan shift with every gate shut, then functional mode

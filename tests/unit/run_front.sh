@@ -90,6 +90,10 @@ runs=(
   "axi_tables"
   "directed +idle_reset=1"
   "workload +scan_shift=6"
+  "workload +reset_event=0 +reset_offset=0"
+  "workload +reset_event=2 +reset_offset=0 +gap=20"
+  "workload +reset_event=1 +reset_offset=20"
+  "directed +reset_event=3 +reset_offset=1"
 )
 for run in "${runs[@]}"; do
   read -r name options <<< "$run"
