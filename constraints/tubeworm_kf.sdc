@@ -53,6 +53,11 @@ set_output_delay {*}$axi_edge -min 0    $axi_outputs
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAM macros have a typical view only, so their arcs carry 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+# The SRAM macros have a typical view only, so their arcs carry 10% each way
+# and their setup and hold checks are 10% stricter. The timer scales a hold
+# check by the early factor, so both checks take 1.10.
+set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells

@@ -575,7 +575,7 @@ Reset          Clock     Minimum length        Clears
 
 Either reset may be applied alone, and the two may be released in either
 order. The layer table, the radius table and the SRAM contents survive both.
-``hit_ready`` and ``trk_valid`` are low while ``rst_n`` is applied. The
+The ports in a reset behave as section 2.2 of the specification states. The
 readout bus has no reset (section 8). The clock gates of release 2.0 are
 open while their domain's registered reset is asserted, so a reset clears
 the gated registers exactly as in release 1.1.

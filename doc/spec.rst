@@ -86,10 +86,10 @@ Reset          Minimum length              Derivation
 A reset of the core domain alone (``rst_n``) does the following:
 
 - Intake, buffers, seeder, peak finder, candidate file flags, lane, track
-  output and configuration return to their reset values. ``hit_ready`` and
-  ``trk_valid`` are low from the first edge after ``rst_q`` falls until
-  ``rst_q`` rises. The control register's ``run`` bit is 0 afterwards, so the
-  engine stays stopped until software sets it.
+  output and configuration return to their reset values. ``hit_ready`` is
+  low while ``rst_q`` is low, and ``trk_valid`` from the first edge after
+  ``rst_q`` falls until ``rst_q`` rises. The control register's ``run`` bit
+  is 0 afterwards, so the engine stays stopped until software sets it.
 - The layer table, the radius table and the SRAM contents are not reset.
 - The AXI handshake is not reset by ``rst_n``. While ``rst_q`` is low the
   core half answers every pending access with SLVERR and commits nothing, so
@@ -99,7 +99,7 @@ A reset of the core domain alone (``rst_n``) does the following:
 
 A reset of the AXI domain alone (``axi_rst_n``) clears the AXI slave, both
 halves of the request and acknowledge toggle pair, and the response
-registers. The core half sees the registered ``axi_rst_q`` directly, since
+registers. The slave's ready signals are low while ``axi_rst_q`` is low. The core half sees the registered ``axi_rst_q`` directly, since
 the clocks are related. While ``axi_rst_q`` is low the core half commits
 nothing. The engine's own state, tables and traffic are not affected. A
 request that the core committed before ``axi_rst_q`` fell keeps its effect;
@@ -1011,9 +1011,10 @@ and every other port, the resets included, keeps its functional budget.
 Inputs are driven by a BUFx4 cell (a neighbouring block's port buffer) and
 the clock ports by a BUFx8 cell (a leaf of the chip's clock tree). Each
 output drives 10 fF, a BUFx4 input and about 50 um of wire. Derates are 5%
-early and late on cells and nets, and 10% on the SRAM macros, whose views
-are typical only. Every timing figure through an SRAM is therefore an
-estimate.
+early and late on cells and nets. The SRAM macros, whose views are typical
+only, take 10% early and late on their arcs, and their setup and hold
+checks are 10% stricter than their views give. Every timing figure through
+an SRAM is therefore an estimate.
 
 15.6 Cells
 ----------
