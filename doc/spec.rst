@@ -292,8 +292,8 @@ For each accepted word:
    with no stored hit (only words of layers 24 to 31) still takes an event
    number, and gives no peak and no record.
 
-The counters of steps 1 to 4 change a few cycles after the word is taken,
-and always before ``idle`` can rise.
+The counters of steps 1 to 4 change two cycles after the word is taken, and
+always before ``idle`` can rise.
 
 5.3 Radius table
 ----------------
@@ -335,8 +335,8 @@ reads one stored hit a cycle, and section 13.1 gives its length and start.
 Each slot of the directory has its own clock gate, which the copy's write
 of that slot enables.
 
-A buffer is released to intake when its event's fit has ended (section 11.4),
-or, for an event with no seed, when its peak scan has ended.
+A buffer is released to intake when the read-out of its event has ended
+(section 11.4), or, for an event with no seed, when its peak scan has ended.
 
 7 Hough voting
 ==============
@@ -396,7 +396,8 @@ notch) can give two. With ``THRESH`` at 0 an empty histogram gives one peak
 at (0, 0), as the rule says.
 
 The first 16 peaks in scan order are the seeded peaks and become seeds 0
-to 15. Each further peak increments ``PEAKS_DROPPED``. Seed i is placed at
+to 15. Each further peak is dropped. ``PEAKS_DROP`` counts them one a cycle
+after the scan finds them, all before ``idle`` can rise. Seed i is placed at
 angle row a and bin j by the rule of section 8.1, and is
 
 .. code-block:: text
@@ -417,7 +418,7 @@ rows and one to three bins. The peak finder follows each seeded peak's
 plateau down the rows, one run a row, and places the seed of the first peak
 of each plateau at the middle of the rows it followed, by the rule below.
 The rule moves seeds only. Peaks, their order, the number of seeds and
-``PEAKS_DROPPED`` are as section 8 gives them.
+``PEAKS_DROP`` are as section 8 gives them.
 
 A run is a maximal set of neighbouring bins of one angle row with equal
 counts. The region of seeded peak s at (a_s, j_s) with count c holds one
@@ -496,7 +497,7 @@ each release.
 9 Candidate file
 ================
 
-The candidate file holds E entries (E = 18, accepted from 18 to 24) in flops.
+The candidate file holds E entries (E = 18, accepted from 18 to 19) in flops.
 
 =========  =====  =======================================
 Field      Bits   Meaning
@@ -622,7 +623,7 @@ reaches layer 24 becomes DONE.
 A fork takes the lowest-numbered FREE entry at the cycle of its write, with
 the other hypothesis' state, the same layer l+1 and miss count, and state
 ACTIVE (DONE if l+1 is 24). If no entry is FREE the fork is dropped and
-``FORKS_DROPPED`` increments.
+``FORKS_DROP`` increments.
 
 11 Fit schedule
 ===============
@@ -708,7 +709,8 @@ The track output sends a DONE entry's record only if no record sent earlier
 in the same read-out is equal to it in bits 50:0 (miss, chi, t and x). The
 event and entry fields are not compared. Records leave in entry order, so
 of a set of DONE entries with equal bits 50:0 exactly one record is sent,
-that of the lowest entry. ``TRACKS`` counts the records sent.
+that of the lowest entry. ``TRACKS`` counts the records transferred on the
+track port.
 
 The rule has the following consequences.
 
@@ -737,7 +739,8 @@ the track FIFO if no compare was equal. The read of the next entry is issued
 in that same cycle. A held entry therefore adds k + 1 cycles to the
 read-out, and the first DONE entry adds none. The filter never writes the
 file. An AXI read of the candidate file waits while read port 1 is busy with
-the read-out or these reads, and returns the entry unchanged.
+the read-out or these reads, and returns the entry unchanged. A read-out that
+waits for the track FIFO leaves the port free.
 
 13 Event flow and throughput
 ============================
@@ -784,10 +787,11 @@ X     cycles that the record filter adds to the read-out: the sum of k + 1
 ====  ==========================================================================
 
 An event that finds the engine idle has the latencies in the following
-table, provided no record has been held on the track port (``trk_valid``
-high with ``trk_ready`` low) before its first record. The example is an
-event of 48 hits and 16 seeds whose candidates all reach layer 24 without
-a fork (F = 447, d = 0).
+table, provided that, since the engine last held no event (both hit
+buffers free and the track FIFO empty), no record has been held on the track
+port (``trk_valid`` high with ``trk_ready`` low) before the event's first
+record. The example is an event of 48 hits and 16 seeds whose candidates all
+reach layer 24 without a fork (F = 447, d = 0).
 
 ========================  ========================================  =======
 Step                      Cycles after the ``eoe`` word             Example
@@ -803,10 +807,9 @@ released at the end of its peak scan.
 
 The peak scan starts in the cycle in which the event control starts the
 peak finder, which reads bank word 0 in the next cycle. Neither this cycle
-nor F0 is visible at the ports. STATUS bits 3 (vote active) and 2 (fit
-active) follow the vote and the fit, but a register read cannot place them
-to the cycle, so both steps are observed through the first record, which
-follows F0 by F + 5 + d cycles.
+nor F0 is visible at the ports, and STATUS bits 3 (vote active) and 2 (fit
+active) cannot place them to the cycle, so both steps are observed through
+the first record, which follows F0 by F + 5 + d cycles.
 
 The scan issues 17 steps, one every second cycle. Step i is issued in cycle
 P + 2i and reads bank word i, except step 16, which reads nothing. A step
@@ -840,14 +843,15 @@ FE     fit end (section 11.4)          F0 + F
 R      first record                    FE + 5 + d
 =====  ==============================  ===========================================
 
-These cycles are exact under the same proviso as above. The read-out of the
-E entries ends in cycle FE + E + 4 + X when no record is held, so the next
-event's seed load waits X* cycles for the record filter. The first record
-still appears in cycle FE + 5 + d, since the first DONE entry is never held.
-At the largest X, 170 cycles when all 18 entries are DONE and no two are
-equal, the read-out takes 188 cycles. The next seed load still waits mostly
-for the vote, and on the workload, where X is 159 to 170, the filter
-lengthens the interval by about one cycle. A record held on the track port
+These cycles are exact under the same proviso as above. STATUS bit 3 is 1
+from VS to VS + 16 H and bit 2 from F0 to FE, each to within eight cycles at
+either end. The read-out of the E entries ends in cycle FE + E + 4 + X when
+no record is held, so the next event's seed load waits X* cycles for the
+record filter. The first record still appears in cycle FE + 5 + d, since
+the first DONE entry is never held. At the largest X, 170 cycles when all 18
+entries are DONE and no two are equal, the read-out takes 188 cycles. The
+next seed load still waits mostly for the vote, and on the workload, where X
+is 159 to 170, the filter lengthens the interval by about one cycle. A record held on the track port
 delays the later records and, once the track FIFO is full, the read-out
 (section 12), and with it the next event's seed load.
 
@@ -872,7 +876,13 @@ standard cells, with 12,960 flops, against the estimate of 52,000 cells. One
 entry of the candidate file costs about 366 cells, so E = 19 would give
 about 52,420. E = 18 is therefore the count nearest the estimate, and it is
 also the smallest count that keeps one fitting round for 16 seeds with two
-entries for forks. Cells per unit are listed in the following table.
+entries for forks.
+
+A larger file lengthens the event interval of section 13, because intake of
+event k+2 waits for the fit of event k (23 E + 17 + n cycles without forks)
+and its read-out (E + 4 + X cycles, X up to (E - 1)(E + 2) / 2). Up to
+E = 19 the interval stays within its limit of 840 cycles. Cells per unit are
+listed in the following table.
 
 ====================  ======  =========  ======  ============  =================
 Unit                  Cells   Area um2   Flops   Gated flops   Plan estimate
@@ -964,15 +974,14 @@ edge (stage 1) and the south edge (stage 2) over the bus span.
 ---------------
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
-and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um and an M8 and
-M9 mesh of 1.6 um straps at 8 um. The M9 straps are the block's supply
-pins. The macros' supply pins are horizontal M4, which only M5 can join, so
-each macro has its own M5 straps at 2.16 um, which gives at least two pairs
-over every macro. The static drop budget is 2% of the supply on each rail,
-with 1.5 mW booked for each SRAM macro. The fake SRAM Liberty draws 2.6 mW
-(single port) to 5.2 mW (two clocks) at 960 MHz with a free clock, and 10%
-more at 1,056 MHz, so the drop is also reported with Liberty's SRAM power,
-as an estimate.
+and M2 rails, M5, M6 and M7 straps at 5.4 um and an M8 and M9 mesh of 1.6 um
+straps at 8 um. The M9 straps are the block's supply pins. The macros'
+supply pins are horizontal M4, which only M5 can join, so each macro has its
+own M5 straps at 2.16 um, which gives at least two pairs over every macro.
+The static drop budget is 2% of the supply on each rail, with 1.5 mW booked
+for each SRAM macro. The fake SRAM Liberty draws 2.6 mW (single port) to
+5.2 mW (two clocks) at 960 MHz with a free clock, and 10% more at 1,056 MHz,
+so the drop is also reported with Liberty's SRAM power, as an estimate.
 
 Release 3.0 keeps release 2.0's M8 and M9 straps and its supply pins. The
 straps below M8 may be strengthened where the drop at the faster clock
