@@ -60,8 +60,9 @@ scan_out            8      out   west              scan chain outputs, 0 in the 
 The hit word is given in section 5.1 of the *Tubeworm-KF engine
 specification*. A word transfers on a ``clk`` edge with ``hit_valid`` and
 ``hit_ready`` high. ``hit_ready`` does not depend on ``hit_valid`` in the
-same cycle. It is low while ``rst_q`` is low, while the target buffer is not
-free, and while ``run`` is 0 outside an event.
+same cycle. It is low while ``rst_q`` is low, and outside an event while
+``run`` is 0 or the next event's buffer is not free. In every other cycle it
+is high, from the cycle after the condition that held it low has ended.
 
 3 Track records
 ===============
@@ -83,19 +84,21 @@ handshake are the same in both releases.
 
 The slave serves one access at a time. A write needs ``s_axi_awvalid`` and
 ``s_axi_wvalid`` together, and both ready signals rise together for one
-cycle. When a read and a write are presented in the same cycle the write is
-served first. A read is served when ``s_axi_arvalid`` is high and the write
-address and data are not both valid. Addresses are byte addresses, and bits
-1:0 are ignored. A write with ``s_axi_wstrb`` other than 4'hF gets SLVERR
-from the AXI half and never reaches the core, in reset or not. Reserved
-bits read as 0, and every read answered with SLVERR returns 0.
+cycle. The slave chooses an access in the cycle before it raises its ready
+signals. It takes the write if ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+both high in that cycle, and otherwise the read if ``s_axi_arvalid`` is high.
+Addresses are byte addresses, and bits 1:0 are ignored. A write with
+``s_axi_wstrb`` other than 4'hF gets SLVERR from the AXI half and never
+reaches the core, in reset or not. Reserved bits read as 0, and every read
+answered with SLVERR returns 0.
 
 An accepted access is passed to the core domain by a toggle handshake. The
 AXI half toggles a request flag and holds the address, data and direction.
 The core half sees the toggle, commits the access in one ``clk`` cycle,
 holds the response code and read data, and toggles an acknowledge flag. The
 AXI half then raises ``s_axi_bvalid`` or ``s_axi_rvalid``. An access takes
-about six ``axi_clk`` cycles from address to response. Reads of the radius
+at most six ``axi_clk`` cycles from its address handshake to its response,
+except a candidate read, which waits for read port 1. Reads of the radius
 table and of the candidate file are answered when their data returns. A core
 reset before then answers them with SLVERR and data 0.
 
@@ -117,7 +120,8 @@ Address        Name        Access  Reset    Contents
 =============  ==========  ======  =======  ================================================
 0x000          CTRL        RW      0        [0] run
 0x004          STATUS      RO      0x31     [0] idle, [1] run, [2] fit active,
-                                            [3] vote active, [5:4] buffers free (A, B)
+                                            [3] vote active, [4] buffer A free (even
+                                            events), [5] buffer B free (odd events)
 0x008          ID          RO      const    [31:16] 0x4B46, [7:0] E
 0x010          QXX         RWI     0        [15:0] process noise added to Cxx
 0x014          QTT         RWI     0        [15:0] process noise added to Ctt
@@ -132,7 +136,7 @@ Address        Name        Access  Reset    Contents
 0x050          PEAKS_DROP  RO      0        peaks beyond the sixteenth
 0x054          FORKS_DROP  RO      0        forks with no free entry
 0x058          KILLED      RO      0        candidates that exceeded MAX_MISS
-0x05C          TRACKS      RO      0        records sent
+0x05C          TRACKS      RO      0        records transferred on the track port
 0x100 + 8*l    LAYER_A[l]  RWI     none     l = 0 to 23: [31:16] stagger (s16), [15:0] z (u16)
 0x104 + 8*l    LAYER_B[l]  RWI     none     [29:28] radius group, [27:16] gate (u12), [15:0] R
 0x400 + 16*e   CAND_A[e]   RO      none     e = 0 to E-1: [31:16] t, [15:0] x
@@ -164,7 +168,8 @@ cleared by ``rst_n``.
 CAND_A to CAND_D can be read at any time. Entries at E or above are
 unmapped. The value returned is the entry as it stands in the cycle after
 the track output leaves read port 1 free, so a read during a fit sees a
-snapshot, and the order against the lane's writes is free.
+snapshot, and the order against the lane's writes is free. The fields of a
+FREE entry other than its state are undefined.
 
 6 Requests that meet
 ====================
@@ -192,7 +197,7 @@ Intake and fit on the hit buffers    Each buffer is owned by one stage at a time
 Directory copy and vote on one       Cannot occur: the copy of an event follows its peak scan.
 buffer
 Two forks in one cycle               Cannot occur: the lane writes at most one step a cycle.
-AXI read and write together          Write first.
+AXI read and write together          Chosen by the rule of section 4. The other access waits.
 Access during rst_n                  SLVERR, no effect.
 RADIUS_HI without RADIUS_LO          Writes the staging register's value (0 after reset) as
                                      the low half.
