@@ -851,9 +851,10 @@ record filter. The first record still appears in cycle FE + 5 + d, since
 the first DONE entry is never held. At the largest X, 170 cycles when all 18
 entries are DONE and no two are equal, the read-out takes 188 cycles. The
 next seed load still waits mostly for the vote, and on the workload, where X
-is 159 to 170, the filter lengthens the interval by about one cycle. A record held on the track port
-delays the later records and, once the track FIFO is full, the read-out
-(section 12), and with it the next event's seed load.
+is 159 to 170, the filter lengthens the interval by about one cycle. A
+record held on the track port delays the later records and, once the track
+FIFO is full, the read-out (section 12), and with it the next event's seed
+load.
 
 14 Readout bus
 ==============
