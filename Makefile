@@ -121,6 +121,15 @@ $(CLOCK_REPORTS): $(BUILD_DIR)/final/clock_%.txt: $(FINAL_DB) $(SPEF) flow/clock
 	VIEW_CORNER=$* REPORT_STAGE=final REPORT_SPEF=$(SPEF) STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/clock_report.tcl \
 	    > $(BUILD_DIR)/final/clock_$*_log.txt 2>&1 || { tail -20 $(BUILD_DIR)/final/clock_$*_log.txt; exit 1; }
 
+# Worst setup and hold at the SRAM inputs in both modes, with the check
+# value that the timer applied, one corner a session, on the hand-off
+# parasitics.
+SRAM_CHECKS := $(addprefix $(BUILD_DIR)/final/sram_checks_,slow.txt fast.txt)
+
+$(SRAM_CHECKS): $(BUILD_DIR)/final/sram_checks_%.txt: $(FINAL_DB) $(SPEF) flow/sram_checks.tcl $(FLOW_COMMON)
+	VIEW_CORNER=$* REPORT_SPEF=$(SPEF) REPORT_FILE=$@ STAGE_INPUT_DB=$(FINAL_DB) $(PNR_CMD) flow/sram_checks.tcl \
+	    > $(BUILD_DIR)/final/sram_checks_$*_log.txt 2>&1 || { tail -20 $(BUILD_DIR)/final/sram_checks_$*_log.txt; exit 1; }
+
 # The README shows the units picture and runs/ keeps the routed one. The
 # viewer's PNG is redrawn with one palette of 256 colours, which keeps the
 # units picture near a quarter of its size.
@@ -140,9 +149,11 @@ $(PICTURES): $(FINAL_DB) flow/picture.tcl
 	$(PALETTE_CMD) $@ -dither None -colors 256 PNG8:$@
 	@test -s $@
 
-.PHONY: final gds views committed-views final-picture clock-report
+.PHONY: final gds views committed-views final-picture clock-report sram-checks
 final:         $(FINAL_DB)
 clock-report:  $(CLOCK_REPORTS)
+sram-checks:   $(SRAM_CHECKS)
+	@cat $(SRAM_CHECKS)
 gds:           $(GDS)
 views:         $(GDS) $(VIEW_FILES) $(SPEF) $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
 final-picture: $(PICTURES)
