@@ -8,11 +8,12 @@ Tubeworm-KF integration
 =======================
 
 The engine is delivered as one flat ASAP7 hard macro, ``tubeworm_kf``, of
-174.528 x 124.740 um with five SRAM macros. Release 3.0 runs ``clk`` at
-1,056 MHz (947.0 ps) and ``axi_clk`` at 528 MHz (1,894.0 ps). It is the
-speed grade of release 2.0, which ran at 960 MHz and 480 MHz, and keeps
-release 2.0's function, ports, outline, pins and supply pins, so the chip
-can take it in release 2.0's place (section 2.1). Release 2.0 holds 64,038
+174.528 x 124.740 um with five SRAM macros. Release 3.0.1 runs ``clk`` at
+1,056 MHz (947.0 ps) and ``axi_clk`` at 528 MHz (1,894.0 ps). It is
+release 3.0 with two faults mended (section 2.1). Release 3.0 is the speed
+grade of release 2.0, which ran at 960 MHz and 480 MHz, and keeps release
+2.0's function, ports, outline, pins and supply pins, so the chip can take
+either in release 2.0's place (section 2.2). Release 2.0 holds 64,038
 placed cells and has release 1.1's function and ports with clock gates
 added to cut its power.
 
@@ -75,7 +76,43 @@ it.
 2 Changes between releases
 ==========================
 
-2.1 Release 3.0
+2.1 Release 3.0.1
+-----------------
+
+Release 3.0.1 mends two faults of release 3.0. ``hit_ready`` and the AXI
+slave's ready signals are now low in the first cycle of their domain's
+registered reset too, so a transfer offered in that cycle stays on the
+port until the reset ends. The SRAM macros' setup and hold checks are
+10% stricter than their views give (*Tubeworm-KF engine specification*,
+section 15.5). Ports, outline, pins, supply pins, budgets and function are
+release 3.0's, and the abstract is equal to release 3.0's and 2.0's. The
+layout inside the outline is new, so the chip must take the new timing
+models, GDS and netlist with it.
+
+The figures of release 3.0.1's layout that the chip uses are given in the
+following table, from its sign-off run (r41). Power and drop rest on
+typical-only SRAM views and are estimates.
+
+=========================================  ========================  ========================
+Figure                                     Release 3.0 (r39)         Release 3.0.1 (r41)
+=========================================  ========================  ========================
+Workload power at TT                       28.78 mW                  29.31 mW
+Clock, sequential, combinational groups    4.07, 6.01, 3.91 mW       4.57, 6.05, 3.90 mW
+Macros, with 7.5 mW of budget              14.79 mW                  14.79 mW
+Static drop, VDD and VSS, centred bumps    1.40%, 1.49%              1.40%, 1.50%
+Own drop, SRAMs at Liberty power           1.74%, 1.77%              1.74%, 1.77%
+Mean ``clk`` arrival, SS, TT, FF           340.7, 241.8, 185.2 ps    346.6, 243.8, 185.0 ps
+Mean ``axi_clk`` arrival, SS, TT, FF       366.5, 254.6, 190.8 ps    367.7, 255.4, 191.5 ps
+Port register skew, ``clk``, SS            12.9 ps                   15.1 ps
+=========================================  ========================  ========================
+
+Release 3.0.1's views were read back as the chip reads them (``make
+readback``, run r42): 66 of 74 items met the read-back's own bars and 8
+did not. The models read the input setups up to 7.0 ps more optimistic
+than sign-off at SS (track records) and up to 4.7 ps at FF, so the 9 ps of
+setup margin of section 2.2 still serve.
+
+2.2 Release 3.0
 ---------------
 
 Release 3.0 changes the clocks. Every port keeps its name, width,
@@ -142,7 +179,7 @@ therefore keep 9 ps of setup margin at the block's inputs over what the
 models show, or time the block flat with the hand-off netlist and SPEF.
 The tables of section 9 are release 2.0's.
 
-2.2 Release 2.0
+2.3 Release 2.0
 ---------------
 
 Nothing changes at the ports. Every port keeps its name, width, direction,

@@ -7,47 +7,45 @@
 Tubeworm-KF release notes
 =========================
 
-Release 3.0 delivers ``tubeworm_kf``, the Hough-seeded Kalman track-finder
-engine, as one flat ASAP7 hard macro of 174.528 x 124.740 um with five
-SRAM macros, signed off at 1,056 MHz for ``clk`` and 528 MHz for
-``axi_clk``. It is the speed grade of release 2.0: the same function,
-ports, outline, pins and supply pins, so the chip can take it in release
-2.0's place. It draws 28.8 mW on the workload at TT, within release 2.0's
-budget of 30.0 mW. Releases 1.0, 1.1 and 2.0 are described in sections
-7, 8 and 9.
+Release 3.0.1 delivers ``tubeworm_kf``, the Hough-seeded Kalman
+track-finder engine, as one flat ASAP7 hard macro of 174.528 x 124.740 um
+with five SRAM macros, signed off at 1,056 MHz for ``clk`` and 528 MHz
+for ``axi_clk``. It is release 3.0 with two faults mended: no input port
+takes a transfer in the first cycle of its domain's reset, and the SRAM
+macros' setup and hold checks are 10% stricter than their views give.
+Function, ports, outline, pins and supply pins are release 3.0's, which
+are release 2.0's, so the chip can take it in the place of either. It
+draws 29.3 mW on the workload at TT, within the budget of 30.0 mW.
+Releases 1.0, 1.1, 2.0 and 3.0 are described in sections 7, 8, 9 and 10.
 
 Each release is rebuilt from its own commit, with ``build/`` empty:
 ``make signoff THREADS=8`` at c42aa3f rebuilds and signs off release 1.0
 (run r11), at 5df3f98 rebuilds release 1.0 and then release 1.1 on its
-routed database and signs off both (run r27), and at 7882571 rebuilds and
-signs off release 2.0 (run r37). At release 3.0's commit it rebuilds
-release 3.0 from synthesis. The views of each release are listed with
-their checksums in sections 3, 7.3, 8.3 and 9.3.
+routed database and signs off both (run r27), at 7882571 rebuilds and
+signs off release 2.0 (run r37), and at 3e27674 release 3.0 (run r40).
+At release 3.0.1's commit it rebuilds release 3.0.1 from synthesis. The
+views of each release are listed with their checksums in sections 3,
+7.3, 8.3, 9.3 and 10.3.
 
 1 Delivered
 ===========
 
-Release 3.0 holds the items of the following table.
+Release 3.0.1 holds the items of the following table.
 
 =====================  ==========================================================
 Item                   Contents
 =====================  ==========================================================
-RTL                    release 2.0's, unchanged, with its 335 clock gates
+RTL                    release 3.0's, with ``hit_ready`` and the AXI slave's
+                       ready signals qualified by their domain's registered
+                       reset
 Benches                the locked bench and cases, unchanged; the unit benches
-                       of release 2.0, and a committed mutant set of the Hough
-                       seeder's gate enables
-Constraints            ``clk`` at 947.0 ps and ``axi_clk`` at 1,894.0 ps; the
-                       resets and the scan ports in the functional mode at half
-                       a period (473.5 and 947.0 ps); every other budget in ps
-                       as before
-Flow                   synthesis to GDS from one netlist on release 2.0's die,
-                       held as a fixed setting; ``scan_en`` repaired with its
-                       case analysis lifted; M7 straps at 5.4 um; setup repair
-                       after the tree aiming at +20 ps
-Sign-off               ``signoff/tubeworm_kf.toml`` with the locked limits, the
-                       goals ``period_ns`` at most 0.947, ``period_axi_clk_ns``
-                       at most 1.894 and ``power_mw`` at most 30.0, and the
-                       half-period budgets as 50% of the period
+                       of release 3.0, with runs that apply each reset while a
+                       transfer is offered
+Constraints            release 3.0's, with the SRAM macros' setup and hold
+                       checks derated by 1.10
+Flow                   release 3.0's, unchanged, with a report of the checks
+                       at the SRAM inputs (``make sram-checks``)
+Sign-off               release 3.0's configuration, unchanged
 Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
                        each mode (``make views``); the LEF and both timing
                        models committed under ``views/``, with release 2.0's
@@ -57,32 +55,34 @@ Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
 2 Function and power
 ====================
 
-No port, register, record field, latency or cycle count changes. The
-locked bench passes on the RTL and on both netlists with release 2.0's
+``hit_ready`` is low while ``rst_q`` is low, and the AXI slave's ready
+signals are low while ``axi_rst_q`` is low (specification, section 2.2).
+In release 3.0 each could still be high in the first cycle of its reset, so a
+hit word or an access offered in that cycle was taken and then lost. No
+other port, register, record field, latency or cycle count changes. The
+locked bench passes on the RTL and on both netlists with release 3.0's
 figures: 812 cycles an event (769 ns), 85.8% of single tracks converged,
-48.0% of pairs and no duplicate event. Only the outside delays of the
-resets and of the scan ports in the functional mode change at the pins
-(integration notes, section 4.5). The power on the workload at TT is
-split by group in the following table (sign-off runs r37 and r39). It
+48.0% of pairs and no duplicate event. The power on the workload at TT
+is split by group in the following table (sign-off runs r39 and r41). It
 rests on typical-only SRAM views and is an estimate.
 
-========================  ===========  ===========
-Group                     Release 2.0  Release 3.0
-========================  ===========  ===========
-clock                     3.57 mW      4.07 mW
-sequential                5.40 mW      6.01 mW
-combinational             3.46 mW      3.91 mW
-macros, with 7.5 mW       14.19 mW     14.79 mW
-total                     26.62 mW     28.78 mW
-leakage, in the above     0.69 mW      0.71 mW
-========================  ===========  ===========
+========================  ===========  =============
+Group                     Release 3.0  Release 3.0.1
+========================  ===========  =============
+clock                     4.07 mW      4.57 mW
+sequential                6.01 mW      6.05 mW
+combinational             3.91 mW      3.90 mW
+macros, with 7.5 mW       14.79 mW     14.79 mW
+total                     28.78 mW     29.31 mW
+========================  ===========  =============
 
-The power by unit is given in run r39.
+The clock group grew because the tree builder made 967 buffers on the
+new placement instead of 864. The power by unit is given in run r41.
 
 3 Sign-off and views
 ====================
 
-The release commit is 3e27674. From a clean checkout of it, beside the
+The release commit is f9bbd3f. From a clean checkout of it, beside the
 locked copy and with ``build/`` empty, ``make signoff THREADS=8
 SIGNOFF_FLAGS="--out build/signoff/full --release"`` rebuilt the design
 from synthesis to the GDS and the views, ran the sign-off command in
@@ -91,61 +91,61 @@ the record among them, 4 not applicable (``frozen``, ``antenna``,
 ``levels``, ``faults``) and nothing open. Every own check passed: the
 final netlist's proof, the scan shift through every chain, the four-state
 run, the layout, drop and gating checks, and the abstract's comparison
-with release 2.0's (run r40). The layout was first judged by a whole
-sign-off run of the work tree with the record renewed (run r39), and the
-final DEF of run r40 is the same file (``94a0ac00...``).
+with release 2.0's (run r42). The layout was first judged by a whole
+sign-off run of the work tree with the record renewed (run r41), and the
+final DEF of run r42 is the same file (``3ead1db3...``).
 
-The views of run r40 are listed with their SHA-256 in the following
+The views of run r42 are listed with their SHA-256 in the following
 table. The LEF and both timing models are committed under ``views/`` and
 are equal, byte for byte, to the ones built in the run, as its
 ``rebuilt`` check also found; the LEF also equals release 2.0's. The GDS,
 netlist, SPEF and SDC are rebuilt by ``make views`` and are not
-committed. The netlist and the SDC were the same in runs r39 and r40; the
-GDS and the SPEF carry the time at which they were written, so their
-checksums identify the files of run r40 only.
+committed. The GDS and the SPEF carry the time at which they were
+written, so their checksums identify the files of run r42 only.
 
 ==========  =================================  ================================================================
 View        File                               SHA-256
 ==========  =================================  ================================================================
-GDS         build/final/tubeworm_kf.gds        6a51866765ebf7f2cf5a5792ae55ba60df6b7ad3e84527e7289ac8aa8a0eb317
+GDS         build/final/tubeworm_kf.gds        df91387dc888b7b76852e0bad34038e81d149d68050736e77e738c77e4257249
 LEF         views/tubeworm_kf.lef              412ad8c088a6e55523c0186e700bb92b08ddf39f034b7ccb0f8eb25ef1c973f7
-Liberty SS  views/tubeworm_kf_SS.lib           69c1674483a877652b20ffcdd2e94d38b190a0e28bf4b34861984b72269a9817
-Liberty FF  views/tubeworm_kf_FF.lib           01863dba60541ca7820854c252b48f29ff050aeb0d8b61c11e6e304fc6dbf3e1
-Netlist     build/views/tubeworm_kf.v          b7989f810576f9deef638e2c453c3db6fd9d482dfa620069eaf295e64aa084e9
-SPEF        build/views/tubeworm_kf.spef       bc0caf2f2b282887e8272eec5efce55f95c5626c2be5e51cec730879203f8695
-SDC func    build/views/tubeworm_kf_func.sdc   32b986e192e0d5680f65285ebd97cb6f0dc46dc3cb6e0d6963dca94b04290ff5
-SDC shift   build/views/tubeworm_kf_shift.sdc  33cea62342324f60e291adf0916dd1e265249b961a8ee8c74814db9baa5824c5
+Liberty SS  views/tubeworm_kf_SS.lib           628e39d000d92dc653c36b6c3136f2fd053e22e884b98277c14279794f2f1eac
+Liberty FF  views/tubeworm_kf_FF.lib           435afe6e0886260b19e282a0f0af1da4bf5bb6c514b4713310c67517bf09726c
+Netlist     build/views/tubeworm_kf.v          e11f63d92097b1bcce673d83f5f3a14e305e935f3daec2d9aed23d05d9292ad1
+SPEF        build/views/tubeworm_kf.spef       06069d4a99f6a752e087d1f836af3d4acf33f6b721ac2bbe545434807f10ba3a
+SDC func    build/views/tubeworm_kf_func.sdc   1e0a1c4a277f3d21d3821fbd0934a57cd17bd55c5a60fae414ab75a57c0772d5
+SDC shift   build/views/tubeworm_kf_shift.sdc  abf6e092e520f056065703d8b6343f70ea331e31a8842be9f629d9b1d85fff6b
 ==========  =================================  ================================================================
 
 4 Figures
 =========
 
-The main figures of release 3.0 are given in the following table, from the
-sign-off runs r39 and r40 (the same layout) and the flow's reports. Figures through the SRAMs, the
-power and the drop rest on typical-only SRAM views and are estimates.
+The main figures of release 3.0.1 are given in the following table, from
+the sign-off runs r41 and r42 (the same layout) and the flow's reports.
+Figures through the SRAMs, the power and the drop rest on typical-only
+SRAM views and are estimates.
 
 =====================================  =======================  ==================================
-Item                                   Limit or aim             Release 3.0
+Item                                   Limit or aim             Release 3.0.1
 =====================================  =======================  ==================================
 periods, ``clk`` and ``axi_clk``       at most 0.947, 1.894 ns  947.0 ps, 1,894.0 ps
-setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps         +44.6 ps, TNS 0
-hold slack, func, FF                   0 ps; aim +5 ps          +8.0 ps
-setup and hold, shift, 100 MHz         0 ps                     +5.72 ns, +8.0 ps
-port register skew, clk                at most 47.35 ps         12.9 ps
-clock slew, TT                         at most 60 ps            32.2 ps
-static drop, VDD and VSS               at most 2%               1.40%, 1.49% (estimate)
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps         +47.4 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps          +6.8 ps
+hold slack at the SRAM inputs, FF      0 ps, checks at 55 ps    +7.0 ps (flow's extraction)
+setup and hold, shift, 100 MHz         0 ps                     +5.71 ns, +6.8 ps
+port register skew, clk                at most 47.35 ps         15.1 ps
+clock slew, TT                         at most 60 ps            30.9 ps
+static drop, VDD and VSS               at most 2%               1.40%, 1.50% (estimate)
 own drop, SRAMs at Liberty power       at most 2%               1.74%, 1.77% (estimate)
-power, workload, TT                    at most 30.0 mW          28.78 mW (estimate)
-SLVT share                             at most 28%              6.6% of cells
+power, workload, TT                    at most 30.0 mW          29.31 mW (estimate)
+SLVT share                             at most 28%              4.8% of cells
 die area                               at most 21,780 um2       21,771 um2 (174.528 x 124.740 um)
 abstract                               release 2.0's            outline, pins, supply pins equal
-start utilization                      53% +/- 1; aim 53.5%     53.3%
-area at scan-flop size                 at most 9,724 um2        9,575.2 um2
-cells                                  about 52,000             57,900 after synthesis, 65,124 placed
-cell area                              none                     10,349.8 um2 (release 2.0: 10,245.0)
+start utilization                      53% +/- 1; aim 53.5%     53.2%
+cells                                  about 52,000             57,739 after synthesis, 65,597 placed
+cell area                              none                     10,394.8 um2 (release 3.0: 10,349.8)
 flops behind clock gates               table 15.6               10,958 of 13,145 (83.4%), 335 gates
-hold buffers                           none                     2,149 (release 2.0: 1,963)
-wire length                            none                     424,917 um
+hold buffers                           none                     2,007 at the tree stage (3.0: 2,149), 2,900 in the final layout
+wire length                            none                     429,380 um
 event interval                         at most 840 cycles       812 cycles
 scan chains                            0 to 6 within a few      0 to 5: 1,866, 6: 1,860, 7: 89
 DRC, routing, LVS                      clean                    0, 0, pass
@@ -156,39 +156,41 @@ mutants caught, all and control        85%, 70%                 30 of 30, 20 of 
 5 Not checked
 =============
 
-- The RTL is release 2.0's, so release 2.0's register comparison with
-  release 1.1 (run r31) and its unit mutant run (fn3) stand for it
-  unchanged; neither was run again. The new mutant set of the Hough
-  seeder's gate enables was run alone (14 of 14 caught).
-- The sign-off command's own RTL check leaves 839 of 13,152 registers'
+- The unit mutant sets were not run again. They mutate the gate enables
+  and the record filter, which did not change; the new unit runs catch a
+  ready left high in a reset.
+- The sign-off command's own RTL check leaves 837 of 13,152 registers'
   next states on random cycles (64 runs of 20,000 cycles, no difference);
   the final netlist's own proof decides every compare point with
   ``scan_en`` at 0, and shift mode rests on the scan shift simulation.
-- The timing models describe the faster block at SS and FF; no typical
-  model is delivered, as before.
+- The timing models describe the block at SS and FF; no typical model is
+  delivered, as before.
 
 6 Known weaknesses
 ==================
 
-- The ``axi_clk`` registers are clocked 25.8 ps after the mean of
-  ``clk`` at SS in sign-off (5.6 ps at FF), against 8.4 ps in release
-  2.0, because
-  the tree stage's balancing loop added one delay buffer too many at the
-  root of ``axi_clk`` and has no step back (run r39, section 3). Every
+- The ``axi_clk`` registers are clocked 21.1 ps after the mean of ``clk``
+  at SS in sign-off, against 8.4 ps in release 2.0, because the tree
+  stage's balancing loop has no step back (run r41, section 5). Every
   path between the clocks meets setup and hold in sign-off.
-- Hold at FF is +8.0 ps (release 2.0: +10.1 ps), and the layout holds
-  2,149 hold buffers (release 2.0: 1,963).
+- Hold at FF is +6.8 ps (release 3.0: +8.0 ps), and +7.0 ps at the SRAM
+  inputs with their checks at 55 ps. The layout holds 2,900 hold buffers.
+- The workload power of 29.31 mW leaves 0.69 mW to the budget. The clock
+  tree's buffer count follows the placement and moved by 103 buffers
+  between release 3.0 and this layout.
 - The straw directory's gates drive 6 flops each, under the rule of 8,
   as in every release.
 - The bench's efficiency test on the final netlist takes about 19.5
   minutes of one core a start on the sign-off machine, near the sign-off
   command's 20-minute limit of a run, which the configuration doubles.
 - The layout stages' stamps hold the thread count, so a make with another
-  count runs the layout again (with the same result, run r39).
-- The read-back of the views passed 59 of 74 items: the timing models read
-  input setups up to 6.2 ps more optimistic than sign-off at SS and 8.5 ps
-  at FF, so the chip should keep 9 ps of setup margin at the block's
-  inputs over the models (integration notes, section 2.1).
+  count runs the layout again.
+- The read-back of the views passed 66 of 74 items: the timing models read
+  input setups up to 7.0 ps more optimistic than sign-off at SS and 4.7 ps
+  at FF, within the 9 ps of setup margin that the chip should keep at the
+  block's inputs over the models (integration notes, section 2.2).
+- The locked bench accepts an ID register with E from 18 to 24, while the
+  specification accepts 18 to 19.
 
 7 Release 1.0
 =============
@@ -706,3 +708,177 @@ mutants caught, all and control        85%, 70%                30 of 30, 20 of 2
   and a pending row that names no check of it is refused, so that miss
   is listed here and in the README only.
 
+10 Release 3.0
+==============
+
+Release 3.0 is the 1,056 MHz speed grade of release 2.0, with its
+function, ports, outline, pins and supply pins. It draws 28.8 mW on the
+workload at TT. The release commit is 3e27674, and ``make signoff
+THREADS=8`` at that commit, with ``build/`` empty, rebuilds it from
+synthesis and signs it off (run r40).
+
+10.1 Delivered
+--------------
+
+Release 3.0 holds the items of the following table.
+
+=====================  ==========================================================
+Item                   Contents
+=====================  ==========================================================
+RTL                    release 2.0's, unchanged, with its 335 clock gates
+Benches                the locked bench and cases, unchanged; the unit benches
+                       of release 2.0, and a committed mutant set of the Hough
+                       seeder's gate enables
+Constraints            ``clk`` at 947.0 ps and ``axi_clk`` at 1,894.0 ps; the
+                       resets and the scan ports in the functional mode at half
+                       a period (473.5 and 947.0 ps); every other budget in ps
+                       as before
+Flow                   synthesis to GDS from one netlist on release 2.0's die,
+                       held as a fixed setting; ``scan_en`` repaired with its
+                       case analysis lifted; M7 straps at 5.4 um; setup repair
+                       after the tree aiming at +20 ps
+Sign-off               ``signoff/tubeworm_kf.toml`` with the locked limits, the
+                       goals ``period_ns`` at most 0.947, ``period_axi_clk_ns``
+                       at most 1.894 and ``power_mw`` at most 30.0, and the
+                       half-period budgets as 50% of the period
+Hand-off views         GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
+                       each mode (``make views``); the LEF and both timing
+                       models committed under ``views/``, with release 2.0's
+                       LEF kept as ``views/tubeworm_kf_2v0.lef``
+=====================  ==========================================================
+
+10.2 Function and power
+-----------------------
+
+No port, register, record field, latency or cycle count changes. The
+locked bench passes on the RTL and on both netlists with release 2.0's
+figures: 812 cycles an event (769 ns), 85.8% of single tracks converged,
+48.0% of pairs and no duplicate event. Only the outside delays of the
+resets and of the scan ports in the functional mode change at the pins
+(integration notes, section 4.5). The power on the workload at TT is
+split by group in the following table (sign-off runs r37 and r39). It
+rests on typical-only SRAM views and is an estimate.
+
+========================  ===========  ===========
+Group                     Release 2.0  Release 3.0
+========================  ===========  ===========
+clock                     3.57 mW      4.07 mW
+sequential                5.40 mW      6.01 mW
+combinational             3.46 mW      3.91 mW
+macros, with 7.5 mW       14.19 mW     14.79 mW
+total                     26.62 mW     28.78 mW
+leakage, in the above     0.69 mW      0.71 mW
+========================  ===========  ===========
+
+The power by unit is given in run r39.
+
+10.3 Sign-off and views
+-----------------------
+
+The release commit is 3e27674. From a clean checkout of it, beside the
+locked copy and with ``build/`` empty, ``make signoff THREADS=8
+SIGNOFF_FLAGS="--out build/signoff/full --release"`` rebuilt the design
+from synthesis to the GDS and the views, ran the sign-off command in
+release mode and gave ``SIGNOFF PASS``, 30 checks passed, the lock and
+the record among them, 4 not applicable (``frozen``, ``antenna``,
+``levels``, ``faults``) and nothing open. Every own check passed: the
+final netlist's proof, the scan shift through every chain, the four-state
+run, the layout, drop and gating checks, and the abstract's comparison
+with release 2.0's (run r40). The layout was first judged by a whole
+sign-off run of the work tree with the record renewed (run r39), and the
+final DEF of run r40 is the same file (``94a0ac00...``).
+
+The views of run r40 are listed with their SHA-256 in the following
+table. The LEF and both timing models are committed under ``views/`` and
+are equal, byte for byte, to the ones built in the run, as its
+``rebuilt`` check also found; the LEF also equals release 2.0's. The GDS,
+netlist, SPEF and SDC are rebuilt by ``make views`` and are not
+committed. The netlist and the SDC were the same in runs r39 and r40; the
+GDS and the SPEF carry the time at which they were written, so their
+checksums identify the files of run r40 only.
+
+==========  =================================  ================================================================
+View        File                               SHA-256
+==========  =================================  ================================================================
+GDS         build/final/tubeworm_kf.gds        6a51866765ebf7f2cf5a5792ae55ba60df6b7ad3e84527e7289ac8aa8a0eb317
+LEF         views/tubeworm_kf.lef              412ad8c088a6e55523c0186e700bb92b08ddf39f034b7ccb0f8eb25ef1c973f7
+Liberty SS  views/tubeworm_kf_SS.lib           69c1674483a877652b20ffcdd2e94d38b190a0e28bf4b34861984b72269a9817
+Liberty FF  views/tubeworm_kf_FF.lib           01863dba60541ca7820854c252b48f29ff050aeb0d8b61c11e6e304fc6dbf3e1
+Netlist     build/views/tubeworm_kf.v          b7989f810576f9deef638e2c453c3db6fd9d482dfa620069eaf295e64aa084e9
+SPEF        build/views/tubeworm_kf.spef       bc0caf2f2b282887e8272eec5efce55f95c5626c2be5e51cec730879203f8695
+SDC func    build/views/tubeworm_kf_func.sdc   32b986e192e0d5680f65285ebd97cb6f0dc46dc3cb6e0d6963dca94b04290ff5
+SDC shift   build/views/tubeworm_kf_shift.sdc  33cea62342324f60e291adf0916dd1e265249b961a8ee8c74814db9baa5824c5
+==========  =================================  ================================================================
+
+10.4 Figures
+------------
+
+The main figures of release 3.0 are given in the following table, from the
+sign-off runs r39 and r40 (the same layout) and the flow's reports. Figures through the SRAMs, the
+power and the drop rest on typical-only SRAM views and are estimates.
+
+=====================================  =======================  ==================================
+Item                                   Limit or aim             Release 3.0
+=====================================  =======================  ==================================
+periods, ``clk`` and ``axi_clk``       at most 0.947, 1.894 ns  947.0 ps, 1,894.0 ps
+setup slack, func, SS (0.63 V, 100 C)  0 ps; aim +20 ps         +44.6 ps, TNS 0
+hold slack, func, FF                   0 ps; aim +5 ps          +8.0 ps
+setup and hold, shift, 100 MHz         0 ps                     +5.72 ns, +8.0 ps
+port register skew, clk                at most 47.35 ps         12.9 ps
+clock slew, TT                         at most 60 ps            32.2 ps
+static drop, VDD and VSS               at most 2%               1.40%, 1.49% (estimate)
+own drop, SRAMs at Liberty power       at most 2%               1.74%, 1.77% (estimate)
+power, workload, TT                    at most 30.0 mW          28.78 mW (estimate)
+SLVT share                             at most 28%              6.6% of cells
+die area                               at most 21,780 um2       21,771 um2 (174.528 x 124.740 um)
+abstract                               release 2.0's            outline, pins, supply pins equal
+start utilization                      53% +/- 1; aim 53.5%     53.3%
+area at scan-flop size                 at most 9,724 um2        9,575.2 um2
+cells                                  about 52,000             57,900 after synthesis, 65,124 placed
+cell area                              none                     10,349.8 um2 (release 2.0: 10,245.0)
+flops behind clock gates               table 15.6               10,958 of 13,145 (83.4%), 335 gates
+hold buffers                           none                     2,149 (release 2.0: 1,963)
+wire length                            none                     424,917 um
+event interval                         at most 840 cycles       812 cycles
+scan chains                            0 to 6 within a few      0 to 5: 1,866, 6: 1,860, 7: 89
+DRC, routing, LVS                      clean                    0, 0, pass
+coverage, lines and branches           at least 90%             99.8%, 99.0%
+mutants caught, all and control        85%, 70%                 30 of 30, 20 of 20
+=====================================  =======================  ==================================
+
+10.5 Not checked
+----------------
+
+- The RTL is release 2.0's, so release 2.0's register comparison with
+  release 1.1 (run r31) and its unit mutant run (fn3) stand for it
+  unchanged; neither was run again. The new mutant set of the Hough
+  seeder's gate enables was run alone (14 of 14 caught).
+- The sign-off command's own RTL check leaves 839 of 13,152 registers'
+  next states on random cycles (64 runs of 20,000 cycles, no difference);
+  the final netlist's own proof decides every compare point with
+  ``scan_en`` at 0, and shift mode rests on the scan shift simulation.
+- The timing models describe the faster block at SS and FF; no typical
+  model is delivered, as before.
+
+10.6 Known weaknesses
+---------------------
+
+- The ``axi_clk`` registers are clocked 25.8 ps after the mean of
+  ``clk`` at SS in sign-off (5.6 ps at FF), against 8.4 ps in release
+  2.0, because
+  the tree stage's balancing loop added one delay buffer too many at the
+  root of ``axi_clk`` and has no step back (run r39, section 3). Every
+  path between the clocks meets setup and hold in sign-off.
+- Hold at FF is +8.0 ps (release 2.0: +10.1 ps), and the layout holds
+  2,149 hold buffers (release 2.0: 1,963).
+- The straw directory's gates drive 6 flops each, under the rule of 8,
+  as in every release.
+- The bench's efficiency test on the final netlist takes about 19.5
+  minutes of one core a start on the sign-off machine, near the sign-off
+  command's 20-minute limit of a run, which the configuration doubles.
+- The layout stages' stamps hold the thread count, so a make with another
+  count runs the layout again (with the same result, run r39).
+- The read-back of the views passed 59 of 74 items: the timing models read
+  input setups up to 6.2 ps more optimistic than sign-off at SS and 8.5 ps
+  at FF, so the chip should keep 9 ps of setup margin at the block's
+  inputs over the models (integration notes, section 2.2).

@@ -56,7 +56,7 @@ axi_clk    1,894.0 ps (528 MHz)    10 ns         AXI slave, its request and resp
 
 Latencies, intervals and loop lengths are counted in ``clk`` cycles and are
 release 2.0's, so in time they are about 9% shorter. An event of 48 hits,
-16 seeds and 24 layers takes 812 cycles (section 16.5), which last 769 ns
+16 seeds and 24 layers takes 812 cycles (section 16.6), which last 769 ns
 at 947.0 ps against 846 ns at 960 MHz. The 18-cycle step of a candidate
 (section 11) lasts 17.0 ns, and the readout bus's two cycles (section 14)
 last 1,894 ps.
@@ -1118,30 +1118,39 @@ period (section 15.5). Its power budget is release 2.0's 30.0 mW on the
 workload at TT, now at 1,056 MHz. Its figures are given in the release
 notes (*Tubeworm-KF release notes*).
 
-16.5 Figures
+16.5 Release 3.0.1
+------------------
+
+Release 3.0.1 is release 3.0 with two faults mended. ``hit_ready`` and
+the AXI slave's ready signals are low in every cycle of their domain's
+registered reset (section 2.2), and the SRAM macros' setup and hold
+checks are 10% stricter than their views give (section 15.5). Its
+function, ports, outline, pins and cycle counts are release 3.0's.
+
+16.6 Figures
 ------------
 
 The key figures of the releases are compared in the following table. The
 efficiency figures are the reference model's on the sample of section 8.1,
 the interval and power are measured by each release's run, and the
 latencies are those of the example of section 13.1, in cycles. Release
-3.0's power is run r39's. The power rests on typical-only SRAM views and is
+3.0's power is run r39's, and release 3.0.1's is run r41's. The power rests on typical-only SRAM views and is
 an estimate.
 
-=====================================  ===========  ===========  ===========  ===========
-Figure                                 1.0          1.1          2.0          3.0
-=====================================  ===========  ===========  ===========  ===========
-Single tracks converged                72.1%        85.8%        85.8%        85.8%
-Both tracks of a pair converged        37.0%        48.0%        48.0%        48.0%
-Duplicate events, every DONE entry     73           96           96           96
-Duplicate events sent                  73           0            0            0
-Event interval, cycles                 802          812          812          812
-Peak scan length D, cycles             21           37           37           37
-Bank release B, cycles                 18           33           33           33
-Record filter cycles X                 0            0 to 170     0 to 170     0 to 170
-Fit start F0 in the example            883          899          899          899
-First record R in the example          1,335        1,351        1,351        1,351
-Flops behind clock gates               --           25.6%        83.4%        83.4%
-Core clock                             960 MHz      960 MHz      960 MHz      1,056 MHz
-Workload power at TT                   35.74 mW     35.80 mW     26.62 mW     28.78 mW
-=====================================  ===========  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========  ===========
+Figure                                 1.0          1.1          2.0          3.0          3.0.1
+=====================================  ===========  ===========  ===========  ===========  ===========
+Single tracks converged                72.1%        85.8%        85.8%        85.8%        85.8%
+Both tracks of a pair converged        37.0%        48.0%        48.0%        48.0%        48.0%
+Duplicate events, every DONE entry     73           96           96           96           96
+Duplicate events sent                  73           0            0            0            0
+Event interval, cycles                 802          812          812          812          812
+Peak scan length D, cycles             21           37           37           37           37
+Bank release B, cycles                 18           33           33           33           33
+Record filter cycles X                 0            0 to 170     0 to 170     0 to 170     0 to 170
+Fit start F0 in the example            883          899          899          899          899
+First record R in the example          1,335        1,351        1,351        1,351        1,351
+Flops behind clock gates               --           25.6%        83.4%        83.4%        83.4%
+Core clock                             960 MHz      960 MHz      960 MHz      1,056 MHz    1,056 MHz
+Workload power at TT                   35.74 mW     35.80 mW     26.62 mW     28.78 mW     29.31 mW
+=====================================  ===========  ===========  ===========  ===========  ===========

@@ -94,6 +94,13 @@ r39    330c9d2   sign-off     65,124         +44.6   0      +8.0   0         0  
 r40    3e27674   sign-off     65,124         +44.6   0      +8.0   0         0     10,349.8   ``r40_release_3v0.rst``, PASS,
                                                                                               clean checkout, release mode,
                                                                                               own checks pass
+r41    c9a0f7f   sign-off     65,597         +47.4   0      +6.8   0         0     10,394.8   ``r41_ready_in_reset.rst``, PASS,
+                                                                                              readies in reset, SRAM checks,
+                                                                                              partial run first; record
+                                                                                              renewed, 29.31 mW
+r42    f9bbd3f   sign-off     65,597         +47.4   0      +6.8   0         0     10,394.8   ``r42_release_3v0_1.rst``, PASS,
+                                                                                              clean checkout, release mode,
+                                                                                              own checks pass
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 
 The function checks of the sign-off command are listed in the following

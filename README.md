@@ -8,16 +8,18 @@ times into radii, votes every hit into a 32 x 16 Hough histogram, seeds up to
 bus crosses the block in exactly two flop stages. The engine is delivered as
 one flat ASAP7 hard macro, `tubeworm_kf`, of 174.528 x 124.740 um at
 1,056 MHz, with five SRAM macros. Release 3.0 is the 1,056 MHz speed grade
-of release 2.0, on its outline and pins, and draws 28.8 mW on the workload
-at TT within release 2.0's budget of 30.0 mW.
+of release 2.0, on its outline and pins. Release 3.0.1 is release 3.0 with
+two faults mended, and draws 29.3 mW on the workload at TT within the
+budget of 30.0 mW.
 
-![Final layout of release 3.0, standard cells coloured by unit, macros outlined](runs/layout.png)
+![Final layout of release 3.0.1, standard cells coloured by unit, macros outlined](runs/layout.png)
 
-The picture shows the final layout of release 3.0 with its routing hidden,
-the standard cells coloured by unit, the five SRAM macros outlined and
-labelled, and the pins on the north, south and west edges (`make
-final-picture`, run r39). Its routed picture is `runs/layout_routed.png`.
-Release 2.0's pictures are `runs/layout_2v0.png` and
+The picture shows the final layout of release 3.0.1 with its routing
+hidden, the standard cells coloured by unit, the five SRAM macros outlined
+and labelled, and the pins on the north, south and west edges (`make
+final-picture`, run r41). Its routed picture is `runs/layout_routed.png`.
+Release 3.0's pictures are `runs/layout_3v0.png` and
+`runs/layout_routed_3v0.png` (run r39). Release 2.0's pictures are `runs/layout_2v0.png` and
 `runs/layout_routed_2v0.png` (run r33), release 1.1's layout is
 `runs/layout_1v1.png` (`make eco-picture` at 5df3f98), and release 1.0's
 are `runs/layout_1v0.png` and `runs/layout_routed_1v0.png` (`make
@@ -31,8 +33,69 @@ in [doc/interface.rst](doc/interface.rst), the chip's integration notes in
 
 ## Status
 
-The main line holds release 3.0, release 2.0's function, ports, outline
-and pins closed with `clk` at 947.0 ps (1,056 MHz) and `axi_clk` at
+The main line holds release 3.0.1, release 3.0 with two faults mended.
+`hit_ready` was the register of intake's ready flag, which the registered
+reset clears only at the edge that ends the first cycle of `rst_q` low, so
+a hit word offered in that cycle was taken and then lost. The AXI slave's
+ready signals had the same fault against `axi_rst_q`. Each ready is now
+qualified by its domain's registered reset (specification, section 2.2).
+The front-end and AXI unit tests check every reset cycle and apply each
+reset while a transfer is offered; their new runs failed before the change
+and pass after it. The SRAM macros' setup and hold checks carried no derate
+in release 3.0; they are now 10% stricter than their views give (55 ps),
+at every corner and in both modes, and met (`make sram-checks`: hold +7.0
+ps at FF at the SRAM inputs). The design was laid out anew from synthesis
+with release 3.0's flow, and the whole sign-off run of the work tree
+passed with the record renewed (run r41,
+[runs/r41_ready_in_reset.rst](runs/r41_ready_in_reset.rst)).
+The release commit is f9bbd3f. From a clean checkout of it, beside the
+locked copy and with `build/` empty, `make signoff THREADS=8
+SIGNOFF_FLAGS="--out build/signoff/full --release"` rebuilt the same
+synthesized netlist, final DEF, netlist, constraints, LEF and timing
+models as run r41, byte for byte, and gave **SIGNOFF PASS** in release
+mode with 30 checks passed, the lock and the record among them, and
+nothing open, and every own check passed (run r42,
+[runs/r42_release_3v0_1.rst](runs/r42_release_3v0_1.rst)). Release 3.0
+stays buildable from its own commit: `git checkout 3e27674 && make
+signoff THREADS=8` rebuilds and signs it off (run r40).
+
+The following table gives the targets of release 3.0.1 against the figures
+of its release layout (final DEF `3ead1db3...`). Power, drop and the
+figures through the SRAMs rest on typical-only SRAM views and are
+estimates.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Readies in reset | `hit_ready` and the AXI readies low while the registered reset is asserted | unit tests pass; failed before the change | 205e536, `make unit` |
+| Core clock, setup at SS | 1,056 MHz (goal `period_ns` at most 0.947); aim +20 ps | WNS +47.4 ps, TNS 0 | f9bbd3f, r42 |
+| AXI clock | 528 MHz (goal `period_axi_clk_ns` at most 1.894) | met | f9bbd3f, r42 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +6.8 ps | f9bbd3f, r42 |
+| SRAM setup and hold checks | 10% stricter than the views | 55 ps each; hold at FF +7.0 ps, setup at SS +321.1 ps (flow's extraction) | f9bbd3f, `make sram-checks` in r41 |
+| Scan shift mode | 100 MHz | setup +5.71 ns, hold +6.8 ps | f9bbd3f, r42 |
+| Port budgets | 420, 570, 470, 1,040 ps; half a period for resets and functional scan ports | met; port register skew 15.1 ps (bar 47.35) | f9bbd3f, r42 |
+| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 29.31 mW (3.0: 28.78): clock 4.57, sequential 6.05, combinational 3.90, macros 14.79 | f9bbd3f, r42 |
+| SLVT share | at most 28% of cells | 4.8% (own check) | f9bbd3f, r42 |
+| Static IR drop | 2% a rail | VDD 1.40%, VSS 1.50%; own estimate with the SRAMs at their Liberty power 1.74%, 1.77% | f9bbd3f, r42 |
+| Clock slew at TT | at most 60 ps | 30.9 ps | f9bbd3f, r42 |
+| Outline and pins | release 2.0's, at most 21,780 um2 | 174.528 x 124.740 um (21,771 um2); LEF equal to 2.0's | f9bbd3f, r42 |
+| Starting utilization | 53% +/- 1 point, aim 53.5% | 53.2% | f9bbd3f, r42 |
+| Cells | about 52,000 (limit 120,000) | 57,739 after synthesis, 65,597 placed | f9bbd3f, r42 |
+| Event interval | at most 840 cycles | 812 cycles (769 ns) | f9bbd3f, r42 |
+| Locked bench | release 3.0's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | f9bbd3f, r42 |
+| Flops behind clock gates | table 15.6; candidate file at least 90% | 10,958 of 13,145 (83.4%); 97.9% | f9bbd3f, r42 |
+| Hold buffers | none (3.0: 2,149 at the tree stage) | 2,007 at the tree stage, 2,900 in the final layout | f9bbd3f, r41 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | f9bbd3f, r42 |
+| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | f9bbd3f, r42 |
+| Coverage | 90% | 99.8% lines, 99.0% branches | f9bbd3f, r42 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | f9bbd3f, r42 |
+| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | f9bbd3f, r42 |
+| Views read back | bars of `make readback` | 66 of 74 (3.0: 59); input setup up to 7.0 ps optimistic at SS | f9bbd3f, r42 |
+| Record | within 2% | renewed by r41; 18 of 18 items equal in r42 | r41; f9bbd3f, r42 |
+
+### Release 3.0
+
+Release 3.0 is commit 3e27674. It holds release 2.0's function, ports,
+outline and pins closed with `clk` at 947.0 ps (1,056 MHz) and `axi_clk` at
 1,894.0 ps (528 MHz). No RTL changed: synthesis at the shorter period
 builds the multipliers' and the sums' carry networks for speed by itself,
 and every path class that failed in release 2.0's layout at 947 ps (394
@@ -155,8 +218,10 @@ c42aa3f && make signoff THREADS=8` rebuilds and signs off release 1.0
 release 1.0 and then release 1.1 as an ECO on its routed database, and
 signs off both (run r27, about 80 minutes). The checksums of their views
 are in [doc/release.rst](doc/release.rst). The ECO stage of release 1.1
-stays in the flow (`make eco`), with the routed database of the main
-line as its base; no ECO of release 2.0 or 3.0 exists.
+(`make eco`, `flow/eco.tcl` and the `scripts/eco_*.py` scripts) stays in
+the tree, outside the main line's build and outside CI. It runs at
+5df3f98, on release 1.0's routed database. No ECO of release 2.0, 3.0 or
+3.0.1 exists; release 3.0.1 was laid out anew.
 
 The following table gives the targets of release 2.0 against the figures
 of its release layout (final DEF `bf9a7875...`). Power, drop and the
@@ -316,19 +381,30 @@ the earlier runs, passed.
 
 Known weaknesses:
 
-- In release 3.0 the `axi_clk` registers are clocked 25.8 ps after the
-  mean of `clk` at SS in sign-off (5.6 ps at FF), against 8.4 ps in
-  release 2.0. The tree stage delays the earlier tree at its root until
+- In release 3.0.1 the `axi_clk` registers are clocked 21.1 ps after the
+  mean of `clk` at SS in sign-off (run r41), and in release 3.0 25.8 ps
+  (5.6 ps at FF), against 8.4 ps in release 2.0. The tree stage delays the earlier tree at its root until
   the two means lie within 10 ps; here eight buffers overshot by 16.9 ps,
   and the loop has no step back (run r39, section 3). Every path between
   the clocks meets setup and hold in sign-off.
-- Release 3.0's hold at FF is +8.0 ps (release 2.0: +10.1 ps), with 2,149
-  hold buffers (release 2.0: 1,963).
+- Release 3.0.1's hold at FF is +6.8 ps, and +7.0 ps at the SRAM inputs
+  with their checks at 55 ps. Its tree stage inserted 2,007 hold buffers,
+  and the repair after global routing 891 more, 2,900 in all (run r41).
+  Release 3.0's hold at FF is +8.0 ps (release 2.0: +10.1 ps), with 2,149
+  hold buffers at the tree stage (release 2.0: 1,963).
+- Release 3.0.1's workload power of 29.31 mW leaves 0.69 mW to the budget
+  of 30.0 mW. It rose by 0.53 mW against release 3.0, almost all in the
+  clock group, because the tree builder made 967 buffers on the new
+  placement instead of 864.
 - The tree builder's buffer count follows the placement closely: with a
   setup margin in placement as well, the same netlist got 1,555 buffers of
   `clk` instead of 858 and 30.70 mW of workload power, over the goal (run
   r39). Placement therefore repairs to zero and only the repair after the
   tree keeps 20 ps of margin.
+- The read-back of release 3.0.1's views passed 66 of 74 items (run r42):
+  the timing models read input setups up to 7.0 ps more optimistic than
+  sign-off at SS and 4.7 ps at FF, within the 9 ps of margin that the
+  integration notes ask for.
 - The read-back of release 3.0's views passed 59 of 74 items and missed
   15 of its own bars (run r39, section 5): the timing models read input
   setups up to 6.2 ps more optimistic than sign-off at SS and 8.5 ps at
@@ -381,7 +457,16 @@ Known weaknesses:
   power-only mutants passing. Every set printed its summary and no
   failure; the exit status of make was not kept then. The four sets were
   not run again for release 3.0, whose RTL and unit benches are release
-  2.0's.
+  2.0's, nor for release 3.0.1, whose changes lie outside the gate
+  enables and the record filter that the sets mutate.
+- The locked bench accepts an ID register whose E lies from 18 to 24,
+  while the specification now accepts E from 18 to 19, since the event
+  interval exceeds 840 cycles from E = 20. The locked bench is not
+  changed by the project.
+- The interface notes bound an AXI access to six `axi_clk` cycles from
+  its address handshake to its response (a candidate read excepted). The
+  AXI unit test allows an access 100 cycles and the locked bench 200, so
+  no test checks the bound of six.
 - The bench's efficiency test on the final netlist takes about 19.5
   minutes of one core a start on the sign-off machine, just under the
   sign-off command's 20-minute limit of a run; three of its four starts
@@ -453,8 +538,9 @@ just built.
 | SPEF | `build/views/tubeworm_kf.spef` | no |
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
 
-The committed views are those of release 3.0's release layout (run r39).
-Release 2.0's LEF, which release 3.0's equals byte for byte, is also kept
+The committed views are those of release 3.0.1's release layout (runs
+r41 and r42). Release 3.0's timing models are committed at 3e27674.
+Release 2.0's LEF, which releases 3.0 and 3.0.1 equal byte for byte, is also kept
 as `views/tubeworm_kf_2v0.lef`, and its timing models are committed at
 7882571. Release 1.1's LEF and timing models are committed at 5df3f98
 as `views/tubeworm_kf_1v1.lef`, `views/tubeworm_kf_1v1_SS.lib` and
@@ -487,6 +573,7 @@ KLayout and ImageMagick. Everything else is built from this checkout.
 | `make compare-lef` | the built abstract's outline, signal pins and supply pins against release 2.0's (`test-compare-lef`: must refuse changed copies) |
 | `make timing-classes CLASS_STAGE=route` | setup slack at SS by path class and unit, with the SLVT share by unit, on one stage's database |
 | `make final-picture` | the two layout pictures in `runs/` |
+| `make sram-checks` | the worst setup and hold check at the SRAM inputs in both modes at SS and FF, with the check value applied |
 | `make clock-report` | the final clock tree's insertion, skew and leaf slew by branch at SS and FF |
 | `make handoff-tables` | the integration notes' pin, strap and chain tables, written from the views |
 | `make duplicates-probe` | figures of fall-back seed rules on the model (run r19) |
