@@ -362,7 +362,7 @@ verdict settings:scan [expr {$scan_chain_count == $chain_target && $scan_chain_f
     "the flow stitches $scan_chain_count chains, with $scan_chain_for_clock"
 
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc next_stop {net depth} {
