@@ -126,3 +126,9 @@ check found.
 =========
 
 ``make unit-mutants`` and the landing check are not part of this run.
+The landing check of the release commit fails in its floorplan check,
+whose chain tracer stopped at a clock inverter (``CKINVDCx20``) between
+the last flop of chain 6 and ``scan_out[6]``; the scan shift simulation
+of this run passed every chain. The tracer was mended at bdddfb0, which
+changes no built file, and the landing check passed there in 10 minutes
+36 seconds on a clean clone with an empty HOME.

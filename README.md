@@ -57,7 +57,12 @@ mode with 30 checks passed, the lock and the record among them, and
 nothing open, and every own check passed (run r42,
 [runs/r42_release_3v0_1.rst](runs/r42_release_3v0_1.rst)). Release 3.0
 stays buildable from its own commit: `git checkout 3e27674 && make
-signoff THREADS=8` rebuilds and signs it off (run r40).
+signoff THREADS=8` rebuilds and signs it off (run r40). The landing check
+(`.ci/run` on a clean clone with an empty HOME, alone on this machine)
+passed in 10 minutes 36 seconds at bdddfb0. At f9bbd3f it failed in its
+floorplan check, whose chain tracer did not pass the clock inverter that
+synthesis put behind the last flop of chain 6; bdddfb0 mends the tracer
+and changes no built file.
 
 The following table gives the targets of release 3.0.1 against the figures
 of its release layout (final DEF `3ead1db3...`). Power, drop and the
