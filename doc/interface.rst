@@ -60,9 +60,10 @@ scan_out            8      out   west              scan chain outputs, 0 in the 
 The hit word is given in section 5.1 of the *Tubeworm-KF engine
 specification*. A word transfers on a ``clk`` edge with ``hit_valid`` and
 ``hit_ready`` high. ``hit_ready`` does not depend on ``hit_valid`` in the
-same cycle. It is low while ``rst_q`` is low, and outside an event while
-``run`` is 0 or the next event's buffer is not free. In every other cycle it
-is high, from the cycle after the condition that held it low has ended.
+same cycle. It is low in a core reset (specification, section 2.2), and
+outside an event while ``run`` is 0 or the next event's buffer is not
+free. In every other cycle it is high, from the cycle after the condition
+that held it low has ended.
 
 3 Track records
 ===============

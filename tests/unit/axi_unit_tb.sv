@@ -650,7 +650,7 @@ module axi_unit_tb;
     end
   endtask
 
-  // Read and write together: the write is served first
+  // A read and a write offered in one cycle: the write is chosen
   task automatic test_write_first();
     int          response;
     logic [31:0] data;
