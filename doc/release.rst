@@ -82,7 +82,7 @@ new placement instead of 864. The power by unit is given in run r41.
 3 Sign-off and views
 ====================
 
-The release commit is f9bbd3f. From a clean checkout of it, beside the
+The release commit is 807934f. From a clean checkout of it, beside the
 locked copy and with ``build/`` empty, ``make signoff THREADS=8
 SIGNOFF_FLAGS="--out build/signoff/full --release"`` rebuilt the design
 from synthesis to the GDS and the views, ran the sign-off command in
@@ -91,27 +91,28 @@ the record among them, 4 not applicable (``frozen``, ``antenna``,
 ``levels``, ``faults``) and nothing open. Every own check passed: the
 final netlist's proof, the scan shift through every chain, the four-state
 run, the layout, drop and gating checks, and the abstract's comparison
-with release 2.0's (run r42). The layout was first judged by a whole
+with release 2.0's (run r43). The layout was first judged by a whole
 sign-off run of the work tree with the record renewed (run r41), and the
-final DEF of run r42 is the same file (``3ead1db3...``).
+final DEF of run r43 is the same file (``3ead1db3...``). The same run at
+the earlier commit f9bbd3f (run r42) gave the same files and verdict.
 
-The views of run r42 are listed with their SHA-256 in the following
+The views of run r43 are listed with their SHA-256 in the following
 table. The LEF and both timing models are committed under ``views/`` and
 are equal, byte for byte, to the ones built in the run, as its
 ``rebuilt`` check also found; the LEF also equals release 2.0's. The GDS,
 netlist, SPEF and SDC are rebuilt by ``make views`` and are not
 committed. The GDS and the SPEF carry the time at which they were
-written, so their checksums identify the files of run r42 only.
+written, so their checksums identify the files of run r43 only.
 
 ==========  =================================  ================================================================
 View        File                               SHA-256
 ==========  =================================  ================================================================
-GDS         build/final/tubeworm_kf.gds        df91387dc888b7b76852e0bad34038e81d149d68050736e77e738c77e4257249
+GDS         build/final/tubeworm_kf.gds        de152afd7c90ab5837b8ca735559bfe498842b09714c5da39059d279c255df9a
 LEF         views/tubeworm_kf.lef              412ad8c088a6e55523c0186e700bb92b08ddf39f034b7ccb0f8eb25ef1c973f7
 Liberty SS  views/tubeworm_kf_SS.lib           628e39d000d92dc653c36b6c3136f2fd053e22e884b98277c14279794f2f1eac
 Liberty FF  views/tubeworm_kf_FF.lib           435afe6e0886260b19e282a0f0af1da4bf5bb6c514b4713310c67517bf09726c
 Netlist     build/views/tubeworm_kf.v          e11f63d92097b1bcce673d83f5f3a14e305e935f3daec2d9aed23d05d9292ad1
-SPEF        build/views/tubeworm_kf.spef       06069d4a99f6a752e087d1f836af3d4acf33f6b721ac2bbe545434807f10ba3a
+SPEF        build/views/tubeworm_kf.spef       83ad6cf447627e001e3d7027a460bdb86e3c8ca029fab2b734a3357b80091b6f
 SDC func    build/views/tubeworm_kf_func.sdc   1e0a1c4a277f3d21d3821fbd0934a57cd17bd55c5a60fae414ab75a57c0772d5
 SDC shift   build/views/tubeworm_kf_shift.sdc  abf6e092e520f056065703d8b6343f70ea331e31a8842be9f629d9b1d85fff6b
 ==========  =================================  ================================================================
@@ -120,7 +121,7 @@ SDC shift   build/views/tubeworm_kf_shift.sdc  abf6e092e520f056065703d8b6343f70e
 =========
 
 The main figures of release 3.0.1 are given in the following table, from
-the sign-off runs r41 and r42 (the same layout) and the flow's reports.
+the sign-off runs r41 and r43 (the same layout) and the flow's reports.
 Figures through the SRAMs, the power and the drop rest on typical-only
 SRAM views and are estimates.
 

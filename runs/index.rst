@@ -100,6 +100,10 @@ r41    c9a0f7f   sign-off     65,597         +47.4   0      +6.8   0         0  
                                                                                               renewed, 29.31 mW
 r42    f9bbd3f   sign-off     65,597         +47.4   0      +6.8   0         0     10,394.8   ``r42_release_3v0_1.rst``, PASS,
                                                                                               clean checkout, release mode,
+                                                                                              own checks pass; landing check
+                                                                                              failed (floorplan check tracer)
+r43    807934f   sign-off     65,597         +47.4   0      +6.8   0         0     10,394.8   ``r43_release_3v0_1.rst``, PASS,
+                                                                                              clean checkout, release mode,
                                                                                               own checks pass
 =====  ========  ===========  =============  ======  =====  =====  ========  ====  =========  ===================================
 

@@ -48,21 +48,23 @@ ps at FF at the SRAM inputs). The design was laid out anew from synthesis
 with release 3.0's flow, and the whole sign-off run of the work tree
 passed with the record renewed (run r41,
 [runs/r41_ready_in_reset.rst](runs/r41_ready_in_reset.rst)).
-The release commit is f9bbd3f. From a clean checkout of it, beside the
+The release commit is 807934f. From a clean checkout of it, beside the
 locked copy and with `build/` empty, `make signoff THREADS=8
 SIGNOFF_FLAGS="--out build/signoff/full --release"` rebuilt the same
 synthesized netlist, final DEF, netlist, constraints, LEF and timing
 models as run r41, byte for byte, and gave **SIGNOFF PASS** in release
 mode with 30 checks passed, the lock and the record among them, and
-nothing open, and every own check passed (run r42,
-[runs/r42_release_3v0_1.rst](runs/r42_release_3v0_1.rst)). Release 3.0
+nothing open, and every own check passed (run r43,
+[runs/r43_release_3v0_1.rst](runs/r43_release_3v0_1.rst)). The same run
+at the earlier commit f9bbd3f had passed on the same files (run r42,
+[runs/r42_release_3v0_1.rst](runs/r42_release_3v0_1.rst)), but the
+landing check failed there in its floorplan check, whose chain tracer did
+not pass the clock inverter that synthesis put behind the last flop of
+chain 6. bdddfb0 mends the tracer and changes no built file, and the
+landing check (`.ci/run` on a clean clone with an empty HOME, alone on
+this machine) passed in 10 minutes 36 seconds at bdddfb0. Release 3.0
 stays buildable from its own commit: `git checkout 3e27674 && make
-signoff THREADS=8` rebuilds and signs it off (run r40). The landing check
-(`.ci/run` on a clean clone with an empty HOME, alone on this machine)
-passed in 10 minutes 36 seconds at bdddfb0. At f9bbd3f it failed in its
-floorplan check, whose chain tracer did not pass the clock inverter that
-synthesis put behind the last flop of chain 6; bdddfb0 mends the tracer
-and changes no built file.
+signoff THREADS=8` rebuilds and signs it off (run r40).
 
 The following table gives the targets of release 3.0.1 against the figures
 of its release layout (final DEF `3ead1db3...`). Power, drop and the
@@ -72,30 +74,30 @@ estimates.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Readies in reset | `hit_ready` and the AXI readies low while the registered reset is asserted | unit tests pass; failed before the change | 205e536, `make unit` |
-| Core clock, setup at SS | 1,056 MHz (goal `period_ns` at most 0.947); aim +20 ps | WNS +47.4 ps, TNS 0 | f9bbd3f, r42 |
-| AXI clock | 528 MHz (goal `period_axi_clk_ns` at most 1.894) | met | f9bbd3f, r42 |
-| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +6.8 ps | f9bbd3f, r42 |
-| SRAM setup and hold checks | 10% stricter than the views | 55 ps each; hold at FF +7.0 ps, setup at SS +321.1 ps (flow's extraction) | f9bbd3f, `make sram-checks` in r41 |
-| Scan shift mode | 100 MHz | setup +5.71 ns, hold +6.8 ps | f9bbd3f, r42 |
-| Port budgets | 420, 570, 470, 1,040 ps; half a period for resets and functional scan ports | met; port register skew 15.1 ps (bar 47.35) | f9bbd3f, r42 |
-| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 29.31 mW (3.0: 28.78): clock 4.57, sequential 6.05, combinational 3.90, macros 14.79 | f9bbd3f, r42 |
-| SLVT share | at most 28% of cells | 4.8% (own check) | f9bbd3f, r42 |
-| Static IR drop | 2% a rail | VDD 1.40%, VSS 1.50%; own estimate with the SRAMs at their Liberty power 1.74%, 1.77% | f9bbd3f, r42 |
-| Clock slew at TT | at most 60 ps | 30.9 ps | f9bbd3f, r42 |
-| Outline and pins | release 2.0's, at most 21,780 um2 | 174.528 x 124.740 um (21,771 um2); LEF equal to 2.0's | f9bbd3f, r42 |
-| Starting utilization | 53% +/- 1 point, aim 53.5% | 53.2% | f9bbd3f, r42 |
-| Cells | about 52,000 (limit 120,000) | 57,739 after synthesis, 65,597 placed | f9bbd3f, r42 |
-| Event interval | at most 840 cycles | 812 cycles (769 ns) | f9bbd3f, r42 |
-| Locked bench | release 3.0's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | f9bbd3f, r42 |
-| Flops behind clock gates | table 15.6; candidate file at least 90% | 10,958 of 13,145 (83.4%); 97.9% | f9bbd3f, r42 |
-| Hold buffers | none (3.0: 2,149 at the tree stage) | 2,007 at the tree stage, 2,900 in the final layout | f9bbd3f, r41 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | f9bbd3f, r42 |
-| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | f9bbd3f, r42 |
-| Coverage | 90% | 99.8% lines, 99.0% branches | f9bbd3f, r42 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | f9bbd3f, r42 |
-| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | f9bbd3f, r42 |
-| Views read back | bars of `make readback` | 66 of 74 (3.0: 59); input setup up to 7.0 ps optimistic at SS | f9bbd3f, r42 |
-| Record | within 2% | renewed by r41; 18 of 18 items equal in r42 | r41; f9bbd3f, r42 |
+| Core clock, setup at SS | 1,056 MHz (goal `period_ns` at most 0.947); aim +20 ps | WNS +47.4 ps, TNS 0 | 807934f, r43 |
+| AXI clock | 528 MHz (goal `period_axi_clk_ns` at most 1.894) | met | 807934f, r43 |
+| Hold at FF | 8 ps uncertainty; aim +5 ps | WNS +6.8 ps | 807934f, r43 |
+| SRAM setup and hold checks | 10% stricter than the views | 55 ps each; hold at FF +7.0 ps, setup at SS +321.1 ps (flow's extraction) | 807934f, `make sram-checks` in r41 |
+| Scan shift mode | 100 MHz | setup +5.71 ns, hold +6.8 ps | 807934f, r43 |
+| Port budgets | 420, 570, 470, 1,040 ps; half a period for resets and functional scan ports | met; port register skew 15.1 ps (bar 47.35) | 807934f, r43 |
+| Power, workload at TT | at most 30.0 mW (goal `power_mw`) | 29.31 mW (3.0: 28.78): clock 4.57, sequential 6.05, combinational 3.90, macros 14.79 | 807934f, r43 |
+| SLVT share | at most 28% of cells | 4.8% (own check) | 807934f, r43 |
+| Static IR drop | 2% a rail | VDD 1.40%, VSS 1.50%; own estimate with the SRAMs at their Liberty power 1.74%, 1.77% | 807934f, r43 |
+| Clock slew at TT | at most 60 ps | 30.9 ps | 807934f, r43 |
+| Outline and pins | release 2.0's, at most 21,780 um2 | 174.528 x 124.740 um (21,771 um2); LEF equal to 2.0's | 807934f, r43 |
+| Starting utilization | 53% +/- 1 point, aim 53.5% | 53.2% | 807934f, r43 |
+| Cells | about 52,000 (limit 120,000) | 57,739 after synthesis, 65,597 placed | 807934f, r43 |
+| Event interval | at most 840 cycles | 812 cycles (769 ns) | 807934f, r43 |
+| Locked bench | release 3.0's figures | 812 cycles, 85.8%, 48%, 0 duplicates; gate-level runs pass | 807934f, r43 |
+| Flops behind clock gates | table 15.6; candidate file at least 90% | 10,958 of 13,145 (83.4%); 97.9% | 807934f, r43 |
+| Hold buffers | none (3.0: 2,149 at the tree stage) | 2,007 at the tree stage, 2,900 in the final layout | 807934f, r41 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 807934f, r43 |
+| Final netlist against the RTL | proved | `equiv` and `rtl` pass; own proof passes with `scan_en` at 0 | 807934f, r43 |
+| Coverage | 90% | 99.8% lines, 99.0% branches | 807934f, r43 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 807934f, r43 |
+| Scan chains | 0 to 6 within a few flops, 7 on `axi_clk` | 1,866 or 1,860 on 0 to 6, 89 on 7; shift simulation passes | 807934f, r43 |
+| Views read back | bars of `make readback` | 66 of 74 (3.0: 59); input setup up to 7.0 ps optimistic at SS | 807934f, r43 |
+| Record | within 2% | renewed by r41; 18 of 18 items equal in r43 | r41; 807934f, r43 |
 
 ### Release 3.0
 
@@ -544,7 +546,7 @@ just built.
 | SDC, `func` and `shift` | `build/views/tubeworm_kf_func.sdc`, `_shift.sdc` | no |
 
 The committed views are those of release 3.0.1's release layout (runs
-r41 and r42). Release 3.0's timing models are committed at 3e27674.
+r41 and r43). Release 3.0's timing models are committed at 3e27674.
 Release 2.0's LEF, which releases 3.0 and 3.0.1 equal byte for byte, is also kept
 as `views/tubeworm_kf_2v0.lef`, and its timing models are committed at
 7882571. Release 1.1's LEF and timing models are committed at 5df3f98
