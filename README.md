@@ -62,7 +62,9 @@ landing check failed there in its floorplan check, whose chain tracer did
 not pass the clock inverter that synthesis put behind the last flop of
 chain 6. bdddfb0 mends the tracer and changes no built file, and the
 landing check (`.ci/run` on a clean clone with an empty HOME, alone on
-this machine) passed in 10 minutes 36 seconds at bdddfb0. Release 3.0
+this machine) passed in 10 minutes 36 seconds at bdddfb0. The commits
+after 807934f change only documents, run records and one comment of the
+AXI unit test. Release 3.0
 stays buildable from its own commit: `git checkout 3e27674 && make
 signoff THREADS=8` rebuilds and signs it off (run r40).
 
